@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it. They worked concrete cases through the plan in ordinary operation, at
+its limits and against its budgets. A second round of cases came from a
+later reading of the plan. Each row gives the failing case, its severity,
+the fix in the plan, and the test or run that covers it. A row stays
+**open** until that test or run exists and passes.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The centred FFE for S511 needs two samples of the next block, which
+       lie in another engine's bank, so one soft symbol in 480 would be
+       wrong and the LMS would take a bad step there.
+     - serious
+     - Each engine emits S31 to S510. S511 is look-ahead only and is the
+       next block's S31.
+     - bench run ``workload``: every soft symbol against the model across
+       block boundaries
+     - open
+   * - R2
+     - A read-ahead of the next bank by count meets its write burst on the
+       single-port macros.
+     - minor
+     - An engine starts a block only on the bank-complete flag.
+     - bench assertion (no read and write of one bank in a cycle)
+     - open
+   * - R3
+     - Over 8 blocks the throughput reads 7.393, below its limit, with
+       nothing wrong.
+     - minor
+     - Measure over a whole multiple of 5 blocks, at least 20.
+     - bench run ``workload``: the ``soft_symbols_per_cycle`` figure with
+       its window
+     - open
+   * - R4
+     - Four engines at the 8-engine line rate drop every other block.
+     - serious
+     - Line rate, ADC rate, fclk and IF scale with ``ENGINES/8``; the
+       throughput limit is stated for the built count.
+     - bench run ``workload`` at the built count; the rate table of the
+       specification
+     - open
+   * - R5
+     - The merger waits for a block that a turned-off engine never
+       produces, and ``fec_valid`` stays low.
+     - serious
+     - Blocks go only to enabled engines, every block has a descriptor,
+       the merger skips dropped blocks.
+     - bench runs ``engine_off`` and ``overrun``
+     - open
+   * - R6
+     - A one-cycle core reset restarts a FIFO's read side while its write
+       side is still running, so the read pointer passes the writer.
+     - serious
+     - Reset request and acknowledge per lane; the read side waits for the
+       acknowledge asserted and released.
+     - bench runs ``core_reset_short`` and ``core_reset_long``; the
+       four-state reset simulation
+     - open
+   * - R7
+     - A ring write during a short core reset is carried out after the
+       reset and reported as done.
+     - serious
+     - The core half of the crossing sees the core reset in its own domain
+       and answers with status 01.
+     - bench runs ``ring_in_core_reset``, ``core_reset_short`` and
+       ``ring_reset``
+     - open
+   * - R8
+     - After a core reset alone the lanes cannot realign by themselves.
+     - minor
+     - The host has the ADC send the training pattern again; ``ALIGNED``
+       shows the state.
+     - bench runs ``core_reset_short`` and ``core_reset_long``, which
+       retrain and check segment 1
+     - open
+   * - R9
+     - ``scan_en`` and ``core_rst_n`` cannot cross the die in half a
+       period.
+     - serious
+     - ``scan_en`` is held at 0 in ``func`` and timed only in ``shift``;
+       ``core_rst_n`` is registered at its pin and pipelined.
+     - sign-off timing and sdc checks in both modes
+     - open
+   * - R10
+     - A test clock mux and a deep lane tree put the capture spread past
+       -110 ps.
+     - serious
+     - No gate or mux on the fclk trees, two-level lane trees, capture
+       registers within 20 um of their pins, data padded with the tree's
+       own buffers where needed.
+     - the per-lane capture-spread report at both corners; sign-off hold
+     - open
+   * - R11
+     - No cell sites for the ring node and the offset estimator.
+     - minor
+     - Ring node and registers at the north end of the east strip,
+       estimator in channel W between engines 0 and 1.
+     - the floorplan check in CI (unit regions, pin sides)
+     - open
+   * - R12
+     - An M7 band of a sixth of the width overhangs a macro column onto a
+       channel.
+     - minor
+     - Three bands of one ninth of the core width, over column A, the seam
+       of B and C, and column D.
+     - the floorplan check in CI (no M7 shape in a band) and the LEF
+     - open
+   * - R13
+     - Core clock insertion has little margin, and muxed lane branches
+       pass 380 ps in ``shift``.
+     - serious
+     - No test clock muxes; a scripted trunk and H-tree on M5 and M6.
+     - the insertion and skew report at every corner from the routed
+       database
+     - open
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The host turns an engine off while it is inside a block. If the
+       engine's clock stops at once, the block that the merger waits for
+       never completes, and the output stops until a core reset.
+     - serious
+     - The enable only stops new assignments. The engine's clock gate
+       closes once its last accepted block has been read by the merger,
+       and ``ENGINE_IDLE`` shows it.
+     - bench run ``engine_off`` (engine 3 turned off mid-traffic and on
+       again, ``ENGINE_IDLE`` checked)
+     - open
+   * - S2
+     - With four of eight engines enabled, a block can be written into a
+       bank whose previous block is still being read, because the drop
+       rule looked at whether the engine was busy.
+     - serious
+     - The decision is taken at the block's first word: accept only with a
+       free bank, a free result slot, and the engine not still filling the
+       previous block.
+     - bench run ``overrun``; bench assertion on bank reads and writes
+     - open
+   * - S3
+     - An engine whose clock is gated misses a synchronous core reset and
+       later works from the wrong bank.
+     - serious
+     - The clock gates of resettable registers are forced open while the
+       regional or unit reset stage is asserted.
+     - bench run ``engine_off`` followed by a core reset (to be added); the
+       four-state reset simulation
+     - open

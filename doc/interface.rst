@@ -1,0 +1,304 @@
+Foulard-HDM interface
+=====================
+
+This is what you see at the ports and registers of ``foulard_hdm``. The
+arithmetic behind the soft symbols is in the specification.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``ENGINES``
+     - 8
+     - equalizer engines, 4 to 8; line rate scales with ``ENGINES/8``
+   * - ``RING_NODE``
+     - 0
+     - the ring node's address in the ``node`` field of a flit
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``fclk0`` .. ``fclk3``
+     - 1
+     - in
+     -
+     - west
+     - lane clocks from the ADC, 1.25 GHz
+   * - ``adc0_data`` .. ``adc3_data``
+     - 96
+     - in
+     - fclk k
+     - west
+     - lane words, 16 samples of 6 bits, earliest in bits 5:0; valid from
+       140 ps before to 140 ps after each fclk rise at the pins
+   * - ``ter_word``
+     - 16
+     - out
+     - core_clk
+     - west
+     - timing-error word for the ADC clock loop
+   * - ``ter_valid``
+     - 1
+     - out
+     - core_clk
+     - west
+     - ``ter_word`` is new, for one cycle every 64 data words
+   * - ``fec_data``
+     - 64
+     - out
+     - core_clk
+     - east
+     - eight soft symbols, the earliest in bits 7:0
+   * - ``fec_valid``
+     - 1
+     - out
+     - core_clk
+     - east
+     - ``fec_data`` holds a word
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - east
+     - core clock, 1.35 GHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - core_clk
+     - east
+     - core reset, synchronous, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     -
+     - north
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - ring_clk
+     - north
+     - ring node reset, synchronous, active low
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - 1, 36
+     - in
+     - ring_clk
+     - north
+     - flit from the previous node
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - 1, 36
+     - out
+     - ring_clk
+     - north
+     - flit to the next node
+   * - ``scan_mode``
+     - 1
+     - in
+     -
+     - south
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - south
+     - shift enable of every chain
+   * - ``scan_in``, ``scan_out``
+     - 32, 32
+     - in, out
+     - the chain's clock
+     - south
+     - chains 0 to 3 on fclk0 to fclk3, chain 4 on ring_clk, chains 5 to 31
+       on core_clk
+
+Every output is registered. In the RTL, ``scan_out`` is tied low and
+``scan_in`` is unread; the chains are stitched in the layout.
+
+Soft symbols
+------------
+
+``fec_data`` carries the soft symbols of S31 to S510 of every block that
+was not dropped, in block order, 60 words a block. Each byte is
+``{llr2[1:0], llr1[2:0], llr0[2:0]}``: the LLRs of the two Gray-labelled
+phase-difference bits and of the ring bit, positive for a 0.
+Words come at most one a cycle; gaps carry ``fec_valid`` low and no meaning.
+
+Register ring
+-------------
+
+A flit is 36 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 35
+     - ``response``
+     - 0 for a request, 1 for a response
+   * - 34
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 33:30
+     - ``node``
+     - the node addressed (request) or answering (response)
+   * - 29:24
+     - ``address``
+     - register address
+   * - 23:22
+     - ``status``
+     - responses only: 00 done, 01 core in reset, 10 no such register,
+       11 node busy; 00 in requests
+   * - 21:16
+     - ``tag``
+     - copied from the request into its response
+   * - 15:0
+     - ``data``
+     - write data in a request; read data in a read response, 0 otherwise
+
+The node registers each incoming flit. A flit that is not a request for
+``RING_NODE`` passes to ``ring_out`` one ``ring_clk`` cycle later,
+unchanged. A request for ``RING_NODE`` is taken off the ring when the node
+has no access in progress, and the slot leaves empty. The node then carries
+out the access in the core domain and sends the response in the first slot
+in which no flit passes through. A request for ``RING_NODE`` that arrives
+while an access is in progress, or its response is still waiting for a slot,
+is answered at once in its own slot with status 11 (busy). A host should
+therefore keep one access to this node in flight. A response takes at least
+four ``ring_clk`` cycles from request to response.
+
+A write with status 00 has taken effect before its response leaves. A read
+returns the value at the moment of the access in the core domain.
+
+Registers
+---------
+
+Registers are 16 bits, in the core domain, and reset by the core reset.
+Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ENGINE_EN``
+     - rw
+     - 0x00FF
+     - bit e enables engine e for new blocks; bits ``ENGINES`` and up are 0
+   * - 0x01
+     - ``LMS_STEP``
+     - rw
+     - 1
+     - bits 3:0, step of the sign-sign LMS in tap LSBs; 0 stops adaptation
+   * - 0x02
+     - ``ENV_MID``
+     - rw
+     - 360
+     - bits 11:0, subtracted from the envelope before the FFE
+   * - 0x03
+     - ``RING_TARGET``
+     - rw
+     - 216
+     - bits 11:0, the equalized envelope expected for the outer ring
+   * - 0x04
+     - ``EST_CTRL``
+     - rw
+     - 0x0005
+     - bits 3:0 ``EST_SHIFT``, bit 4 ``EST_HOLD``
+   * - 0x05
+     - ``OFS``
+     - rw
+     - 0
+     - offset estimate per symbol, 1/65536 of a turn; a write sets it
+   * - 0x06
+     - ``STATUS``
+     - r
+     - see below
+     - bits 3:0 ``LANE_RESET``, bit 4 ``ALIGNED``, bit 5 ``STARTED``, bit 6
+       ``DROPPED``
+   * - 0x07
+     - ``DROP_COUNT``
+     - r, write clears
+     - 0
+     - blocks dropped, saturating at 0xFFFF; any write clears it and
+       ``DROPPED``
+   * - 0x08
+     - ``ENGINE_IDLE``
+     - r
+     - 0
+     - bit e: engine e is turned off, has finished, and its clock is stopped
+
+``LMS_STEP``, ``ENV_MID`` and ``RING_TARGET`` are read by the engines
+directly. Change them only while no block is in flight; otherwise a block
+may use the old value for some symbols and the new for others. A change of
+``ENGINE_EN`` counts from the next block's first word. ``EST_CTRL`` counts
+from the next block's first word.
+
+``STATUS.LANE_RESET`` bit k is set while lane k's read side is held in
+reset, waiting for its write side to acknowledge. It stays set for a lane
+whose fclk is absent. ``ALIGNED`` is set when the four lanes have met on a
+marker, and ``STARTED`` when data word 0 has passed. Both clear on a core
+reset.
+
+Requests on one resource
+------------------------
+
+- A ring write and the engines both touch ``OFS``: a write sets the
+  estimate, and an update that falls due in the same cycle is lost.
+- A write to ``DROP_COUNT`` and a drop in the same cycle: the count becomes
+  0, and ``DROPPED`` stays set.
+- A bank is never read and written in one cycle, because an engine starts a
+  block only when its bank is complete, and a block is accepted only into a
+  free bank.
+- Two reference engines that finish in the same cycle hand their sums to the
+  estimator one after the other, lower engine first.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - What it keeps
+   * - ``core_rst_n``
+     - Three ``core_clk`` cycles after the pin, every core register takes its
+       reset value: lane read sides and lane align (back to search), the
+       downconverter, sequencer, engines with their taps, estimator, merger
+       and the registers. Each lane's write side is reset through a request
+       and acknowledge. A lane's read side stays in reset until its
+       acknowledge has come back asserted and then released, so a reset
+       pulse of any length resets both halves of each FIFO. ``fec_valid``
+       and ``ter_valid`` stay low, and the lanes are ignored.
+     - the ring node; an access in progress is answered with status 01
+   * - ``ring_rst_n``
+     - The ring node drops any access in progress and any response waiting
+       for a slot. ``ring_out_valid`` stays low and incoming flits are
+       discarded while the reset is asserted. Through a synchronizer it also
+       resets the core half of the ring crossing.
+     - the registers and the whole datapath, which runs on
+
+While the core is in reset or leaving it, a ring access is answered with
+status 01 and has no effect. After the core reset, the lanes are unaligned:
+``ALIGNED`` is 0, and the host must have the ADC send its training pattern
+again. The first access after either reset ends is served normally.

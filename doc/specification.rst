@@ -1,0 +1,563 @@
+Foulard-HDM specification
+=========================
+
+Foulard-HDM is the polarization-diversity heterodyne demodulator of a 25G
+coherent access-link receiver. It takes two real IF streams, one per
+polarization, from a 6-bit, 40 GS/s ADC carrying 10 GBd two-ring 8-star QAM
+at a 10 GHz IF, and it emits 8-bit soft symbols to the FEC decoder without
+carrier recovery. The block is built flat in ASAP7 as the level
+``foulard_hdm``, with 40 SRAM macros and about 84,000 instances as placed.
+
+This document is the plan of the block. It fixes the arithmetic of every
+unit to the bit, so that the reference model in ``model/`` and the RTL in
+``rtl/`` give the same soft symbols. Ports, registers, the ring flit and
+reset behaviour are in the interface description (doc/interface.rst).
+
+Rates and sizes
+---------------
+
+The size parameter is ``ENGINES``, the number of equalizer engines (planned
+8, accepted 4 to 8). Port widths do not depend on it. Every rate of the
+line scales with ``ENGINES/8``.
+
+.. list-table:: Rates per engine count
+   :header-rows: 1
+
+   * - ENGINES
+     - Symbol rate
+     - ADC rate per polarization
+     - fclk
+     - Engine ceiling (symbols per core cycle)
+     - Line (symbols per core cycle)
+   * - 8
+     - 10 GBd
+     - 40 GS/s
+     - 1.25 GHz
+     - 7.500
+     - 7.407
+   * - 6
+     - 7.5 GBd
+     - 30 GS/s
+     - 937.5 MHz
+     - 5.625
+     - 5.556
+   * - 4
+     - 5 GBd
+     - 20 GS/s
+     - 625 MHz
+     - 3.750
+     - 3.704
+
+At 8 engines, four lanes of 16 samples at 1.25 GHz give 80 GS/s, 40 GS/s per
+polarization. The fs/4 mix and the decimation by two give 20 G complex
+samples per second per polarization, two per symbol, so one lane word of all
+four lanes carries 8 symbols. The core at 1.35 GHz sees 25 lane words in 27
+cycles, or 7.407 symbols a cycle.
+
+A block carries 480 new symbols, so a block arrives every 60 words, or 64.8
+core cycles. Each of the 8 engines then gets a block every 518.4 cycles and
+spends 512 cycles on it, one symbol a cycle, which leaves 6.4 cycles of
+overhead a block. The engine ceiling is ``ENGINES x 480 / 512`` symbols a
+cycle, 7.5 at 8 engines. The throughput figure ``soft_symbols_per_cycle``
+must be 7.40 or more at 8 engines. It is measured over a whole multiple of 5
+blocks (300 words, exactly 324 cycles of the 25-in-27 pattern), at least 20,
+since shorter windows read as low as 7.393 with nothing wrong.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Reaches
+   * - ``core_clk``
+     - 1.35 GHz (740.7 ps), 100 MHz in ``shift``
+     - everything but the lane write sides and the ring node
+   * - ``fclk0`` to ``fclk3``
+     - 1.25 GHz (800 ps), 100 MHz in ``shift``
+     - lane k's capture register and the write side of its FIFO
+   * - ``ring_clk``
+     - 100 MHz
+     - the ring node and the ring half of its crossing
+
+The fclks are frequency-locked to each other with unknown phase. The three
+groups are asynchronous to each other. Every reset is synchronous and active
+low.
+
+``core_rst_n`` is registered beside its pin, then passes one register per
+region and one per unit, so the datapath enters and leaves reset exactly
+three ``core_clk`` cycles after the pin. The reset behaviour of each domain,
+seen from the ports, is given in the interface description.
+
+Clock gates that hold resettable registers are forced open while the
+regional reset stage or the unit stage is asserted. Every gated register
+therefore sees at least one clock edge with its reset active, even when the
+engine it belongs to was turned off.
+
+Data path
+---------
+
+The units below work on a stream of *data words*. A data word is one
+aligned word of all four lanes after training, 384 bits of ADC samples, and
+word 0 is the first data word after alignment. All arithmetic is on
+two's-complement integers. ``sat_n(v)`` clamps ``v`` to the range of an
+n-bit signed number, ``>>>`` is an arithmetic shift right (it rounds toward
+minus infinity), and ``mod`` gives a result in ``[0, m)``.
+
+Lane capture
+~~~~~~~~~~~~
+
+Lane k registers its 96-bit ``adck_data`` on each rising edge of ``fclkk``
+and writes the registered word into an eight-entry FIFO of flip-flops at the
+next edge. The FIFO has a Gray-coded write pointer, which crosses to the core
+through a two-stage synchronizer. The write side never stalls: the ADC sends
+a word every fclk cycle, and the core reads faster than the lanes write.
+
+Each lane word holds 16 consecutive 6-bit samples, the earliest in bits 5:0.
+Lanes 0 and 1 carry polarization X and lanes 2 and 3 polarization Y. Lane 0
+(or 2) holds the earlier 16 of each 32 samples.
+
+Lane align
+~~~~~~~~~~
+
+Lane align reads all four FIFOs in the same cycle, and only in a cycle in
+which none of them is empty. A lane word is a *marker* when all 16 samples
+are +31 (``6'h1F``) and a *filler* when all are -32 (``6'h20``). The ADC's
+training pattern is one marker followed by seven fillers on every lane,
+repeated.
+
+After reset the unit searches. In a search cycle, if all four heads are
+markers, all four are read and the lanes are aligned. Otherwise every lane
+whose head is not a marker is read, and every lane whose head is a marker is
+held, so that its read pointer slips by one word against the others. Since
+lane-to-lane skew is well under a word and the pattern repeats every eight
+words, the lanes meet on the same marker within one pattern period.
+
+Once aligned, the four heads are read together whenever none is empty. An
+aligned word is a *training word* when all 64 samples are +31 or all are -32.
+Training words are discarded until the first word that is not one; that word
+is data word 0, and every later word is data, whatever it holds. The status
+bits ``ALIGNED`` and ``STARTED`` show the two steps. A core reset returns
+the unit to search, and the host must then have the ADC send the training
+pattern again.
+
+Downconverter
+~~~~~~~~~~~~~
+
+For each polarization P, the 32 samples of data word w are ``x[n]`` for
+``n = 32w`` to ``32w + 31`` in time order. The fs/4 mix multiplies by
+``exp(-j pi n / 2)``, which leaves a real part at even n and an imaginary
+part at odd n:
+
+.. code-block:: text
+
+   u[n] =  x[n]   when n mod 4 = 0        (real part)
+   u[n] = -x[n]   when n mod 4 = 1        (imaginary part)
+   u[n] = -x[n]   when n mod 4 = 2        (real part)
+   u[n] =  x[n]   when n mod 4 = 3        (imaginary part)
+
+The half-band filter ``(-1, 0, 9, 16, 9, 0, -1) / 16`` then runs at the even
+samples only. Complex sample m of polarization P is
+
+.. code-block:: text
+
+   I[m] = sat_6((-u[2m] + 9 u[2m-2] + 9 u[2m-4] - u[2m-6] + 8) >>> 4)
+   Q[m] = sat_6(u[2m-3])
+
+with ``u[n] = 0`` for ``n < 0``. Data word w gives complex samples ``16w`` to
+``16w + 15`` of each polarization. Symbol k is made of samples ``2k`` (on
+time) and ``2k + 1`` (half a symbol later) of both polarizations, so data word
+w carries symbols ``8w`` to ``8w + 7``.
+
+A symbol is 48 bits on the write bus and in the banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0, 11:6
+     - X, sample 2k: I, Q
+   * - 17:12, 23:18
+     - X, sample 2k+1: I, Q
+   * - 29:24, 35:30
+     - Y, sample 2k: I, Q
+   * - 41:36, 47:42
+     - Y, sample 2k+1: I, Q
+
+Symbol ``8w + j`` occupies bits ``48j + 47`` to ``48j`` of the 384-bit word.
+
+Timing-error word
+~~~~~~~~~~~~~~~~~
+
+The Gardner detector gives, for every symbol k,
+
+.. code-block:: text
+
+   g[k] = sum over P of  (I_P[2k-2] - I_P[2k]) * I_P[2k-1]
+                       + (Q_P[2k-2] - Q_P[2k]) * Q_P[2k-1]
+
+with samples before sample 0 taken as zero. An accumulator sums ``g`` over
+the 512 symbols of 64 consecutive data words (23 bits hold it exactly). After data words ``64i`` to
+``64i + 63`` the block drives ``ter_word = sat_16(acc >>> 6)`` with
+``ter_valid`` high for one cycle, and the accumulator starts again from zero.
+
+Block sequencer
+~~~~~~~~~~~~~~~
+
+Block n is data words ``60n`` to ``60n + 63``, written to bank addresses 0 to
+63. Its symbols are S0 to S511. The first four words of block n + 1 are the
+last four of block n, so during those words the same bus word is written to
+two engines, each at its own address.
+
+At the first word of block n the sequencer makes every decision for the
+block, in one cycle:
+
+1. The engine is the next engine after the one chosen for block n - 1 whose
+   bit is set in ``ENGINE_EN``, in increasing order with wrap-around. After
+   reset the previous choice counts as engine 7, so block 0 goes to the
+   lowest enabled engine. The pointer moves on even when the block is
+   dropped. With no bit set, the block is dropped.
+2. The engine accepts the block only if its next bank is free (the engine
+   has read every word of the block last held there), its next result slot is
+   free (the merger has read every word of it), and it is not still being
+   filled with block n - 1. Otherwise the block is dropped: nothing is
+   written for it, ``DROP_COUNT`` counts it and ``STATUS.DROPPED`` is set.
+3. The block is a *reference block* when it is accepted and its engine is
+   one of the two lowest-numbered engines set in ``ENGINE_EN``.
+4. The offset estimator publishes the offset for the block (below).
+5. A descriptor (engine, slot, dropped) is queued for the merger.
+
+Each engine alternates between its two banks, and between its two result
+slots, with every block that it accepts, so bank and slot always carry the
+same index. A bank is *complete* when its word 63 has been written. An engine
+starts a block only on that flag, never on a count, so a read never meets a
+write of the same single-port macros. At 8 engines with every engine on, no
+block is dropped at line rate.
+
+Clearing a bit of ``ENGINE_EN`` only stops new assignments to that engine.
+The engine finishes every block it has accepted. Once the merger has read
+the last of them, the engine's clock gate closes and ``ENGINE_IDLE`` shows
+it. Setting the bit again opens the gate at once.
+
+Engine
+~~~~~~
+
+The engine processes a block's symbols S0 to S510 in order, one a cycle.
+S511 serves only as look-ahead for S510. The histories below are cleared at
+the start of every block, so a block's output depends only on its own
+samples, the taps that the engine brings from its previous block, and the
+offset published for it. The engine emits the soft symbols of S31 to S510,
+480 in all. Block n's S31 is block n - 1's S511.
+
+In the formulas, k is the symbol index within the block. A sample, an FFE
+input ``v`` or a decision with a negative index is zero.
+
+*Envelope.* For each half-symbol sample index t (``t = 2k`` and ``2k + 1``),
+
+.. code-block:: text
+
+   env[t] = I_X[t]^2 + Q_X[t]^2 + I_Y[t]^2 + Q_Y[t]^2      (0 to 4096)
+   v[t]   = sat_10(env[t] - ENV_MID)
+
+*Envelope FFE.* Seven taps ``c0`` to ``c6`` (10-bit signed, 256 is 1.0),
+centred on the on-time sample:
+
+.. code-block:: text
+
+   z[k] = sat_12((c0 v[2k-3] + c1 v[2k-2] + ... + c6 v[2k+3]) >>> 8)
+
+*DFE.* The ring decision ``a[k]`` is 1 for the outer ring and 0 for the
+inner. With ``A(a) = +1`` when ``a = 1`` and ``-1`` when ``a = 0``, and two
+taps ``b1`` and ``b2`` (12-bit signed),
+
+.. code-block:: text
+
+   y[k] = z[k] - b1 A(a[k-1]) - b2 A(a[k-2])                 (14-bit signed)
+   a[k] = 1 when y[k] >= 0, else 0
+
+with ``a[-1] = a[-2] = 0``. The hardware unrolls the newest tap: it slices
+both candidates for ``a[k-1]`` a cycle ahead, and ``a[k-1]`` only selects
+between them.
+
+*Sign-sign LMS.* With ``sgn(x) = +1`` for ``x >= 0`` and -1 otherwise, and
+``mu = LMS_STEP``, symbol j (only S31 to S510) gives the update
+
+.. code-block:: text
+
+   e      = y[j] - RING_TARGET   when a[j] = 1
+   e      = y[j] + RING_TARGET   when a[j] = 0
+   ci    <- sat_10(ci - mu sgn(e) sgn(v[2j-3+i]))     for i = 0 to 6
+   bm    <- sat_12(bm + mu sgn(e) A(a[j-m]))          for m = 1, 2
+
+The update from symbol j takes effect from symbol j + 8 on, one update a
+symbol, in order. Updates from S503 to S510 are discarded. The next block on
+the same engine starts with the taps in effect at S510. After reset the taps
+are ``c = (0, 0, 0, 256, 0, 0, 0)`` and ``b1 = b2 = 0``.
+
+*Angle.* The differential product of the on-time samples, combined over
+both polarizations, is
+
+.. code-block:: text
+
+   re[k] = sum over P of  I_P[2k] I_P[2k-2] + Q_P[2k] Q_P[2k-2]
+   im[k] = sum over P of  Q_P[2k] I_P[2k-2] - I_P[2k] Q_P[2k-2]
+
+Its angle ``theta[k]``, in units of 1/1024 of a turn, comes from a vectoring
+CORDIC defined to the bit:
+
+.. code-block:: text
+
+   if re < 0:  x = -4 re, y = -4 im, base = 8192
+   else:       x =  4 re, y =  4 im, base = 0
+   z = 0
+   for i = 0 to 11:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+   theta = (((base + z) mod 16384) + 8) >> 4  mod 1024
+
+with ``T = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1)``, the
+angles ``atan(2^-i)`` in units of 1/16384 of a turn. The values x and y fit
+18 bits.
+
+*Offset subtraction.* With the offset ``OFS`` published for the block
+(16 bits, 6 of them fractional),
+
+.. code-block:: text
+
+   phi[k] = (theta[k] - (((OFS + 32) >> 6) mod 1024)) mod 1024
+
+*Slicer and LLR map.* The phase difference carries two bits, Gray-labelled:
+00 for 0 degrees, 01 for 90, 11 for 180 and 10 for 270. The ring of the
+current symbol carries the third bit (1 for the outer ring). Each LLR is
+positive for a 0 and negative for a 1. With ``w(p) = ((p + 512) mod 1024) -
+512`` and ``tri(p) = 256 - |w(p)|``,
+
+.. code-block:: text
+
+   llr0 = sat_3(tri((phi + 128) mod 1024) >>> 5)        bit 0 of the pair
+   llr1 = sat_3(tri((phi - 128) mod 1024) >>> 5)        bit 1 of the pair
+   llr2 = sat_2((-y[k] - 1) >>> 7)                      ring bit
+
+The soft symbol is ``{llr2[1:0], llr1[2:0], llr0[2:0]}``. The residual that
+feeds the offset estimator is ``r[k] = ((phi[k] + 128) mod 256) - 128``,
+the distance to the nearest multiple of 90 degrees.
+
+Offset estimator
+~~~~~~~~~~~~~~~~
+
+The estimator is the pre-decision-based angle differential frequency offset
+estimator of the paper *Wide-range frequency offset estimator in a real-time
+coherent receiver* (section "Compensation of frequency offset"). The angle
+differential contains the data phase, a multiple of 90 degrees, plus the
+offset. The pre-decision removes the data phase, and the residual drives the
+estimate. Because the estimate is subtracted before the decision, the loop
+tracks offsets past the +-1/8 of the symbol rate of the fourth-power method.
+At the planned +-0.12 of the symbol rate the residual at acquisition is 43
+degrees, inside the decision range of 45. Acquisition from an estimate of
+zero therefore works only within 1/8 of the symbol rate, with 1.8 degrees of
+margin at 0.12. For a larger offset the host presets ``OFS``, and the loop
+then tracks up to half the symbol rate.
+
+For each reference block m, its engine sums the residuals ``R_m = r[31] +
+... + r[510]`` (17-bit signed) and hands ``(m, R_m)`` to the estimator.
+
+At the first word of every block n, dropped or not, the estimator first
+applies every update from a reference block ``m <= n - 12``, as
+``OFS <- (OFS + (R_m >>> EST_SHIFT)) mod 65536``, and then publishes OFS for
+block n. With ``EST_HOLD`` set, updates that fall due are discarded instead.
+A write to the ``OFS`` register sets the estimate at once.
+
+The lag of 12 blocks (778 cycles at line rate) is longer than a block's
+processing (about 600 cycles from its first word to its sum), so the
+published offset does not depend on cycle timing. The estimator keeps up to
+four pending updates. An update that arrives while four are pending is
+discarded, and one that arrives after its block has fallen due is applied at
+the next block. Neither happens at or below line rate. At the default ``EST_SHIFT`` of 5 the
+loop gain is about 0.23 per update, with two updates every eight blocks.
+
+Result merger
+~~~~~~~~~~~~~
+
+The merger takes the descriptors in block order. It skips a dropped block
+at once. For any other block it waits until the engine has written all 60
+words of the slot, then reads them in order, one a cycle, onto ``fec_data``
+with ``fec_valid``, and frees the slot. Result word i of a block holds soft
+symbols 8i to 8i + 7 of S31 to S510, the earliest in bits 7:0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Organisation
+   * - Input banks
+     - ``sram_sp_64x256``
+     - ``fakeram7_64x256``
+     - 4 per engine, 32
+     - two banks per engine, each two macros at one address; 192 bits of each
+       macro are used (4 symbols)
+   * - Reorder buffer
+     - ``sram_tp_128x64``
+     - ``fakeregfile_128x64``
+     - 1 per engine, 8
+     - 8 soft symbols a word; slot 0 at addresses 0 to 59, slot 1 at 64 to 123
+
+Both read in the cycle after the clock edge, and the read data is registered
+at once. The kit gives only a typical timing view, so paths to and from the
+macros carry a 10% derate, and every figure that rests on them is an
+estimate. The project's own behavioural models stand for both macros.
+
+Every other store is made of flip-flops: the lane FIFOs (8 x 96 per lane),
+the engine histories and taps, and the registers.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the west edge to the east edge.
+The die is a 1.5:1 rectangle, taller than it is wide, so that the ADC lanes
+and the FEC bus both sit on long edges.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Input-bank macros
+     - 32 x 1,556 um2
+     - ``fakeram7_64x256``, 33.25 x 46.80 um
+   * - Reorder-buffer macros
+     - 8 x 281 um2
+     - ``fakeregfile_128x64``, 8.36 x 33.60 um
+   * - Macro area
+     - 52,000 um2
+     -
+   * - Core
+     - about 265 x 397 um
+     - macros and standard cells at 62% utilization
+   * - M7 keep-out bands
+     - three, each one ninth of the core width (about 29 um)
+     - a third of the M7 tracks for the chip's buses
+
+Across the core, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width
+     - Contents
+   * - Front-end strip
+     - 30 um
+     - lane capture and FIFOs beside their pins (lane 0 at the south),
+       lane align, downconverter, sequencer, write-bus stages
+   * - Macro column A
+     - 33.25 um
+     - eight bank macros, mirrored (MY), pins to the east
+   * - Channel W
+     - 30 um
+     - engines 0 to 3 with their reorder buffers, the offset estimator
+       where engines 0 and 1 meet
+   * - Macro columns B and C
+     - 2 x 33.25 um
+     - back to back, B in R0 with pins west, C mirrored with pins east
+   * - Channel E
+     - 30 um
+     - engines 4 to 7 with their reorder buffers
+   * - Macro column D
+     - 33.25 um
+     - R0, pins west
+   * - East strip
+     - about 42 um
+     - result merger beside the ``fec_`` pins, the ring node and the
+       registers at the north end below the ring pins
+
+Each macro column holds eight bank macros, two per tile, four tiles high.
+A tile is one engine's four bank macros on both sides of its stretch of
+channel, with its logic and reorder buffer in the channel; engine 0 is at
+the south.
+
+The 384-bit write bus leaves the sequencer registered, runs north and south
+along the front-end strip and east over the macros with one register stage
+midway (``u_wbus_south`` and ``u_wbus_north``), and is registered again in
+each tile. The eight 64-bit result buses run east over the macros on M6 to
+the merger. The macros block M1 to M4 only, so traffic over them uses M5 to
+M7.
+
+Signals use M1 to M7. Three vertical bands of M7, each one ninth of the core
+width, lie over column A, over the seam of columns B and C, and over column
+D. Inside them the block has no M7 shape at all, power vias included, and
+the LEF shows them free.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Structure
+     - Targets
+   * - ``core_clk``
+     - buffered trunk from the east-edge port to the middle of the die, an
+       H-tree to the eight tiles and four taps along the front-end strip, one
+       buffer type, on M5 and M6 at double width and spacing, outside the M7
+       bands; the tree builder makes only the leaf levels below the taps.
+       The macro clock pins hang on the register tree.
+     - insertion at most 380 ps, skew at most 60 ps, at every corner
+   * - ``fclk0`` to ``fclk3``
+     - two levels inside the lane's strip, about 900 sinks, no gate or mux
+       ahead of the tree
+     - skew at most 60 ps; capture spread -110 to +80 ps
+   * - ``ring_clk``
+     - a small tree at the north end of the east strip
+     -
+
+The farthest ``core_clk`` sinks are about 450 um from the root, which costs
+about 220 ps of buffered wire at the slow corner, so the trunk is built by
+script rather than left to the tree builder.
+
+For each lane, the capture spread is the data delay minus the clock delay
+across its 96 capture registers. Setup holds only up to about +70 ps (24 ps
+of uncertainty, about 25 ps of setup time and 5% OCV within the 140 ps
+window), so the usable window is -110 to +70 ps and the target is -30 ps at
+both corners. A two-level tree gives about 95 ps of clock delay at the slow
+corner against about 35 ps of data delay. Where the extracted spread misses
+the target by more than 20 ps, the data is padded with buffers of the tree's
+own cell type, so that both sides track across corners.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop, swapped after the floorplan and
+stitched by location after a first global placement, into 32 chains: one
+for each lane's fclk domain (chains 0 to 3), one for the ring domain (chain
+4) and 27 for the core (chains 5 to 31), balanced in length. Each chain
+shifts on its own domain's clock, so no chain crosses a domain and no lockup
+latch or test clock mux is needed. No chain ends on a synchronizer's first
+stage. ``scan_en`` gets a buffer tree and is timed in ``shift`` at 100 MHz;
+in ``func`` it is held at 0.
+
+Clock gates (``clock_gate``, test enable on ``scan_en``) hold the registers
+that load rarely: each tile's write-data register, the bank read registers,
+the LMS taps, and a gate per engine for an engine that is turned off.
+
+Power
+-----
+
+M1 and M2 carry the rails. M5 and M6 straps cover the logic and cross the
+macros' M4 supply pins. M8 and M9 form the top mesh, and the M9 straps are
+the block's supply pins. Vias from M6 to M8 land on M7 only outside the
+reserved bands. The static drop is at most 2.5% on each rail, with 2.0 mW
+for each ``fakeram7_64x256`` and 1.2 mW for each ``fakeregfile_128x64``
+counted at 1.35 GHz. The chip shares its drop budget between levels; this
+block takes the whole 2.5% of the specification's limit, since it is the
+only level.
