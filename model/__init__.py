@@ -1,0 +1,1 @@
+"""Foulard-HDM reference model"""

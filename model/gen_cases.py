@@ -1,0 +1,147 @@
+"""Foulard-HDM test case generator"""
+
+import argparse
+import pathlib
+import sys
+import time
+from dataclasses import dataclass
+
+from . import foulard, signal
+
+COMMAND = "python3 -m model.gen_cases"
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@dataclass
+class Segment:
+    seed: int
+    blocks: int
+    offset_start: float = 0.0
+    offset_end: float = None
+
+
+@dataclass
+class Case:
+    name: str
+    segments: list
+    with_drops: bool = False
+
+
+CASES = [
+    Case("workload", [Segment(1001, 36)]),
+    Case("core_reset", [Segment(2001, 12), Segment(2002, 8)]),
+    Case("offset_pos", [Segment(3001, 120, 0.12)]),
+    Case("offset_neg", [Segment(3002, 120, -0.12)]),
+    Case("offset_drift", [Segment(3003, 120, 0.12, -0.12)]),
+    Case("engine_off", [Segment(4001, 32)], with_drops=True),
+    Case("overrun", [Segment(4002, 32)], with_drops=True),
+]
+
+
+def write_hex(path, entries, digits):
+    mask = (1 << (4 * digits)) - 1
+    lines = [f"{len(entries):x}"] + [f"{entry & mask:0{digits}x}" for entry in entries]
+    path.write_text("\n".join(lines) + "\n")
+    return len(entries)
+
+
+def data_word_count(blocks):
+    return foulard.BLOCK_STRIDE * blocks + foulard.BLOCK_WORDS - foulard.BLOCK_STRIDE
+
+
+def write_segment(folder, index, case, segment):
+    offset_end = segment.offset_start if segment.offset_end is None else segment.offset_end
+    words = signal.data_words(data_word_count(segment.blocks), segment.seed, segment.offset_start, offset_end)
+    stream = foulard.training_words(8) + words
+    lanes = [[word[lane] for word in stream] for lane in range(foulard.LANES)]
+    assert foulard.align_lanes(lanes) == words
+    counts = {"adc": write_hex(folder / f"seg{index}_adc.hex", [foulard.adc_entry(word) for word in stream], 96)}
+
+    # expected results, or every block on its own for runs with drops
+    if case.with_drops:
+        registers = foulard.Registers(lms_step=0, est_hold=True)
+        result = foulard.run_stream(words, registers)
+        blocks = [word for block in result.blocks for word in block.words]
+        counts["blocks"] = write_hex(folder / f"seg{index}_blocks.hex", blocks, 16)
+    else:
+        result = foulard.run_stream(words, foulard.Registers())
+        assert not any(block.dropped for block in result.blocks)
+        counts["fec"] = write_hex(folder / f"seg{index}_fec.hex", result.fec, 16)
+    counts["ter"] = write_hex(folder / f"seg{index}_ter.hex", result.ter, 4)
+    return counts
+
+
+def offset_text(segment):
+    if segment.offset_end is None or segment.offset_end == segment.offset_start:
+        return f"{segment.offset_start:+.2f}"
+    return f"{segment.offset_start:+.2f} to {segment.offset_end:+.2f}"
+
+
+def write_readme(folder, rows):
+    table = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - Segment",
+        "     - Seed",
+        "     - Offset (symbol rate)",
+        "     - Blocks",
+        "     - Entries",
+    ]
+    for case, index, segment, counts in rows:
+        entries = ", ".join(f"{kind} {count}" for kind, count in counts.items())
+        table += [
+            f"   * - ``{case.name}``",
+            f"     - {index}",
+            f"     - {segment.seed}",
+            f"     - {offset_text(segment)}",
+            f"     - {segment.blocks}",
+            f"     - {entries}",
+        ]
+    text = [
+        "Test cases",
+        "==========",
+        "",
+        f"Every file in this folder is written by ``{COMMAND}``, run",
+        "from the top of the repository. Do not edit them by hand. The signal",
+        "and the model behind them are described in doc/model.rst.",
+        "",
+        "Each segment starts with 8 periods of the training pattern, followed by",
+        "the data words of the listed number of blocks (60 words a block and 4",
+        "more). The ``fec`` and ``ter`` files hold every result that those data",
+        "words complete, computed with the register defaults. The ``blocks``",
+        "files hold every block as if it were accepted, with ``LMS_STEP`` 0,",
+        "``EST_HOLD`` 1 and ``OFS`` 0.",
+        "",
+    ] + table
+    (folder / "README.rst").write_text("\n".join(text) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Foulard-HDM test cases.")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR)
+    parser.add_argument("cases", nargs="*", help="case names, all when omitted")
+    arguments = parser.parse_args()
+
+    selected = [case for case in CASES if not arguments.cases or case.name in arguments.cases]
+    if len(selected) != len(arguments.cases or CASES):
+        sys.exit(f"unknown case in {arguments.cases}")
+
+    rows = []
+    for case in selected:
+        start = time.time()
+        folder = arguments.out / case.name
+        folder.mkdir(parents=True, exist_ok=True)
+        for index, segment in enumerate(case.segments):
+            counts = write_segment(folder, index, case, segment)
+            rows.append((case, index, segment, counts))
+            print(f"{case.name} seg{index}: {segment.blocks} blocks, "
+                  + ", ".join(f"{kind} {count}" for kind, count in counts.items()), flush=True)
+        print(f"{case.name}: done in {time.time() - start:.1f} s", flush=True)
+    if not arguments.cases:
+        write_readme(arguments.out, rows)
+
+
+if __name__ == "__main__":
+    main()
