@@ -180,10 +180,14 @@ in which no flit passes through. A request for ``RING_NODE`` that arrives
 while an access is in progress, or its response is still waiting for a slot,
 is answered at once in its own slot with status 11 (busy). A host should
 therefore keep one access to this node in flight. A response takes at least
-four ``ring_clk`` cycles from request to response.
+five ``ring_clk`` cycles from request to response.
 
+A response copies ``write``, ``address`` and ``tag`` from its request.
 A write with status 00 has taken effect before its response leaves. A read
-returns the value at the moment of the access in the core domain.
+returns the value at the moment of the access in the core domain. Writes to
+the read-only registers are answered with status 00 and change nothing. The
+status field of a request is not read. From a request at ``ring_in`` to its
+response at ``ring_out`` takes 5 ``ring_clk`` cycles when the slot is free.
 
 Registers
 ---------
@@ -253,9 +257,10 @@ may use the old value for some symbols and the new for others. A change of
 ``ENGINE_EN`` counts from the next block's first word. ``EST_CTRL`` counts
 from the next block's first word.
 
-``STATUS.LANE_RESET`` bit k is set while lane k's read side is held in
-reset, waiting for its write side to acknowledge. It stays set for a lane
-whose fclk is absent. ``ALIGNED`` is set when the four lanes have met on a
+``STATUS.LANE_RESET`` bit k is set while lane k waits for its own write
+side to acknowledge the reset. It stays set for a lane whose fclk is absent,
+and the four read sides stay held until every lane has answered, so that
+the lanes start within a word of each other. ``ALIGNED`` is set when the four lanes have met on a
 marker, and ``STARTED`` when data word 0 has passed. Both clear on a core
 reset.
 
@@ -301,4 +306,12 @@ Resets
 While the core is in reset or leaving it, a ring access is answered with
 status 01 and has no effect. After the core reset, the lanes are unaligned:
 ``ALIGNED`` is 0, and the host must have the ADC send its training pattern
-again. The first access after either reset ends is served normally.
+again. Start the pattern only once ``STATUS.LANE_RESET`` reads 0. A pattern
+that runs on through the reset can let the search begin between two lanes'
+markers and slip a lane by most of a period. The lane read sides leave reset
+7 to 13 cycles after the other core registers, once the handshake is done.
+The first access after either reset ends is served normally.
+
+A write that is in flight when ``ring_rst_n`` falls may have taken effect in
+the core with no response. A write answered with status 00 has taken effect,
+and one answered with 01 has not.
