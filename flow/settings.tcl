@@ -1,0 +1,55 @@
+# Layout settings for foulard_hdm
+
+# Kit
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeregfile_128x64.lef]
+
+# LVT is the base flavour. SLVT is loaded for repair on the paths that need it, within a quarter of the instances.
+set slow_libs {}
+foreach flavour {LVT SLVT} {
+    foreach group {INVBUF_*_SS_nldm_220122 SIMPLE_*_SS_nldm_211120 AO_*_SS_nldm_211120 OA_*_SS_nldm_211120} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[string map [list * $flavour] $group].lib.gz
+    }
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set threads 6
+
+# Floorplan
+set utilization 0.62
+set aspect 1.5
+set core_margin 2.16
+# Shares of the free width, west to east: front-end strip, channel W, channel E, east strip
+set strip_shares {30 30 30 42}
+set bank_macro fakeram7_64x256
+set buffer_macro fakeregfile_128x64
+set macro_halo 2.0
+# Share of the front-end strip, from the west edge, that fences the lanes
+set lane_share 0.5
+set band_share [expr {1.0 / 9}]
+
+# Pins
+set side_layers {west M4 east M4 north M5 south M5}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5}
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8}
+set mesh_strap {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.70
+set place_seed 1
