@@ -1,0 +1,300 @@
+Foulard-HDM testbench
+=====================
+
+The testbench ``foulard_hdm_tb`` (``tb/foulard_hdm_tb.sv``) drives the
+design, instantiated once as ``dut``, through its ports only. It plays the
+ADC lanes from the case files in ``tests/cases/``, acts as the host on the
+register ring, and compares every soft symbol and every timing-error word
+with the reference model's results. It was written from the specification,
+the interface description and the verification plan, not from the RTL.
+
+Each run is selected with ``+test=NAME`` and ends with one line,
+``BENCH PASS`` or ``BENCH FAIL``. Every run prints a line as it enters a
+phase, so you can see how far a failing run got. The bench uses no DPI,
+writes no files and overrides no parameter, so it checks the design at its
+default size (8 engines).
+
+Stimulus
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Stimulus
+   * - ``core_clk``
+     - period from ``+period_ns`` (0.7407 ns), rising edges placed at whole
+       picoseconds of ``k x period``, so the 25-in-27 pattern of the lanes
+       against the core is exact
+   * - ``fclk0`` to ``fclk3``
+     - 0.8 ns; a common phase and a skew per lane from the run's seed. One
+       lane is at 0 ps and one at 400 ps, so every run uses the whole
+       lane-to-lane skew
+   * - ``adc0_data`` to ``adc3_data``
+     - the lane's 96 bits of the current case entry from 140 ps before to
+       140 ps after its fclk rise, random bits for the rest of the period
+   * - ``ring_clk``
+     - 10 ns, phase from the seed
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - the ring host, changed on the falling edge of ``ring_clk``
+   * - ``core_rst_n``, ``ring_rst_n``
+     - low at time zero, changed on the falling edge of their own clock
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - 0
+
+The seed is a hash of the run name, to which ``+seed=N`` adds. The first
+lines of a run print the phases and skews it uses, so you can repeat any
+placement of the clocks.
+
+The lane stream starts with segment 0 of the case. While the host programs
+the design, the stream replays the first training period (one marker and
+seven fillers) instead of moving on, so the data always starts after the
+configuration and the outputs do not depend on how long the ring accesses
+take. When the host releases it, the stream continues with the rest of the
+training and the data. After the last entry of the file the lanes carry
+fillers. In the reset runs the stream switches to segment 1, training
+first, when the host asks for training again. In the runs with drops the
+fclks stop three words after the last data word of the case's last block,
+so that no later block can be counted.
+
+Checks
+------
+
+Outputs are sampled at every ``core_clk`` rise. Nothing is judged until the
+initial reset has acted, because a gate-level start fills every register
+with random values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``fec_data``
+     - every word with ``fec_valid`` equals the next entry of
+       ``segS_fec.hex``, as far as the file goes; a mismatch names the block,
+       the word and the soft symbols (S31 to S510) that differ
+   * - blocks, runs with drops
+     - every 60 output words equal the next block of ``seg0_blocks.hex``
+       that they match, in order; the blocks passed over are the drops
+   * - ``ter_word``
+     - every word with ``ter_valid`` equals the next entry of
+       ``segS_ter.hex``
+   * - order
+     - a block's first output word comes at least 500 core cycles after its
+       last data word (word 63) reached the lanes, since the engine starts
+       only on a complete bank and spends a cycle on each of S0 to S510; a
+       ``ter_word`` comes at least 2 cycles after the last of its 64 data
+       words
+   * - core reset
+     - with ``core_rst_n`` sampled low at rise k - 4, ``fec_valid`` and
+       ``ter_valid`` are low at rise k (three cycles of reset pipeline and the
+       output register)
+   * - ring reset
+     - with ``ring_rst_n`` sampled low at a ``ring_clk`` rise,
+       ``ring_out_valid`` is low at the next rise
+   * - ring monitor
+     - a flit that passes through leaves exactly one ``ring_clk`` cycle after
+       the node took it, unchanged; every other flit on ``ring_out`` is a
+       response from node ``RING_NODE`` whose tag an access is waiting for
+   * - ring host
+     - one access in flight; its response arrives within 60 ``ring_clk``
+       cycles with the expected status and data, and a write response
+       carries data 0
+   * - stall
+     - no fec or ter word for 5000 core cycles while output is due ends the
+       run; a watchdog ends any run that runs past 20 us plus 1.2 ns a case
+       entry
+
+A run stops at its tenth error. At the end it prints the shortest latency
+that it saw from a block's last data word to its first output word, and
+from a ``ter_word``'s last data word to the word.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it does and checks
+   * - ``workload``
+     - ``workload``
+     - all 36 blocks at line rate; every soft symbol and ``ter_word``;
+       ``DROP_COUNT`` 0 halfway and at the end; ``STATUS`` and
+       ``ENGINE_IDLE`` at the end; the throughput figure
+   * - ``core_reset_short``
+     - ``core_reset``
+     - after at least 150 words of segment 0, ``core_rst_n`` low for one
+       cycle; a read of ``OFS`` sampled by the first ring rise after the pin
+       rises (1.5 to 3 ns after it), then ``OFS`` 0 and ``STATUS`` 0 (lanes
+       out of reset, not aligned) while the ADC still sends segment 0's data;
+       then segment 1 with its training, checked from its first word
+   * - ``core_reset_long``
+     - ``core_reset``
+     - the same with ``core_rst_n`` low for 200 cycles, after 210 words
+   * - ``ring_in_core_reset``
+     - ``core_reset``
+     - ``core_rst_n`` low for 1200 cycles; a read in flight as the reset
+       begins (status 00 or 01); five writes and a read during the reset, each
+       answered 01; a write of ``RING_TARGET`` sampled by the first ring rise
+       after the pin rises, whose effect must agree with its status; every
+       register written during the reset reads its reset value; segment 1
+       checked
+   * - ``ring_reset``
+     - ``workload``
+     - two ring resets in mid-traffic: one a cycle after the node took a
+       read (3 cycles long, with a passing flit sent into it that must be
+       discarded), one while the core half holds a write (1 cycle long); each
+       followed by an access in the first ring cycle after, and neither
+       cancelled access may ever answer; the whole output is checked
+   * - ``offset_pos``
+     - ``offset_pos``
+     - offset +0.12 of the symbol rate over 120 blocks; every soft symbol;
+       ``OFS`` read every 20 blocks and judged at block 116
+   * - ``offset_neg``
+     - ``offset_neg``
+     - the same at -0.12
+   * - ``offset_drift``
+     - ``offset_drift``
+     - the offset moving linearly from +0.12 to -0.12 over the data
+   * - ``engine_off``
+     - ``engine_off``
+     - ``LMS_STEP`` 0 and ``EST_HOLD`` 1 first; engine 3 turned off after 3
+       output blocks, ``ENGINE_IDLE`` polled until it reads exactly bit 3;
+       engine 3 kept off until a drop or until 10 blocks of the case remain,
+       then turned on, ``ENGINE_IDLE`` 0 at once; blocks matched in order,
+       ``DROP_COUNT`` checked
+   * - ``overrun``
+     - ``overrun``
+     - the same settings with ``ENGINE_EN`` 0x003F, so six engines carry the
+       8-engine line rate; ``ENGINE_IDLE`` reads 0x00C0; at least one drop;
+       blocks matched in order, ``DROP_COUNT`` checked, then cleared by a
+       write together with ``STATUS.DROPPED``
+   * - ``registers``
+     - ``workload``
+     - during training: a core reset with the fclk of lane 2 held low
+       (``STATUS`` reads 0x0004 until the fclk runs, then 0x0010); every
+       reset value; every writable bit with 0xFFFF, 0xA5A5 and 0, reading
+       back only the implemented bits; ``ENGINE_IDLE`` against every
+       ``ENGINE_EN`` value; writes to the read-only registers ignored;
+       reads and writes of four unknown addresses (status 10) that alias no
+       register; a busy answer in the slot of the second request; passing
+       flits (requests for other nodes, and a response naming this node);
+       a response that waits for a free slot in a train of ten passing
+       flits; a ring reset that keeps the registers, with a read in the
+       first cycle after it. Then the whole workload, which shows that the
+       register traffic left no trace
+
+Throughput
+----------
+
+The ``workload`` run measures the output over the last 20 whole blocks of
+the case, from the first word of block 15 to the first word of block 35
+(fec words 900 to 2100), and prints
+
+.. code-block:: text
+
+   FIGURE soft_symbols_per_cycle 7.4074
+   FIGURE window_start_ns 1336.561
+   FIGURE window_end_ns 2296.508
+
+with the window in blocks, words and core cycles on the line before. The
+figure is 9600 soft symbols over the core cycles between the two words; 20
+blocks are 1200 input words, exactly 1296 cycles of the 25-in-27 pattern,
+so at line rate the figure is 7.407, and one cycle of jitter at either end
+moves it by 0.006. The window's start and end, in ns, serve as the window
+for the power estimate.
+
+Offset estimate
+---------------
+
+The soft symbols already check the estimator to the bit, since every
+symbol depends on the offset published for its block. The ``OFS`` check
+shows that the loop acquires and tracks the case's offset. It reads ``OFS``
+when the lanes reach block 116, while every update that has fallen due
+comes from data and not from the fillers that follow the case, and
+compares it with the true offset at that block plus the lag of the loop.
+
+Each reference block adds ``R >>> 5``, about 480 / 2048 = 0.234 of the
+error, and two of every eight blocks are reference blocks, so the loop gain
+is 0.0586 a block. A constant offset is then tracked with no lag, and the
+tolerance is 0.005 of the symbol rate (328 ``OFS`` units). That is five
+steps of the 1/1024 turn to which the offset is applied, and more than
+the estimate wanders once it has settled. A ramp is tracked with a lag of
+its slope over the gain: the drift case moves by 0.002 a block, so the
+estimate stays 0.034 above the true offset. The tolerance there is 0.015,
+since the two updates arrive together once every eight blocks and move the
+estimate in steps of about 0.016, and the read can fall a block either way.
+
+Drops
+-----
+
+In the runs with drops, ``LMS_STEP`` 0 and ``EST_HOLD`` 1 make every block's
+result depend on its own samples alone, so that each output block equals
+its entry in ``seg0_blocks.hex`` whichever blocks were dropped. The lanes stop
+after the last block of the case, and the bench waits until no output has
+come for 2500 cycles. The blocks that were never matched are then the drops
+among the case's blocks. The first words of the next block have entered
+too, and that block may have been dropped as well, so ``DROP_COUNT`` must
+equal the number skipped or one more.
+
+The ``engine_off`` case has 32 blocks, which is too short for a drop. With
+seven engines at line rate each engine falls behind by about 58 cycles a
+block, and its second bank absorbs about 440 cycles, so the first drop
+comes only after about eight blocks on each engine, some 50 blocks after
+the engine is turned off. The run then checks the order, ``ENGINE_IDLE`` and
+a ``DROP_COUNT`` of 0, and says so. The ``overrun`` run always drops.
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Covered by
+   * - R1, last symbol of each block
+     - every run that compares soft symbols, ``workload`` first: S31 to S510
+       of every block across every block boundary
+   * - R2, read-ahead against the write burst
+     - the order check (first output word at least 500 cycles after the
+       block's word 63 reached the lanes). A read and a write of one bank
+       macro in the same cycle is not visible at the ports
+   * - R3, short throughput windows
+     - ``workload``: the figure over 20 blocks, with its window printed
+   * - R4, four engines at the 8-engine rate
+     - ``workload`` at the built count; the bench overrides no parameter
+   * - R5, dropped blocks and turned-off engines
+     - ``engine_off`` and ``overrun``
+   * - R6, short core reset and the FIFO halves
+     - ``core_reset_short``, ``core_reset_long`` (each seed gives other fclk
+       phases), and the held fclk in ``registers``
+   * - R7, ring access during core reset
+     - ``ring_in_core_reset``, the first-cycle accesses of
+       ``core_reset_short`` and ``core_reset_long``, and ``ring_reset``
+   * - R8, realignment after a core reset
+     - ``core_reset_short`` and ``core_reset_long``: ``STATUS`` reads 0
+       while the ADC sends data, and segment 1 retrains
+   * - R9 to R13
+     - no bench run applies: they are timing, floorplan and clock-tree
+       findings. The bench models the lane eye at the pins, but a zero-delay
+       simulation cannot show the capture spread of R10
+
+Running one run by hand
+-----------------------
+
+Build the bench once from the top of the repository, with the RTL files
+that the design configuration lists, and run it from there, since the case
+paths are relative to the repository:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 3 --top-module foulard_hdm_tb \
+       -Mdir build/tb/obj tb/foulard_hdm_tb.sv rtl/*.sv rtl/macros/*.sv tb/cells/*.sv
+   build/tb/obj/Vfoulard_hdm_tb +test=core_reset_short +period_ns=0.7407
+
+Add ``+seed=N`` to place the clocks differently. The sign-off command runs
+the eleven runs above with ``+period_ns`` added, and ``signoff run
+signoff/foulard_hdm.toml --only design,bench`` repeats them all. The build
+takes about four minutes, and each run well under a second of simulation.
