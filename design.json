@@ -36,22 +36,22 @@
     },
     {
       "port": "fclk0",
-      "period_ns": 0.8,
+      "period_ns": 1.6,
       "target_ns": 0.8
     },
     {
       "port": "fclk1",
-      "period_ns": 0.8,
+      "period_ns": 1.6,
       "target_ns": 0.8
     },
     {
       "port": "fclk2",
-      "period_ns": 0.8,
+      "period_ns": 1.6,
       "target_ns": 0.8
     },
     {
       "port": "fclk3",
-      "period_ns": 0.8,
+      "period_ns": 1.6,
       "target_ns": 0.8
     },
     {

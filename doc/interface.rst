@@ -14,7 +14,7 @@ Parameters
      - Default
      - Meaning
    * - ``ENGINES``
-     - 8
+     - 4
      - equalizer engines, 4 to 8; line rate scales with ``ENGINES/8``
    * - ``RING_NODE``
      - 0
@@ -37,7 +37,8 @@ Ports
      - in
      -
      - west
-     - lane clocks from the ADC, 1.25 GHz
+     - lane clocks from the ADC, ``ENGINES/8`` x 1.25 GHz (625 MHz as
+       built)
    * - ``adc0_data`` .. ``adc3_data``
      - 96
      - in
@@ -226,7 +227,7 @@ Unused bits read 0 and ignore writes.
    * - 0x04
      - ``EST_CTRL``
      - rw
-     - 0x0005
+     - 0x0006
      - bits 3:0 ``EST_SHIFT``, bit 4 ``EST_HOLD``
    * - 0x05
      - ``OFS``

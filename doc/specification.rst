@@ -6,7 +6,16 @@ coherent access-link receiver. It takes two real IF streams, one per
 polarization, from a 6-bit, 40 GS/s ADC carrying 10 GBd two-ring 8-star QAM
 at a 10 GHz IF, and it emits 8-bit soft symbols to the FEC decoder without
 carrier recovery. The block is built flat in ASAP7 as the level
-``foulard_hdm``, with 40 SRAM macros and about 84,000 instances as placed.
+``foulard_hdm``.
+
+The plan set eight equalizer engines for 10 GBd, with 40 SRAM macros and
+about 84,000 instances as placed. The first synthesis counted 114,435 cells
+at eight engines, and placement 124,374 instances. The size parameter was
+then set to the engine count that comes nearest 84,000 placed instances:
+78,268 at four engines, against 90,381 at five. The block is therefore
+built with four engines, 20 SRAM macros and a line rate of 5 GBd, with the
+lanes at 625 MHz. Every rate below follows the engine count, and nothing
+else in the function changed.
 
 This document is the plan of the block. It fixes the arithmetic of every
 unit to the bit, so that the reference model in ``model/`` and the RTL in
@@ -17,8 +26,8 @@ Rates and sizes
 ---------------
 
 The size parameter is ``ENGINES``, the number of equalizer engines (planned
-8, accepted 4 to 8). Port widths do not depend on it. Every rate of the
-line scales with ``ENGINES/8``.
+8, accepted 4 to 8, built 4). Port widths do not depend on it. Every rate of
+the line scales with ``ENGINES/8``.
 
 .. list-table:: Rates per engine count
    :header-rows: 1
@@ -58,8 +67,10 @@ A block carries 480 new symbols, so a block arrives every 60 words, or 64.8
 core cycles. Each of the 8 engines then gets a block every 518.4 cycles and
 spends 512 cycles on it, one symbol a cycle, which leaves 6.4 cycles of
 overhead a block. The engine ceiling is ``ENGINES x 480 / 512`` symbols a
-cycle, 7.5 at 8 engines. The throughput figure ``soft_symbols_per_cycle``
-must be 7.40 or more at 8 engines. It is measured over a whole multiple of 5
+cycle, 7.5 at 8 engines and 3.75 at 4. The throughput figure
+``soft_symbols_per_cycle`` must reach the line: 7.40 or more at 8 engines,
+and 3.70 or more at the 4 engines built. At 4 engines a block arrives every
+129.6 cycles, and each engine still gets one every 518.4. It is measured over a whole multiple of 5
 blocks (300 words, exactly 324 cycles of the 25-in-27 pattern), at least 20,
 since shorter windows read as low as 7.393 with nothing wrong.
 
@@ -372,11 +383,16 @@ A write to the ``OFS`` register sets the estimate at once.
 
 The lag of 12 blocks (778 cycles at line rate) is longer than a block's
 processing (about 600 cycles from its first word to its sum), so the
-published offset does not depend on cycle timing. The estimator keeps up to
+published offset does not depend on cycle timing. At 4 engines the lag is
+1,555 cycles. The estimator keeps up to
 four pending updates. An update that arrives while four are pending is
 discarded, and one that arrives after its block has fallen due is applied at
-the next block. Neither happens at or below line rate. At the default ``EST_SHIFT`` of 5 the
-loop gain is about 0.23 per update, with two updates every eight blocks.
+the next block. Neither happens at or below line rate.
+
+The default ``EST_SHIFT`` of 6 gives a loop gain of about 0.117 for each
+update. At 4 engines half the blocks are reference blocks, so the 12-block
+lag holds six updates, and the gain must stay below 2 sin(pi/26) = 0.24 for
+the loop to be stable. The gain per block is then about 0.059.
 
 Result merger
 ~~~~~~~~~~~~~
@@ -401,13 +417,13 @@ Memories
    * - Input banks
      - ``sram_sp_64x256``
      - ``fakeram7_64x256``
-     - 4 per engine, 32
+     - 4 per engine, 16 as built
      - two banks per engine, each two macros at one address; 192 bits of each
        macro are used (4 symbols)
    * - Reorder buffer
      - ``sram_tp_128x64``
      - ``fakeregfile_128x64``
-     - 1 per engine, 8
+     - 1 per engine, 4 as built
      - 8 soft symbols a word; slot 0 at addresses 0 to 59, slot 1 at 64 to 123
 
 Both read in the cycle after the clock edge, and the read data is registered

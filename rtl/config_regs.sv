@@ -62,7 +62,7 @@ module config_regs #(
       lms_step <= 4'd1;
       env_mid <= 12'd360;
       ring_target <= 12'd216;
-      est_shift <= 4'd5;
+      est_shift <= 4'd6;
       est_hold <= 1'b0;
     end else if (write) begin
       case (access_address)

@@ -1,7 +1,7 @@
 // Foulard-HDM demodulator
 
 module foulard_hdm #(
-  parameter int ENGINES = 8,
+  parameter int ENGINES = 4,
   parameter int RING_NODE = 0
 ) (
   input  logic        fclk0,
