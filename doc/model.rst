@@ -34,7 +34,9 @@ Organisation
 
 The entry point is ``run_stream(data_words, registers, engines,
 unavailable)``. It models one stream from reset and returns the timing-error
-words and one record per block.
+words and one record per block. The engine count defaults to the 4 engines
+built (``ENGINES`` in ``model/foulard.py``), and any count from 4 to 8 can
+be given.
 
 .. list-table:: Block record
    :header-rows: 1
@@ -56,7 +58,8 @@ words and one record per block.
    * - ``words``
      - the 60 result words, soft symbol S31 in bits 7:0 of the first
 
-``Registers`` holds the register values, with the reset values as defaults.
+``Registers`` holds the register values, with the reset values as defaults
+(``EST_SHIFT`` 6). Enable bits at and above the engine count are ignored.
 When a mismatch must be traced, pass a list as ``trace`` to
 ``Engine.run_block``. It receives one entry per symbol with z, y, the ring
 decision, the differential product, theta, phi and the taps in effect.
@@ -102,7 +105,8 @@ Test signal
    * - Jones rotation
      - X = cos(0.7) s, Y = sin(0.7) exp(j 1.1) s
    * - IF
-     - x[n] = Re(P[n] j^n) for each polarization P
+     - fs/4 (5 GHz at the 20 GS/s of four engines), x[n] = Re(P[n] j^n) for
+       each polarization P
    * - ADC
      - rounded to nearest (ties to even), clipped to -32 to +31; no added
        noise
@@ -113,48 +117,56 @@ Test signal
      - 8 periods of marker and seven fillers before data word 0
 
 The largest sample in the test cases is 30 codes, so the ADC does not clip.
-At offset 0 the model recovers every transmitted bit, and the timing-error
-words of the cases stay between -11 and +11.
+At offset 0 the model recovers every transmitted bit. The timing-error words
+of the cases stay between -15 and +11 at offset 0, and between -23 and +19
+in the offset cases.
 
 Test cases
 ----------
 
 The cases and their sizes are listed in ``tests/cases/README.rst``, which the
 generator writes with them. To regenerate every case, run this from the top
-of the repository (about 20 s):
+of the repository (about 15 s):
 
 .. code-block:: sh
 
    python3 -m model.gen_cases
 
 Name cases on the command line to regenerate only those. The generator is
-deterministic, so an unchanged model rewrites the same files. The cases with
-drops (``engine_off`` and ``overrun``) get a ``blocks`` file instead of a
-``fec`` file, computed with ``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS`` 0, so
-that each block's result does not depend on which engine ran it or on which
-blocks were dropped before it.
+deterministic, so an unchanged model rewrites the same files, with numpy 2.2
+as with 2.4. Every case is computed for the 4 engines built. The segments
+with drops (``engine_off``, ``overrun`` and segment 0 of
+``engine_off_reset``) get a ``blocks`` file instead of a ``fec`` file,
+computed with ``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS`` 0, so that each
+block's result does not depend on which engine ran it, on the engine count
+or on which blocks were dropped before it. Segment 0 of ``engine_off_reset``
+is the ``engine_off`` stream, file for file.
 
-To run the unit tests of the model (about 5 s):
+To run the unit tests of the model (about 10 s):
 
 .. code-block:: sh
 
-   pytest tests/model
+   python3 -m pytest tests/model
 
 The tests check each unit against hand-worked values, the CORDIC against
-``math.atan2``, and that the committed ``core_reset`` files are what the
-generator writes now.
+``math.atan2``, the sequencer at every engine count from 4 to 8, and that the
+committed ``core_reset`` and ``offset_pos`` files are what the generator
+writes now. The ``offset_pos`` case is regenerated as well because nearly
+every soft symbol of ``core_reset`` is the same at any engine count, while
+those of ``offset_pos`` follow each estimator update.
 
 Offset estimator
 ----------------
 
-The study below was made with the register defaults (``EST_SHIFT`` 5, all
-eight engines, so blocks 8i and 8i + 1 are reference blocks) over 320 blocks a
-scenario, with this command (about 40 s):
+The study below was made with the register defaults (``EST_SHIFT`` 6, four
+engines, so blocks 4i and 4i + 1 are reference blocks) over 320 blocks a
+scenario, with this command (about 30 s):
 
 .. code-block:: sh
 
    python3 -m model.offset_study
 
+Give ``--engines`` for another count and ``--blocks`` for another length.
 Errors are the published offset less the true offset at the centre of the
 block, in symbol rates. A scenario is acquired from the first block after
 which the error stays within the tolerance, and the error statistics cover
@@ -170,23 +182,23 @@ blocks 160 to 319.
      - RMS error
      - Peak error
    * - +0.12
-     - block 36
-     - block 68
-     - +0.00036
+     - block 33
+     - block 65
+     - +0.00020
+     - 0.00022
      - 0.00036
-     - 0.00045
    * - -0.12
-     - block 29
-     - block 61
-     - +0.00014
-     - 0.00027
-     - 0.00054
+     - block 32
+     - block 64
+     - +0.00018
+     - 0.00024
+     - 0.00045
    * - +0.12 to -0.12
      - block 60
      - never
-     - +0.01259
-     - 0.01267
-     - 0.01521
+     - +0.01320
+     - 0.01321
+     - 0.01413
 
 .. list-table:: Published offset against block
    :header-rows: 1
@@ -202,58 +214,64 @@ blocks 160 to 319.
      - +0.1196
      - +0.0000
    * - 16
-     - +0.0241
-     - -0.0308
+     - +0.0178
+     - -0.0225
      - +0.1076
-     - +0.0275
+     - +0.0218
    * - 32
-     - +0.0917
-     - -0.1027
+     - +0.0922
+     - -0.1004
      - +0.0956
-     - +0.1091
+     - +0.1025
    * - 48
-     - +0.1393
-     - -0.1383
+     - +0.1348
+     - -0.1347
      - +0.0836
-     - +0.1165
+     - +0.1127
    * - 64
-     - +0.1274
-     - -0.1248
+     - +0.1255
+     - -0.1239
      - +0.0716
-     - +0.0853
+     - +0.0869
    * - 80
-     - +0.1164
-     - -0.1160
+     - +0.1181
+     - -0.1178
      - +0.0596
-     - +0.0679
+     - +0.0704
    * - 128
-     - +0.1205
-     - -0.1200
-     - +0.0236
-     - +0.0363
-   * - 240
      - +0.1204
-     - -0.1197
+     - -0.1202
+     - +0.0236
+     - +0.0369
+   * - 240
+     - +0.1202
+     - -0.1200
      - -0.0604
-     - -0.0480
+     - -0.0473
    * - 319
-     - +0.1203
-     - -0.1198
+     - +0.1201
+     - -0.1200
      - -0.1196
-     - -0.1077
+     - -0.1056
 
 The first update reaches the estimate at block 12. The early sums are less
 than half of what the offset suggests (R of block 0 is 23,726 at +0.12, not
 480 x 123 = 59,040), because the residual starts at 43 degrees and 138 of the
 480 residuals cross 45 degrees and wrap. The 12-block lag makes the loop
-overshoot by about 0.019 near block 48 before it settles. In steady state the
-estimate sits 0.0001 to 0.0004 of the symbol rate high (1 to 4 MHz at
-10 GBd).
+overshoot by about 0.015 near block 48 before it settles. In steady state the
+estimate stays within 0.0005 of the symbol rate of the offset (2.5 MHz at
+5 GBd), and 0.0002 high on average.
 
-With two updates in eight blocks and a gain of 0.23 each, the loop moves
+With two updates in four blocks and a gain of 0.117 each, the loop moves
 0.059 of the error a block. The drift scenario changes by 0.00075 a block, so
-the estimate lags by 0.00075 / 0.059 = 0.0127, as measured. In the
-``offset_drift`` case, which drifts over 120 blocks, the lag is about 0.033.
+the estimate lags by 0.00075 / 0.059 = 0.0127, and 0.0132 is measured.
+
+The offset cases are 120 blocks long. With ``--blocks 120`` the study
+acquires within 0.005 at blocks 65 and 64, so the cases show acquisition and
+then some 55 blocks of tracking. In the cases themselves the error at block
+116 is +0.0003 in ``offset_pos`` and -0.0002 in ``offset_neg``. The
+``offset_drift`` case moves by 0.002 a block, so its estimate lags by about
+0.034, and by 0.0355 at block 116.
 
 The loop acquires from zero only within 1/8 of the symbol rate, where the
 residual is still inside 45 degrees. Beyond that it locks a quarter turn

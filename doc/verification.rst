@@ -18,7 +18,7 @@ ring has an amplitude of 24 ADC codes and the inner of 12, so the envelope
 at the FFE is about 576 and 144 and the register defaults (``ENV_MID`` 360,
 ``RING_TARGET`` 216) suit it. The symbols are shaped with a raised-cosine
 pulse, rotated by the carrier frequency offset, split over the two
-polarizations by a fixed Jones rotation, placed on the 10 GHz IF (fs/4) and
+polarizations by a fixed Jones rotation, placed on the IF at fs/4 and
 quantized to 6 bits. The case generator states its own parameters.
 
 Before the data, every case starts with at least 8 periods of the training
@@ -50,7 +50,8 @@ and each further line one entry.
        60n + 59)
 
 S is 0 for the stream after the first training, and 1 for the stream that
-follows a core reset in the reset runs. After the last entry of ``adc`` the
+follows a core reset in the reset runs. Every expected output is computed
+for the 4 engines built. After the last entry of ``adc`` the
 bench drives fillers. Once the stream has started these are data words, so
 the block produces more results than the files list, and the bench compares
 only as far as each file goes.
@@ -59,8 +60,11 @@ Testbench runs
 --------------
 
 The bench has these runs, each selected by ``+test=NAME`` and ending in
-``BENCH PASS``. The core clock comes from ``+period_ns``. The fclks run at
-1.25 GHz, each with its own phase, and the lanes carry their own skew.
+``BENCH PASS``. The core clock comes from ``+period_ns``. The block is built
+with four engines, so the fclks run at their line rate of 625 MHz, each with
+its own phase, and the lanes carry their own skew. Only the ``overrun`` run
+drives them faster. The case files count fclk cycles, so the lane rate
+changes no expected output.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +74,9 @@ The bench has these runs, each selected by ``+test=NAME`` and ending in
      - What it shows
    * - ``workload``
      - ``workload``
-     - every soft symbol and timing-error word over 30 blocks, no drop, and
-       ``FIGURE soft_symbols_per_cycle`` over 20 blocks in steady state
+     - every soft symbol and timing-error word over 36 blocks, no drop, and
+       ``FIGURE soft_symbols_per_cycle`` over 20 blocks in steady state,
+       which must be 3.70 or more at four engines
    * - ``core_reset_short``
      - ``core_reset``
      - ``core_rst_n`` low for one cycle mid-traffic; a ring access in the
@@ -98,17 +103,31 @@ The bench has these runs, each selected by ``+test=NAME`` and ending in
      - offset drifting from +0.12 to -0.12
    * - ``engine_off``
      - ``engine_off``
-     - engine 3 turned off mid-traffic and on again; output in block order
-       with drops skipped, ``DROP_COUNT`` and ``ENGINE_IDLE`` checked
+     - engine 3 of four turned off mid-traffic and on again; three engines
+       carry only 2.81 of the 3.70 symbols a cycle, so blocks drop within a
+       few blocks; output in block order with drops skipped, ``DROP_COUNT``
+       and ``ENGINE_IDLE`` checked
    * - ``overrun``
      - ``overrun``
-     - six engines at the 8-engine line rate; drops skipped, order kept,
-       ``DROP_COUNT`` checked
+     - all four engines with the lanes at 1.25 GHz, the 8-engine rate and
+       twice the line rate, so about every other block drops; drops skipped,
+       order kept, ``DROP_COUNT`` checked
+   * - ``engine_off_reset``
+     - ``engine_off_reset``
+     - engine 3 turned off as in ``engine_off``; once ``ENGINE_IDLE`` shows
+       it, ``core_rst_n`` low for one cycle; retraining; segment 1, with the
+       register defaults and all four engines on, checked symbol by symbol
+       from its start, so the engine whose clock was stopped must leave
+       reset like the others (design review row S3)
    * - ``registers``
      - ``workload``
      - every register read and written, an unknown address, a busy answer
 
-The runs with drops (``engine_off`` and ``overrun``) set ``LMS_STEP`` to 0
-and ``EST_HOLD`` to 1 before traffic, so that every block's result depends
-only on its own samples, and compare each block that comes out with the
-next block of ``seg0_blocks.hex`` that it matches in order.
+The runs with drops (``engine_off``, ``overrun``, and segment 0 of
+``engine_off_reset``) set ``LMS_STEP`` to 0 and ``EST_HOLD`` to 1 before
+traffic, so that every block's result depends only on its own samples, and
+compare each block that comes out with the next block of
+``seg0_blocks.hex`` that it matches in order. The core reset of
+``engine_off_reset`` returns every register to its reset value, so segment 1
+is checked against ``seg1_fec.hex`` and ``seg1_ter.hex`` like the other
+reset runs.

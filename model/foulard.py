@@ -17,6 +17,10 @@ FIRST_OUTPUT = 31
 LAST_OUTPUT = 510
 RESULT_WORDS = 60
 TER_WORDS = 64
+
+# engines as built, and the range the sequencer accepts
+ENGINES = 4
+MIN_ENGINES = 4
 ENGINE_SLOTS = 8
 
 # adaptation and estimator
@@ -32,7 +36,7 @@ class Registers:
     lms_step: int = 1
     env_mid: int = 360
     ring_target: int = 216
-    est_shift: int = 5
+    est_shift: int = 6
     est_hold: bool = False
     ofs: int = 0
 
@@ -385,12 +389,14 @@ class StreamResult:
         return [word for block in self.blocks if not block.dropped for word in block.words]
 
 
-def run_stream(data_words, registers=None, engines=8, unavailable=frozenset()):
+def run_stream(data_words, registers=None, engines=ENGINES, unavailable=frozenset()):
     """Model one stream of data words from reset.
 
     Blocks in ``unavailable`` found their engine's next bank or result slot
     still busy. That depends on cycle timing, so the caller states it.
     """
+    if not MIN_ENGINES <= engines <= ENGINE_SLOTS:
+        raise ValueError(f"engine count {engines} outside {MIN_ENGINES} to {ENGINE_SLOTS}")
     registers = registers or Registers()
     engine_en = registers.engine_en & ((1 << engines) - 1)
     x_samples, y_samples = downconvert(data_words)

@@ -18,14 +18,17 @@ class Segment:
     blocks: int
     offset_start: float = 0.0
     offset_end: float = None
+    with_drops: bool = False
 
 
 @dataclass
 class Case:
     name: str
     segments: list
-    with_drops: bool = False
 
+
+# The engine_off_reset run replays the engine_off stream before its reset.
+ENGINE_OFF = Segment(4001, 40, with_drops=True)
 
 CASES = [
     Case("workload", [Segment(1001, 36)]),
@@ -33,8 +36,9 @@ CASES = [
     Case("offset_pos", [Segment(3001, 120, 0.12)]),
     Case("offset_neg", [Segment(3002, 120, -0.12)]),
     Case("offset_drift", [Segment(3003, 120, 0.12, -0.12)]),
-    Case("engine_off", [Segment(4001, 32)], with_drops=True),
-    Case("overrun", [Segment(4002, 32)], with_drops=True),
+    Case("engine_off", [ENGINE_OFF]),
+    Case("overrun", [Segment(4002, 40, with_drops=True)]),
+    Case("engine_off_reset", [ENGINE_OFF, Segment(4003, 8)]),
 ]
 
 
@@ -49,7 +53,7 @@ def data_word_count(blocks):
     return foulard.BLOCK_STRIDE * blocks + foulard.BLOCK_WORDS - foulard.BLOCK_STRIDE
 
 
-def write_segment(folder, index, case, segment):
+def write_segment(folder, index, segment):
     offset_end = segment.offset_start if segment.offset_end is None else segment.offset_end
     words = signal.data_words(data_word_count(segment.blocks), segment.seed, segment.offset_start, offset_end)
     stream = foulard.training_words(8) + words
@@ -58,13 +62,14 @@ def write_segment(folder, index, case, segment):
     counts = {"adc": write_hex(folder / f"seg{index}_adc.hex", [foulard.adc_entry(word) for word in stream], 96)}
 
     # expected results, or every block on its own for runs with drops
-    if case.with_drops:
+    if segment.with_drops:
         registers = foulard.Registers(lms_step=0, est_hold=True)
-        result = foulard.run_stream(words, registers)
+        result = foulard.run_stream(words, registers, foulard.ENGINES)
+        assert not any(block.dropped for block in result.blocks)
         blocks = [word for block in result.blocks for word in block.words]
         counts["blocks"] = write_hex(folder / f"seg{index}_blocks.hex", blocks, 16)
     else:
-        result = foulard.run_stream(words, foulard.Registers())
+        result = foulard.run_stream(words, foulard.Registers(), foulard.ENGINES)
         assert not any(block.dropped for block in result.blocks)
         counts["fec"] = write_hex(folder / f"seg{index}_fec.hex", result.fec, 16)
     counts["ter"] = write_hex(folder / f"seg{index}_ter.hex", result.ter, 4)
@@ -103,16 +108,17 @@ def write_readme(folder, rows):
         "Test cases",
         "==========",
         "",
-        f"Every file in this folder is written by ``{COMMAND}``, run",
-        "from the top of the repository. Do not edit them by hand. The signal",
+        f"Every case folder below is written by ``{COMMAND}``, run from",
+        "the top of the repository. Do not edit its files by hand. The signal",
         "and the model behind them are described in doc/model.rst.",
         "",
         "Each segment starts with 8 periods of the training pattern, followed by",
         "the data words of the listed number of blocks (60 words a block and 4",
         "more). The ``fec`` and ``ter`` files hold every result that those data",
-        "words complete, computed with the register defaults. The ``blocks``",
-        "files hold every block as if it were accepted, with ``LMS_STEP`` 0,",
-        "``EST_HOLD`` 1 and ``OFS`` 0.",
+        f"words complete, computed with the register defaults and {foulard.ENGINES} engines.",
+        "The ``blocks`` files hold every block as if it were accepted, with",
+        "``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS`` 0, which no engine count",
+        "changes.",
         "",
     ] + table
     (folder / "README.rst").write_text("\n".join(text) + "\n")
@@ -134,7 +140,7 @@ def main():
         folder = arguments.out / case.name
         folder.mkdir(parents=True, exist_ok=True)
         for index, segment in enumerate(case.segments):
-            counts = write_segment(folder, index, case, segment)
+            counts = write_segment(folder, index, segment)
             rows.append((case, index, segment, counts))
             print(f"{case.name} seg{index}: {segment.blocks} blocks, "
                   + ", ".join(f"{kind} {count}" for kind, count in counts.items()), flush=True)

@@ -19,11 +19,11 @@ def estimate(ofs):
     return (ofs - 65536 if ofs >= 32768 else ofs) / 65536
 
 
-def run(name, blocks):
+def run(name, blocks, engines=foulard.ENGINES):
     start, end = SCENARIOS[name]
     word_count = foulard.BLOCK_STRIDE * blocks + foulard.BLOCK_WORDS - foulard.BLOCK_STRIDE
     words = signal.data_words(word_count, SEEDS[name], start, end)
-    result = foulard.run_stream(words, foulard.Registers())
+    result = foulard.run_stream(words, foulard.Registers(), engines)
 
     # compare each block's offset with the true one at its centre
     rows = []
@@ -55,6 +55,7 @@ def summarize(rows):
 def main():
     parser = argparse.ArgumentParser(description="Run the offset estimator over long streams.")
     parser.add_argument("--blocks", type=int, default=320)
+    parser.add_argument("--engines", type=int, default=foulard.ENGINES)
     parser.add_argument("--every", type=int, default=8, help="print every this many blocks")
     parser.add_argument("--offset", help="an own scenario, START or START,END in symbol rates")
     parser.add_argument("scenarios", nargs="*", default=list(SCENARIOS))
@@ -70,9 +71,9 @@ def main():
     summaries = []
     for name in arguments.scenarios:
         began = time.time()
-        print(f"scenario {name}: {arguments.blocks} blocks, offset {SCENARIOS[name][0]:+.3f} "
-              f"to {SCENARIOS[name][1]:+.3f} of the symbol rate", flush=True)
-        rows = run(name, arguments.blocks)
+        print(f"scenario {name}: {arguments.blocks} blocks, {arguments.engines} engines, offset "
+              f"{SCENARIOS[name][0]:+.3f} to {SCENARIOS[name][1]:+.3f} of the symbol rate", flush=True)
+        rows = run(name, arguments.blocks, arguments.engines)
         print("  block      true  estimate     error")
         for index, true, published in rows:
             if index % arguments.every == 0 or index == len(rows) - 1:
@@ -87,6 +88,7 @@ def main():
     for name, (acquired, mean, rms, peak) in summaries:
         blocks = "".join(f"  {'-' if block is None else block:>12}" for block in acquired)
         print(f"  {name:8s}{blocks}  {mean:+10.5f}  {rms:9.5f}  {peak:10.5f}")
+
 
 if __name__ == "__main__":
     main()

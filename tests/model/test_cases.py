@@ -23,7 +23,7 @@ def test_case_files(case):
         expected = {
             "adc": 8 * foulard.TRAINING_PERIOD + data_words,
             "ter": data_words // foulard.TER_WORDS,
-            "blocks" if case.with_drops else "fec": foulard.RESULT_WORDS * segment.blocks,
+            "blocks" if segment.with_drops else "fec": foulard.RESULT_WORDS * segment.blocks,
         }
         for kind, count in expected.items():
             path = folder / f"seg{index}_{kind}.hex"
@@ -31,15 +31,27 @@ def test_case_files(case):
             header, entries = read_hex(path)
             assert header == count == len(entries)
             assert all(len(entry) == DIGITS[kind] for entry in entries)
+        listed = sorted(path.name for path in folder.glob(f"seg{index}_*"))
+        assert listed == sorted(f"seg{index}_{kind}.hex" for kind in expected)
 
 
-def test_cases_are_current(tmp_path):
-    case = next(case for case in gen_cases.CASES if case.name == "core_reset")
+# Segment 0 of core_reset hardly depends on the engine count, so offset_pos
+# is regenerated too: its soft symbols follow every estimator update.
+@pytest.mark.parametrize("name", ["core_reset", "offset_pos"])
+def test_cases_are_current(tmp_path, name):
+    case = next(case for case in gen_cases.CASES if case.name == name)
     for index, segment in enumerate(case.segments):
-        gen_cases.write_segment(tmp_path, index, case, segment)
+        print(f"regenerating {name} segment {index}")
+        gen_cases.write_segment(tmp_path, index, segment)
     for path in sorted(tmp_path.iterdir()):
-        print(f"comparing {path.name}")
-        assert path.read_bytes() == (CASES / case.name / path.name).read_bytes()
+        print(f"comparing {name}/{path.name}")
+        assert path.read_bytes() == (CASES / name / path.name).read_bytes()
+
+
+def test_engine_off_reset_replays_engine_off():
+    for kind in ("adc", "blocks", "ter"):
+        name = f"seg0_{kind}.hex"
+        assert (CASES / "engine_off_reset" / name).read_bytes() == (CASES / "engine_off" / name).read_bytes()
 
 
 def test_readme_names_the_command():

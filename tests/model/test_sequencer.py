@@ -37,31 +37,54 @@ def test_reference_engines():
 
 def test_steady_state_assignment(default_run):
     blocks = default_run.blocks
-    assert [block.engine for block in blocks] == [n % 8 for n in range(20)]
-    assert [block.index for block in blocks if block.reference] == [0, 1, 8, 9, 16, 17]
+    assert [block.engine for block in blocks] == [n % 4 for n in range(20)]
+    assert [block.index for block in blocks if block.reference] == [0, 1, 4, 5, 8, 9, 12, 13, 16, 17]
     assert not any(block.dropped for block in blocks)
     assert len(default_run.fec) == 20 * 60
     assert len(default_run.ter) == (60 * 20 + 4) // 64
 
 
-def test_estimator_lag(default_run):
-    blocks = default_run.blocks
+@pytest.mark.parametrize("engines", [4, 5, 6, 7, 8])
+def test_every_accepted_engine_count(engines):
+    result = foulard.run_stream(WORDS[:60 * 10 + 4], engines=engines)
+    assert [block.engine for block in result.blocks] == [n % engines for n in range(10)]
+    assert [block.index for block in result.blocks if block.reference] == [
+        n for n in range(10) if n % engines < 2]
+    assert not any(block.dropped for block in result.blocks)
+
+
+@pytest.mark.parametrize("engines", [3, 9])
+def test_engine_count_outside_range_is_refused(engines):
+    with pytest.raises(ValueError):
+        foulard.run_stream(WORDS[:64], engines=engines)
+
+
+def test_estimator_lag():
+    # an offset of 0.05 gives residual sums large enough to see every update
+    words = signal.data_words(60 * 20 + 4, 78, 0.05)
+    blocks = foulard.run_stream(words).blocks
+    sums = {block.index: block.residual_sum for block in blocks if block.reference}
+    assert all(abs(total) >= 1 << 12 for total in sums.values())
     assert all(block.ofs == 0 for block in blocks[:12])
-    assert blocks[12].ofs == (blocks[0].residual_sum >> 5) % 65536
-    assert blocks[13].ofs == (blocks[12].ofs + (blocks[1].residual_sum >> 5)) % 65536
-    assert blocks[19].ofs == blocks[13].ofs
+    assert blocks[12].ofs == (sums[0] >> 6) % 65536
+    assert blocks[13].ofs == (blocks[12].ofs + (sums[1] >> 6)) % 65536
+    assert blocks[15].ofs == blocks[14].ofs == blocks[13].ofs
+    assert blocks[16].ofs == (blocks[15].ofs + (sums[4] >> 6)) % 65536
+    assert blocks[17].ofs == (blocks[16].ofs + (sums[5] >> 6)) % 65536
+    assert blocks[19].ofs == blocks[17].ofs
 
 
 def test_estimator_updates():
     estimator = foulard.OffsetEstimator()
     registers = foulard.Registers()
+    assert registers.est_shift == 6
     estimator.report(0, 320)
     estimator.report(1, -1)
     assert estimator.publish(11, registers) == 0
-    assert estimator.publish(12, registers) == 10
-    assert estimator.publish(13, registers) == 9
+    assert estimator.publish(12, registers) == 5
+    assert estimator.publish(13, registers) == 4
     estimator.report(2, -320)
-    assert estimator.publish(20, foulard.Registers(est_shift=0)) == 65225
+    assert estimator.publish(20, foulard.Registers(est_shift=0)) == 65220
 
 
 def test_estimator_hold_discards_due_updates():
@@ -81,10 +104,17 @@ def test_single_engine_drops_every_other_block():
 
 def test_busy_engine_drops_and_pointer_moves_on():
     result = foulard.run_stream(WORDS[:60 * 12 + 4], unavailable={3, 8})
-    assert [block.engine for block in result.blocks] == [n % 8 for n in range(12)]
+    assert [block.engine for block in result.blocks] == [n % 4 for n in range(12)]
     assert [block.index for block in result.blocks if block.dropped] == [3, 8]
-    assert [block.index for block in result.blocks if block.reference] == [0, 1, 9]
+    assert [block.index for block in result.blocks if block.reference] == [0, 1, 4, 5, 9]
     assert len(result.fec) == 10 * 60
+
+
+def test_engine_three_off_leaves_three_in_turn():
+    result = foulard.run_stream(WORDS[:60 * 9 + 4], foulard.Registers(engine_en=0x07))
+    assert [block.engine for block in result.blocks] == [n % 3 for n in range(9)]
+    assert [block.index for block in result.blocks if block.reference] == [0, 1, 3, 4, 6, 7]
+    assert not any(block.dropped for block in result.blocks)
 
 
 def test_no_engine_enabled_drops_everything():
@@ -94,8 +124,10 @@ def test_no_engine_enabled_drops_everything():
 
 
 def test_engine_count_masks_enable_bits():
-    result = foulard.run_stream(WORDS[:60 * 8 + 4], engines=6)
+    result = foulard.run_stream(WORDS[:60 * 8 + 4], foulard.Registers(engine_en=0xFFFF), engines=6)
     assert [block.engine for block in result.blocks] == [0, 1, 2, 3, 4, 5, 0, 1]
+    result = foulard.run_stream(WORDS[:60 * 6 + 4], foulard.Registers(engine_en=0x30))
+    assert all(block.dropped and block.engine is None for block in result.blocks)
 
 
 def test_merger_order_and_block_seams():
