@@ -1,0 +1,112 @@
+# Simulation and equivalence checks
+
+# Keep the including Makefile's default goal
+verify_default_goal := $(.DEFAULT_GOAL)
+
+VERIFY := build/verify
+VERIFY_THREADS ?= 4
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+
+.PHONY: reset-xcheck reset-xcheck-bad equiv-synth equiv-synth-bad equiv-place scan-shift scan-shift-bad
+
+# Four-state simulation, every register and memory starting unknown
+simulate = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --timescale 1ns/1ps
+
+# Reset check on the RTL
+RESET_XCHECK_SOURCES := $(RTL) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv tb/reset_xcheck_tb.sv
+reset_xcheck = python3 scripts/reset_xcheck.py --sources $(RESET_XCHECK_SOURCES)
+reset_xcheck_sim = $(simulate) --top reset_xcheck_tb -G ENGINES=$(ENGINES)
+
+reset-xcheck:
+	$(reset_xcheck) --out $(VERIFY)/reset_xcheck -- $(reset_xcheck_sim)
+
+# The same on RTL whose result merger has lost a reset, which must fail
+reset-xcheck-bad:
+	$(reset_xcheck) --out $(VERIFY)/reset_xcheck_bad --patch tests/cases/reset_xcheck_bad.patch \
+	    --expect "fec_valid is unknown" -- $(reset_xcheck_sim)
+
+# Scan shift on the placed netlist, with the kit's cell models and no timing
+SCAN_SHIFT := $(VERIFY)/scan_shift
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+export_netlist = laypnr -threads $(VERIFY_THREADS) -exit
+scan_shift_sim = $(simulate) -nospecify --top scan_shift_tb $(SCAN_SHIFT)/cells.v $(MACRO_MODELS)
+
+# Take the chain table together with the netlist, so that both come from the same layout
+$(SCAN_SHIFT)/3_place.v: $(BUILD)/3_place.odb scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.tsv $(SCAN_SHIFT)/scan_chains.tsv
+	DEF=$(BUILD)/3_place.def NETLIST=$@ $(export_netlist) scripts/scan_shift.tcl > $(SCAN_SHIFT)/netlist.log 2>&1 \
+	    || { tail -20 $(SCAN_SHIFT)/netlist.log; exit 1; }
+	@sed -i "1i // Written by scripts/scan_shift.tcl from $(BUILD)/3_place.def" $@
+
+$(SCAN_SHIFT)/cells.v: scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py models --kit $(CELL_MODELS) --out $@
+
+$(SCAN_SHIFT)/chains.hex: $(SCAN_SHIFT)/3_place.v scripts/scan_shift.py
+	python3 scripts/scan_shift.py table --chains $(SCAN_SHIFT)/scan_chains.tsv --out $@
+
+scan-shift: $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chains.hex
+	python3 scripts/scan_shift.py run --log $(SCAN_SHIFT)/sim.log -- $(scan_shift_sim) $(SCAN_SHIFT)/3_place.v \
+	    tb/scan_shift_tb.sv +chains=$(SCAN_SHIFT)/chains.hex
+
+# The same on a copy of the netlist with two scan inputs of chain 7 swapped, which must fail on that chain
+scan-shift-bad: $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chains.hex
+	python3 tests/cases/scan_shift_bad.py $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/scan_chains.tsv $(SCAN_SHIFT)/bad.v
+	python3 scripts/scan_shift.py run --log $(SCAN_SHIFT)/sim_bad.log --expect "chain  7 " -- $(scan_shift_sim) \
+	    $(SCAN_SHIFT)/bad.v tb/scan_shift_tb.sv +chains=$(SCAN_SHIFT)/chains.hex
+
+# Word-level reference of the RTL, and the equivalence check
+reference = gatesyn ref --threads $(VERIFY_THREADS) --top $(DESIGN) -G ENGINES=$(ENGINES)
+equivalence = eqcheck --config
+EQUIV_BUDGET_S ?= 1800
+CLOCK_PORTS := core_clk fclk0 fclk1 fclk2 fclk3 ring_clk
+
+# Every flavour that placement may use, slow corner, macros last
+EQUIV_LIBERTY := $(foreach flavour,LVT SLVT,\
+    $(foreach group,INVBUF_$(flavour)_SS_nldm_220122 SIMPLE_$(flavour)_SS_nldm_211120 AO_$(flavour)_SS_nldm_211120 \
+        OA_$(flavour)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+comma := ,
+quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
+
+# Prove a netlist equal to the RTL, in a folder of its own
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
+# inputs in in/. Only exit 0 passes; exit 2 is no answer, which fails as well. A netlist with scan has scan_en
+# held at 0, and scan_out, which the RTL ties low, taken off both sides.
+# Arguments: folder, netlist, stages of its synthesis, exit wanted, "scan" for a netlist with scan
+define check_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(if $(5),python3 tools/eqcheck/remove_ports.py $(2) $(1)/in/netlist.v scan_out,cp $(2) $(1)/in/netlist.v)
+	cp -r $(3) $(1)/in/stages
+	$(reference) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(if $(5),--remove-port scan_out) \
+	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1 \
+	    || { cat $(1)/reference.log; exit 1; }
+	@{ echo "# Written by tools/verify.mk from tools/eqcheck/job.yaml.in"; \
+	    sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(call quoted,$(EQUIV_LIBERTY))|" \
+	    -e "s|@CLOCKS@|$(call quoted,$(CLOCK_PORTS))|" -e "s|@THREADS@|$(VERIFY_THREADS)|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck/job.yaml.in; } > $(1)/job.yaml
+	$(if $(5),@echo "constants: {scan_en: 0}" >> $(1)/job.yaml)
+	@echo "equivalence: $(2) against the RTL, $(EQUIV_BUDGET_S) s budget, log in $(1)/eqcheck.out"
+	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); $(equivalence) job.yaml > eqcheck.out 2>&1; code=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); grep -E "Found difference|Verdict" eqcheck.out | cut -c1-400; \
+	    echo "equivalence: exit $$code after $$seconds s" | tee result.txt; test $$code -eq $(4)
+endef
+
+equiv-synth: $(NETLIST)
+	$(call check_equivalence,$(VERIFY)/equiv_synth,$(NETLIST),$(dir $(NETLIST))stages,0)
+
+# The same on a copy of the netlist with one inverter made a buffer, which must be told apart
+equiv-synth-bad: $(NETLIST)
+	@mkdir -p $(VERIFY)
+	python3 tests/cases/equiv_synth_bad.py $(NETLIST) $(VERIFY)/equiv_synth_bad.v
+	$(call check_equivalence,$(VERIFY)/equiv_synth_bad,$(VERIFY)/equiv_synth_bad.v,$(dir $(NETLIST))stages,1)
+
+# The placed netlist, with its scan chains and repair buffers
+equiv-place: $(SCAN_SHIFT)/3_place.v
+	$(call check_equivalence,$(VERIFY)/equiv_place,$<,$(dir $(NETLIST))stages,0,scan)
+
+.DEFAULT_GOAL := $(verify_default_goal)
