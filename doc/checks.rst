@@ -1,0 +1,316 @@
+Foulard-HDM reset, scan and equivalence checks
+==============================================
+
+The block powers up in an unknown state and leaves it only through its
+synchronous resets. Its 32 scan chains shift on six clocks and exist only in
+the layout, since they are stitched after placement. The testbench and the
+sign-off command simulate in two states and do not trace scan chains, so
+three checks of the project's own cover these points:
+
+- a four-state simulation of the RTL from reset, in which no control
+  output may be unknown once the reset has acted,
+- a formal equivalence check of the synthesized netlist, and of the placed
+  netlist with its scan chains, against the RTL,
+- a scan shift simulation of the placed netlist through every chain.
+
+Each has a make target, and each has a second target that runs it on a
+deliberately broken input and passes only if the check fails there for the
+stated reason. The tool command lines and options are in
+``tools/verify.mk``, and every output goes to ``build/verify/``.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Checks
+     - Run time
+   * - ``reset-xcheck``
+     - RTL
+     - the RTL from an unknown state through both resets
+     - 1 s
+   * - ``reset-xcheck-bad``
+     - RTL
+     - the same on a copy with ``tests/cases/reset_xcheck_bad.patch``
+       applied, which must fail
+     - 1 s
+   * - ``equiv-synth``
+     - synthesized netlist
+     - the synthesized netlist against the RTL
+     - 45 s
+   * - ``equiv-synth-bad``
+     - synthesized netlist
+     - a copy of that netlist with one inverter made a buffer, which must
+       be found unequal
+     - 3 min
+   * - ``equiv-place``
+     - placed design
+     - the placed netlist, scan and repair buffers included, against the
+       RTL
+     - 45 s
+   * - ``scan-shift``
+     - placed design
+     - a shift through all 32 chains of the placed netlist
+     - 4 s
+   * - ``scan-shift-bad``
+     - placed design
+     - a copy of the placed netlist with two scan inputs of chain 7
+       swapped, which must fail on chain 7
+     - 3 s
+
+A target first builds what it needs, so that ``make scan-shift`` runs the
+flow up to placement if the placed design is out of date. To run the three
+checks and their failing counterparts:
+
+.. code-block:: text
+
+   make reset-xcheck equiv-synth equiv-place scan-shift
+   make reset-xcheck-bad equiv-synth-bad scan-shift-bad
+
+Each target prints its progress and ends with a pass or a failure. A check
+that cannot run (a missing netlist, a simulator error, a time-out) fails.
+The targets use at most 4 threads (``VERIFY_THREADS``) and take the engine
+count from ``ENGINES``, like the flow.
+
+Reset simulation
+----------------
+
+The testbench ``tb/reset_xcheck_tb.sv`` simulates the RTL in four states,
+with every register and every memory starting unknown. The macros use the
+project's own models in ``rtl/macros/`` and the clock gate cell the model in
+``tb/cells/``. The testbench drives the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Stimulus
+   * - ``core_clk``
+     - 0.7407 ns from 0.21 ns
+   * - ``fclk0`` to ``fclk3``
+     - ``8 / ENGINES`` x 0.8 ns (1.6 ns as built), from 0.05, 0.47, 0.96 and
+       1.31 ns, so every lane has its own phase
+   * - ``ring_clk``
+     - 10 ns from 3.7 ns
+   * - ``ring_rst_n``
+     - low from time zero for 7 ring cycles
+   * - ``core_rst_n``
+     - low from time zero for 241 core cycles, released after the ring
+       reset
+   * - ``adc0_data`` to ``adc3_data``
+     - zero words until the lanes have left reset, then 12 periods of the
+       training pattern, then random samples, each word changed at the
+       falling edge of the lane's own fclk
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - register reads for node 0, changed at the falling edge of
+       ``ring_clk``
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - 0
+
+The fclks run through the whole reset, since each lane's write side is
+reset by a request and acknowledge on its own clock. The run then goes
+through these steps:
+
+1. It reads ``STATUS`` over the ring while the core is still in reset.
+2. After the core reset it reads ``STATUS`` until ``LANE_RESET`` is 0,
+   and then reads every register once.
+3. It starts the training pattern, reads ``STATUS`` until ``ALIGNED`` and
+   ``STARTED`` are set, and runs until 120 soft-symbol words have left the
+   block.
+
+The checks start 8 core cycles and 2 ring cycles after time zero, once the
+reset has acted, and run to the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sampled
+   * - ``fec_valid`` and ``ter_valid`` are never unknown
+     - every falling edge of ``core_clk``
+   * - ``fec_valid`` and ``ter_valid`` are 0 while ``core_rst_n`` is low
+     - every falling edge of ``core_clk``
+   * - ``fec_data`` has no unknown bit while ``fec_valid`` is 1, and
+       ``ter_word`` none while ``ter_valid`` is 1
+     - every falling edge of ``core_clk``
+   * - ``ring_out_valid`` is never unknown, and ``ring_out_flit`` has no
+       unknown bit while ``ring_out_valid`` is 1
+     - every falling edge of ``ring_clk``
+   * - every read is answered within 40 ring cycles, with no unknown bit
+       in the response
+     - each read
+   * - ``fec_valid`` and ``ring_out_valid`` are unknown before the first
+       clock edge, which shows that the simulation did start unknown
+     - once
+
+The run ends with ``RESET XCHECK PASS``, or stops after the tenth failure
+with ``RESET XCHECK FAIL``.
+
+Equivalence
+-----------
+
+The equivalence checker proves a netlist equal to a word-level reference
+that synthesis writes from the RTL, with the macros compared at their pins.
+Every clock port is named to it (``core_clk``, ``fclk0`` to ``fclk3`` and
+``ring_clk``). Because the design has several clocks, its rule against
+glitches on clocks, resets and crossings is turned off, so glitches and
+clock-domain crossings are not judged here (the sign-off command checks the
+crossings). Registers may be merged or copied, and the RTL is taken to
+power up in whatever state serves.
+
+``equiv-place`` compares the netlist that ``scan-shift`` writes from the
+placed DEF. It holds ``scan_en`` at 0 and takes ``scan_out``, which the RTL
+ties low, off both designs. The stages that synthesis keeps beside its
+netlist guide the search in both targets. The budget is 1800 s
+(``EQUIV_BUDGET_S``). Only a proof passes: a difference fails, and so does
+a run that ends without an answer.
+
+Scan shift
+----------
+
+``scan-shift`` writes the placed design as a Verilog netlist
+(``scripts/scan_shift.tcl``), and simulates it with the PDK's cell models
+without timing. The models come from the platform's RVT Verilog, renamed
+for the LVT and SLVT cells that the layout uses
+(``scripts/scan_shift.py models``). The chain lengths come from
+``scan_chains.tsv`` of the scan stage.
+
+The testbench ``tb/scan_shift_tb.sv`` holds ``scan_mode`` and ``scan_en`` at
+1 and the resets inactive. It shifts one clock domain at a time at 100 MHz,
+with every other clock stopped: ``fclk0`` to ``fclk3`` (chains 0 to 3), then
+``ring_clk`` (chain 4), then ``core_clk`` (chains 5 to 31). A flop of a
+chain that sits on another domain's clock therefore holds still and breaks
+its chain. Each domain gets its longest chain's length plus 100 shifts.
+
+Each chain gets its own pseudo-random pattern on ``scan_in``, changed at the
+falling edge of its clock. Every scan flop has only an inverted output, so
+a chain of length L shows at ``scan_out`` the pattern delayed by L shifts
+and inverted when L is odd. At every falling edge the testbench checks:
+
+- before L shifts, that ``scan_out`` is still unknown (a chain that is too
+  short shows a known bit early),
+- from L shifts on, that ``scan_out`` equals the pattern bit of L shifts
+  before, inverted for odd L.
+
+A chain passes with at least 100 bits checked, no wrong bit and no early
+bit. The run prints one line for each chain and ends with
+``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``. In a run by hand on a copy of
+the netlist with one flop of chain 7 moved to ``ring_clk``, chain 7 failed
+with all 101 bits unknown.
+
+Results
+-------
+
+The checks were run at four engines, on the RTL, the synthesized netlist
+of 73,306 cells and the placed design of 88,310 instances with 17,941 scan
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``reset-xcheck``
+     - pass, with the core outputs checked over 2194 cycles (131
+       soft-symbol words, 6 timing-error words) and the ring outputs over
+       161 cycles (16 responses)
+     - under 1 s
+   * - ``equiv-synth``
+     - pass, proved equal, 20 macros compared at their pins
+     - 41 s
+   * - ``equiv-place``
+     - pass, proved equal with ``scan_en`` at 0
+     - 41 s
+   * - ``scan-shift``
+     - pass, with 101 or 102 bits checked on each chain and none wrong or
+       early.
+       Chains 0 to 3 hold 890 flops, chain 4 holds 74 and chains 5 to 31
+       hold 529 or 530.
+     - 4 s
+
+The reset run read these values after the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read
+   * - ``ENGINE_EN``
+     - 0x000F
+   * - ``LMS_STEP``
+     - 0x0001
+   * - ``ENV_MID``
+     - 0x0168
+   * - ``RING_TARGET``
+     - 0x00D8
+   * - ``EST_CTRL``
+     - 0x0006
+   * - ``OFS``, ``STATUS``, ``DROP_COUNT``, ``ENGINE_IDLE``
+     - 0x0000
+
+``STATUS`` read 0x0030 (``ALIGNED`` and ``STARTED``) after training. The
+read during the core reset was answered with status 01.
+
+Deliberate failures
+-------------------
+
+Each check was seen to fail on a bad input.
+
+``reset-xcheck-bad`` applies ``tests/cases/reset_xcheck_bad.patch`` to a
+copy of the RTL. The patch removes the reset of the result merger's
+``reading`` flag, so that the merger's read request stays unknown. The run
+stopped at the tenth failure, the first 5 ns after the core reset ended:
+
+.. code-block:: text
+
+   reset_xcheck: 178.180 ns: core reset released after 241 cycles
+   reset_xcheck: 183.360 ns: FAIL fec_valid is unknown
+   reset_xcheck: 184.100 ns: FAIL fec_valid is unknown
+   ...
+   RESET XCHECK FAIL, stopped after 10 errors
+
+``equiv-synth-bad`` turns the inverter that drives ``fec_data[11]`` into a
+buffer (``tests/cases/equiv_synth_bad.py``). The checker found the
+difference at ``fec_data[11]`` and ended unequal after 154 s. The
+checker's own lines of these runs are kept in ``tools/eqcheck/``.
+
+``scan-shift-bad`` swaps the scan inputs of positions 100 and 200 of
+chain 7 (``tests/cases/scan_shift_bad.py``). Flops 100 to 199 then form a
+closed loop and the chain is 100 flops short:
+
+.. code-block:: text
+
+   scan_shift: chain 7 gives 1 after 430 shifts, before its first bit can arrive
+   scan_shift: chain 7 gives 0 after 531 shifts, expected 1
+   scan_shift: chain  7 on core_clk length  530: 101 bits checked, 58 wrong, 100 early, FAIL
+   SCAN SHIFT FAIL, 1 chains
+
+Limits
+------
+
+The reset simulation runs the RTL, where an ``if`` on an unknown condition
+takes its ``else`` branch and a ``case`` on an unknown value takes its
+``default``, so an unknown state can be hidden where the netlist would show
+it. It covers one power-up with both resets long. The short and mid-traffic
+resets are covered by the testbench runs ``core_reset_short``,
+``core_reset_long`` and ``ring_reset``.
+
+The same testbench was run once by hand on the synthesized netlist, and
+``fec_valid`` and ``ter_valid`` became unknown 17 cycles after the core
+reset. The state of each lane's reset handshake (``u_laneK.state`` in
+``lane_fifo``) has no reset value. In the RTL an unknown state falls to the
+``default`` item, which is ``DRAIN``, while the gates keep it unknown, and
+the lane read sides behind it stay unknown too. The netlist check is
+therefore not part of ``reset-xcheck``. The sign-off gate simulation starts
+from random and all-ones states, where the handshake state is known.
+
+The scan simulation has no timing, so hold on the shift paths rests on the
+sign-off timing checks in ``shift``. It tests shifting only, not capture.
+
+The flow ends at placement for now, so the last netlist that is proved
+equal to the RTL is the placed one. A routed netlist can be checked the same
+way as ``equiv-place`` does.

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation of foulard_hdm."""
+
+import argparse
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+SHOWN_FAILURES = 10
+
+
+def say(text):
+    print(f"reset_xcheck: {text}", flush=True)
+
+
+def sources_for(args, out):
+    """List the sources, taking the RTL from a patched copy when a patch is given."""
+    if args.patch is None:
+        return args.sources
+    copy = out / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree("rtl", copy)
+    result = subprocess.run(["patch", "-p1", "-d", str(out), "-i", str(Path(args.patch).resolve())],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"reset_xcheck: {args.patch} does not apply:\n{result.stdout}{result.stderr}")
+    say(f"applied {args.patch} to a copy of the RTL in {copy}")
+    return [str(out / source) if source.startswith("rtl/") else source for source in args.sources]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--patch", help="apply this patch to a copy of the RTL first")
+    parser.add_argument("--expect", help="text of a failure that the run must show")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds before the simulation is stopped")
+    parser.add_argument("--sources", nargs="+", required=True)
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    file_list = out / "files.f"
+    sources = sources_for(args, out)
+    file_list.write_text("// Written by scripts/reset_xcheck.py\n" + "".join(f"{source}\n" for source in sources))
+
+    # Run the simulation, showing the testbench's progress and the first failures
+    log_path = out / "sim.log"
+    say(f"running {' '.join(command[:2])} ..., log in {log_path}")
+    start = time.monotonic()
+    lines = []
+    failures = 0
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command + ["-f", str(file_list)], stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+        timer = threading.Timer(args.timeout, process.kill)
+        timer.start()
+        for line in process.stdout:
+            log.write(line)
+            lines.append(line.rstrip("\n"))
+            if " FAIL " in line:
+                failures += 1
+                if failures > SHOWN_FAILURES:
+                    continue
+            if line.startswith("reset_xcheck:") or "RESET XCHECK" in line:
+                print(line, end="", flush=True)
+        code = process.wait()
+        timer.cancel()
+    seconds = time.monotonic() - start
+    if seconds >= args.timeout:
+        say(f"stopped after {args.timeout} s")
+    say(f"simulation ended with exit {code} after {seconds:.0f} s, {failures} failures")
+
+    passed = code == 0 and "RESET XCHECK PASS" in lines and failures == 0
+    if args.expect is None:
+        if not passed:
+            raise SystemExit("reset_xcheck: FAIL")
+        say("PASS")
+        return
+
+    # A deliberately bad design must fail, and for the stated reason
+    first = next((line for line in lines if args.expect in line and " FAIL " in line), None)
+    if passed or first is None:
+        raise SystemExit(f"reset_xcheck: the bad design was not caught on '{args.expect}'")
+    say(f"the bad design fails as expected: {first}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
