@@ -4,10 +4,14 @@ include = "signoff/foulard_hdm.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout judged; -D layout=... points a partial run at an earlier stage
+[vars]
+layout = "build/foulard_hdm/final/foulard_hdm"
+
 [files]
 synth = "build/foulard_hdm/synth/foulard_hdm.v"
-def = "build/foulard_hdm/final/foulard_hdm.def"
-gds = "build/foulard_hdm/final/foulard_hdm.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # Modes: the functional mode first, since it is the main one
 
@@ -36,3 +40,49 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched after the floorplan"
+
+# Throughput at the line rate of the four engines built: 5 / 1.35 = 3.704 soft symbols a cycle
+
+[[goal]]
+figure = "bench_soft_symbols_per_cycle"
+min = 3.70
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_gray"]
+reason = "each lane's Gray-coded FIFO write pointer, read by the core through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.request_q", "u_lane*.u_request_sync.stage*_q"]
+reason = "the lane reset request and its acknowledge, levels held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_toggle", "u_bridge.response_toggle"]
+reason = "the ring bridge's request and response toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.ring_reset_q"]
+reason = "the ring reset, synchronized into the core half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.entry"]
+to = ["u_lane*.head_data", "u_lane*.head_filler", "u_lane*.head_marker"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_write", "u_ring.access_wdata", "u_ring.access_address"]
+to = ["u_bridge.core_access_write", "u_bridge.core_access_wdata", "u_bridge.core_access_address"]
+reason = "the ring request, held until the core has answered, taken when the request toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_data", "u_bridge.response_status"]
+to = ["u_ring.ring_out_flit"]
+reason = "the core's response, held until the ring node has sent it, taken when the response toggle arrives"
