@@ -86,3 +86,10 @@ scheme = "qualified"
 from = ["u_bridge.response_data", "u_bridge.response_status"]
 to = ["u_ring.ring_out_flit"]
 reason = "the core's response, held until the ring node has sent it, taken when the response toggle arrives"
+
+# Netlist structure
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the port is kept for the chip's test controller; no cell needs it, since every domain shifts on its own clock with no test mux and every reset is synchronous"
