@@ -17,9 +17,46 @@ degrees), and bit 2 the ring of the symbol (1 for the outer ring). The outer
 ring has an amplitude of 24 ADC codes and the inner of 12, so the envelope
 at the FFE is about 576 and 144 and the register defaults (``ENV_MID`` 360,
 ``RING_TARGET`` 216) suit it. The symbols are shaped with a raised-cosine
-pulse, rotated by the carrier frequency offset, split over the two
-polarizations by a fixed Jones rotation, placed on the IF at fs/4 and
-quantized to 6 bits. The case generator states its own parameters.
+pulse and pass a fixed linear channel, which adds to the waveform a copy
+advanced by one symbol (pre-cursor) and a copy delayed by one symbol
+(post-cursor), each scaled by a complex gain. The result is rotated by the
+carrier frequency offset, split over the two polarizations by a fixed Jones
+rotation and placed on the IF at fs/4. Gaussian noise is added to every ADC
+sample before it is rounded and clipped to 6 bits. The noise generator is
+seeded by the case, so every case is repeatable.
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Channel
+     - Pre-cursor
+     - Post-cursor
+     - Noise (ADC codes rms)
+     - Cases
+   * - strong
+     - 0.15 exp(-0.8j)
+     - 0.25 exp(+0.4j)
+     - 1.0
+     - ``workload``, ``core_reset``, ``engine_off``, ``overrun``,
+       ``engine_off_reset``
+   * - mild
+     - 0.04 exp(-0.8j)
+     - 0.08 exp(+0.4j)
+     - 1.0
+     - ``offset_pos``, ``offset_neg``, ``offset_drift``
+
+The strong channel is chosen so that the equalizer changes the result. In
+the ``workload`` case a quarter of the soft symbols differ between
+``LMS_STEP`` 1 and 0, the taps leave their reset values within a few blocks
+(``b1`` near -50), and the soft symbols change when the FFE taps, the DFE
+taps or the taps carried from the previous block are replaced. The ring
+decisions stay mostly right (about 3% wrong after adaptation). The offset
+cases take the mild channel, because acquisition from zero at 0.12 of the
+symbol rate has under 2 degrees of margin and the strong channel's phase
+noise stalls it. The runs with drops hold the reset taps (``LMS_STEP`` 0),
+so there the channel spreads the equalizer output across the LLR thresholds
+while ``b1`` and ``b2`` stay 0. The model description (doc/model.rst) gives
+the figures for every case.
 
 Before the data, every case starts with at least 8 periods of the training
 pattern (one marker and seven fillers on every lane).

@@ -19,6 +19,7 @@ class Segment:
     offset_start: float = 0.0
     offset_end: float = None
     with_drops: bool = False
+    channel: signal.Channel = signal.STRONG
 
 
 @dataclass
@@ -33,9 +34,9 @@ ENGINE_OFF = Segment(4001, 40, with_drops=True)
 CASES = [
     Case("workload", [Segment(1001, 36)]),
     Case("core_reset", [Segment(2001, 12), Segment(2002, 8)]),
-    Case("offset_pos", [Segment(3001, 120, 0.12)]),
-    Case("offset_neg", [Segment(3002, 120, -0.12)]),
-    Case("offset_drift", [Segment(3003, 120, 0.12, -0.12)]),
+    Case("offset_pos", [Segment(3001, 120, 0.12, channel=signal.MILD)]),
+    Case("offset_neg", [Segment(3002, 120, -0.12, channel=signal.MILD)]),
+    Case("offset_drift", [Segment(3003, 120, 0.12, -0.12, channel=signal.MILD)]),
     Case("engine_off", [ENGINE_OFF]),
     Case("overrun", [Segment(4002, 40, with_drops=True)]),
     Case("engine_off_reset", [ENGINE_OFF, Segment(4003, 8)]),
@@ -55,7 +56,8 @@ def data_word_count(blocks):
 
 def write_segment(folder, index, segment):
     offset_end = segment.offset_start if segment.offset_end is None else segment.offset_end
-    words = signal.data_words(data_word_count(segment.blocks), segment.seed, segment.offset_start, offset_end)
+    words = signal.data_words(data_word_count(segment.blocks), segment.seed, segment.offset_start, offset_end,
+                              segment.channel)
     stream = foulard.training_words(8) + words
     lanes = [[word[lane] for word in stream] for lane in range(foulard.LANES)]
     assert foulard.align_lanes(lanes) == words
@@ -82,6 +84,10 @@ def offset_text(segment):
     return f"{segment.offset_start:+.2f} to {segment.offset_end:+.2f}"
 
 
+def channel_name(channel):
+    return next(name for name, known in signal.CHANNELS.items() if known == channel)
+
+
 def write_readme(folder, rows):
     table = [
         ".. list-table::",
@@ -91,6 +97,7 @@ def write_readme(folder, rows):
         "     - Segment",
         "     - Seed",
         "     - Offset (symbol rate)",
+        "     - Channel",
         "     - Blocks",
         "     - Entries",
     ]
@@ -101,6 +108,7 @@ def write_readme(folder, rows):
             f"     - {index}",
             f"     - {segment.seed}",
             f"     - {offset_text(segment)}",
+            f"     - {channel_name(segment.channel)}",
             f"     - {segment.blocks}",
             f"     - {entries}",
         ]
@@ -109,8 +117,8 @@ def write_readme(folder, rows):
         "==========",
         "",
         f"Every case folder below is written by ``{COMMAND}``, run from",
-        "the top of the repository. Do not edit its files by hand. The signal",
-        "and the model behind them are described in doc/model.rst.",
+        "the top of the repository. Do not edit its files by hand. The signal,",
+        "its channels and the model behind them are described in doc/model.rst.",
         "",
         "Each segment starts with 8 periods of the training pattern, followed by",
         "the data words of the listed number of blocks (60 words a block and 4",

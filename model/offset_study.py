@@ -19,10 +19,10 @@ def estimate(ofs):
     return (ofs - 65536 if ofs >= 32768 else ofs) / 65536
 
 
-def run(name, blocks, engines=foulard.ENGINES):
+def run(name, blocks, engines=foulard.ENGINES, channel=signal.MILD):
     start, end = SCENARIOS[name]
     word_count = foulard.BLOCK_STRIDE * blocks + foulard.BLOCK_WORDS - foulard.BLOCK_STRIDE
-    words = signal.data_words(word_count, SEEDS[name], start, end)
+    words = signal.data_words(word_count, SEEDS[name], start, end, channel)
     result = foulard.run_stream(words, foulard.Registers(), engines)
 
     # compare each block's offset with the true one at its centre
@@ -56,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the offset estimator over long streams.")
     parser.add_argument("--blocks", type=int, default=320)
     parser.add_argument("--engines", type=int, default=foulard.ENGINES)
+    parser.add_argument("--channel", choices=list(signal.CHANNELS), default="mild")
     parser.add_argument("--every", type=int, default=8, help="print every this many blocks")
     parser.add_argument("--offset", help="an own scenario, START or START,END in symbol rates")
     parser.add_argument("scenarios", nargs="*", default=list(SCENARIOS))
@@ -71,9 +72,10 @@ def main():
     summaries = []
     for name in arguments.scenarios:
         began = time.time()
-        print(f"scenario {name}: {arguments.blocks} blocks, {arguments.engines} engines, offset "
-              f"{SCENARIOS[name][0]:+.3f} to {SCENARIOS[name][1]:+.3f} of the symbol rate", flush=True)
-        rows = run(name, arguments.blocks, arguments.engines)
+        print(f"scenario {name}: {arguments.blocks} blocks, {arguments.engines} engines, {arguments.channel} "
+              f"channel, offset {SCENARIOS[name][0]:+.3f} to {SCENARIOS[name][1]:+.3f} of the symbol rate",
+              flush=True)
+        rows = run(name, arguments.blocks, arguments.engines, signal.CHANNELS[arguments.channel])
         print("  block      true  estimate     error")
         for index, true, published in rows:
             if index % arguments.every == 0 or index == len(rows) - 1:

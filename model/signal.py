@@ -1,6 +1,8 @@
 """Foulard-HDM test signal"""
 
+import cmath
 import random
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -17,6 +19,24 @@ PULSE_HALF_SPAN = 8
 # channel
 JONES_ANGLE = 0.7
 JONES_PHASE = 1.1
+
+
+@dataclass(frozen=True)
+class Channel:
+    precursor: complex
+    postcursor: complex
+    noise: float
+
+
+# The strong channel gives the equalizer work. The offset cases get the mild
+# one, because acquisition at 0.12 of the symbol rate has under 2 degrees of
+# margin and the strong channel's phase noise stalls it.
+STRONG = Channel(0.15 * cmath.exp(-0.8j), 0.25 * cmath.exp(0.4j), 1.0)
+MILD = Channel(0.04 * cmath.exp(-0.8j), 0.08 * cmath.exp(0.4j), 1.0)
+CHANNELS = {"strong": STRONG, "mild": MILD, "none": None}
+
+# Seeds of the noise lie this far above the seeds of the symbols.
+NOISE_SEED = 1 << 20
 
 # The on-time sample of symbol k leaves the half-band filter as complex
 # sample 2k, which the filter centres on ADC sample 4k - 3.
@@ -66,7 +86,29 @@ def offset_phase(sample_count, margin, offset_start, offset_end):
     return 2.0 * np.pi * turns
 
 
-def adc_samples(word_count, seed, offset_start=0.0, offset_end=None):
+def apply_channel(baseband, channel):
+    """Add one symbol of pre-cursor and one of post-cursor to the waveform."""
+    if channel is None:
+        return baseband
+    shifted = np.zeros_like(baseband)
+    shifted[SAMPLES_PER_SYMBOL:] = baseband[:-SAMPLES_PER_SYMBOL]
+    result = baseband + channel.postcursor * shifted
+    shifted = np.zeros_like(baseband)
+    shifted[:-SAMPLES_PER_SYMBOL] = baseband[SAMPLES_PER_SYMBOL:]
+    return result + channel.precursor * shifted
+
+
+def adc_noise(sample_count, seed, channel):
+    """Return the noise of polarizations X and Y, one row a sample."""
+    if channel is None or not channel.noise:
+        return np.zeros((sample_count, 2))
+
+    # Draw X and Y in turn, so that a shorter stream is a prefix of a longer one.
+    generator = random.Random(NOISE_SEED + seed)
+    return np.array([generator.gauss(0.0, channel.noise) for _ in range(2 * sample_count)]).reshape(sample_count, 2)
+
+
+def adc_samples(word_count, seed, offset_start=0.0, offset_end=None, channel=None):
     """Return the 6-bit ADC samples of polarizations X and Y for word_count data words."""
     if offset_end is None:
         offset_end = offset_start
@@ -83,6 +125,7 @@ def adc_samples(word_count, seed, offset_start=0.0, offset_end=None):
     impulses[positions[inside]] = values[inside]
     taps = raised_cosine(np.arange(-span, span + 1, dtype=float))
     baseband = np.convolve(impulses, taps)[span:span + impulses.size]
+    baseband = apply_channel(baseband, channel)
 
     # rotate by the offset and split over the polarizations
     baseband *= np.exp(1j * offset_phase(sample_count, margin, offset_start, offset_end))
@@ -90,17 +133,19 @@ def adc_samples(word_count, seed, offset_start=0.0, offset_end=None):
     x_field = np.cos(JONES_ANGLE) * baseband
     y_field = np.sin(JONES_ANGLE) * np.exp(1j * JONES_PHASE) * baseband
 
-    # place on the fs/4 IF and quantize
+    # place on the fs/4 IF, add noise and quantize
     quarter = np.arange(sample_count) % 4
+    noise = adc_noise(sample_count, seed, channel)
     streams = []
-    for polarization in (x_field, y_field):
+    for index, polarization in enumerate((x_field, y_field)):
         real = np.choose(quarter, [polarization.real, -polarization.imag, -polarization.real, polarization.imag])
+        real = real + noise[:, index]
         streams.append(np.clip(np.rint(real), -32, 31).astype(int).tolist())
     return streams
 
 
-def data_words(word_count, seed, offset_start=0.0, offset_end=None):
-    x_stream, y_stream = adc_samples(word_count, seed, offset_start, offset_end)
+def data_words(word_count, seed, offset_start=0.0, offset_end=None, channel=None):
+    x_stream, y_stream = adc_samples(word_count, seed, offset_start, offset_end, channel)
     words = []
     for w in range(word_count):
         lanes = []
@@ -112,6 +157,6 @@ def data_words(word_count, seed, offset_start=0.0, offset_end=None):
     return words
 
 
-def adc_stream(word_count, seed, offset_start=0.0, offset_end=None, training_periods=8):
+def adc_stream(word_count, seed, offset_start=0.0, offset_end=None, channel=None, training_periods=8):
     """Return the lane words of a whole case, training first."""
-    return foulard.training_words(training_periods) + data_words(word_count, seed, offset_start, offset_end)
+    return foulard.training_words(training_periods) + data_words(word_count, seed, offset_start, offset_end, channel)

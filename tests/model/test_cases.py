@@ -4,7 +4,7 @@ import pathlib
 
 import pytest
 
-from model import foulard, gen_cases
+from model import foulard, gen_cases, signal
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
 DIGITS = {"adc": 96, "fec": 16, "ter": 4, "blocks": 16}
@@ -35,8 +35,7 @@ def test_case_files(case):
         assert listed == sorted(f"seg{index}_{kind}.hex" for kind in expected)
 
 
-# Segment 0 of core_reset hardly depends on the engine count, so offset_pos
-# is regenerated too: its soft symbols follow every estimator update.
+# regenerate one case of each channel
 @pytest.mark.parametrize("name", ["core_reset", "offset_pos"])
 def test_cases_are_current(tmp_path, name):
     case = next(case for case in gen_cases.CASES if case.name == name)
@@ -56,3 +55,9 @@ def test_engine_off_reset_replays_engine_off():
 
 def test_readme_names_the_command():
     assert gen_cases.COMMAND in (CASES / "README.rst").read_text()
+
+
+def test_only_the_offset_cases_take_the_mild_channel():
+    for case in gen_cases.CASES:
+        expected = signal.MILD if case.name.startswith("offset_") else signal.STRONG
+        assert all(segment.channel == expected for segment in case.segments), case.name
