@@ -6,7 +6,7 @@ set constraints [lindex $argv 2]
 set sources [lrange $argv 3 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-set_thread_count 6
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # Read the slow corner, cells first since they set the units
 foreach group {INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120} {
