@@ -1,7 +1,7 @@
 # Foulard-HDM build
 
 DESIGN := foulard_hdm
-ENGINES ?= 8
+ENGINES ?= 4
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,6 +12,7 @@ FUNC_SDC := constraints/func.sdc
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 include tools/flow.mk
+include tools/verify.mk
 
 .PHONY: synth floorplan scan place picture early check-floorplan bench cases FORCE
 .DELETE_ON_ERROR:
@@ -62,17 +63,91 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	    || { tail -20 $(BUILD)/3_place.log; exit 1; }
 	@cat $(BUILD)/3_place.timing.txt
 
+# Layout stages after placement
+FINAL := $(BUILD)/final
+
+.PHONY: cts groute droute final early-synth check-floorplan-routed check-floorplan-bad check-flow check-flow-bad ci-flow
+cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_groute.odb
+droute: $(BUILD)/6_droute.odb
+final: $(FINAL)/$(DESIGN).gds
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call content_stamp,$(BUILD)/3_place.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl flow/report.tcl)
+
+$(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$(BUILD)/4_cts.odb $(FUNC_SDC) flow/settings.tcl flow/global_route.tcl flow/report.tcl)
+
+$(STAMPS)/droute: $(BUILD)/5_groute.odb FORCE
+	$(call content_stamp,$(BUILD)/5_groute.odb $(FUNC_SDC) flow/settings.tcl flow/detail_route.tcl flow/report.tcl)
+
+$(STAMPS)/final: $(BUILD)/6_droute.odb FORCE
+	$(call content_stamp,$(BUILD)/6_droute.odb flow/settings.tcl flow/final.tcl)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	OUT_DIR=$(BUILD) SDC=$(FUNC_SDC) $(layout) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
+	    || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	@cat $(BUILD)/4_cts.timing.txt $(BUILD)/4_cts.clocks.txt
+
+$(BUILD)/5_groute.odb: $(STAMPS)/groute
+	OUT_DIR=$(BUILD) SDC=$(FUNC_SDC) $(layout) flow/global_route.tcl > $(BUILD)/5_groute.log 2>&1 \
+	    || { tail -20 $(BUILD)/5_groute.log; exit 1; }
+	@cat $(BUILD)/5_groute.timing.txt $(BUILD)/5_groute.clocks.txt
+
+$(BUILD)/6_droute.odb: $(STAMPS)/droute
+	OUT_DIR=$(BUILD) SDC=$(FUNC_SDC) $(layout) flow/detail_route.tcl > $(BUILD)/6_droute.log 2>&1 \
+	    || { tail -20 $(BUILD)/6_droute.log; exit 1; }
+	@cat $(BUILD)/6_droute.timing.txt $(BUILD)/6_droute.clocks.txt $(BUILD)/6_droute.checks.txt
+
+# Fillers, final DEF and netlist, then the GDS merged from the cells' layouts
+$(FINAL)/$(DESIGN).def: $(STAMPS)/final
+	@mkdir -p $(@D)
+	OUT_DIR=$(BUILD) FINAL_DIR=$(FINAL) SDC=$(FUNC_SDC) $(layout) flow/final.tcl > $(BUILD)/7_final.log 2>&1 \
+	    || { tail -20 $(BUILD)/7_final.log; exit 1; }
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	    > $(BUILD)/7_gds.log 2>&1 || { tail -20 $(BUILD)/7_gds.log; exit 1; }
+
+# Pictures of saved stages
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
-	DEF=$(BUILD)/$*.def IMAGE=$@ RESOLUTION=0.15 $(open_layout) flow/picture.tcl > $(BUILD)/$*.png.log 2>&1
+	DEF=$(BUILD)/$*.def IMAGE=$@ RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(BUILD)/$*.png.log 2>&1
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/early
 
+# Constraints on the synthesized netlist
+early-synth: $(NETLIST)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(NETLIST) --out $(BUILD)/early_synth
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --chains $(BUILD)/scan_chains.tsv \
 	    --settings flow/settings.tcl
+
+# The same targets on the routed layout, whose wires must keep out of the M7 bands too
+check-floorplan-routed: $(BUILD)/6_droute.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_droute.def --chains $(BUILD)/scan_chains.tsv \
+	    --settings flow/settings.tcl
+
+# The floorplan check on a spoiled copy, which must fail
+check-floorplan-bad: $(BUILD)/3_place.odb
+	python3 tests/cases/check_floorplan_bad.py
+
+# Routed layout against its checks, slack and router markers, less what signoff/pending lists
+check-flow: $(BUILD)/6_droute.odb
+	python3 scripts/check_flow.py --stage $(BUILD)/6_droute --pending signoff/pending
+
+# The same check on spoiled reports, which must fail
+check-flow-bad: $(BUILD)/6_droute.odb
+	python3 tests/cases/check_flow_bad.py
+
+# Continuous integration: the flow through detailed routing and its checks
+ci-flow: $(BUILD)/6_droute.odb
+	$(MAKE) --no-print-directory check-flow check-flow-bad check-floorplan check-floorplan-routed check-floorplan-bad \
+	    early early-synth
 
 bench:
 

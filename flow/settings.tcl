@@ -15,22 +15,29 @@ foreach flavour {LVT SLVT} {
     lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
 lappend slow_libs $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
-set threads 6
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # Floorplan
 set utilization 0.62
 set aspect 1.5
 set core_margin 2.16
 # Shares of the free width, west to east: front-end strip, channel W, channel E, east strip
-set strip_shares {30 30 30 42}
+set strip_shares {40 44 12 7}
 set bank_macro fakeram7_64x256
 set buffer_macro fakeregfile_128x64
 set macro_halo 2.0
 # Share of the front-end strip, from the west edge, that fences the lanes
-set lane_share 0.5
+set lane_share 0.22
+# Width of the fences of the write-bus stages, at the east edge of the front-end strip
+set stage_width 5.0
+# Density of the registers in the fences of the write-bus stages, estimator, merger and ring node
+set fence_density 0.5
 set band_share [expr {1.0 / 9}]
 
 # Pins
@@ -50,6 +57,37 @@ set mesh_strap {-width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Clock trees
+# The core_clk trunk uses one buffer type and runs on M5 and M6 at double width and spacing, so that it stays out
+# of the M7 bands and keeps its delay across corners.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M5-M6
+set front_taps 4
+set leaf_max_skew 25
+set leaf_max_slew 45
+set lane_root_buffer BUFx16f_ASAP7_75t_L
+set lane_leaf_buffer BUFx12f_ASAP7_75t_L
+set lane_leaf_sinks 56
+set hold_margin 10
+set routed_hold_margin 3
+set pad_step 15
+set pad_delay 22
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Placement
 set place_density 0.70
 set place_seed 1
+
+# Read the slow corner for setup and the fast one for hold
+proc read_corners {} {
+    global slow_libs fast_libs
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+}

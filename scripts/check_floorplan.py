@@ -14,7 +14,8 @@ SIDES = {
     "north": [r"ring_\w+(\[\d+\])?"],
     "south": ["scan_mode", "scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]"],
 }
-COLUMN_ORIENT = {"A": "FN", "B": "N", "C": "FN", "D": "N"}
+COLUMN_ORIENT = {"A": "FN", "B": "N", "C": "N"}
+TILES = 4
 BUFFER_ORIENT = "FN"
 LANE_CLOCKS = ["fclk0", "fclk1", "fclk2", "fclk3"]
 CORE_CHAINS = 27
@@ -234,34 +235,55 @@ def main():
     # Macro columns, orientation and tiles
     banks = {name: place for name, (master, place) in design.components.items() if master == bank_macro}
     buffers = {name: place for name, (master, place) in design.components.items() if master == buffer_macro}
-    check(len(banks) == 32 and len(buffers) == 8, f"{len(banks)} bank and {len(buffers)} buffer macros, not 32 and 8")
-    bank_width = sizes[bank_macro][0]
+    check(len(banks) == 4 * TILES and len(buffers) == TILES,
+          f"{len(banks)} bank and {len(buffers)} buffer macros, not {4 * TILES} and {TILES}")
+    bank_width, bank_height = sizes[bank_macro]
     columns = sorted({round(place[0], 2) for place in banks.values()})
-    check(len(columns) == 4, f"bank macros stand in {len(columns)} columns, not 4")
-    if len(columns) == 4:
-        column_of = dict(zip(columns, "ABCD"))
-        check(abs(columns[2] - columns[1] - bank_width) < 0.06, "columns B and C are not back to back")
+    check(len(columns) == 3, f"bank macros stand in {len(columns)} columns, not 3")
+    spans = defaultdict(list)
+    if len(columns) == 3:
+        column_of = dict(zip(columns, "ABC"))
         for name, (x, y, orient) in banks.items():
             column = column_of[round(x, 2)]
             check(orient == COLUMN_ORIENT[column], f"{name} in column {column} is {orient}, not {COLUMN_ORIENT[column]}")
             match = re.search(r"g_tile\\?\[(\d+)\\?\]\.u_tile\.u_bank(\d)_(lo|hi)", name)
             if check(match is not None, f"{name} is no tile bank"):
                 tile, half = int(match.group(1)), match.group(3)
-                expected = ("AB" if tile < 4 else "CD")[0 if half == "lo" else 1]
+                expected = "C" if tile == TILES - 1 else "A" if half == "lo" else "B"
                 check(column == expected, f"{name} stands in column {column}, not {expected}")
+                spans[tile].append((y, y + bank_height))
+        middles = {tile: (min(low for low, high in span) + max(high for low, high in span)) / 2
+                   for tile, span in spans.items()}
+        west_tiles = sorted(tile for tile in middles if tile < TILES - 1)
+        check([middles[tile] for tile in west_tiles] == sorted(middles[tile] for tile in west_tiles),
+              "tiles in channel W are not in order from the south")
+        channels = {"W": (columns[0] + bank_width, columns[1]), "E": (columns[1] + bank_width, columns[2])}
         for name, (x, y, orient) in buffers.items():
             check(orient == BUFFER_ORIENT, f"{name} is {orient}, not {BUFFER_ORIENT}")
             match = re.search(r"g_tile\\?\[(\d+)\\?\]", name)
             tile = int(match.group(1)) if match else -1
-            low, high = (columns[0] + bank_width, columns[1]) if tile < 4 else (columns[2] + bank_width, columns[3])
-            check(low < x < high, f"{name} is outside its channel")
+            width, height = sizes[buffer_macro]
+            if tile not in spans:
+                check(False, f"{name} belongs to no tile")
+            elif tile < TILES - 1:
+                low, high = channels["W"]
+                check(low < x and x + width < high, f"{name} is outside channel W")
+                check(min(l for l, h in spans[tile]) <= y and y + height <= max(h for l, h in spans[tile]),
+                      f"{name} is outside its tile's height")
+            else:
+                bottom = min(l for l, h in spans[tile])
+                check(columns[1] + bank_width <= x and x + width <= columns[2] + bank_width and
+                      bottom - 10 <= y + height <= bottom, f"{name} is not below column C")
 
     # M7 bands
     band_width = core_width * float(settings["band_share"])
-    if len(columns) == 4:
-        centres = [columns[0] + bank_width / 2, columns[2], columns[3] + bank_width / 2]
+    if len(columns) == 3:
+        centres = [column + bank_width / 2 for column in columns]
         bands = [(centre - band_width / 2, centre + band_width / 2) for centre in centres]
         print("check_floorplan: M7 bands " + ", ".join(f"{left:.2f}-{right:.2f}" for left, right in bands))
+        for band, column in zip(bands, columns):
+            check(column <= band[0] and band[1] <= column + bank_width, f"the band {band[0]:.2f}-{band[1]:.2f} "
+                  f"overhangs its macro column")
         blocked = [box for layer, box in design.blockages if layer == "M7"]
         for band in bands:
             check(any(box[0] <= band[0] + 0.01 and box[2] >= band[1] - 0.01 and box[1] <= core[1] and box[3] >= core[3]
@@ -285,6 +307,10 @@ def main():
                 for band in bands:
                     check(not overlaps(place[0] - 0.2, place[0] + 0.2, band), f"pin {name} on M7 lies in a band")
         print(f"check_floorplan: {m7_shapes} M7 shapes, none may cross a band")
+
+    # Unit regions
+    if len(columns) == 3 and len(middles) == TILES:
+        check_units(design, sizes, core, columns, bank_width, middles)
 
     # Macro halos
     halo = float(settings["macro_halo"])
@@ -317,8 +343,8 @@ def main():
         actual = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
         check(min(actual, key=actual.get) == side and actual[side] < 0.5, f"pin {name} is not on the {side} edge")
         check(layer == side_layers[side], f"pin {name} is on {layer}, not {side_layers[side]}")
-    if len(columns) == 4:
-        east_strip = columns[3] + bank_width
+    if len(columns) == 3:
+        east_strip = columns[2] + bank_width
         for name, (layer, place, use) in signal_pins.items():
             if name.startswith("ring_") and place:
                 check(place[0] >= east_strip, f"pin {name} is not above the east strip")
@@ -359,6 +385,61 @@ def main():
         return 1
     print("check_floorplan: PASS")
     return 0
+
+
+def check_units(design, sizes, core, columns, bank_width, middles):
+    """Hold the main units to their places in the plan, by the centre of their cells."""
+    cells = defaultdict(list)
+    for name, (master, place) in design.components.items():
+        if place is None or master not in sizes or sizes[master][0] * sizes[master][1] > 100:
+            continue
+        match = re.match(r"(g_tile\\?\[\d\\?\]|u_\w+)\.", name)
+        if match:
+            width, height = sizes[master]
+            cells[match.group(1).replace("\\", "")].append((place[0] + width / 2, place[1] + height / 2))
+
+    def centre(unit):
+        points = cells.get(unit, [])
+        if not check(points, f"unit {unit} has no placed cells"):
+            return None
+        return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+    west, south, east, north = core
+    height = north - south
+    front = (west, columns[0])
+    channel_w = (columns[0] + bank_width, columns[1])
+    channel_e = (columns[1] + bank_width, columns[2])
+    east_part = (columns[2], east)
+    tile_span = height / 3
+
+    def inside(unit, xs, ys, what):
+        point = centre(unit)
+        if point is None:
+            return
+        check(xs[0] <= point[0] <= xs[1] and ys[0] <= point[1] <= ys[1],
+              f"unit {unit} centres at {point[0]:.1f}, {point[1]:.1f}, outside {what}")
+
+    for lane in range(4):
+        quarter = (south + lane * height / 4, south + (lane + 1) * height / 4)
+        points = cells.get(f"u_lane{lane}", [])
+        check(points and all(front[0] <= x <= front[1] and quarter[0] <= y <= quarter[1] for x, y in points),
+              f"lane {lane}'s registers leave its quarter of the front-end strip")
+    for unit in ("u_align", "u_ddc", "u_seq"):
+        inside(unit, front, (south, north), "the front-end strip")
+    for unit, tiles in (("u_wbus_south", (0, 1)), ("u_wbus_north", (2, 3))):
+        level = sum(middles[tile] for tile in tiles) / len(tiles)
+        inside(unit, front, (level - tile_span / 4, level + tile_span / 4), "the front-end strip where its bus splits")
+    meet = (middles[0] + middles[1]) / 2
+    inside("u_est", channel_w, (meet - tile_span / 4, meet + tile_span / 4), "channel W where engines 0 and 1 meet")
+    for tile in range(TILES):
+        channel = channel_e if tile == TILES - 1 else channel_w
+        inside(f"g_tile[{tile}]", channel, (middles[tile] - tile_span / 2, middles[tile] + tile_span / 2),
+               f"its channel beside its banks")
+    middle = (south + north) / 2
+    inside("u_merge", (channel_e[0], east), (middle - tile_span / 2, middle + tile_span / 2),
+           "the east side beside the fec_ pins")
+    for unit in ("u_ring", "u_regs"):
+        inside(unit, (channel_e[0], east), (north - tile_span, north), "the north end of the east side")
 
 
 def check_chains(design, chains_path):

@@ -14,25 +14,29 @@ EXPECTED = [
     "in column A is N, not FN",
     "pin fec_valid is not on the east edge",
     "lies in the band",
+    "unit u_merge centres at 20.7",
 ]
 
 
 def spoil(text):
-    """Turn a column A macro, move an east pin to the west edge and draw M7 inside the first band."""
+    """Turn a column A macro, move an east pin to the west edge, draw M7 over column A, inside its band, and move
+    the result merger's registers into the front-end strip."""
     text, turned = re.subn(r"(- g_tile\\\[0\\\]\.u_tile\.u_bank0_lo\.u_macro fakeram7_64x256 .*?\) )FN ;", r"\1N ;", text,
                            count=1)
     text, moved = re.subn(r"(- fec_valid \+ NET fec_valid.*?(?:PLACED|FIXED) \( )\d+ (\d+ \))", r"\g<1>0 \2", text, count=1,
                           flags=re.S)
-    band = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M)
-    width, height = int(band.group(1)), int(band.group(2))
-    stripe = f"\n      NEW M7 544 + SHAPE STRIPE ( {width * 18 // 100} 10000 ) ( * {height - 10000} )"
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M)
+    height = int(die.group(2))
+    macro = re.search(r"- g_tile\\\[0\\\]\.u_tile\.u_bank0_lo\.u_macro fakeram7_64x256 .*?\( (\d+) \d+ \)", text)
+    stripe = f"\n      NEW M7 544 + SHAPE STRIPE ( {int(macro.group(1)) + 16625} 10000 ) ( * {height - 10000} )"
     start = text.index("\nSPECIALNETS")
     routed = re.compile(r"\n\s*\+ ROUTED [^\n]*").search(text, start)
     drawn = 1 if routed else 0
     if routed:
         text = text[:routed.end()] + stripe + text[routed.end():]
-    if (turned, moved, drawn) != (1, 1, 1):
-        raise SystemExit(f"check_floorplan_bad: could not spoil the copy ({turned}, {moved}, {drawn})")
+    text, merger = re.subn(r"^(    - u_merge\.\S+ \S+ .*?PLACED \( )\d+ ", r"\g<1>20000 ", text, flags=re.M)
+    if (turned, moved, drawn) != (1, 1, 1) or not merger:
+        raise SystemExit(f"check_floorplan_bad: could not spoil the copy ({turned}, {moved}, {drawn}, {merger})")
     return text
 
 

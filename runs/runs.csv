@@ -1,0 +1,22 @@
+run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
+001,eight-engine-placement,8,placement,14.8,0.0,,not run,,72265 um2 (64.9%)
+002,engine-count 5,5,placement at 33%,13.9,,,not run,,
+002,engine-count 4,4,placement at 33%,16.5,,,not run,,
+003A,four-engine-floorplan,4,placement,19.9,0.0,,not run,,
+003B,four-engine-floorplan,4,placement,-6.6,-53.4,,not run,,
+003C,four-engine-floorplan,4,placement,4.1,0.0,,312808 tracks,,
+003D,four-engine-floorplan,4,placement,-39.5,-1271.2,,408739 tracks,,
+003E,four-engine-floorplan,4,placement,24.2,0.0,,0,,39082 um2 (63.3%)
+004,four-engine-placement,4,placement,21.7,0.0,16.1,0,,39029 um2 (63.3%)
+005A,clock-trees,4,clock tree,,,,,,
+005B,clock-trees,4,global route,22.3,0.0,10.0,0,,
+005C,clock-trees,4,global route,8.5,0.0,10.0,0,,
+005D,clock-trees,4,global route,15.9,0.0,10.1,0,,
+006A,routing,4,detailed route,21.2,0.0,3.2,0,1634,
+006B,routing,4,detailed route,12.0,0.0,1.7,0,333,
+006C,routing,4,detailed route,15.6,0.0,0.6,0,350,
+006D,routing,4,detailed route,21.2,0.0,5.2,0,0,40519 um2 (66%)
+005F,clock-trees,4,clock tree,13.0,0.0,9.5,,,40014 um2 (65%)
+006D-final,routing,4,global route,8.2,0.0,10.0,0,,40301 um2 (65%)
+006D-final,routing,4,detailed route,9.6,0.0,9.2,0,0,40350 um2 (65%)
+007,final-layout,4,GDS,9.6,0.0,9.2,0,0,40350 um2 (65%)
