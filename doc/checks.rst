@@ -276,7 +276,7 @@ stopped at the tenth failure, the first 5 ns after the core reset ended:
 ``equiv-synth-bad`` turns the inverter that drives ``fec_data[11]`` into a
 buffer (``tests/cases/equiv_synth_bad.py``). The checker found the
 difference at ``fec_data[11]`` and ended unequal after 154 s. The
-checker's own lines of these runs are kept in ``tools/eqcheck/``.
+checker's own lines of these runs are kept under ``tools/``.
 
 ``scan-shift-bad`` swaps the scan inputs of positions 100 and 200 of
 chain 7 (``tests/cases/scan_shift_bad.py``). Flops 100 to 199 then form a
