@@ -7,7 +7,7 @@ VERIFY := build/verify
 VERIFY_THREADS ?= 4
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 
-.PHONY: reset-xcheck reset-xcheck-bad equiv-synth equiv-synth-bad equiv-place scan-shift scan-shift-bad
+.PHONY: reset-xcheck reset-xcheck-bad equiv-synth equiv-synth-bad equiv-place equiv-final scan-shift scan-shift-bad
 
 # Four-state simulation, every register and memory starting unknown
 simulate = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --timescale 1ns/1ps
@@ -108,5 +108,9 @@ equiv-synth-bad: $(NETLIST)
 # The placed netlist, with its scan chains and repair buffers
 equiv-place: $(SCAN_SHIFT)/3_place.v
 	$(call check_equivalence,$(VERIFY)/equiv_place,$<,$(dir $(NETLIST))stages,0,scan)
+
+# The routed netlist, the last of the flow
+equiv-final: $(BUILD)/final/$(DESIGN).gds
+	$(call check_equivalence,$(VERIFY)/equiv_final,$(BUILD)/final/$(DESIGN).v,$(dir $(NETLIST))stages,0,scan)
 
 .DEFAULT_GOAL := $(verify_default_goal)
