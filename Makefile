@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth/$(DESIGN).v
 include tools/flow.mk
 include tools/verify.mk
 
-.PHONY: synth floorplan scan place picture early check-floorplan bench cases FORCE
+.PHONY: synth floorplan scan place picture early check-floorplan bench cases model-test mutants ci ci-function ci-layout FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -149,6 +149,33 @@ ci-flow: $(BUILD)/6_droute.odb
 	$(MAKE) --no-print-directory check-flow check-flow-bad check-floorplan check-floorplan-routed check-floorplan-bad \
 	    early early-synth
 
-bench:
+# Reference model and cases
+TEST_PYTHON ?= /usr/bin/python3
+
+model-test:
+	$(TEST_PYTHON) -m pytest -q tests/model
 
 cases:
+	$(TEST_PYTHON) -m model.gen_cases
+
+# Sign-off function checks on the sources, each run in a folder of its own
+SIGNOFF_THREADS ?= 4
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,goals -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/function
+
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants -j $(SIGNOFF_THREADS) --out build/signoff/mutants
+
+# Everything that CI runs: the function checks beside the layout and its checks
+ci-function: model-test
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory mutants reset-xcheck reset-xcheck-bad
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv-final scan-shift scan-shift-bad
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
