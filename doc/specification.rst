@@ -439,28 +439,36 @@ Floorplan
 
 The floorplan follows the data flow from the west edge to the east edge.
 The die is a 1.5:1 rectangle, taller than it is wide, so that the ADC lanes
-and the FEC bus both sit on long edges.
+and the FEC bus both sit on long edges. The core is sized from the cells
+(flip-flops counted at their scan-flop area) and the macros at 62%
+utilization.
 
-.. list-table:: Main sizes
+.. list-table:: Main sizes at four engines
    :header-rows: 1
 
    * - Item
      - Size
      - Derivation
    * - Input-bank macros
-     - 32 x 1,556 um2
+     - 16 x 1,556 um2
      - ``fakeram7_64x256``, 33.25 x 46.80 um
    * - Reorder-buffer macros
-     - 8 x 281 um2
+     - 4 x 281 um2
      - ``fakeregfile_128x64``, 8.36 x 33.60 um
    * - Macro area
-     - 52,000 um2
+     - 26,021 um2
      -
+   * - Standard cells
+     - 12,203 um2
+     - synthesis, with every flip-flop at its scan twin's area
    * - Core
-     - about 265 x 397 um
-     - macros and standard cells at 62% utilization
+     - 202.72 x 304.02 um
+     - (26,021 + 12,203) / 0.62 at 1.5:1
+   * - Die
+     - 207.04 x 308.34 um
+     - a 2.16 um margin
    * - M7 keep-out bands
-     - three, each one ninth of the core width (about 29 um)
+     - three of 22.5 um, one ninth of the core width each
      - a third of the M7 tracks for the chip's buses
 
 Across the core, from west to east:
@@ -472,46 +480,50 @@ Across the core, from west to east:
      - Width
      - Contents
    * - Front-end strip
-     - 30 um
-     - lane capture and FIFOs beside their pins (lane 0 at the south),
-       lane align, downconverter, sequencer, write-bus stages
+     - 40 um
+     - lane capture registers in the west 8.8 um beside their pins (lane 0
+       at the south), the FIFOs, lane align, downconverter and sequencer, and
+       the two write-bus stages at the strip's east edge at the mean height
+       of the tiles they feed
    * - Macro column A
      - 33.25 um
-     - eight bank macros, mirrored (MY), pins to the east
+     - the lo bank macros of tiles 0 to 2, mirrored (MY), pins east
    * - Channel W
-     - 30 um
-     - engines 0 to 3 with their reorder buffers, the offset estimator
-       where engines 0 and 1 meet
-   * - Macro columns B and C
-     - 2 x 33.25 um
-     - back to back, B in R0 with pins west, C mirrored with pins east
-   * - Channel E
-     - 30 um
-     - engines 4 to 7 with their reorder buffers
-   * - Macro column D
+     - 44 um
+     - the logic and reorder buffers of tiles 0 to 2, and the offset
+       estimator where tiles 0 and 1 meet
+   * - Macro column B
      - 33.25 um
-     - R0, pins west
+     - the hi bank macros of tiles 0 to 2, R0, pins west
+   * - Channel E
+     - 12 um
+     - pin access for column C and part of tile 3's logic
+   * - Macro column C
+     - 33.25 um
+     - the four bank macros of tile 3, stacked at the middle of the core,
+       R0, pins west
    * - East strip
-     - about 42 um
-     - result merger beside the ``fec_`` pins, the ring node and the
+     - 7 um
+     - the result merger beside the ``fec_`` pins, the ring node and the
        registers at the north end below the ring pins
 
-Each macro column holds eight bank macros, two per tile, four tiles high.
-A tile is one engine's four bank macros on both sides of its stretch of
-channel, with its logic and reorder buffer in the channel; engine 0 is at
-the south.
+Tiles 0 to 2 are two macros high on each side of channel W, with tile 0
+flush with the south edge, tile 2 with the north edge and 11 um between
+tiles. Tile 3's reorder buffer stands below column C against the back of
+column B, since channel E is too narrow beside column C's pins, and tile 3's
+logic fills the free rows at both ends of column C. Each reorder buffer's
+pin edge lies midway between a pair of M5 straps, so that its pins are
+reachable.
 
-The 384-bit write bus leaves the sequencer registered, runs north and south
-along the front-end strip and east over the macros with one register stage
-midway (``u_wbus_south`` and ``u_wbus_north``), and is registered again in
-each tile. The eight 64-bit result buses run east over the macros on M6 to
-the merger. The macros block M1 to M4 only, so traffic over them uses M5 to
-M7.
+The 384-bit write bus leaves the sequencer registered, passes one register
+stage at the east edge of the front-end strip (``u_wbus_south`` for tiles 0
+and 1, ``u_wbus_north`` for tiles 2 and 3), and is registered again in each
+tile. The four 64-bit result buses run east over the macros to the merger.
+The macros block M1 to M4 only, so traffic over them uses M5 to M7.
 
-Signals use M1 to M7. Three vertical bands of M7, each one ninth of the core
-width, lie over column A, over the seam of columns B and C, and over column
-D. Inside them the block has no M7 shape at all, power vias included, and
-the LEF shows them free.
+Signals use M1 to M7. The three M7 bands lie over columns A, B and C.
+Inside them the block has no M7 shape at all, power vias included, and the
+LEF shows them free.
 
 Clock trees
 -----------
@@ -523,40 +535,45 @@ Clock trees
      - Structure
      - Targets
    * - ``core_clk``
-     - buffered trunk from the east-edge port to the middle of the die, an
-       H-tree to the eight tiles and four taps along the front-end strip, one
-       buffer type, on M5 and M6 at double width and spacing, outside the M7
-       bands; the tree builder makes only the leaf levels below the taps.
-       The macro clock pins hang on the register tree.
+     - a root buffer beside the east-edge port, a hub in channel W and a hub
+       in the front-end strip, all ``BUFx16f`` on M5 and M6 at double width
+       and spacing, feeding nine taps: one for each tile, four along the
+       front-end strip and one east of column B. The taps are padded with
+       buffers of the trunk's type to the latest tap. The trees behind the
+       clock gates are built first, then the tree builder makes the leaf
+       levels below the taps. Each macro clock pin gets a buffer beside the
+       nearest leaf of its gated tree.
      - insertion at most 380 ps, skew at most 60 ps, at every corner
    * - ``fclk0`` to ``fclk3``
-     - two levels inside the lane's strip, about 900 sinks, no gate or mux
-       ahead of the tree
+     - one ``BUFx16f`` root and 16 ``BUFx12f`` leaves of about 56 registers
+       each, inside the lane's quarter of the front-end strip, with no gate
+       or mux ahead of the tree
      - skew at most 60 ps; capture spread -110 to +80 ps
    * - ``ring_clk``
      - a small tree at the north end of the east strip
      -
 
-The farthest ``core_clk`` sinks are about 450 um from the root, which costs
-about 220 ps of buffered wire at the slow corner, so the trunk is built by
+The farthest ``core_clk`` sinks lie about 300 um from the root, and the
+gated trees of the tiles set the latest arrival, so the trunk is drawn by
 script rather than left to the tree builder.
 
 For each lane, the capture spread is the data delay minus the clock delay
 across its 96 capture registers. Setup holds only up to about +70 ps (24 ps
 of uncertainty, about 25 ps of setup time and 5% OCV within the 140 ps
 window), so the usable window is -110 to +70 ps and the target is -30 ps at
-both corners. A two-level tree gives about 95 ps of clock delay at the slow
-corner against about 35 ps of data delay. Where the extracted spread misses
-the target by more than 20 ps, the data is padded with buffers of the tree's
-own cell type, so that both sides track across corners.
+both corners. The two-level tree gives about 95 ps of clock delay at the
+slow corner against about 35 ps of data delay. Where the extracted spread
+misses the target by more than 20 ps, the data is padded with buffers of the
+tree's own cell type, so that both sides track across corners.
 
 Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop, swapped after the floorplan and
 stitched by location after a first global placement, into 32 chains: one
-for each lane's fclk domain (chains 0 to 3), one for the ring domain (chain
-4) and 27 for the core (chains 5 to 31), balanced in length. Each chain
+for each lane's fclk domain (chains 0 to 3, 890 flip-flops each), one for
+the ring domain (chain 4, 74) and 27 for the core (chains 5 to 31, 529 or
+530 each). Each chain
 shifts on its own domain's clock, so no chain crosses a domain and no lockup
 latch or test clock mux is needed. No chain ends on a synchronizer's first
 stage. ``scan_en`` gets a buffer tree and is timed in ``shift`` at 100 MHz;
