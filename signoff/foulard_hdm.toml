@@ -93,3 +93,9 @@ reason = "the core's response, held until the ring node has sent it, taken when 
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the port is kept for the chip's test controller; no cell needs it, since every domain shifts on its own clock with no test mux and every reset is synchronous"
+
+# Register pairing against the RTL
+
+[[retimed]]
+registers = ["g_tile[*].u_tile.u_engine.u_dfe.outcome_q", "g_tile[*].u_tile.u_engine.u_ffe.product_high_q"]
+reason = "the scan swap rebuilds a few bits of these multi-dimensional registers under names that the pairing does not match; the equivalence checker proves the routed netlist equal to the RTL (make equiv-final)"
