@@ -96,6 +96,7 @@
       "+test=offset_drift",
       "+test=engine_off",
       "+test=overrun",
+      "+test=engine_off_reset",
       "+test=registers"
     ]
   },

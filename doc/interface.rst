@@ -207,8 +207,9 @@ Unused bits read 0 and ignore writes.
    * - 0x00
      - ``ENGINE_EN``
      - rw
-     - 0x00FF
-     - bit e enables engine e for new blocks; bits ``ENGINES`` and up are 0
+     - 0x000F
+     - bit e enables engine e for new blocks; every present engine is
+       enabled at reset, and bits ``ENGINES`` and up read 0
    * - 0x01
      - ``LMS_STEP``
      - rw
@@ -250,7 +251,8 @@ Unused bits read 0 and ignore writes.
      - ``ENGINE_IDLE``
      - r
      - 0
-     - bit e: engine e is turned off, has finished, and its clock is stopped
+     - bit e: engine e is turned off, has finished, and its clock is stopped;
+       bits ``ENGINES`` and up read 0
 
 ``LMS_STEP``, ``ENV_MID`` and ``RING_TARGET`` are read by the engines
 directly. Change them only while no block is in flight; otherwise a block

@@ -12,7 +12,9 @@ Each run is selected with ``+test=NAME`` and ends with one line,
 ``BENCH PASS`` or ``BENCH FAIL``. Every run prints a line as it enters a
 phase, so you can see how far a failing run got. The bench uses no DPI,
 writes no files and overrides no parameter, so it checks the design at its
-default size (8 engines).
+default size of four engines. The bench states that count once
+(``ENGINES``), and the lane rate, the implemented bits of ``ENGINE_EN`` and
+``ENGINE_IDLE`` and the loop gain of the offset estimate follow from it.
 
 Stimulus
 --------
@@ -24,15 +26,16 @@ Stimulus
      - Stimulus
    * - ``core_clk``
      - period from ``+period_ns`` (0.7407 ns), rising edges placed at whole
-       picoseconds of ``k x period``, so the 25-in-27 pattern of the lanes
+       picoseconds of ``k x period``, so the 25-in-54 pattern of the lanes
        against the core is exact
    * - ``fclk0`` to ``fclk3``
-     - 0.8 ns; a common phase and a skew per lane from the run's seed. One
-       lane is at 0 ps and one at 400 ps, so every run uses the whole
+     - 1.6 ns, the line rate of four engines (625 MHz), and 0.8 ns in
+       ``overrun``; a common phase and a skew per lane from the run's seed.
+       One lane is at 0 ps and one at 400 ps, so every run uses the whole
        lane-to-lane skew
    * - ``adc0_data`` to ``adc3_data``
-     - the lane's 96 bits of the current case entry from 140 ps before to
-       140 ps after its fclk rise, random bits for the rest of the period
+     - the lane's 96 bits of the current word from 140 ps before to 140 ps
+       after its fclk rise, random bits for the rest of the period
    * - ``ring_clk``
      - 10 ns, phase from the seed
    * - ``ring_in_valid``, ``ring_in_flit``
@@ -43,19 +46,24 @@ Stimulus
      - 0
 
 The seed is a hash of the run name, to which ``+seed=N`` adds. The first
-lines of a run print the phases and skews it uses, so you can repeat any
-placement of the clocks.
+lines of a run print the fclk period, the phases and the skews it uses, so
+you can repeat any placement of the clocks.
 
-The lane stream starts with segment 0 of the case. While the host programs
-the design, the stream replays the first training period (one marker and
-seven fillers) instead of moving on, so the data always starts after the
+The fclks run from time zero, so that each lane's write side can answer the
+core reset, but the ADC sends random words and no training pattern until
+the host asks for it. The host does so only once ``STATUS.LANE_RESET``
+reads 0, as the interface description requires after every core reset. The
+lane stream then plays segment 0 of the case. While the host programs the
+design, the stream replays the first training period (one marker and seven
+fillers) instead of moving on, so the data always starts after the
 configuration and the outputs do not depend on how long the ring accesses
 take. When the host releases it, the stream continues with the rest of the
 training and the data. After the last entry of the file the lanes carry
-fillers. In the reset runs the stream switches to segment 1, training
-first, when the host asks for training again. In the runs with drops the
-fclks stop three words after the last data word of the case's last block,
-so that no later block can be counted.
+fillers. In the reset runs the ADC keeps sending segment 0 through the
+reset, and the stream switches to segment 1, training first, once
+``LANE_RESET`` reads 0 again. In the runs with drops the fclks stop three
+words after the last data word of the case's last block, so that no later
+block can be counted.
 
 Checks
 ------
@@ -89,25 +97,38 @@ with random values.
      - with ``core_rst_n`` sampled low at rise k - 4, ``fec_valid`` and
        ``ter_valid`` are low at rise k (three cycles of reset pipeline and the
        output register)
+   * - lanes after a core reset
+     - ``STATUS`` reads exactly 0 once ``LANE_RESET`` has cleared and before
+       training, then ``ALIGNED`` alone during training
    * - ring reset
      - with ``ring_rst_n`` sampled low at a ``ring_clk`` rise,
        ``ring_out_valid`` is low at the next rise
    * - ring monitor
      - a flit that passes through leaves exactly one ``ring_clk`` cycle after
        the node took it, unchanged; every other flit on ``ring_out`` is a
-       response from node ``RING_NODE`` whose tag an access is waiting for
+       response from node ``RING_NODE`` whose tag an access is waiting for.
+       An access that a ring reset cancels may still answer at the rise that
+       first samples the reset, since that response left before it, and
+       never later
    * - ring host
      - one access in flight; its response arrives within 60 ``ring_clk``
        cycles with the expected status and data, and a write response
        carries data 0
    * - stall
      - no fec or ter word for 5000 core cycles while output is due ends the
-       run; a watchdog ends any run that runs past 20 us plus 1.2 ns a case
-       entry
+       run; a watchdog ends any run that runs past 20 us plus 1.5 fclk
+       periods a case entry
 
 A run stops at its tenth error. At the end it prints the shortest latency
 that it saw from a block's last data word to its first output word, and
-from a ``ter_word``'s last data word to the word.
+from a ``ter_word``'s last data word to the word, and the range of both for
+each segment. At the default seed these are 546 to 547 and 14 to 15 core
+cycles in every segment, before and after a core reset. Add
+``+ring_trace`` to print every ring response with its latency.
+
+Register values follow the interface description at four engines:
+``ENGINE_EN`` resets to 0x000F and keeps bits 3:0, ``ENGINE_IDLE`` uses bits
+3:0 and reads 0 above them, and ``EST_CTRL`` resets to 0x0006.
 
 Runs
 ----
@@ -122,7 +143,8 @@ Runs
      - ``workload``
      - all 36 blocks at line rate; every soft symbol and ``ter_word``;
        ``DROP_COUNT`` 0 halfway and at the end; ``STATUS`` and
-       ``ENGINE_IDLE`` at the end; the throughput figure
+       ``ENGINE_IDLE`` at the end; the throughput figure, which must be
+       3.70 or more
    * - ``core_reset_short``
      - ``core_reset``
      - after at least 150 words of segment 0, ``core_rst_n`` low for one
@@ -135,23 +157,30 @@ Runs
      - the same with ``core_rst_n`` low for 200 cycles, after 210 words
    * - ``ring_in_core_reset``
      - ``core_reset``
-     - ``core_rst_n`` low for 1200 cycles; a read in flight as the reset
-       begins (status 00 or 01); five writes and a read during the reset, each
-       answered 01; a write of ``RING_TARGET`` sampled by the first ring rise
-       after the pin rises, whose effect must agree with its status; every
-       register written during the reset reads its reset value; segment 1
-       checked
+     - ``core_rst_n`` low for 1200 cycles; a write of ``ENV_MID`` in flight
+       as the reset begins (status 00 or 01, and wiped by the reset either
+       way); five writes and a read during the reset, each answered 01; a
+       ring reset inside the core reset, followed by a read in the first ring
+       cycle after it that must still be answered 01; a write of
+       ``RING_TARGET`` sampled by the first ring rise after the pin rises,
+       whose effect must agree with its status; every register written
+       during the reset reads its reset value; segment 1 checked
    * - ``ring_reset``
      - ``workload``
-     - two ring resets in mid-traffic: one a cycle after the node took a
-       read (3 cycles long, with a passing flit sent into it that must be
-       discarded), one while the core half holds a write (1 cycle long); each
-       followed by an access in the first ring cycle after, and neither
-       cancelled access may ever answer; the whole output is checked
+     - first every engine on one repeated block (see below), then a core
+       reset and the case from its training; two ring resets in
+       mid-traffic: one a cycle after the node took a read (3 cycles long,
+       with a passing flit sent into it that must be discarded), one while
+       the core half holds a write (1 cycle long); then a one-cycle ring
+       reset placed 1 to 6 cycles after a write; each followed by an access
+       in the first ring cycle after, and no cancelled access may answer
+       after the reset; the whole output is checked
    * - ``offset_pos``
      - ``offset_pos``
-     - offset +0.12 of the symbol rate over 120 blocks; every soft symbol;
-       ``OFS`` read every 20 blocks and judged at block 116
+     - first engine 3 alone as the reference engine (see below), then a
+       core reset and the case from its training; offset +0.12 of the symbol
+       rate over 120 blocks; every soft symbol; ``OFS`` read every 20 blocks
+       and judged at block 116
    * - ``offset_neg``
      - ``offset_neg``
      - the same at -0.12
@@ -161,30 +190,44 @@ Runs
    * - ``engine_off``
      - ``engine_off``
      - ``LMS_STEP`` 0 and ``EST_HOLD`` 1 first; engine 3 turned off after 3
-       output blocks, ``ENGINE_IDLE`` polled until it reads exactly bit 3;
-       engine 3 kept off until a drop or until 10 blocks of the case remain,
-       then turned on, ``ENGINE_IDLE`` 0 at once; blocks matched in order,
-       ``DROP_COUNT`` checked
+       output blocks, ``ENGINE_IDLE`` polled until it reads exactly 0x0008;
+       engine 3 kept off until ``DROP_COUNT`` is no longer 0 and a skipped
+       block has come out (or 10 blocks of the case remain, which is an
+       error), then turned on, ``ENGINE_IDLE`` 0 at once; blocks matched in
+       order, at least one drop, ``DROP_COUNT`` checked
    * - ``overrun``
      - ``overrun``
-     - the same settings with ``ENGINE_EN`` 0x003F, so six engines carry the
-       8-engine line rate; ``ENGINE_IDLE`` reads 0x00C0; at least one drop;
-       blocks matched in order, ``DROP_COUNT`` checked, then cleared by a
-       write together with ``STATUS.DROPPED``
+     - the same settings with all four engines on and the lanes at 0.8 ns,
+       twice the line rate; at least one drop; blocks matched in order,
+       ``DROP_COUNT`` checked, then cleared by a write together with
+       ``STATUS.DROPPED``; then ``ENGINE_EN`` 0 and the lanes running on
+       until more than 4100 blocks have dropped, with ``DROP_COUNT`` read
+       every 20,000 cycles against the blocks that have started
+   * - ``engine_off_reset``
+     - ``engine_off_reset``
+     - segment 0 as in ``engine_off`` until engine 3 reads idle; then
+       ``core_rst_n`` low for one cycle, with a read in the first ring cycle
+       after; every changed register back at its reset value,
+       ``ENGINE_IDLE`` and ``DROP_COUNT`` 0; segment 1 with the register
+       defaults and all four engines, checked symbol by symbol from its
+       start, so the engine whose clock was stopped must have left reset
+       like the others
    * - ``registers``
      - ``workload``
-     - during training: a core reset with the fclk of lane 2 held low
-       (``STATUS`` reads 0x0004 until the fclk runs, then 0x0010); every
-       reset value; every writable bit with 0xFFFF, 0xA5A5 and 0, reading
-       back only the implemented bits; ``ENGINE_IDLE`` against every
-       ``ENGINE_EN`` value; writes to the read-only registers ignored;
-       reads and writes of four unknown addresses (status 10) that alias no
-       register; a busy answer in the slot of the second request; passing
-       flits (requests for other nodes, and a response naming this node);
-       a response that waits for a free slot in a train of ten passing
-       flits; a ring reset that keeps the registers, with a read in the
-       first cycle after it. Then the whole workload, which shows that the
-       register traffic left no trace
+     - after training: the ADC back to random words and a core reset with
+       the fclks of lanes 1 and 2 held low (``STATUS`` reads 0x0006, then
+       0x0004 once fclk1 runs, then 0 once fclk2 runs, and 0x0010 after
+       training); every reset value; every
+       writable bit with 0xFFFF, 0xA5A5 and 0, reading back only the
+       implemented bits; ``ENGINE_IDLE`` against every ``ENGINE_EN`` value;
+       writes to the read-only registers ignored; reads and writes of four
+       unknown addresses (status 10) that alias no register; a busy answer
+       in the slot of the second request; passing flits (requests for other
+       nodes, and a response naming this node); a response that waits for a
+       free slot in a train of eleven passing flits, while a request sent in
+       the train is refused in its own slot; a ring reset that keeps the
+       registers, with a read in the first cycle after it. Then the whole
+       workload, which shows that the register traffic left no trace
 
 Throughput
 ----------
@@ -195,16 +238,17 @@ the case, from the first word of block 15 to the first word of block 35
 
 .. code-block:: text
 
-   FIGURE soft_symbols_per_cycle 7.4074
-   FIGURE window_start_ns 1336.561
-   FIGURE window_end_ns 2296.508
+   FIGURE soft_symbols_per_cycle 3.7037
+   FIGURE window_start_ns 2227.623
+   FIGURE window_end_ns 4147.518
 
-with the window in blocks, words and core cycles on the line before. The
-figure is 9600 soft symbols over the core cycles between the two words; 20
-blocks are 1200 input words, exactly 1296 cycles of the 25-in-27 pattern,
-so at line rate the figure is 7.407, and one cycle of jitter at either end
-moves it by 0.006. The window's start and end, in ns, serve as the window
-for the power estimate.
+with the window in blocks, words and core cycles on the line before, and
+the line rate beside it. The figure is 9600 soft symbols over the core
+cycles between the two words. 20 blocks are 1200 input words, 1920 ns at
+625 MHz and exactly 2592 cycles of the 25-in-54 pattern, so at line rate the
+figure is 3.704, and one cycle of jitter at either end moves it by 0.0014.
+The run fails below 3.70. The window's start and end, in ns, serve as the
+window for the power estimate.
 
 Offset estimate
 ---------------
@@ -216,16 +260,42 @@ when the lanes reach block 116, while every update that has fallen due
 comes from data and not from the fillers that follow the case, and
 compares it with the true offset at that block plus the lag of the loop.
 
-Each reference block adds ``R >>> 5``, about 480 / 2048 = 0.234 of the
-error, and two of every eight blocks are reference blocks, so the loop gain
+Each reference block adds ``R >>> 6``, about 480 / 4096 = 0.117 of the
+error, and two of every four blocks are reference blocks, so the loop gain
 is 0.0586 a block. A constant offset is then tracked with no lag, and the
 tolerance is 0.005 of the symbol rate (328 ``OFS`` units). That is five
 steps of the 1/1024 turn to which the offset is applied, and more than
 the estimate wanders once it has settled. A ramp is tracked with a lag of
 its slope over the gain: the drift case moves by 0.002 a block, so the
 estimate stays 0.034 above the true offset. The tolerance there is 0.015,
-since the two updates arrive together once every eight blocks and move the
-estimate in steps of about 0.016, and the read can fall a block either way.
+since the two updates of every four blocks move the estimate in steps of
+about 0.008, and the read can fall a block either way.
+
+Checks without the model
+------------------------
+
+Three phases check rules that the case files cannot express. Each runs
+before the case's own traffic and ends with a core reset, after which the
+case is played again from its training and checked as usual.
+
+In ``offset_pos``, ``ENGINE_EN`` is 0x0008, so engine 3 alone takes blocks
+and every block it accepts is a reference block. Block 0 is accepted, and
+its sum must reach ``OFS`` at the first word of block 12 and no earlier.
+``OFS`` is read continuously, must read 0 until the lanes reach block 12,
+and must be positive once they are 24 words into it (94 at the default
+seed).
+
+In ``ring_reset``, the lanes repeat the first 60 data words of the case, so
+that every block holds the same samples. ``LMS_STEP`` is 15 and
+``EST_HOLD`` 1. Every engine then starts from the reset taps and sees the
+same blocks, so the k-th block of each engine must come out equal: blocks
+4k to 4k + 3 are compared word by word for k = 0 to 3. A fault in one
+engine shows as a block that differs from its round, and the large step
+makes the DFE and FFE taps matter within a block.
+
+In ``overrun``, ``DROP_COUNT`` is taken past 4095, which needs about
+200 us of simulated time at 0.8 ns a word and takes most of the run's wall
+time. No shorter run reads the upper four bits of the register.
 
 Drops
 -----
@@ -239,12 +309,13 @@ among the case's blocks. The first words of the next block have entered
 too, and that block may have been dropped as well, so ``DROP_COUNT`` must
 equal the number skipped or one more.
 
-The ``engine_off`` case has 32 blocks, which is too short for a drop. With
-seven engines at line rate each engine falls behind by about 58 cycles a
-block, and its second bank absorbs about 440 cycles, so the first drop
-comes only after about eight blocks on each engine, some 50 blocks after
-the engine is turned off. The run then checks the order, ``ENGINE_IDLE`` and
-a ``DROP_COUNT`` of 0, and says so. The ``overrun`` run always drops.
+With engine 3 off, three engines carry at most 2.81 soft symbols a cycle
+against a line of 3.70. Each of them gets a block every 388.8 cycles and
+needs about 518, so once its second bank is taken, blocks drop. In the
+``engine_off`` case the first drops come about nine blocks after the engine
+is turned off. In ``overrun`` each engine gets a block every 259 cycles; its
+two banks take the first eight blocks, and from then on four blocks in
+every eight drop.
 
 Design review findings
 ----------------------
@@ -264,7 +335,9 @@ Design review findings
    * - R3, short throughput windows
      - ``workload``: the figure over 20 blocks, with its window printed
    * - R4, four engines at the 8-engine rate
-     - ``workload`` at the built count; the bench overrides no parameter
+     - ``workload`` at the built count and line rate; ``overrun`` drives the
+       8-engine rate into four engines and checks that the drops keep the
+       output in order
    * - R5, dropped blocks and turned-off engines
      - ``engine_off`` and ``overrun``
    * - R6, short core reset and the FIFO halves
@@ -280,13 +353,22 @@ Design review findings
      - no bench run applies: they are timing, floorplan and clock-tree
        findings. The bench models the lane eye at the pins, but a zero-delay
        simulation cannot show the capture spread of R10
+   * - S1, engine turned off inside a block
+     - ``engine_off``: the output stays in order and ``ENGINE_IDLE`` shows
+       the engine only after it has drained
+   * - S2, a block written into a bank still being read
+     - ``overrun`` and ``engine_off``: every accepted block comes out equal
+       to the model's, which it would not if its bank had been overwritten
+   * - S3, gated engine and the core reset
+     - ``engine_off_reset``
 
 Running one run by hand
 -----------------------
 
 Build the bench once from the top of the repository, with the RTL files
-that the design configuration lists, and run it from there, since the case
-paths are relative to the repository:
+that the design configuration lists and a model of the kit's clock-gate
+cell, and run it from there, since the case paths are relative to the
+repository:
 
 .. code-block:: sh
 
@@ -295,6 +377,7 @@ paths are relative to the repository:
    build/tb/obj/Vfoulard_hdm_tb +test=core_reset_short +period_ns=0.7407
 
 Add ``+seed=N`` to place the clocks differently. The sign-off command runs
-the eleven runs above with ``+period_ns`` added, and ``signoff run
+the twelve runs above with ``+period_ns`` added, and ``signoff run
 signoff/foulard_hdm.toml --only design,bench`` repeats them all. The build
-takes about four minutes, and each run well under a second of simulation.
+takes about five minutes. Every run takes well under a second of wall time
+except ``overrun``, which takes about 9 s, so the twelve take about 13 s.

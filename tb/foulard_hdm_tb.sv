@@ -4,7 +4,9 @@
 
 module foulard_hdm_tb;
 
-  // Sizes
+  // Sizes, for the engine count that the design builds by default
+  localparam int ENGINES = 4;
+  localparam logic [15:0] ENGINE_MASK = 16'((1 << ENGINES) - 1);
   localparam int MAX_ADC = 16384;
   localparam int MAX_FEC = 16384;
   localparam int MAX_TER = 1024;
@@ -15,9 +17,13 @@ module foulard_hdm_tb;
   localparam int TER_WORDS = 64;
   localparam int TRAINING_PERIOD = 8;
   localparam int MAX_ERRORS = 10;
+  localparam int WINDOW_BLOCKS = 20;
+  localparam int LONG_DROP_TARGET = 4100;
+  localparam real MIN_FIGURE = 3.70;
 
   // Timing of the stimulus, in ps
-  localparam longint FCLK_PS = 800;
+  localparam longint LINE_FCLK_PS = 800 * 8 / ENGINES;
+  localparam longint FULL_RATE_FCLK_PS = 800;
   localparam longint RING_PS = 10000;
   localparam longint EYE_PS = 140;
   localparam longint LANE_SKEW_PS = 400;
@@ -52,6 +58,15 @@ module foulard_hdm_tb;
   localparam logic [15:0] STATUS_STARTED = 16'h0020;
   localparam logic [15:0] STATUS_DROPPED = 16'h0040;
   localparam logic [15:0] STATUS_LANE_RESET = 16'h000F;
+  localparam logic [15:0] EST_HOLD = 16'h0010;
+
+  // Register defaults
+  localparam logic [15:0] ENGINE_EN_RESET = 16'h00FF & ENGINE_MASK;
+  localparam logic [15:0] LMS_STEP_RESET = 16'h0001;
+  localparam logic [15:0] ENV_MID_RESET = 16'h0168;
+  localparam logic [15:0] RING_TARGET_RESET = 16'h00D8;
+  localparam logic [15:0] EST_CTRL_RESET = 16'h0006;
+  localparam int EST_SHIFT_RESET = 6;
 
   // Lane words
   localparam logic [383:0] MARKER_WORD = {64{6'h1F}};
@@ -101,6 +116,7 @@ module foulard_hdm_tb;
   real core_period_ps = 740.7;
   longint core_t0_ps = 0;
   longint ring_t0_ps = 0;
+  longint fclk_ps = LINE_FCLK_PS;
   longint fclk_t0_ps = 0;
   longint skew_ps [4] = '{0, 0, 0, 0};
 
@@ -111,6 +127,9 @@ module foulard_hdm_tb;
   // ADC stream
   int stream_seg = 0;
   int stream_entry = 0;
+  bit adc_idle = 1'b1;
+  bit periodic = 1'b0;
+  bit lanes_resume = 1'b0;
   bit hold_training = 1'b1;
   bit start_seg1 = 1'b0;
   longint stop_word = -1;
@@ -125,7 +144,11 @@ module foulard_hdm_tb;
   // Output checking
   localparam int MODE_SEQ = 0;
   localparam int MODE_BLOCKS = 1;
+  localparam int MODE_SAME = 2;
+  localparam int MODE_IGNORE = 3;
   int fec_mode = MODE_SEQ;
+  bit ter_check = 1'b1;
+  int switch_seg = 1;
   int fec_seg = 0;
   int fec_pos = 0;
   int ter_seg = 0;
@@ -138,10 +161,15 @@ module foulard_hdm_tb;
   longint block_first_cycle [MAX_BLOCKS];
   longint min_block_latency = 0;
   longint min_ter_latency = 0;
+  longint block_latency_low [2] = '{0, 0};
+  longint block_latency_high [2] = '{0, 0};
+  longint ter_latency_low [2] = '{0, 0};
+  longint ter_latency_high [2] = '{0, 0};
   longint last_fec_cycle = 0;
 
   // Block matching for runs with drops
   logic [63:0] block_buffer [BLOCK_WORDS];
+  logic [63:0] round_buffer [BLOCK_WORDS];
   int block_fill = 0;
   longint block_start_cycle = 0;
   int block_cursor = 0;
@@ -149,11 +177,13 @@ module foulard_hdm_tb;
   int blocks_skipped = 0;
 
   // Ring host
+  bit ring_trace = 1'b0;
   bit ring_rst_prev = 1'b1;
   bit ring_reset_seen = 1'b0;
   logic [5:0] next_tag = 6'd0;
   bit tag_open [64];
   bit tag_done [64];
+  bit cancel_due [64];
   logic [35:0] tag_flit [64];
   longint tag_sent [64];
   longint tag_answered [64];
@@ -212,6 +242,11 @@ module foulard_hdm_tb;
     if (min_ter_latency > 0)
       $display("%10.3f ns  shortest latency from the last data word of a ter_word to its output: %0d core cycles",
                now_ns(), min_ter_latency);
+    for (int seg = 0; seg < 2; seg++)
+      if (ter_latency_high[seg] > 0)
+        $display("%10.3f ns  segment %0d latency: blocks %0d to %0d, ter words %0d to %0d core cycles",
+                 now_ns(), seg, block_latency_low[seg], block_latency_high[seg],
+                 ter_latency_low[seg], ter_latency_high[seg]);
     if (errors == 0) begin
       $display("%10.3f ns  %s: all checks passed", now_ns(), test_name);
       $display("BENCH PASS");
@@ -266,7 +301,7 @@ module foulard_hdm_tb;
 
     core_t0_ps = 500 + rng_below(740);
     ring_t0_ps = 2000 + rng_below(RING_PS);
-    fclk_t0_ps = 1000 + rng_below(FCLK_PS);
+    fclk_t0_ps = 1000 + rng_below(fclk_ps);
 
     // Spread the lanes over the whole skew budget: one lane early, one late
     low = int'(rng_below(4));
@@ -342,7 +377,7 @@ module foulard_hdm_tb;
     int d;
     wait (setup_done);
     for (longint i = 0; ; i++) begin
-      wait_until_ps(fclk_t0_ps + i * FCLK_PS - STREAM_LEAD_PS);
+      wait_until_ps(fclk_t0_ps + i * fclk_ps - STREAM_LEAD_PS);
 
       // Switch to segment 1 when the host asks for training again
       if (start_seg1) begin
@@ -351,8 +386,17 @@ module foulard_hdm_tb;
         start_seg1 = 1'b0;
       end
 
+      // Send noise until the host asks for the training pattern
+      if (adc_idle && stream_seg == 0)
+        stream_entry = 0;
+
       word = FILLER_WORD;
-      if (stream_entry < n_adc[stream_seg])
+      if (adc_idle && stream_seg == 0)
+        for (int j = 0; j < 12; j++)
+          word[32 * j +: 32] = $urandom;
+      else if (periodic && stream_entry >= data_start[stream_seg])
+        word = adc_entry(stream_seg, data_start[stream_seg] + (stream_entry - data_start[stream_seg]) % BLOCK_STRIDE);
+      else if (stream_entry < n_adc[stream_seg])
         word = adc_entry(stream_seg, stream_entry);
 
       // Time stamp each data word for the order checks
@@ -370,7 +414,8 @@ module foulard_hdm_tb;
       end
 
       // Replay the first training period while the host is busy
-      stream_entry++;
+      if (!(adc_idle && stream_seg == 0))
+        stream_entry++;
       if (hold_training && stream_seg == 0 && stream_entry == TRAINING_PERIOD)
         stream_entry = 0;
 
@@ -389,10 +434,10 @@ module foulard_hdm_tb;
       longint rise;
       wait (setup_done);
       for (longint i = 0; ; i++) begin
-        rise = fclk_t0_ps + i * FCLK_PS + skew_ps[k];
+        rise = fclk_t0_ps + i * fclk_ps + skew_ps[k];
         wait_until_ps(rise - EYE_PS);
-        if (stop_index >= 0 && i > stop_index)
-          break;
+        if (stop_index >= 0 && i > stop_index && !lanes_resume)
+          continue;
         if (stream_index < i)
           fatal($sformatf("lane %0d: stream word %0d not ready", k, i));
 
@@ -404,7 +449,7 @@ module foulard_hdm_tb;
         fclk = 1'b1;
         wait_until_ps(rise + EYE_PS);
         data = {$urandom, $urandom, $urandom};
-        wait_until_ps(rise + FCLK_PS / 2);
+        wait_until_ps(rise + fclk_ps / 2);
         fclk = 1'b0;
       end
     end
@@ -437,14 +482,24 @@ module foulard_hdm_tb;
     return text;
   endfunction
 
+  function automatic void note_latency(inout longint low, inout longint high, input longint latency);
+    if (low == 0 || latency < low)
+      low = latency;
+    if (latency > high)
+      high = latency;
+  endfunction
+
   // A block's output must wait for its last data word and 512 symbols of work
   function automatic void check_block_order(input int seg, input int block, input longint first_cycle);
     int last;
     last = block * BLOCK_STRIDE + BLOCK_SPAN - 1;
     if (data_sent[seg] <= last)
       error($sformatf("segment %0d block %0d: output before data word %0d reached the lanes", seg, block, last));
-    else if (min_block_latency == 0 || first_cycle - data_cycle(seg, last) < min_block_latency)
-      min_block_latency = first_cycle - data_cycle(seg, last);
+    else begin
+      if (min_block_latency == 0 || first_cycle - data_cycle(seg, last) < min_block_latency)
+        min_block_latency = first_cycle - data_cycle(seg, last);
+      note_latency(block_latency_low[seg], block_latency_high[seg], first_cycle - data_cycle(seg, last));
+    end
     if (data_sent[seg] > last && first_cycle - data_cycle(seg, last) < MIN_BLOCK_LATENCY)
       error($sformatf("segment %0d block %0d: output %0d cycles after its data word %0d, fewer than %0d",
                       seg, block, first_cycle - data_cycle(seg, last), last, MIN_BLOCK_LATENCY));
@@ -505,6 +560,29 @@ module foulard_hdm_tb;
       note($sformatf("%0d blocks matched, %0d skipped", blocks_matched, blocks_skipped));
   endfunction
 
+  // Every engine sees the same blocks, so the blocks of one round must agree
+  function automatic void compare_same();
+    int block;
+    int first_bad;
+    block = blocks_matched;
+    if (block % ENGINES == 0) begin
+      for (int w = 0; w < BLOCK_WORDS; w++)
+        round_buffer[w] = block_buffer[w];
+    end else begin
+      first_bad = -1;
+      for (int w = BLOCK_WORDS - 1; w >= 0; w--)
+        if (block_buffer[w] != round_buffer[w])
+          first_bad = w;
+      if (first_bad >= 0)
+        error($sformatf("block %0d (engine %0d) differs from block %0d (engine 0) of the same data and taps, from word %0d: %016h against %016h, symbols%s",
+                        block, block % ENGINES, block - block % ENGINES, first_bad, block_buffer[first_bad],
+                        round_buffer[first_bad], symbol_diff(block_buffer[first_bad], round_buffer[first_bad], first_bad)));
+    end
+    blocks_matched++;
+    if (blocks_matched % ENGINES == 0)
+      note($sformatf("%0d blocks compared across the engines", blocks_matched));
+  endfunction
+
   function automatic void check_fec_block(input logic [63:0] got);
     if (block_fill == 0)
       block_start_cycle = cycle;
@@ -512,7 +590,10 @@ module foulard_hdm_tb;
     block_fill++;
     if (block_fill == BLOCK_WORDS) begin
       block_fill = 0;
-      match_block();
+      if (fec_mode == MODE_SAME)
+        compare_same();
+      else
+        match_block();
     end
   endfunction
 
@@ -524,8 +605,11 @@ module foulard_hdm_tb;
     last = ter_pos * TER_WORDS + TER_WORDS - 1;
     if (data_sent[ter_seg] <= last)
       error($sformatf("segment %0d ter word %0d before data word %0d reached the lanes", ter_seg, ter_pos, last));
-    else if (min_ter_latency == 0 || cycle - data_cycle(ter_seg, last) < min_ter_latency)
-      min_ter_latency = cycle - data_cycle(ter_seg, last);
+    else begin
+      if (min_ter_latency == 0 || cycle - data_cycle(ter_seg, last) < min_ter_latency)
+        min_ter_latency = cycle - data_cycle(ter_seg, last);
+      note_latency(ter_latency_low[ter_seg], ter_latency_high[ter_seg], cycle - data_cycle(ter_seg, last));
+    end
     if (data_sent[ter_seg] > last && cycle - data_cycle(ter_seg, last) < MIN_TER_LATENCY)
       error($sformatf("segment %0d ter word %0d only %0d cycles after data word %0d",
                       ter_seg, ter_pos, cycle - data_cycle(ter_seg, last), last));
@@ -548,11 +632,16 @@ module foulard_hdm_tb;
         error("ter_valid high while the core is in reset");
       if (switch_on_reset) begin
         switch_on_reset = 1'b0;
-        fec_seg = 1;
+        if (fec_mode == MODE_BLOCKS && block_fill != 0)
+          note($sformatf("core reset cut output block %0d after %0d words", blocks_matched + blocks_skipped, block_fill));
+        fec_mode = MODE_SEQ;
+        ter_check = 1'b1;
+        block_fill = 0;
+        fec_seg = switch_seg;
         fec_pos = 0;
-        ter_seg = 1;
+        ter_seg = switch_seg;
         ter_pos = 0;
-        note("core reset has acted: outputs are now checked against segment 1");
+        note($sformatf("core reset has acted: outputs are now checked against segment %0d", switch_seg));
       end
     end else if (reset_seen) begin
       if (fec_valid) begin
@@ -560,12 +649,13 @@ module foulard_hdm_tb;
         last_progress = cycle;
         if (fec_mode == MODE_SEQ)
           check_fec_seq(fec_data);
-        else
+        else if (fec_mode != MODE_IGNORE)
           check_fec_block(fec_data);
       end
       if (ter_valid) begin
         last_progress = cycle;
-        check_ter(ter_word);
+        if (ter_check)
+          check_ter(ter_word);
       end
     end
 
@@ -583,6 +673,8 @@ module foulard_hdm_tb;
         tag_done[tag] = 1'b1;
         tag_flit[tag] = flit;
         tag_answered[tag] = rcycle;
+        if (ring_trace)
+          note($sformatf("ring response %09h to tag %0d after %0d ring cycles", flit, tag, rcycle - tag_sent[tag]));
       end else begin
         error($sformatf("ring response %09h with tag %0d that no access waits for", flit, tag));
       end
@@ -615,6 +707,13 @@ module foulard_hdm_tb;
 
     if (ring_rst_prev && ring_reset_seen && ring_out_valid && !taken)
       ring_monitor(ring_out_flit);
+
+    if (!ring_rst_n)
+      for (int t = 0; t < 64; t++)
+        if (cancel_due[t]) begin
+          tag_open[t] = 1'b0;
+          cancel_due[t] = 1'b0;
+        end
   end
 
   // Ring host, one access in flight
@@ -662,9 +761,11 @@ module foulard_hdm_tb;
       error($sformatf("write response with tag %0d carries data %04h", tag, data));
   endtask
 
-  // Drop an access that a ring reset has cancelled, so that a late answer is an error
+  // Drop an access that a ring reset cancels, so that a late answer is an error.
+  // A response already on ring_out at the rise that samples the reset left
+  // before it, so the access closes only after that rise.
   function automatic void ring_cancel(input logic [5:0] tag);
-    tag_open[tag] = 1'b0;
+    cancel_due[tag] = 1'b1;
   endfunction
 
   task automatic reg_access(input bit write, input logic [5:0] address, input logic [15:0] data,
@@ -837,19 +938,36 @@ module foulard_hdm_tb;
 
   // Phases shared by the runs
 
-  task automatic bring_up();
+  // Wait for every lane's write side to answer the core reset
+  task automatic wait_lanes_ready();
     logic [15:0] value;
-    note("phase: resets, then lane training");
+    reg_poll(REG_STATUS, STATUS_LANE_RESET, 16'h0, 20, value);
+    if (value != 16'h0)
+      error($sformatf("STATUS reads %04h once the lanes left reset, expected 0 before training", value));
+    note("lanes out of reset, not aligned");
+  endtask
+
+  // Start the pattern only now, so that the search begins on whole training periods
+  task automatic train_lanes();
+    logic [15:0] value;
+    note("phase: lane training");
+    adc_idle = 1'b0;
+    reg_poll(REG_STATUS, STATUS_LANE_RESET | STATUS_ALIGNED, STATUS_ALIGNED, 40, value);
+    if (value != STATUS_ALIGNED)
+      error($sformatf("STATUS reads %04h during training, expected %04h", value, STATUS_ALIGNED));
+    note("lanes aligned on the training pattern");
+  endtask
+
+  task automatic bring_up();
+    note("phase: resets");
     repeat (24)
       @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (3)
       @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    reg_poll(REG_STATUS, STATUS_LANE_RESET | STATUS_ALIGNED, STATUS_ALIGNED, 40, value);
-    if (value != STATUS_ALIGNED)
-      error($sformatf("STATUS reads %04h during training, expected %04h", value, STATUS_ALIGNED));
-    note("lanes aligned on the training pattern");
+    wait_lanes_ready();
+    train_lanes();
   endtask
 
   task automatic start_traffic();
@@ -883,8 +1001,99 @@ module foulard_hdm_tb;
     reg_read(REG_ENGINE_IDLE, value);
     if ((value & enabled) != 16'h0)
       error($sformatf("ENGINE_IDLE reads %04h right after ENGINE_EN = %04h", value, enabled));
-    if (value != (~enabled & 16'h00FF))
-      reg_poll(REG_ENGINE_IDLE, 16'hFFFF, ~enabled & 16'h00FF, 10, value);
+    if (value != (~enabled & ENGINE_MASK))
+      reg_poll(REG_ENGINE_IDLE, 16'hFFFF, ~enabled & ENGINE_MASK, 10, value);
+  endtask
+
+  // Hold the taps and the estimate, so that each block stands alone
+  task automatic hold_adaptation();
+    note("phase: adaptation and offset estimate held");
+    reg_write(REG_LMS_STEP, 16'h0);
+    reg_write(REG_EST_CTRL, EST_CTRL_RESET | EST_HOLD);
+    reg_expect(REG_LMS_STEP, 16'h0);
+    reg_expect(REG_EST_CTRL, EST_CTRL_RESET | EST_HOLD);
+    check_idle(ENGINE_EN_RESET);
+  endtask
+
+  // Reset the core in mid-traffic and play segment 0 again, training first
+  task automatic replay_after_reset();
+    note("phase: core reset, then segment 0 again from its training");
+    stall_watch = 1'b0;
+    adc_idle = 1'b1;
+    periodic = 1'b0;
+    hold_training = 1'b1;
+    data_sent[0] = 0;
+    switch_seg = 0;
+    switch_on_reset = 1'b1;
+    pulse_core_reset(cycle + 4, 20);
+    while (switch_on_reset)
+      @(posedge core_clk);
+    blocks_matched = 0;
+    wait_lanes_ready();
+    check_defaults(16'h0);
+    train_lanes();
+  endtask
+
+  // With engine 3 alone every block it accepts is a reference block. Block 0's
+  // sum must reach OFS at the first word of block 12, and no earlier.
+  task automatic sole_reference_phase();
+    logic [15:0] value;
+    int due;
+    note("phase: engine 3 alone, the only reference engine");
+    reg_write(REG_ENGINE_EN, 16'h0008);
+    check_idle(16'h0008);
+    fec_mode = MODE_IGNORE;
+    ter_check = 1'b0;
+    start_traffic();
+    due = 12 * BLOCK_STRIDE;
+    do begin
+      reg_read(REG_OFS, value);
+      if (value != 16'h0 && data_sent[0] < due)
+        error($sformatf("OFS reads %0d before block 12 reached the lanes", $signed(value)));
+    end while (data_sent[0] < due);
+    while (data_sent[0] < due + 24)
+      @(posedge core_clk);
+    reg_read(REG_OFS, value);
+    note($sformatf("OFS reads %0d once block 12 is in, the update from block 0", $signed(value)));
+    if ($signed(value) <= 0)
+      error($sformatf("OFS reads %0d after block 12 with engine 3 alone, expected the positive update of block 0",
+                      $signed(value)));
+    replay_after_reset();
+  endtask
+
+  // Every engine gets the same block, so with equal taps after reset every
+  // round of ENGINES blocks must come out equal. A large step makes the DFE taps matter.
+  task automatic same_blocks_phase();
+    note("phase: every engine on one repeated block, LMS_STEP 15");
+    reg_write(REG_LMS_STEP, 16'h000F);
+    reg_write(REG_EST_CTRL, EST_CTRL_RESET | EST_HOLD);
+    periodic = 1'b1;
+    fec_mode = MODE_SAME;
+    ter_check = 1'b0;
+    blocks_matched = 0;
+    start_traffic();
+    while (blocks_matched < 4 * ENGINES)
+      @(posedge core_clk);
+    replay_after_reset();
+  endtask
+
+  // Turn one engine off and wait until it has drained and reads idle
+  task automatic engine_off(input int engine);
+    logic [15:0] value;
+    logic [15:0] bit_mask;
+    bit_mask = 16'(1 << engine);
+    note($sformatf("phase: engine %0d turned off", engine));
+    reg_write(REG_ENGINE_EN, ENGINE_EN_RESET & ~bit_mask);
+    for (int i = 0; ; i++) begin
+      reg_read(REG_ENGINE_IDLE, value);
+      if ((value & ~bit_mask) != 16'h0)
+        error($sformatf("ENGINE_IDLE reads %04h with only engine %0d off", value, engine));
+      if (value == bit_mask)
+        break;
+      if (i == 60)
+        fatal($sformatf("engine %0d never reads idle after it was turned off", engine));
+    end
+    note($sformatf("engine %0d has drained and reads idle", engine));
   endtask
 
   // Runs
@@ -903,19 +1112,24 @@ module foulard_hdm_tb;
 
     // Measure over the last 20 whole blocks of the case
     blocks = n_fec[0] / BLOCK_WORDS;
-    first = blocks - 21;
+    first = blocks - WINDOW_BLOCKS - 1;
     if (first < 4) begin
-      error($sformatf("workload case holds %0d blocks, 25 are needed for the throughput window", blocks));
+      error($sformatf("workload case holds %0d blocks, %0d are needed for the throughput window",
+                      blocks, WINDOW_BLOCKS + 5));
       return;
     end
-    cycles = block_first_cycle[first + 20] - block_first_cycle[first];
-    figure = real'(20 * BLOCK_WORDS * 8) / real'(cycles);
+    cycles = block_first_cycle[first + WINDOW_BLOCKS] - block_first_cycle[first];
+    figure = real'(WINDOW_BLOCKS * BLOCK_WORDS * 8) / real'(cycles);
     note($sformatf("throughput window: output blocks %0d to %0d, fec words %0d to %0d, core cycles %0d to %0d (%0d cycles, %0d soft symbols)",
-                   first, first + 20, first * BLOCK_WORDS, (first + 20) * BLOCK_WORDS,
-                   block_first_cycle[first], block_first_cycle[first + 20], cycles, 20 * BLOCK_WORDS * 8));
+                   first, first + WINDOW_BLOCKS, first * BLOCK_WORDS, (first + WINDOW_BLOCKS) * BLOCK_WORDS,
+                   block_first_cycle[first], block_first_cycle[first + WINDOW_BLOCKS], cycles,
+                   WINDOW_BLOCKS * BLOCK_WORDS * 8));
+    note($sformatf("line rate %.4f soft symbols a cycle", 8.0 * core_period_ps / real'(fclk_ps)));
     $display("FIGURE soft_symbols_per_cycle %.4f", figure);
     $display("FIGURE window_start_ns %.3f", real'(core_rise_ps(block_first_cycle[first])) / 1000.0);
-    $display("FIGURE window_end_ns %.3f", real'(core_rise_ps(block_first_cycle[first + 20])) / 1000.0);
+    $display("FIGURE window_end_ns %.3f", real'(core_rise_ps(block_first_cycle[first + WINDOW_BLOCKS])) / 1000.0);
+    if (figure < MIN_FIGURE)
+      error($sformatf("%.4f soft symbols a cycle, below the line of %.2f", figure, MIN_FIGURE));
   endtask
 
   function automatic string turns(input real value);
@@ -929,7 +1143,7 @@ module foulard_hdm_tb;
     return start + (stop - start) * (real'(block * BLOCK_STRIDE) + 32.0) / words;
   endfunction
 
-  task automatic run_offset(input real start, input real stop, input real tolerance);
+  task automatic run_offset(input real start, input real stop, input real tolerance, input bit sole_reference);
     logic [15:0] value;
     int block;
     int mark;
@@ -937,11 +1151,16 @@ module foulard_hdm_tb;
     real estimate;
     real expected;
     real lag;
+    real gain;
     bring_up();
+    if (sole_reference)
+      sole_reference_phase();
     start_traffic();
 
-    // A ramp is tracked with a lag of slope / gain, two updates of gain 480 / 2^11 every 8 blocks
-    lag = -(stop - start) * real'(BLOCK_STRIDE) / real'(n_adc[0] - data_start[0]) / (2.0 / 8.0 * 480.0 / 2048.0);
+    // A ramp is tracked with a lag of slope over gain. Two blocks in every
+    // ENGINES are reference blocks, each adding 480 / 2^(6 + EST_SHIFT) of the error.
+    gain = 2.0 / real'(ENGINES) * 480.0 / real'(1 << (6 + EST_SHIFT_RESET));
+    lag = -(stop - start) * real'(BLOCK_STRIDE) / real'(n_adc[0] - data_start[0]) / gain;
     last = n_fec[0] / BLOCK_WORDS - 4;
     mark = 20;
     forever begin
@@ -976,6 +1195,7 @@ module foulard_hdm_tb;
     logic [15:0] value;
     longint sent;
     bring_up();
+    same_blocks_phase();
     start_traffic();
 
     // Reset the node one cycle after it took a read
@@ -990,8 +1210,8 @@ module foulard_hdm_tb;
     ring_rst_n = 1'b1;
     ring_request(1'b0, REG_ENGINE_EN, 16'h0, 1'b1, tag_after);
     ring_wait(tag_after, 1'b0, status, value);
-    if (status != ST_DONE || value != 16'h00FF)
-      error($sformatf("first read after the ring reset: status %02b data %04h, expected 00 and 00ff", status, value));
+    if (status != ST_DONE || value != ENGINE_EN_RESET)
+      error($sformatf("first read after the ring reset: status %02b data %04h, expected 00 and %04h", status, value, ENGINE_EN_RESET));
     repeat (20)
       @(posedge ring_clk);
 
@@ -1013,11 +1233,31 @@ module foulard_hdm_tb;
     repeat (20)
       @(posedge ring_clk);
 
+    // Move a one-cycle ring reset over every cycle of a write of ENV_MID
+    wait_fec(0, 600);
+    note("phase: ring reset at each cycle of an access");
+    for (int delay = 1; delay <= 6; delay++) begin
+      ring_request(1'b1, REG_ENV_MID, ENV_MID_RESET, 1'b0, tag);
+      repeat (delay)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_cancel(tag);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_request(1'b0, REG_ENV_MID, 16'h0, 1'b1, tag_after);
+      ring_wait(tag_after, 1'b0, status, value);
+      if (status != ST_DONE || value != ENV_MID_RESET)
+        error($sformatf("read after a ring reset %0d cycles into a write: status %02b data %04h, expected 00 and %04h",
+                        delay, status, value, ENV_MID_RESET));
+      repeat (20)
+        @(posedge ring_clk);
+    end
+
     wait_all(0);
     check_no_drop();
   endtask
 
-  task automatic run_core_reset(input int length, input int trigger, input bit in_reset);
+  task automatic run_core_reset(input int length, input int trigger, input bit in_reset, input bit stopped_engine);
     longint assert_edge;
     longint ring_edge;
     logic [5:0] tag;
@@ -1025,33 +1265,44 @@ module foulard_hdm_tb;
     logic [15:0] value;
     bit written;
     bring_up();
-    start_traffic();
-    if (trigger >= n_fec[0])
-      fatal($sformatf("segment 0 holds %0d fec words, the reset needs %0d first", n_fec[0], trigger));
 
-    // Stop in mid-traffic: output so far is a prefix of segment 0
-    wait_fec(0, trigger);
+    // With an engine stopped, segment 0 is matched block by block as in the runs with drops
+    if (stopped_engine) begin
+      fec_mode = MODE_BLOCKS;
+      hold_adaptation();
+      start_traffic();
+      while (blocks_matched < trigger)
+        @(posedge core_clk);
+      engine_off(3);
+    end else begin
+      start_traffic();
+      if (trigger >= n_fec[0])
+        fatal($sformatf("segment 0 holds %0d fec words, the reset needs %0d first", n_fec[0], trigger));
+
+      // Stop in mid-traffic: output so far is a prefix of segment 0
+      wait_fec(0, trigger);
+    end
     reg_read(REG_OFS, value);
     note($sformatf("OFS reads %0d before the core reset", $signed(value)));
     plan_core_reset(length, 40, assert_edge, ring_edge);
-    note($sformatf("phase: core reset for %0d cycle(s) from core edge %0d, after %0d fec and %0d ter words of segment 0",
-                   length, assert_edge + 1, fec_pos, ter_pos));
+    note($sformatf("phase: core reset for %0d cycle(s) from core edge %0d, after %0d %s and %0d ter words of segment 0",
+                   length, assert_edge + 1, fec_mode == MODE_BLOCKS ? blocks_matched : fec_pos,
+                   fec_mode == MODE_BLOCKS ? "blocks" : "fec words", ter_pos));
     stall_watch = 1'b0;
     switch_on_reset = 1'b1;
     fork
       pulse_core_reset(assert_edge, length);
     join_none
 
-    // An access in flight as the reset begins is answered either way
+    // A write in flight as the reset begins is answered either way, and the
+    // reset must wipe it whichever status it got
     if (in_reset) begin
       wait_ring_edge((core_rise_ps(assert_edge) - longint'(core_period_ps / 2.0) - ring_t0_ps) / RING_PS);
-      ring_request(1'b0, REG_ENGINE_EN, 16'h0, 1'b1, tag);
-      ring_wait(tag, 1'b0, status, value);
-      if (status == ST_DONE && value != 16'h00FF)
-        error($sformatf("read as the core reset begins: data %04h, expected 00ff", value));
-      else if (status != ST_DONE && status != ST_CORE_RESET)
-        error($sformatf("read as the core reset begins: status %02b", status));
-      note($sformatf("read in flight as the core reset begins: status %02b", status));
+      ring_request(1'b1, REG_ENV_MID, 16'h0155, 1'b1, tag);
+      ring_wait(tag, 1'b1, status, value);
+      if (status != ST_DONE && status != ST_CORE_RESET)
+        error($sformatf("write as the core reset begins: status %02b", status));
+      note($sformatf("write in flight as the core reset begins: status %02b", status));
     end
 
     // Every access while the core is in reset is refused and changes nothing
@@ -1066,7 +1317,7 @@ module foulard_hdm_tb;
         case (i)
           0: begin address = REG_ENV_MID; data = 16'h0200; write = 1'b1; end
           1: begin address = REG_LMS_STEP; data = 16'h0003; write = 1'b1; end
-          2: begin address = REG_ENGINE_EN; data = 16'h000F; write = 1'b1; end
+          2: begin address = REG_ENGINE_EN; data = 16'h0005; write = 1'b1; end
           3: begin address = REG_EST_CTRL; data = 16'h0013; write = 1'b1; end
           4: begin address = REG_OFS; data = 16'h1234; write = 1'b1; end
           default: begin address = REG_STATUS; data = 16'h0; write = 1'b0; end
@@ -1076,6 +1327,18 @@ module foulard_hdm_tb;
           error($sformatf("%s of register %02h during core reset: status %02b, expected 01",
                           write ? "write" : "read", address, status));
       end
+
+      // A ring reset inside the core reset leaves the core half refusing
+      note("phase: ring reset during the core reset");
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (2)
+        @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_request(1'b0, REG_ENV_MID, 16'h0, 1'b1, tag);
+      ring_wait(tag, 1'b0, status, value);
+      if (status != ST_CORE_RESET)
+        error($sformatf("read in the first cycle after a ring reset, core still in reset: status %02b, expected 01", status));
       if (rcycle >= ring_edge)
         fatal("accesses during the core reset ran past its end");
     end
@@ -1089,9 +1352,9 @@ module foulard_hdm_tb;
       if (status != ST_DONE && status != ST_CORE_RESET)
         error($sformatf("write in the first ring cycle after core reset: status %02b", status));
       note($sformatf("write in the first ring cycle after the core reset: status %02b", status));
-      reg_expect(REG_RING_TARGET, written ? 16'h0100 : 16'h00D8);
+      reg_expect(REG_RING_TARGET, written ? 16'h0100 : RING_TARGET_RESET);
       if (written)
-        reg_write(REG_RING_TARGET, 16'h00D8);
+        reg_write(REG_RING_TARGET, RING_TARGET_RESET);
     end else begin
       ring_request(1'b0, REG_OFS, 16'h0, 1'b1, tag);
       ring_wait(tag, 1'b0, status, value);
@@ -1107,12 +1370,14 @@ module foulard_hdm_tb;
     reg_poll(REG_STATUS, STATUS_LANE_RESET, 16'h0, 20, value);
     if (value != 16'h0)
       error($sformatf("STATUS reads %04h after core reset with no training, expected 0", value));
-    if (in_reset) begin
-      reg_expect(REG_ENV_MID, 16'h0168);
-      reg_expect(REG_LMS_STEP, 16'h0001);
-      reg_expect(REG_ENGINE_EN, 16'h00FF);
-      reg_expect(REG_EST_CTRL, 16'h0005);
+    if (in_reset || stopped_engine) begin
+      reg_expect(REG_ENV_MID, ENV_MID_RESET);
+      reg_expect(REG_LMS_STEP, LMS_STEP_RESET);
+      reg_expect(REG_ENGINE_EN, ENGINE_EN_RESET);
+      reg_expect(REG_EST_CTRL, EST_CTRL_RESET);
     end
+    reg_expect(REG_DROP_COUNT, 16'h0);
+    reg_expect(REG_ENGINE_IDLE, 16'h0);
 
     note("phase: training again, then segment 1");
     start_seg1 = 1'b1;
@@ -1133,40 +1398,23 @@ module foulard_hdm_tb;
     stop_word = longint'((n_blocks - 1) * BLOCK_STRIDE + BLOCK_SPAN + 2);
     bring_up();
 
-    // Hold the taps and the estimate, so that each block stands alone
-    note("phase: adaptation and offset estimate held");
-    reg_write(REG_LMS_STEP, 16'h0);
-    reg_write(REG_EST_CTRL, 16'h0015);
-    reg_expect(REG_LMS_STEP, 16'h0);
-    reg_expect(REG_EST_CTRL, 16'h0015);
-    if (overrun) begin
-      reg_write(REG_ENGINE_EN, 16'h003F);
-      check_idle(16'h003F);
-    end
+    hold_adaptation();
     start_traffic();
 
     if (!overrun) begin
       while (blocks_matched < 3)
         @(posedge core_clk);
-      note("phase: engine 3 turned off");
-      reg_write(REG_ENGINE_EN, 16'h00F7);
-      for (int i = 0; ; i++) begin
-        reg_read(REG_ENGINE_IDLE, value);
-        if ((value & 16'hFFF7) != 16'h0)
-          error($sformatf("ENGINE_IDLE reads %04h with only engine 3 off", value));
-        if (value == 16'h0008)
-          break;
-        if (i == 60)
-          fatal("engine 3 never reads idle after it was turned off");
-      end
-      note("engine 3 has drained and reads idle");
+      engine_off(3);
 
-      // Keep it off until a block drops or ten blocks of the case remain
+      // Keep it off until a drop has come out, or ten blocks of the case remain
       reg_read(REG_DROP_COUNT, value);
-      while (value == 16'h0 && data_sent[0] < (n_blocks - 10) * BLOCK_STRIDE)
+      while ((value == 16'h0 || blocks_skipped == 0) && data_sent[0] < (n_blocks - 10) * BLOCK_STRIDE)
         reg_read(REG_DROP_COUNT, value);
-      note($sformatf("phase: engine 3 on again, %0d drops so far, %0d data words in", value, data_sent[0]));
-      reg_write(REG_ENGINE_EN, 16'h00FF);
+      if (value == 16'h0)
+        error($sformatf("no drop with engine 3 off, %0d data words in", data_sent[0]));
+      note($sformatf("phase: engine 3 on again, DROP_COUNT %0d, %0d blocks skipped at the output, %0d data words in",
+                     value, blocks_skipped, data_sent[0]));
+      reg_write(REG_ENGINE_EN, ENGINE_EN_RESET);
       reg_expect(REG_ENGINE_IDLE, 16'h0);
     end
 
@@ -1187,12 +1435,10 @@ module foulard_hdm_tb;
     note($sformatf("%0d blocks matched, %0d skipped, DROP_COUNT %0d", blocks_matched, skipped, value));
     if (int'(value) != skipped && int'(value) != skipped + 1)
       error($sformatf("DROP_COUNT reads %0d, expected %0d or %0d", value, skipped, skipped + 1));
-    if (skipped == 0 && overrun)
+    if (skipped == 0)
       error("no block was dropped");
-    if (skipped == 0 && !overrun)
-      note("no block was dropped: seven engines fall behind the line only after about eight blocks each");
     reg_expect(REG_STATUS, STATUS_ALIGNED | STATUS_STARTED | (value != 0 ? STATUS_DROPPED : 16'h0));
-    reg_expect(REG_ENGINE_IDLE, overrun ? 16'h00C0 : 16'h0000);
+    reg_expect(REG_ENGINE_IDLE, 16'h0000);
     reg_write(REG_DROP_COUNT, 16'h0);
     reg_expect(REG_DROP_COUNT, 16'h0);
     reg_expect(REG_STATUS, STATUS_ALIGNED | STATUS_STARTED);
@@ -1202,7 +1448,42 @@ module foulard_hdm_tb;
       ter_due = n_ter[0];
     if (ter_pos != ter_due)
       error($sformatf("%0d ter words out, %0d expected", ter_pos, ter_due));
+    if (overrun)
+      count_past_4095();
   endtask
+
+  // Drop more than 4095 blocks with every engine off, so that the upper bits of DROP_COUNT are read
+  task automatic count_past_4095();
+    logic [15:0] value;
+    longint words_before;
+    longint base;
+    longint low;
+    longint high;
+    note("phase: every engine off, lanes running on until DROP_COUNT passes 4095");
+    reg_write(REG_ENGINE_EN, 16'h0);
+    check_idle(16'h0);
+    words_before = stop_word + 1;
+    base = longint'(data_sent[0]) + 1;
+    lanes_resume = 1'b1;
+    do begin
+      repeat (20000)
+        @(posedge core_clk);
+      low = blocks_started(words_before + longint'(data_sent[0]) - base - 2) - blocks_started(words_before);
+      reg_read(REG_DROP_COUNT, value);
+      high = blocks_started(words_before + longint'(data_sent[0]) - base + 2) - blocks_started(words_before);
+      if (longint'(value) < low || longint'(value) > high)
+        error($sformatf("DROP_COUNT reads %0d with every engine off, expected %0d to %0d", value, low, high));
+      note($sformatf("DROP_COUNT %0d with every engine off", value));
+    end while (low <= longint'(LONG_DROP_TARGET) && errors == 0);
+    reg_expect(REG_STATUS, STATUS_ALIGNED | STATUS_STARTED | STATUS_DROPPED);
+  endtask
+
+  // Blocks whose first word is among the first words data words
+  function automatic longint blocks_started(input longint words);
+    if (words <= 0)
+      return 0;
+    return (words - 1) / BLOCK_STRIDE + 1;
+  endfunction
 
   task automatic check_rw(input logic [5:0] address, input logic [15:0] mask, input logic [15:0] reset_value);
     logic [15:0] patterns [3] = '{16'hFFFF, 16'hA5A5, 16'h0000};
@@ -1219,11 +1500,11 @@ module foulard_hdm_tb;
   endtask
 
   task automatic check_defaults(input logic [15:0] status);
-    reg_expect(REG_ENGINE_EN, 16'h00FF);
-    reg_expect(REG_LMS_STEP, 16'h0001);
-    reg_expect(REG_ENV_MID, 16'h0168);
-    reg_expect(REG_RING_TARGET, 16'h00D8);
-    reg_expect(REG_EST_CTRL, 16'h0005);
+    reg_expect(REG_ENGINE_EN, ENGINE_EN_RESET);
+    reg_expect(REG_LMS_STEP, LMS_STEP_RESET);
+    reg_expect(REG_ENV_MID, ENV_MID_RESET);
+    reg_expect(REG_RING_TARGET, RING_TARGET_RESET);
+    reg_expect(REG_EST_CTRL, EST_CTRL_RESET);
     reg_expect(REG_OFS, 16'h0000);
     reg_expect(REG_STATUS, status);
     reg_expect(REG_DROP_COUNT, 16'h0000);
@@ -1239,7 +1520,10 @@ module foulard_hdm_tb;
     bring_up();
 
     // A core reset with one fclk held leaves that lane in reset until it runs
-    note("phase: core reset with the fclk of lane 2 held low");
+    // A core reset with two fclks held leaves those lanes in reset until each runs
+    note("phase: core reset with the fclks of lanes 1 and 2 held low");
+    adc_idle = 1'b1;
+    lane_stopped[1] = 1'b1;
     lane_stopped[2] = 1'b1;
     repeat (8)
       @(negedge core_clk);
@@ -1247,23 +1531,29 @@ module foulard_hdm_tb;
     repeat (2)
       @(negedge core_clk);
     core_rst_n = 1'b1;
+    reg_poll(REG_STATUS, 16'hFFFF, 16'h0006, 20, value);
+    repeat (4)
+      @(negedge ring_clk);
+    reg_expect(REG_STATUS, 16'h0006);
+    lane_stopped[1] = 1'b0;
     reg_poll(REG_STATUS, 16'hFFFF, 16'h0004, 20, value);
     repeat (4)
       @(negedge ring_clk);
     reg_expect(REG_STATUS, 16'h0004);
     lane_stopped[2] = 1'b0;
-    reg_poll(REG_STATUS, 16'hFFFF, STATUS_ALIGNED, 40, value);
-    note("lane 2 left reset once its fclk ran, and the lanes aligned again");
+    wait_lanes_ready();
+    train_lanes();
+    note("lanes 1 and 2 left reset once their fclks ran, and the lanes aligned again");
 
     note("phase: reset values");
     check_defaults(STATUS_ALIGNED);
 
     note("phase: every writable bit");
-    check_rw(REG_ENGINE_EN, 16'h00FF, 16'h00FF);
-    check_rw(REG_LMS_STEP, 16'h000F, 16'h0001);
-    check_rw(REG_ENV_MID, 16'h0FFF, 16'h0168);
-    check_rw(REG_RING_TARGET, 16'h0FFF, 16'h00D8);
-    check_rw(REG_EST_CTRL, 16'h001F, 16'h0005);
+    check_rw(REG_ENGINE_EN, ENGINE_MASK, ENGINE_EN_RESET);
+    check_rw(REG_LMS_STEP, 16'h000F, LMS_STEP_RESET);
+    check_rw(REG_ENV_MID, 16'h0FFF, ENV_MID_RESET);
+    check_rw(REG_RING_TARGET, 16'h0FFF, RING_TARGET_RESET);
+    check_rw(REG_EST_CTRL, 16'h001F, EST_CTRL_RESET);
     check_rw(REG_OFS, 16'hFFFF, 16'h0000);
 
     // Read-only registers ignore writes, DROP_COUNT clears on any write
@@ -1298,8 +1588,8 @@ module foulard_hdm_tb;
       error($sformatf("busy answer %0d ring cycles after its request, expected in its own slot",
                       tag_answered[tag_busy] - tag_sent[tag_busy]));
     ring_wait(tag, 1'b0, status, value);
-    if (status != ST_DONE || value != 16'h00FF)
-      error($sformatf("first request in flight: status %02b data %04h, expected 00 and 00ff", status, value));
+    if (status != ST_DONE || value != ENGINE_EN_RESET)
+      error($sformatf("first request in flight: status %02b data %04h, expected 00 and %04h", status, value, ENGINE_EN_RESET));
 
     // Flits for other nodes, and responses, pass unchanged
     ring_pass({1'b0, 1'b0, 4'd5, 6'h03, 2'b00, 6'h2A, 16'hBEEF}, 1'b0);
@@ -1308,13 +1598,27 @@ module foulard_hdm_tb;
     repeat (4)
       @(posedge ring_clk);
 
-    // A response waits for a slot that no passing flit takes
+    // A response waits for a slot that no passing flit takes, and a request
+    // in the train meanwhile is refused in its own slot
     ring_request(1'b0, REG_RING_TARGET, 16'h0, 1'b0, tag);
-    for (int i = 0; i < 10; i++)
-      ring_pass({1'b0, 1'b0, 4'd7, 6'(i), 2'b00, 6'(40 + i), 16'(i * 4919)}, 1'b1);
+    for (int i = 0; i < 12; i++) begin
+      if (i == 8)
+        ring_request(1'b0, REG_LMS_STEP, 16'h0, 1'b1, tag_busy);
+      else
+        ring_pass({1'b0, 1'b0, 4'd7, 6'(i), 2'b00, 6'(40 + i), 16'(i * 4919)}, 1'b1);
+    end
+    ring_wait(tag_busy, 1'b0, status, value);
+    if (status != ST_BUSY)
+      error($sformatf("request while a response waits for a slot: status %02b, expected 11", status));
+    if (tag_answered[tag_busy] != tag_sent[tag_busy] + 1)
+      error($sformatf("busy answer %0d ring cycles after its request, expected in its own slot",
+                      tag_answered[tag_busy] - tag_sent[tag_busy]));
     ring_wait(tag, 1'b0, status, value);
-    if (status != ST_DONE || value != 16'h00D8)
-      error($sformatf("read among passing flits: status %02b data %04h, expected 00 and 00d8", status, value));
+    if (status != ST_DONE || value != RING_TARGET_RESET)
+      error($sformatf("read among passing flits: status %02b data %04h, expected 00 and %04h", status, value, RING_TARGET_RESET));
+    if (tag_answered[tag] < tag_sent[tag] + 13)
+      error($sformatf("read answered %0d ring cycles after its request, inside the train of passing flits",
+                      tag_answered[tag] - tag_sent[tag]));
     repeat (4)
       @(posedge ring_clk);
 
@@ -1330,7 +1634,7 @@ module foulard_hdm_tb;
     ring_wait(tag, 1'b0, status, value);
     if (status != ST_DONE || value != 16'h0123)
       error($sformatf("read in the first cycle after a ring reset: status %02b data %04h, expected 00 and 0123", status, value));
-    reg_write(REG_ENV_MID, 16'h0168);
+    reg_write(REG_ENV_MID, ENV_MID_RESET);
     check_defaults(STATUS_ALIGNED);
 
     // The registers left no trace on the data path
@@ -1346,7 +1650,9 @@ module foulard_hdm_tb;
   initial begin : watchdog
     real limit_ns;
     wait (setup_done);
-    limit_ns = 20000.0 + 1.2 * real'(n_adc[0] + n_adc[1]);
+    limit_ns = 20000.0 + 1.5 * real'(fclk_ps) / 1000.0 * real'(n_adc[0] + n_adc[1]);
+    if (test_name == "overrun")
+      limit_ns += 1.1 * real'(fclk_ps) / 1000.0 * real'(LONG_DROP_TARGET * BLOCK_STRIDE);
     #(limit_ns);
     fatal($sformatf("watchdog: %s did not finish in %.0f ns (fec word %0d, ter word %0d)",
                     test_name, limit_ns, fec_pos, ter_pos));
@@ -1360,6 +1666,7 @@ module foulard_hdm_tb;
       note("no +period_ns given, core_clk at 0.7407 ns");
     seed = 0;
     void'($value$plusargs("seed=%d", seed));
+    ring_trace = $test$plusargs("ring_trace");
 
     case (test_name)
       "workload", "ring_reset", "registers":
@@ -1374,13 +1681,23 @@ module foulard_hdm_tb;
         case_name = test_name;
         uses_blocks = 1'b1;
       end
+      "engine_off_reset": begin
+        case_name = test_name;
+        uses_blocks = 1'b1;
+        uses_seg1 = 1'b1;
+      end
       default:
         fatal($sformatf("unknown test %s", test_name));
     endcase
 
+    // Lanes at the line rate of the built engine count; the overrun run drives the 8-engine rate
+    if (test_name == "overrun")
+      fclk_ps = FULL_RATE_FCLK_PS;
+
     core_period_ps = core_period_ns * 1000.0;
     seed_clocks(seed);
     note($sformatf("run %s on case %s, core_clk %.4f ns, seed %0d", test_name, case_name, core_period_ns, seed));
+    note($sformatf("fclk period %0d ps, %0d engines", fclk_ps, ENGINES));
     note($sformatf("fclk rise at %0d ps, lane skew %0d/%0d/%0d/%0d ps, ring_clk rise at %0d ps, core_clk rise at %0d ps",
                    fclk_t0_ps, skew_ps[0], skew_ps[1], skew_ps[2], skew_ps[3], ring_t0_ps, core_t0_ps));
     load_case();
@@ -1395,6 +1712,7 @@ module foulard_hdm_tb;
     for (int i = 0; i < 64; i++) begin
       tag_open[i] = 1'b0;
       tag_done[i] = 1'b0;
+      cancel_due[i] = 1'b0;
     end
     for (int i = 0; i < 4; i++)
       stream_slot[i] = FILLER_WORD;
@@ -1402,13 +1720,14 @@ module foulard_hdm_tb;
 
     case (test_name)
       "workload": run_workload();
-      "core_reset_short": run_core_reset(1, 150, 1'b0);
-      "core_reset_long": run_core_reset(200, 210, 1'b0);
-      "ring_in_core_reset": run_core_reset(1200, 270, 1'b1);
+      "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0);
+      "core_reset_long": run_core_reset(200, 210, 1'b0, 1'b0);
+      "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0);
+      "engine_off_reset": run_core_reset(1, 3, 1'b0, 1'b1);
       "ring_reset": run_ring_reset();
-      "offset_pos": run_offset(0.12, 0.12, 0.005);
-      "offset_neg": run_offset(-0.12, -0.12, 0.005);
-      "offset_drift": run_offset(0.12, -0.12, 0.015);
+      "offset_pos": run_offset(0.12, 0.12, 0.005, 1'b1);
+      "offset_neg": run_offset(-0.12, -0.12, 0.005, 1'b0);
+      "offset_drift": run_offset(0.12, -0.12, 0.015, 1'b0);
       "engine_off": run_drops(1'b0);
       "overrun": run_drops(1'b1);
       "registers": run_registers();
