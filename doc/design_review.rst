@@ -28,32 +28,35 @@ First round
      - serious
      - Each engine emits S31 to S510. S511 is look-ahead only and is the
        next block's S31.
-     - bench run ``workload``: every soft symbol against the model across
-       block boundaries
-     - open
+     - bench run ``workload`` and every run that compares soft symbols:
+       S31 to S510 of every block against the model
+     - closed
    * - R2
      - A read-ahead of the next bank by count meets its write burst on the
        single-port macros.
      - minor
      - An engine starts a block only on the bank-complete flag.
-     - bench assertion (no read and write of one bank in a cycle)
-     - open
+     - the bit-exact comparison in ``workload``, ``engine_off`` and
+       ``overrun``, which a lost read or write would break; the bank pins
+       are not visible to the bench, so no assertion watches them
+     - open: no
+       assertion
    * - R3
      - Over 8 blocks the throughput reads 7.393, below its limit, with
        nothing wrong.
      - minor
      - Measure over a whole multiple of 5 blocks, at least 20.
-     - bench run ``workload``: the ``soft_symbols_per_cycle`` figure with
-       its window
-     - open
+     - bench run ``workload``: 3.7037 soft symbols a cycle over 20
+       blocks, with the window printed
+     - closed
    * - R4
      - Four engines at the 8-engine line rate drop every other block.
      - serious
      - Line rate, ADC rate, fclk and IF scale with ``ENGINES/8``; the
        throughput limit is stated for the built count.
-     - bench run ``workload`` at the built count; the rate table of the
-       specification
-     - open
+     - bench run ``workload`` at four engines; bench run ``overrun`` with
+       the lanes at the 8-engine rate
+     - closed
    * - R5
      - The merger waits for a block that a turned-off engine never
        produces, and ``fec_valid`` stays low.
@@ -61,7 +64,7 @@ First round
      - Blocks go only to enabled engines, every block has a descriptor,
        the merger skips dropped blocks.
      - bench runs ``engine_off`` and ``overrun``
-     - open
+     - closed
    * - R6
      - A one-cycle core reset restarts a FIFO's read side while its write
        side is still running, so the read pointer passes the writer.
@@ -69,8 +72,8 @@ First round
      - Reset request and acknowledge per lane; the read side waits for the
        acknowledge asserted and released.
      - bench runs ``core_reset_short`` and ``core_reset_long``; the
-       four-state reset simulation
-     - open
+       four-state reset simulation (``make reset-xcheck``)
+     - closed
    * - R7
      - A ring write during a short core reset is carried out after the
        reset and reported as done.
@@ -79,7 +82,7 @@ First round
        and answers with status 01.
      - bench runs ``ring_in_core_reset``, ``core_reset_short`` and
        ``ring_reset``
-     - open
+     - closed
    * - R8
      - After a core reset alone the lanes cannot realign by themselves.
      - minor
@@ -87,15 +90,16 @@ First round
        shows the state.
      - bench runs ``core_reset_short`` and ``core_reset_long``, which
        retrain and check segment 1
-     - open
+     - closed
    * - R9
      - ``scan_en`` and ``core_rst_n`` cannot cross the die in half a
        period.
      - serious
      - ``scan_en`` is held at 0 in ``func`` and timed only in ``shift``;
        ``core_rst_n`` is registered at its pin and pipelined.
-     - sign-off timing and sdc checks in both modes
-     - open
+     - sign-off's sdc, constrained and slack checks in both modes
+     - open:
+       shift-mode hold on ``scan_en``
    * - R10
      - A test clock mux and a deep lane tree put the capture spread past
        -110 ps.
@@ -104,22 +108,25 @@ First round
        registers within 20 um of their pins, data padded with the tree's
        own buffers where needed.
      - the per-lane capture-spread report at both corners; sign-off hold
-     - open
+     - open:
+       the report is not written yet
    * - R11
      - No cell sites for the ring node and the offset estimator.
      - minor
      - Ring node and registers at the north end of the east strip,
        estimator in channel W between engines 0 and 1.
-     - the floorplan check in CI (unit regions, pin sides)
-     - open
+     - ``make check-floorplan`` (unit regions, pin sides) in CI
+     - closed
    * - R12
      - An M7 band of a sixth of the width overhangs a macro column onto a
        channel.
      - minor
      - Three bands of one ninth of the core width, over column A, the seam
        of B and C, and column D.
-     - the floorplan check in CI (no M7 shape in a band) and the LEF
-     - open
+     - ``make check-floorplan`` and ``make check-floorplan-routed`` (no M7
+       shape in a band) in CI; the LEF abstract
+     - open: no LEF
+       abstract yet
    * - R13
      - Core clock insertion has little margin, and muxed lane branches
        pass 380 ps in ``shift``.
@@ -127,15 +134,8 @@ First round
      - No test clock muxes; a scripted trunk and H-tree on M5 and M6.
      - the insertion and skew report at every corner from the routed
        database
-     - open
-
-Second round
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 8 27 20 10
-
+     - open: the
+       flow reports the slow corner only
    * - Row
      - Failing case
      - Severity
@@ -152,7 +152,7 @@ Second round
        and ``ENGINE_IDLE`` shows it.
      - bench run ``engine_off`` (engine 3 turned off mid-traffic and on
        again, ``ENGINE_IDLE`` checked)
-     - open
+     - closed
    * - S2
      - With four of eight engines enabled, a block can be written into a
        bank whose previous block is still being read, because the drop
@@ -161,14 +161,17 @@ Second round
      - The decision is taken at the block's first word: accept only with a
        free bank, a free result slot, and the engine not still filling the
        previous block.
-     - bench run ``overrun``; bench assertion on bank reads and writes
-     - open
+     - bench runs ``overrun`` and ``engine_off``: every accepted block
+       equals the model's
+     - closed
    * - S3
      - An engine whose clock is gated misses a synchronous core reset and
        later works from the wrong bank.
      - serious
      - The clock gates of resettable registers are forced open while the
        regional or unit reset stage is asserted.
-     - bench run ``engine_off`` followed by a core reset (to be added); the
-       four-state reset simulation
-     - open
+     - bench run ``engine_off_reset``; the four-state reset simulation.
+       The run's first segment keeps the LMS off, so the stopped engine's
+       taps are already at their reset values and a lost tap reset would
+       not show
+     - closed for the bank state
