@@ -9,6 +9,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 include tools/flow.mk
@@ -66,10 +67,11 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 # Layout stages after placement
 FINAL := $(BUILD)/final
 
-.PHONY: cts groute droute final early-synth check-floorplan-routed check-floorplan-bad check-flow check-flow-bad ci-flow
+.PHONY: cts groute droute eco final early-synth check-floorplan-routed check-floorplan-bad check-flow check-flow-bad check-eco ci-flow
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_groute.odb
 droute: $(BUILD)/6_droute.odb
+eco: $(BUILD)/7_eco.odb
 final: $(FINAL)/$(DESIGN).gds
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
@@ -81,8 +83,12 @@ $(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
 $(STAMPS)/droute: $(BUILD)/5_groute.odb FORCE
 	$(call content_stamp,$(BUILD)/5_groute.odb $(FUNC_SDC) flow/settings.tcl flow/detail_route.tcl flow/report.tcl)
 
-$(STAMPS)/final: $(BUILD)/6_droute.odb FORCE
-	$(call content_stamp,$(BUILD)/6_droute.odb flow/settings.tcl flow/final.tcl)
+$(STAMPS)/eco: $(BUILD)/6_droute.odb FORCE
+	$(call content_stamp,$(BUILD)/6_droute.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco_hold.tcl \
+	    flow/eco_report.tcl flow/corner_report.tcl flow/report.tcl)
+
+$(STAMPS)/final: $(BUILD)/7_eco.odb FORCE
+	$(call content_stamp,$(BUILD)/7_eco.odb flow/settings.tcl flow/final.tcl)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	OUT_DIR=$(BUILD) SDC=$(FUNC_SDC) $(layout) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
@@ -98,6 +104,15 @@ $(BUILD)/6_droute.odb: $(STAMPS)/droute
 	OUT_DIR=$(BUILD) SDC=$(FUNC_SDC) $(layout) flow/detail_route.tcl > $(BUILD)/6_droute.log 2>&1 \
 	    || { tail -20 $(BUILD)/6_droute.log; exit 1; }
 	@cat $(BUILD)/6_droute.timing.txt $(BUILD)/6_droute.clocks.txt $(BUILD)/6_droute.checks.txt
+
+# Hold ECO for the shift mode on the routed layout, then the functional timing of the patched layout
+$(BUILD)/7_eco.odb: $(STAMPS)/eco
+	OUT_DIR=$(BUILD) SDC=$(SHIFT_SDC) $(layout) flow/eco_hold.tcl > $(BUILD)/7_eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/7_eco.log; exit 1; }
+	OUT_DIR=$(BUILD) SDC=$(FUNC_SDC) $(layout) flow/eco_report.tcl > $(BUILD)/7_eco.func.log 2>&1 \
+	    || { tail -20 $(BUILD)/7_eco.func.log; exit 1; }
+	@cat $(BUILD)/7_eco.shift_before.corners.txt $(BUILD)/7_eco.shift.corners.txt $(BUILD)/7_eco.corners.txt \
+	    $(BUILD)/7_eco.checks.txt
 
 # Fillers, final DEF and netlist, then the GDS merged from the cells' layouts
 $(FINAL)/$(DESIGN).def: $(STAMPS)/final
@@ -139,6 +154,10 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # Routed layout against its checks, slack and router markers, less what signoff/pending lists
 check-flow: $(BUILD)/6_droute.odb
 	python3 scripts/check_flow.py --stage $(BUILD)/6_droute --pending signoff/pending
+
+# The patched layout against the same checks, with its functional timing
+check-eco: $(BUILD)/7_eco.odb
+	python3 scripts/check_flow.py --stage $(BUILD)/7_eco --pending signoff/pending
 
 # The same check on spoiled reports, which must fail
 check-flow-bad: $(BUILD)/6_droute.odb

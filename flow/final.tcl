@@ -8,7 +8,7 @@ set final $::env(FINAL_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $out/6_droute.odb
+read_db $out/7_eco.odb
 
 # Fill the rows
 filler_placement $filler_cells

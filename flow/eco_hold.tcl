@@ -1,0 +1,96 @@
+# Hold ECO of foulard_hdm in the shift mode
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/corner_report.tcl
+set out $::env(OUT_DIR)
+
+# Read the routed design at both corners with the shift constraints
+read_corners
+read_db $out/6_droute.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_thread_count $threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the routed design on extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage $out/7_eco.shift_before
+report_corners $out/7_eco.shift_before
+
+# Note each cell's master and place before the repair
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Pad hold in the shift mode
+# The scan enable and the ADC inputs are timed from the mean clock arrival with no minimum delay, so registers
+# clocked late see them too early. The margin covers the sign-off extraction, which reads a few ps below the flow's.
+set eco_hold_margin 8
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalize the new and resized cells around the others, which stay where they are
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net of a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed($name)] &&
+        $placed($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -output_drc $out/7_eco.drc.rpt -top_routing_layer M7
+
+# Check antennas, and bridge and route again what breaks the rules
+set antennas [check_antennas]
+if {$antennas} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out/7_eco.drc.rpt -top_routing_layer M7
+    set antennas [check_antennas]
+}
+
+# Check the layout and save it
+global_connect
+report_layout_checks $out/7_eco $out/7_eco.drc.rpt $antennas
+write_db $out/7_eco.odb
+write_def $out/7_eco.def
+
+# Time the shift mode again on extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage $out/7_eco.shift
+report_corners $out/7_eco.shift
