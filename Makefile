@@ -159,6 +159,32 @@ check-flow: $(BUILD)/6_droute.odb
 check-eco: $(BUILD)/7_eco.odb
 	python3 scripts/check_flow.py --stage $(BUILD)/7_eco --pending signoff/pending
 
+# Clock trees and lane capture spread of the patched layout, on extracted parasitics at both corners
+REPORTS ?= $(BUILD)/reports
+CORE_INSERTION_LIMIT ?= 380
+CLOCK_SKEW_LIMIT ?= 60
+SPREAD_MIN ?= -110
+SPREAD_MAX ?= 80
+REPORT_DB ?= $(BUILD)/7_eco.odb
+export CORE_INSERTION_LIMIT CLOCK_SKEW_LIMIT SPREAD_MIN SPREAD_MAX
+
+.PHONY: clock-report capture-spread
+clock-report: $(REPORT_DB)
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/clock_report.txt
+	REPORT_DIR=$(REPORTS) REPORT_DB=$(REPORT_DB) SDC=$(FUNC_SDC) $(layout) flow/clock_report.tcl \
+	    > $(REPORTS)/clock_report.log 2>&1 || { tail -20 $(REPORTS)/clock_report.log; exit 1; }
+	@cat $(REPORTS)/clock_report.txt
+	@tail -1 $(REPORTS)/clock_report.txt | grep -q "^PASS"
+
+capture-spread: $(REPORT_DB)
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/capture_spread.txt
+	REPORT_DIR=$(REPORTS) REPORT_DB=$(REPORT_DB) SDC=$(FUNC_SDC) $(layout) flow/capture_spread.tcl \
+	    > $(REPORTS)/capture_spread.log 2>&1 || { tail -20 $(REPORTS)/capture_spread.log; exit 1; }
+	@cat $(REPORTS)/capture_spread.txt
+	@tail -1 $(REPORTS)/capture_spread.txt | grep -q "^PASS"
+
 # The same check on spoiled reports, which must fail
 check-flow-bad: $(BUILD)/6_droute.odb
 	python3 tests/cases/check_flow_bad.py

@@ -107,9 +107,9 @@ First round
      - No gate or mux on the fclk trees, two-level lane trees, capture
        registers within 20 um of their pins, data padded with the tree's
        own buffers where needed.
-     - the per-lane capture-spread report at both corners; sign-off hold
-     - open:
-       the report is not written yet
+     - ``make capture-spread`` at both corners (-38.0 to -4.2 ps at SS,
+       -24.0 to -11.5 ps at FF); sign-off hold
+     - closed
    * - R11
      - No cell sites for the ring node and the offset estimator.
      - minor
@@ -132,10 +132,9 @@ First round
        pass 380 ps in ``shift``.
      - serious
      - No test clock muxes; a scripted trunk and H-tree on M5 and M6.
-     - the insertion and skew report at every corner from the routed
-       database
-     - open: the
-       flow reports the slow corner only
+     - ``make clock-report`` from the routed database (core_clk at most
+       357 ps and 49.3 ps of skew at SS, 58.8 ps at FF)
+     - closed
    * - Row
      - Failing case
      - Severity

@@ -17,18 +17,20 @@ on the east edge, macro columns A, B and C under the three M7 bands).
 ## Targets and results
 
 Measured by the whole sign-off run of 09:54 UTC on the routed layout of
-commit 2e1b6bf (run 010), except where a row names run 009, the sign-off
-slack check after the hold ECO of commit 79cc83f. SS is 0.63 V and 100 C.
+commit 2e1b6bf (run 010), except where a row names run 009 (the sign-off
+slack check after the hold ECO of commit 79cc83f) or run 011 (the project's
+clock and capture-spread reports on that same layout, from extracted
+parasitics). SS is 0.63 V and 100 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk setup at SS, 5% OCV, 3% uncertainty | >= 0 | +14.8 ps (func) | 009, 010 |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps (func and shift, FF) | 009 |
 | shift-mode hold before the ECO | >= 0 | -39.3 ps (SS) | 010 |
-| core_clk insertion | <= 380 ps | 311 ps mean at SS; 308 to 357 ps (flow, routed) | 010, 006 |
-| core_clk skew | <= 60 ps | 46 ps | 010 |
-| fclk skew | <= 60 ps | 7 to 8 ps (flow, routed) | 006 |
-| lane capture spread | -110 to +80 ps | -34 to -1 ps (SS), -22 to -5 ps (FF), flow's own figure | 009 |
+| core_clk insertion | <= 380 ps | 357 ps latest at SS, 254 ps at FF | 011 |
+| core_clk skew | <= 60 ps | 49.3 ps at SS, 58.8 ps at FF (derated, no common-path credit); 46 ps in sign-off | 011, 010 |
+| fclk skew | <= 60 ps | 7.3 to 8.5 ps | 011 |
+| lane capture spread | -110 to +80 ps | -38.0 to -4.2 ps at SS, -24.0 to -11.5 ps at FF (`runs/reports/capture_spread.txt`) | 011 |
 | SLVT share | <= 25% | 11.5% | 009 |
 | utilization | 62% at RTL freeze | 62% at the floorplan, 65.5% routed | 010 |
 | die aspect | 1.5:1, ADC and FEC on the long edges | 202.7 x 304.0 um core | 010 |
@@ -64,9 +66,9 @@ Open (also in `signoff/pending` and `doc/design_review.rst`):
 - The locked throughput limit of 7.40, which states the 8-engine line rate;
   the block is built with four engines, the count nearest the planned
   84,000 instances (see the specification).
-- The per-lane capture-spread report from extracted parasitics at both
-  corners, the clock insertion and skew report at every corner, and the
-  SLVT and utilization report on the routed database.
+- The SLVT and utilization report on the routed database as a check of
+  its own (the figures are in the flow's reports), and the clock and
+  capture-spread reports in CI.
 - The hand-off views (LEF abstract, Liberty, SPEF) and `make signoff`.
 - RTL freeze has not been declared.
 
@@ -88,6 +90,7 @@ and the step each one runs. CI takes about 20 minutes.
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan` | the floorplan and scan targets on the placed DEF |
 | `make reset-xcheck`, `make scan-shift`, `make equiv-final` | the four-state reset simulation, the scan shift, and equivalence of the routed netlist |
+| `make clock-report`, `make capture-spread` | clock insertion and skew at both corners, and the per-lane capture spread, on the routed layout |
 
 Build results go to `build/`, which is never committed. Make `build` a link
 to a folder outside the checkout if you want the results to outlive it.
