@@ -147,6 +147,12 @@ check-floorplan-routed: $(BUILD)/6_droute.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/6_droute.def --chains $(BUILD)/scan_chains.tsv \
 	    --settings flow/settings.tcl
 
+# The same targets on the signed layout, whose fillers the utilization leaves out
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FINAL)/$(DESIGN).def
+	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --chains $(BUILD)/scan_chains.tsv \
+	    --settings flow/settings.tcl
+
 # The floorplan check on a spoiled copy, which must fail
 check-floorplan-bad: $(BUILD)/3_place.odb
 	python3 tests/cases/check_floorplan_bad.py
@@ -185,6 +191,38 @@ capture-spread: $(REPORT_DB)
 	@cat $(REPORTS)/capture_spread.txt
 	@tail -1 $(REPORTS)/capture_spread.txt | grep -q "^PASS"
 
+# The same reports on a copy with delay cells ahead of one core_clk and one fclk0 register, which must fail there
+BAD_REPORTS := $(BUILD)/reports_bad
+SPOILED_DB := $(BAD_REPORTS)/spoiled.odb
+
+.PHONY: clock-report-bad capture-spread-bad
+$(SPOILED_DB): $(BUILD)/7_eco.odb tests/cases/clock_report_bad.tcl
+	@mkdir -p $(@D)
+	REPORT_DB=$(BUILD)/7_eco.odb SPOILED_DB=$@ SDC=$(FUNC_SDC) $(layout) tests/cases/clock_report_bad.tcl \
+	    > $(BAD_REPORTS)/spoil.log 2>&1 || { tail -20 $(BAD_REPORTS)/spoil.log; exit 1; }
+	@grep "^clock_report_bad:" $(BAD_REPORTS)/spoil.log
+
+clock-report-bad: $(SPOILED_DB)
+	@rm -f $(BAD_REPORTS)/clock_report.txt
+	@if REPORT_DIR=$(BAD_REPORTS) REPORT_DB=$(SPOILED_DB) SDC=$(FUNC_SDC) $(layout) flow/clock_report.tcl \
+	    > $(BAD_REPORTS)/clock_report.log 2>&1; then echo "clock-report-bad: the report passed"; exit 1; fi
+	@cat $(BAD_REPORTS)/clock_report.txt
+	@tail -1 $(BAD_REPORTS)/clock_report.txt | grep "^FAIL clock trees"
+	@grep -E "^miss: core_clk skew [0-9.]+ ps at slow exceeds" $(BAD_REPORTS)/clock_report.txt
+	@grep -E "^miss: fclk0 skew [0-9.]+ ps at slow exceeds" $(BAD_REPORTS)/clock_report.txt
+	@! grep -E "^miss: (fclk[123]|ring_clk|[0-9]+ register)" $(BAD_REPORTS)/clock_report.txt
+	@echo "clock-report-bad: PASS, the report failed on the delayed registers"
+
+capture-spread-bad: $(SPOILED_DB)
+	@rm -f $(BAD_REPORTS)/capture_spread.txt
+	@if REPORT_DIR=$(BAD_REPORTS) REPORT_DB=$(SPOILED_DB) SDC=$(FUNC_SDC) $(layout) flow/capture_spread.tcl \
+	    > $(BAD_REPORTS)/capture_spread.log 2>&1; then echo "capture-spread-bad: the report passed"; exit 1; fi
+	@sed -n '/^lane   corner/,$$p' $(BAD_REPORTS)/capture_spread.txt
+	@tail -1 $(BAD_REPORTS)/capture_spread.txt | grep "^FAIL capture spread"
+	@grep -E "^miss: lane 0 at (slow|fast) spreads" $(BAD_REPORTS)/capture_spread.txt
+	@! grep -E "^miss: lane [123] " $(BAD_REPORTS)/capture_spread.txt
+	@echo "capture-spread-bad: PASS, the report failed on lane 0"
+
 # The same check on spoiled reports, which must fail
 check-flow-bad: $(BUILD)/6_droute.odb
 	python3 tests/cases/check_flow_bad.py
@@ -221,6 +259,7 @@ ci-function: model-test
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-final scan-shift scan-shift-bad
+	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout

@@ -13,10 +13,20 @@ three checks of the project's own cover these points:
   netlist with its scan chains, against the RTL,
 - a scan shift simulation of the placed netlist through every chain.
 
+The layout is held to the targets that the sign-off command does not
+measure by two more checks:
+
+- a floorplan check of the placed, routed and final DEF (utilization, SLVT
+  share, macro columns, M7 bands, unit regions, pin sides, routing layers
+  and scan chains),
+- reports of the clock trees and of the lane capture spread on the patched
+  database, from extracted parasitics at both corners.
+
 Each has a make target, and each has a second target that runs it on a
 deliberately broken input and passes only if the check fails there for the
-stated reason. The tool command lines and options are in
-``tools/verify.mk``, and every output goes to ``build/verify/``.
+stated reason. The tool command lines and options of the first three are in
+``tools/verify.mk``, and their outputs go to ``build/verify/``. The layout
+checks write into ``build/foulard_hdm/``.
 
 Running the checks
 ------------------
@@ -60,6 +70,39 @@ Running the checks
      - a copy of the placed netlist with two scan inputs of chain 7
        swapped, which must fail on chain 7
      - 3 s
+   * - ``check-floorplan``
+     - placed DEF
+     - the floorplan and scan targets
+     - 13 s
+   * - ``check-floorplan-routed``
+     - routed DEF (``6_droute.def``)
+     - the same targets, and no wire in the M7 bands
+     - 57 s
+   * - ``check-floorplan-final``
+     - final DEF, fillers included
+     - the same targets on the signed layout
+     - 62 s
+   * - ``check-floorplan-bad``
+     - placed DEF
+     - a spoiled copy with a turned macro, a moved pin, a wire in a band,
+       the merger moved and 27% SLVT, which must fail
+     - 13 s
+   * - ``clock-report``
+     - patched database (``7_eco.odb``)
+     - core_clk insertion and skew, and the skew of each fclk
+     - 20 s
+   * - ``capture-spread``
+     - patched database
+     - the capture spread of each lane
+     - 20 s
+   * - ``clock-report-bad``
+     - spoiled copy of the patched database
+     - the clock report, which must fail on core_clk and fclk0 skew
+     - 27 s
+   * - ``capture-spread-bad``
+     - spoiled copy of the patched database
+     - the spread report, which must fail on lane 0 alone
+     - 21 s
 
 A target first builds what it needs, so that ``make scan-shift`` runs the
 flow up to placement if the placed design is out of date. To run the three
@@ -74,6 +117,16 @@ Each target prints its progress and ends with a pass or a failure. A check
 that cannot run (a missing netlist, a simulator error, a time-out) fails.
 The targets use at most 4 threads (``VERIFY_THREADS``) and take the engine
 count from ``ENGINES``, like the flow.
+
+To run the layout checks and their failing counterparts:
+
+.. code-block:: text
+
+   make check-floorplan check-floorplan-routed check-floorplan-final clock-report capture-spread
+   make check-floorplan-bad clock-report-bad capture-spread-bad
+
+The layout reports take the flow's ``THREADS``, which is 8 unless it is
+set.
 
 Reset simulation
 ----------------
@@ -201,6 +254,27 @@ bit. The run prints one line for each chain and ends with
 the netlist with one flop of chain 7 moved to ``ring_clk``, chain 7 failed
 with all 101 bits unknown.
 
+Layout checks
+-------------
+
+``scripts/check_floorplan.py`` reads a DEF and the flow's settings.
+Utilization is the area of all cells and macros, fillers excepted, over the
+core area. It may lie from 0.5 points below to 8 points above the
+floorplan's 62%, because the clock trees, repair and the hold ECO add cells
+after placement.
+
+The SLVT share is the count of cells whose master ends in
+``_ASAP7_75t_SL``, over the functional instances. Fillers, tap cells and
+the 20 macros are left out, because they only dilute the share, and the
+specification's limit of 25% is held to this stricter figure. The check
+prints the share over all instances too.
+
+``clock-report`` and ``capture-spread`` read ``7_eco.odb`` at the slow and
+fast corners with ``func.sdc``, and extract parasitics with the flow's
+rules (``flow/clock_report.tcl`` and ``flow/capture_spread.tcl``). Each
+writes its report into ``build/foulard_hdm/reports/`` and passes only when
+the report's last line begins with ``PASS``.
+
 Results
 -------
 
@@ -255,6 +329,48 @@ The reset run read these values after the core reset.
 ``STATUS`` read 0x0030 (``ALIGNED`` and ``STARTED``) after training. The
 read during the core reset was answered with status 01.
 
+The layout checks were run with 4 threads on the build whose clock and
+capture-spread reports are those of run 011, which they repeated exactly.
+Times and peak memory are from ``/usr/bin/time -v`` on a machine that a
+sign-off run shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+     - Memory
+   * - ``check-floorplan``
+     - pass, utilization 63.3%, SLVT on 7,323 of 78,350 functional
+       instances (9.3%) and 8.3% of all 88,566
+     - 13 s
+     - 0.3 GB
+   * - ``check-floorplan-routed``
+     - pass, utilization 65.5%, SLVT on 11,981 of 92,030 functional
+       instances (13.0%) and 11.7% of all 102,246
+     - 57 s
+     - 1.3 GB
+   * - ``check-floorplan-final``
+     - pass, utilization 65.6% without the 582,806 fillers, SLVT on 11,901
+       of 93,116 functional instances (12.8%) and 6.5% of all 686,138
+     - 62 s
+     - 1.6 GB
+   * - ``clock-report``
+     - pass, core_clk insertion 357.2 ps at slow, core_clk skew 49.3 ps at
+       slow and 58.8 ps at fast, fclk skew 8.5 ps at most
+     - 20 s
+     - 1.6 GB
+   * - ``capture-spread``
+     - pass, -38.0 to -4.2 ps at slow and -24.0 to -11.5 ps at fast
+     - 20 s
+     - 1.7 GB
+
+Note that the flow's own summary of ``7_eco`` gives 11.5% SLVT, because it
+counts the tap cells and macros as instances. The five layout targets that
+``ci-layout`` runs after ``equiv-final`` took 2 min 23 s together, and the
+spoiled database adds 8 s where it must be written first.
+
 Deliberate failures
 -------------------
 
@@ -289,6 +405,50 @@ closed loop and the chain is 100 flops short:
    scan_shift: chain  7 on core_clk length  530: 101 bits checked, 58 wrong, 100 early, FAIL
    SCAN SHIFT FAIL, 1 chains
 
+``check-floorplan-bad`` spoils a copy of the placed DEF in five ways
+(``tests/cases/check_floorplan_bad.py``). One of them swaps LVT cells to
+their SLVT twins, in DEF order and only where the SLVT LEF has the twin,
+until SLVT holds 27% of the functional instances. The share over all
+instances then stays below 25%, so only the functional count can fail:
+
+.. code-block:: text
+
+   check_floorplan_bad: 7323 of 78350 functional cells are SLVT, 13831 more swapped to their SLVT twins
+   check_floorplan: SLVT 21154 of 78350 functional instances, 27.0% (limit 25%), and 21154 of 88566 instances, 23.9%, with fillers, taps and macros
+   check_floorplan: FAIL SLVT on 27.0% of the functional instances, above 25%
+   check_floorplan: 5 failures
+   check_floorplan_bad: PASS, the check failed as it must (exit 1)
+
+``clock-report-bad`` and ``capture-spread-bad`` run the two reports on a
+copy of ``7_eco.odb`` that ``tests/cases/clock_report_bad.tcl`` writes. It
+puts a chain of four ``HB4xp67_ASAP7_75t_L`` ahead of the clock pin of the
+first core_clk register by name (``g_tile[0].u_tile.bank_address[0]``) and
+of ``u_lane0.capture_q[0]``. A target passes only if the report exits
+non-zero, ends in ``FAIL`` and names the expected misses, while no other
+clock or lane fails:
+
+.. code-block:: text
+
+   slow     core_clk    14327      20        307.8        588.1        337.2    280.2  skew <= 60, insertion <= 380
+   slow     fclk0         890       0         90.6        346.7         95.0    256.1  skew <= 60
+   miss: core_clk insertion 588.1 ps at slow exceeds 380 ps
+   miss: core_clk skew 280.2 ps at slow exceeds 60 ps
+   miss: fclk0 skew 256.1 ps at slow exceeds 60 ps
+   miss: core_clk skew 163.5 ps at fast exceeds 60 ps
+   miss: fclk0 skew 143.1 ps at fast exceeds 60 ps
+   FAIL clock trees: core_clk insertion <= 380 ps, skew <= 60 ps at slow and fast
+   clock-report-bad: PASS, the report failed on the delayed registers
+
+   miss: lane 0 at slow spreads -259.2 to -3.7 ps, outside -110 to 80 ps
+   miss: lane 0 at fast spreads -152.1 to -12.3 ps, outside -110 to 80 ps
+   FAIL capture spread: every lane within -110 to 80 ps at slow and fast
+   capture-spread-bad: PASS, the report failed on lane 0
+
+With the limits opened on purpose (``CLOCK_SKEW_LIMIT=1000`` and
+``CORE_INSERTION_LIMIT=1000``, or ``SPREAD_MIN=-1000``), both reports
+passed the spoiled copy, and both targets failed with ``the report
+passed``.
+
 Limits
 ------
 
@@ -310,6 +470,18 @@ from random and all-ones states, where the handshake state is known.
 
 The scan simulation has no timing, so hold on the shift paths rests on the
 sign-off timing checks in ``shift``. It tests shifting only, not capture.
+
+The routed floorplan check in ``ci-flow`` reads the layout before the hold
+ECO, because the final DEF does not exist yet at that point. The signed
+layout is checked by ``check-floorplan-final`` later in ``ci-layout``. The
+fillers are recognized by the names that the settings list, so a filler of
+another name would count as a functional cell.
+
+The spoiled database of the clock reports loses the detailed wires of the
+two leaf nets that it changes, so the other sinks on those nets are timed
+without wire load there. Lane 0's largest spread at the slow corner moves
+from -5.5 to -3.7 ps because of that. The reports do not check the shift
+mode.
 
 The flow ends at placement for now, so the last netlist that is proved
 equal to the RTL is the placed one. A routed netlist can be checked the same

@@ -20,7 +20,9 @@ BUFFER_ORIENT = "FN"
 LANE_CLOCKS = ["fclk0", "fclk1", "fclk2", "fclk3"]
 CORE_CHAINS = 27
 SETTINGS = ["utilization", "aspect", "band_share", "macro_halo", "side_layers", "signal_layers", "clock_layers",
-            "bank_macro", "buffer_macro", "cell_lefs", "macro_lefs"]
+            "bank_macro", "buffer_macro", "cell_lefs", "macro_lefs", "filler_cells", "tap_cell"]
+SLVT_SUFFIX = "_ASAP7_75t_SL"
+SLVT_LIMIT = 0.25
 
 failures = []
 
@@ -218,19 +220,39 @@ def main():
     aspect = core_height / core_width
     print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
     check(abs(aspect - float(settings["aspect"])) < 0.01, f"aspect {aspect:.3f}, target {settings['aspect']} (tall)")
+    fillers = set(settings["filler_cells"].split())
     used = 0.0
     cells = 0
+    filled = 0
     for name, (master, place) in design.components.items():
         check(place is not None, f"{name} is not placed")
         width, height = sizes.get(master, (0.0, 0.0))
         check(master in sizes, f"{name}: no LEF size for {master}")
+        if master in fillers:
+            filled += 1
+            continue
         used += width * height
         cells += 1
     utilization = used / (core_width * core_height)
     target = float(settings["utilization"])
-    print(f"check_floorplan: {cells} instances, utilization {100 * utilization:.1f}% (floorplan target {100 * target:.0f}%)")
+    print(f"check_floorplan: {cells} instances and {filled} fillers, utilization {100 * utilization:.1f}% without the "
+          f"fillers (floorplan target {100 * target:.0f}%)")
     check(target - 0.005 <= utilization <= target + 0.08,
           f"utilization {100 * utilization:.1f}% outside {100 * target - 0.5:.1f} to {100 * target + 8:.0f}%")
+
+    # SLVT share
+    # The limit is held on functional cells alone, because fillers, taps and macros only dilute the share.
+    skipped = fillers | {settings["tap_cell"], settings["bank_macro"], settings["buffer_macro"]}
+    masters = [master for master, place in design.components.values()]
+    functional = [master for master in masters if master not in skipped]
+    slvt = sum(master.endswith(SLVT_SUFFIX) for master in functional)
+    slvt_all = sum(master.endswith(SLVT_SUFFIX) for master in masters)
+    share = slvt / len(functional) if functional else 1.0
+    print(f"check_floorplan: SLVT {slvt} of {len(functional)} functional instances, {100 * share:.1f}% "
+          f"(limit {100 * SLVT_LIMIT:.0f}%), and {slvt_all} of {len(masters)} instances, "
+          f"{100 * slvt_all / len(masters):.1f}%, with fillers, taps and macros")
+    check(functional and share <= SLVT_LIMIT,
+          f"SLVT on {100 * share:.1f}% of the functional instances, above {100 * SLVT_LIMIT:.0f}%")
 
     # Macro columns, orientation and tiles
     banks = {name: place for name, (master, place) in design.components.items() if master == bank_macro}

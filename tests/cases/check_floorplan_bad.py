@@ -6,6 +6,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from check_floorplan import read_settings
+
 BUILD = Path("build/foulard_hdm")
 GOOD = BUILD / "3_place.def"
 BAD = BUILD / "check_floorplan_bad.def"
@@ -15,12 +18,15 @@ EXPECTED = [
     "pin fec_valid is not on the east edge",
     "lies in the band",
     "unit u_merge centres at 20.7",
+    "of the functional instances, above 25%",
 ]
+# Stop at 27%, where the share over all instances stays below 25%, so that only the functional count fails
+SLVT_TARGET = 0.27
 
 
 def spoil(text):
-    """Turn a column A macro, move an east pin to the west edge, draw M7 over column A, inside its band, and move
-    the result merger's registers into the front-end strip."""
+    """Turn a column A macro, move an east pin to the west edge, draw M7 over column A, inside its band, move
+    the result merger's registers into the front-end strip, and make too many cells SLVT."""
     text, turned = re.subn(r"(- g_tile\\\[0\\\]\.u_tile\.u_bank0_lo\.u_macro fakeram7_64x256 .*?\) )FN ;", r"\1N ;", text,
                            count=1)
     text, moved = re.subn(r"(- fec_valid \+ NET fec_valid.*?(?:PLACED|FIXED) \( )\d+ (\d+ \))", r"\g<1>0 \2", text, count=1,
@@ -35,9 +41,42 @@ def spoil(text):
     if routed:
         text = text[:routed.end()] + stripe + text[routed.end():]
     text, merger = re.subn(r"^(    - u_merge\.\S+ \S+ .*?PLACED \( )\d+ ", r"\g<1>20000 ", text, flags=re.M)
-    if (turned, moved, drawn) != (1, 1, 1) or not merger:
-        raise SystemExit(f"check_floorplan_bad: could not spoil the copy ({turned}, {moved}, {drawn}, {merger})")
+    text, swapped = swap_to_slvt(text)
+    if (turned, moved, drawn) != (1, 1, 1) or not merger or not swapped:
+        raise SystemExit(f"check_floorplan_bad: could not spoil the copy ({turned}, {moved}, {drawn}, {merger}, "
+                         f"{swapped})")
     return text
+
+
+def swap_to_slvt(text):
+    """Swap LVT cells to their SLVT twins, in the order of the DEF, until SLVT holds 27% of the functional cells."""
+    settings = read_settings("flow/settings.tcl")
+    slvt_lef = next(path for path in settings["cell_lefs"].split() if "_SL_" in Path(path).name)
+    twins = set(re.findall(r"^MACRO (\S+_ASAP7_75t_SL)\s*$", Path(slvt_lef).read_text(), re.M))
+    skipped = set(settings["filler_cells"].split()) | {settings["tap_cell"], settings["bank_macro"],
+                                                      settings["buffer_macro"]}
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    component = re.compile(r"^(    - \S+ )(\S+)( .*)$", re.M)
+    masters = [match.group(2) for match in component.finditer(text, start, end)]
+    functional = [master for master in masters if master not in skipped]
+    slvt = sum(master.endswith("_ASAP7_75t_SL") for master in functional)
+    needed = int(SLVT_TARGET * len(functional)) - slvt
+    swapped = 0
+
+    def swap(match):
+        nonlocal swapped
+        master = match.group(2)
+        twin = master[:-len("_L")] + "_SL"
+        if swapped >= needed or master in skipped or not master.endswith("_ASAP7_75t_L") or twin not in twins:
+            return match.group(0)
+        swapped += 1
+        return match.group(1) + twin + match.group(3)
+
+    section = component.sub(swap, text[start:end])
+    print(f"check_floorplan_bad: {slvt} of {len(functional)} functional cells are SLVT, {swapped} more swapped to "
+          f"their SLVT twins")
+    return text[:start] + section + text[end:], swapped >= needed
 
 
 def main():
