@@ -227,6 +227,59 @@ capture-spread-bad: $(SPOILED_DB)
 check-flow-bad: $(BUILD)/6_droute.odb
 	python3 tests/cases/check_flow_bad.py
 
+# Hand-off views, each read from the final database, which is written together with the final DEF
+HANDOFF := $(BUILD)/handoff
+VIEWS := $(BUILD)/views
+FINAL_DB := $(BUILD)/7_final.odb
+view_corner_ss := slow
+view_corner_ff := fast
+
+.PHONY: handoff check-lef check-lef-bad
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+    $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
+    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	@ls -l $^
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/abstract.tcl
+	@mkdir -p $(HANDOFF) $(VIEWS)
+	FINAL_DB=$(FINAL_DB) LEF=$(HANDOFF)/$(DESIGN).lef RAW_LEF=$(VIEWS)/$(DESIGN).raw.lef NETLIST=$(HANDOFF)/$(DESIGN).v \
+	    $(layout) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@grep "^abstract:" $(VIEWS)/abstract.log
+
+# Timing views, one session a corner
+# write_timing_model counts the clock port's driving cell into every arc, so the views are written from a copy of
+# the functional constraints without their input drivers.
+$(VIEWS)/func_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	@! grep -n "set_driving_cell" $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/func_views.sdc flow/settings.tcl flow/timing_view.tcl
+	@mkdir -p $(@D)
+	CORNER=$(view_corner_$*) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS)/func_views.sdc VIEW=$@ $(layout) flow/timing_view.tcl \
+	    > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/parasitics.tcl
+	@mkdir -p $(@D) $(VIEWS)
+	FINAL_DB=$(FINAL_DB) SPEF=$@ $(layout) flow/parasitics.tcl > $(VIEWS)/parasitics_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS)/parasitics_$*.log; exit 1; }
+
+# The abstract against the final DEF: pins, size and the open M7 bands
+check-lef: $(HANDOFF)/$(DESIGN).lef
+	python3 scripts/check_lef.py --lef $< --def $(FINAL)/$(DESIGN).def --settings flow/settings.tcl
+
+# The same check on a spoiled copy, which must fail
+check-lef-bad: $(HANDOFF)/$(DESIGN).lef
+	python3 tests/cases/check_lef_bad.py
+
 # Continuous integration: the flow through detailed routing and its checks
 ci-flow: $(BUILD)/6_droute.odb
 	$(MAKE) --no-print-directory check-flow check-flow-bad check-floorplan check-floorplan-routed check-floorplan-bad \

@@ -100,6 +100,7 @@ to a folder outside the checkout if you want the results to outlive it.
 - `doc/specification.rst`: the plan, with the arithmetic of every unit, the
   floorplan, the clock trees, scan and power.
 - `doc/interface.rst`: ports, registers, the ring flit and the resets.
+- `doc/integration.rst`: the hand-off views, pins, M7 bands, supplies and clocks.
 - `doc/verification.rst`, `doc/testbench.rst`, `doc/model.rst`,
   `doc/checks.rst`: the test plan, the testbench, the reference model and
   the project's own checks.
