@@ -312,7 +312,24 @@ ci-function: model-test
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-final scan-shift scan-shift-bad
-	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad
+	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
+	    check-lef check-lef-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+
+# Sign-off: the layout and its views rebuilt from the sources, every check of the sign-off command, then the
+# project's own checks. Each part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef reset-xcheck scan-shift \
+    equiv-final clock-report capture-spread
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final handoff || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
+	exit $$status
