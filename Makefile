@@ -196,7 +196,7 @@ BAD_REPORTS := $(BUILD)/reports_bad
 SPOILED_DB := $(BAD_REPORTS)/spoiled.odb
 
 .PHONY: clock-report-bad capture-spread-bad
-$(SPOILED_DB): $(BUILD)/7_eco.odb tests/cases/clock_report_bad.tcl
+$(SPOILED_DB): $(BUILD)/7_eco.odb tests/cases/clock_report_bad.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	REPORT_DB=$(BUILD)/7_eco.odb SPOILED_DB=$@ SDC=$(FUNC_SDC) $(layout) tests/cases/clock_report_bad.tcl \
 	    > $(BAD_REPORTS)/spoil.log 2>&1 || { tail -20 $(BAD_REPORTS)/spoil.log; exit 1; }

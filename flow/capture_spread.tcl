@@ -1,29 +1,15 @@
 # Lane capture spread
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/report.tcl
 set out $::env(REPORT_DIR)
 set spread_min $::env(SPREAD_MIN)
 set spread_max $::env(SPREAD_MAX)
 
 # Read the patched design at both corners with the functional constraints
 read_corners
-read_db $::env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_thread_count $threads
+read_stage $::env(REPORT_DB) propagated
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-
-# Late arrival of the rising clock edge at a pin in one scene, or empty if it has none
-proc clock_arrival {pin clock scene} {
-    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    foreach line [split $text \n] {
-        if {[regexp "^\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $line -> late]} {
-            return $late
-        }
-    }
-    return ""
-}
 
 set report [open $out/capture_spread.txt w]
 puts $report "Lane capture spread of $::env(REPORT_DB), written by flow/capture_spread.tcl"
@@ -96,13 +82,4 @@ foreach line $summary {
 }
 
 # Verdict
-puts $report ""
-foreach failure $failures {
-    puts $report "miss: $failure"
-    puts "miss: $failure"
-}
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts $report "$verdict capture spread: every lane within $spread_min to $spread_max ps at slow and fast"
-puts "$verdict capture spread"
-close $report
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [report_verdict $report $failures "capture spread" "every lane within $spread_min to $spread_max ps at slow and fast"]

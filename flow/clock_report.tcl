@@ -1,29 +1,15 @@
 # Clock tree report
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/report.tcl
 set out $::env(REPORT_DIR)
 set insertion_limit $::env(CORE_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 
 # Read the patched design at both corners with the functional constraints
 read_corners
-read_db $::env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_thread_count $threads
+read_stage $::env(REPORT_DB) propagated
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-
-# Late arrival of the rising clock edge at a pin in one scene, or empty if it has none
-proc clock_arrival {pin clock scene} {
-    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    foreach line [split $text \n] {
-        if {[regexp "^\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $line -> late]} {
-            return $late
-        }
-    }
-    return ""
-}
 
 # Clock pins of the registers and macros of a clock, each with a flag that marks a macro
 proc clock_sinks {clock} {
@@ -125,13 +111,5 @@ foreach scene {slow fast} {
 }
 
 # Verdict
-puts $report ""
-foreach failure $failures {
-    puts $report "miss: $failure"
-    puts "miss: $failure"
-}
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts $report "$verdict clock trees: core_clk insertion <= $insertion_limit ps, skew <= $skew_limit ps at slow and fast"
-puts "$verdict clock trees"
-close $report
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [report_verdict $report $failures "clock trees" \
+    "core_clk insertion <= $insertion_limit ps, skew <= $skew_limit ps at slow and fast"]

@@ -5,12 +5,9 @@ set out $::env(OUT_DIR)
 
 # Read the placed design at both corners
 read_corners
-read_db $out/3_place.odb
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_stage $out/3_place.odb ideal
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
-set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
 set block [ord::get_db_block]

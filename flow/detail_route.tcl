@@ -5,12 +5,8 @@ set out $::env(OUT_DIR)
 
 # Read the globally routed design
 read_corners
-read_db $out/5_groute.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_stage $out/5_groute.odb propagated
 set_dont_use $dont_use
-set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route on the tracks

@@ -7,12 +7,8 @@ set out $::env(OUT_DIR)
 
 # Read the routed design at both corners with the shift constraints
 read_corners
-read_db $out/6_droute.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_stage $out/6_droute.odb propagated
 set_dont_use $dont_use
-set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the routed design on extracted parasitics

@@ -7,11 +7,7 @@ set out $::env(OUT_DIR)
 
 # Read the patched design at both corners with the functional constraints
 read_corners
-read_db $out/7_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_thread_count $threads
+read_stage $out/7_eco.odb propagated
 
 # Time it on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -5,12 +5,8 @@ set out $::env(OUT_DIR)
 
 # Read the design with its clock trees
 read_corners
-read_db $out/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_stage $out/4_cts.odb propagated
 set_dont_use $dont_use
-set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route on the gcell grid

@@ -7,11 +7,8 @@ set out $::env(OUT_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $out/2_scan.odb
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_stage $out/2_scan.odb ideal
 set_dont_use $dont_use
-set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer every port that switches

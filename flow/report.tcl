@@ -78,6 +78,31 @@ proc report_clock_trees {prefix} {
     close $file
 }
 
+# Late arrival of the rising clock edge at a pin in one scene, or empty if it has none
+proc clock_arrival {pin clock scene} {
+    sta::with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    foreach line [split $text \n] {
+        if {[regexp "^\\($clock \\^\\) r \[-0-9.]+:(\[-0-9.]+)" $line -> late]} {
+            return $late
+        }
+    }
+    return ""
+}
+
+# Close a report with its misses and verdict, and return the exit code
+proc report_verdict {report failures check rule} {
+    puts $report ""
+    foreach failure $failures {
+        puts $report "miss: $failure"
+        puts "miss: $failure"
+    }
+    set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+    puts $report "$verdict $check: $rule"
+    puts "$verdict $check"
+    close $report
+    expr {$verdict eq "PASS" ? 0 : 1}
+}
+
 # Counts of what must be zero on a routed layout: illegal macros, open supplies, unrouted nets, router markers
 proc report_layout_checks {prefix {drc_report ""} {antennas 0}} {
     set block [ord::get_db_block]

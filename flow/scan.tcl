@@ -7,11 +7,8 @@ set out $::env(OUT_DIR)
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db $out/1_floorplan.odb
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+read_stage $out/1_floorplan.odb ideal
 set_dont_use $dont_use
-set_thread_count $threads
 set block [ord::get_db_block]
 set db [ord::get_db]
 

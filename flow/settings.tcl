@@ -91,3 +91,15 @@ proc read_corners {} {
         read_liberty -corner fast $lib
     }
 }
+
+# Read a saved stage with its constraints and the kit's wire RC
+# The libraries must be read first. The constraints propagate the clocks only when ::clock_tree_built is set, so it
+# is set ahead of them.
+proc read_stage {db clocks} {
+    global platform threads
+    read_db $db
+    set ::clock_tree_built [dict get {ideal 0 propagated 1} $clocks]
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+    set_thread_count $threads
+}

@@ -9,11 +9,7 @@ set corner $::env(CORNER)
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $::env(FINAL_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_thread_count $threads
+read_stage $::env(FINAL_DB) propagated
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Write the block as one Liberty cell

@@ -5,9 +5,9 @@ import argparse
 import shutil
 import subprocess
 import sys
-import threading
-import time
 from pathlib import Path
+
+from simulation import run_simulation
 
 SHOWN_FAILURES = 10
 
@@ -50,30 +50,17 @@ def main():
     file_list.write_text("// Written by scripts/reset_xcheck.py\n" + "".join(f"{source}\n" for source in sources))
 
     # Run the simulation, showing the testbench's progress and the first failures
-    log_path = out / "sim.log"
-    say(f"running {' '.join(command[:2])} ..., log in {log_path}")
-    start = time.monotonic()
-    lines = []
     failures = 0
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(command + ["-f", str(file_list)], stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
-        timer = threading.Timer(args.timeout, process.kill)
-        timer.start()
-        for line in process.stdout:
-            log.write(line)
-            lines.append(line.rstrip("\n"))
-            if " FAIL " in line:
-                failures += 1
-                if failures > SHOWN_FAILURES:
-                    continue
-            if line.startswith("reset_xcheck:") or "RESET XCHECK" in line:
-                print(line, end="", flush=True)
-        code = process.wait()
-        timer.cancel()
-    seconds = time.monotonic() - start
-    if seconds >= args.timeout:
-        say(f"stopped after {args.timeout} s")
+
+    def shown(line):
+        nonlocal failures
+        if " FAIL " in line:
+            failures += 1
+            if failures > SHOWN_FAILURES:
+                return False
+        return line.startswith("reset_xcheck:") or "RESET XCHECK" in line
+
+    code, lines, seconds = run_simulation(command + ["-f", str(file_list)], out / "sim.log", args.timeout, shown, say)
     say(f"simulation ended with exit {code} after {seconds:.0f} s, {failures} failures")
 
     passed = code == 0 and "RESET XCHECK PASS" in lines and failures == 0

@@ -4,10 +4,9 @@
 import argparse
 import csv
 import re
-import subprocess
-import threading
-import time
 from pathlib import Path
+
+from simulation import run_simulation
 
 CHAINS = 32
 UNIT = re.compile(r"^(primitive|module)\s+(\w+).*?^end\1\b", re.M | re.S)
@@ -56,24 +55,8 @@ def table(args):
 
 def run(args):
     """Run the simulation, keep its log, and judge it from the testbench's own lines."""
-    log_path = Path(args.log)
-    say(f"running {' '.join(args.command[:2])} ..., log in {log_path}")
-    start = time.monotonic()
-    lines = []
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(args.command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        timer = threading.Timer(args.timeout, process.kill)
-        timer.start()
-        for line in process.stdout:
-            log.write(line)
-            lines.append(line.rstrip("\n"))
-            if line.startswith("scan_shift:") or "SCAN SHIFT" in line:
-                print(line, end="", flush=True)
-        code = process.wait()
-        timer.cancel()
-    seconds = time.monotonic() - start
-    if seconds >= args.timeout:
-        say(f"stopped after {args.timeout} s")
+    code, lines, seconds = run_simulation(args.command, Path(args.log), args.timeout,
+                                          lambda line: line.startswith("scan_shift:") or "SCAN SHIFT" in line, say)
 
     chains = [line for line in lines if re.match(r"scan_shift: chain +\d+ on ", line)]
     passed = code == 0 and "SCAN SHIFT PASS" in lines and len(chains) == CHAINS and not any(

@@ -2,9 +2,10 @@
 """Floorplan check on a spoiled copy of the placed design."""
 
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+from spoiled_check import expect_failure
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from check_floorplan import read_settings
@@ -84,18 +85,9 @@ def main():
     BAD.write_text(spoil(GOOD.read_text()))
 
     print("check_floorplan_bad: running the floorplan check on it")
-    result = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--def", str(BAD),
-                             "--settings", "flow/settings.tcl", "--chains", str(BUILD / "scan_chains.tsv")],
-                            capture_output=True, text=True)
-    RECORD.write_text(result.stdout + result.stderr)
-    print(result.stdout, end="")
-
-    missing = [message for message in EXPECTED if message not in result.stdout]
-    if result.returncode == 0 or missing:
-        print(f"check_floorplan_bad: FAIL, exit {result.returncode}, missed {missing}")
-        return 1
-    print(f"check_floorplan_bad: PASS, the check failed as it must (exit {result.returncode})")
-    return 0
+    arguments = ["scripts/check_floorplan.py", "--def", str(BAD), "--settings", "flow/settings.tcl", "--chains",
+                 str(BUILD / "scan_chains.tsv")]
+    return expect_failure("check_floorplan_bad", arguments, RECORD, EXPECTED)
 
 
 if __name__ == "__main__":

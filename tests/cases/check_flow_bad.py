@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Routed-layout check on spoiled copies of the routed stage's reports."""
 
-import subprocess
 import sys
 from pathlib import Path
+
+from spoiled_check import expect_failure
 
 BUILD = Path("build/foulard_hdm")
 GOOD = BUILD / "6_droute"
@@ -37,17 +38,8 @@ def main():
     spoil()
 
     print("check_flow_bad: running the routed-layout check on them")
-    result = subprocess.run([sys.executable, "scripts/check_flow.py", "--stage", str(BAD), "--pending",
-                             str(BUILD / "no_pending")], capture_output=True, text=True)
-    RECORD.write_text(result.stdout + result.stderr)
-    print(result.stdout, end="")
-
-    missing = [message for message in EXPECTED if message not in result.stdout]
-    if result.returncode == 0 or missing:
-        print(f"check_flow_bad: FAIL, exit {result.returncode}, missed {missing}")
-        return 1
-    print(f"check_flow_bad: PASS, the check failed as it must (exit {result.returncode})")
-    return 0
+    arguments = ["scripts/check_flow.py", "--stage", str(BAD), "--pending", str(BUILD / "no_pending")]
+    return expect_failure("check_flow_bad", arguments, RECORD, EXPECTED)
 
 
 if __name__ == "__main__":

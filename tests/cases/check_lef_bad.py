@@ -2,9 +2,10 @@
 """LEF abstract check on a spoiled copy of the abstract."""
 
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+from spoiled_check import expect_failure
 
 BUILD = Path("build/foulard_hdm")
 GOOD = BUILD / "handoff" / "foulard_hdm.lef"
@@ -42,18 +43,9 @@ def main():
     BAD.write_text(text)
 
     print("check_lef_bad: running the LEF check on it")
-    result = subprocess.run([sys.executable, "scripts/check_lef.py", "--lef", str(BAD), "--def", str(DEF),
-                             "--settings", "flow/settings.tcl"], capture_output=True, text=True)
-    RECORD.write_text(result.stdout + result.stderr)
-    print(result.stdout, end="")
-
     expected = [f"pin {DROPPED} of the DEF is missing from the LEF", f"lies in the band {left:.3f}-{right:.3f}"]
-    missing = [message for message in expected if message not in result.stdout]
-    if result.returncode == 0 or missing:
-        print(f"check_lef_bad: FAIL, exit {result.returncode}, missed {missing}")
-        return 1
-    print(f"check_lef_bad: PASS, the check failed as it must (exit {result.returncode})")
-    return 0
+    arguments = ["scripts/check_lef.py", "--lef", str(BAD), "--def", str(DEF), "--settings", "flow/settings.tcl"]
+    return expect_failure("check_lef_bad", arguments, RECORD, expected)
 
 
 if __name__ == "__main__":

@@ -6,9 +6,7 @@ set chain_length 4
 
 # Read the patched design as the reports do
 read_corners
-read_db $::env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_stage $::env(REPORT_DB) propagated
 
 # Delay the clock pin of one register by a chain of hold buffers placed on top of it
 proc delay_clock {pin label} {
