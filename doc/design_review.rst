@@ -37,8 +37,11 @@ First round
      - minor
      - An engine starts a block only on the bank-complete flag.
      - the bit-exact comparison in ``workload``, ``engine_off`` and
-       ``overrun``, which a lost read or write would break; the bank pins
-       are not visible to the bench, so no assertion watches them
+       ``overrun``, which a lost read or write would break. No assertion
+       watches the bank pins, because the bench sees the design through its
+       ports only, as sign-off requires of it. A single-port macro cannot
+       show a read and a write in one cycle at its pins anyway: a collision
+       appears as a lost word, which the comparison catches
      - open: no
        assertion
    * - R3
@@ -124,9 +127,9 @@ First round
      - Three bands of one ninth of the core width, over column A, the seam
        of B and C, and column D.
      - ``make check-floorplan`` and ``make check-floorplan-routed`` (no M7
-       shape in a band) in CI; the LEF abstract
-     - open: no LEF
-       abstract yet
+       shape in a band) in CI; ``make check-lef`` (the abstract leaves the
+       three bands open, 4 M7 obstructions between them) in CI
+     - closed
    * - R13
      - Core clock insertion has little margin, and muxed lane branches
        pass 380 ps in ``shift``.
@@ -169,8 +172,8 @@ First round
      - serious
      - The clock gates of resettable registers are forced open while the
        regional or unit reset stage is asserted.
-     - bench run ``engine_off_reset``; the four-state reset simulation.
-       The run's first segment keeps the LMS off, so the stopped engine's
-       taps are already at their reset values and a lost tap reset would
-       not show
-     - closed for the bank state
+     - bench run ``engine_off_reset``: every engine adapts with
+       ``LMS_STEP`` 15 before engine 3 stops, so its clock stops on taps far
+       from their reset values, and segment 1 after the reset is compared
+       from its first symbol; the four-state reset simulation
+     - closed

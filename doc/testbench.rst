@@ -167,8 +167,9 @@ Runs
        during the reset reads its reset value; segment 1 checked
    * - ``ring_reset``
      - ``workload``
-     - first every engine on one repeated block (see below), then a core
-       reset and the case from its training; two ring resets in
+     - first every engine on one repeated block and then on an unmodulated
+       carrier (see below), each followed by a core reset and the case
+       from its training; two ring resets in
        mid-traffic: one a cycle after the node took a read (3 cycles long,
        with a passing flit sent into it that must be discarded), one while
        the core half holds a write (1 cycle long); then a one-cycle ring
@@ -205,13 +206,15 @@ Runs
        every 20,000 cycles against the blocks that have started
    * - ``engine_off_reset``
      - ``engine_off_reset``
-     - segment 0 as in ``engine_off`` until engine 3 reads idle; then
-       ``core_rst_n`` low for one cycle, with a read in the first ring cycle
-       after; every changed register back at its reset value,
-       ``ENGINE_IDLE`` and ``DROP_COUNT`` 0; segment 1 with the register
-       defaults and all four engines, checked symbol by symbol from its
-       start, so the engine whose clock was stopped must have left reset
-       like the others
+     - segment 0 with ``LMS_STEP`` 15 and ``EST_HOLD`` 1, its output not
+       compared; engine 3 turned off after 8 output blocks, so that it has
+       adapted on two blocks, and ``ENGINE_IDLE`` polled as in
+       ``engine_off``; then ``core_rst_n`` low for one cycle, with a read in
+       the first ring cycle after; every changed register back at its reset
+       value, ``ENGINE_IDLE`` and ``DROP_COUNT`` 0; segment 1 with the
+       register defaults and all four engines, checked symbol by symbol from
+       its start, so the engine whose clock was stopped must have left reset
+       like the others, its taps included
    * - ``registers``
      - ``workload``
      - after training: the ADC back to random words and a core reset with
@@ -274,7 +277,7 @@ about 0.008, and the read can fall a block either way.
 Checks without the model
 ------------------------
 
-Three phases check rules that the case files cannot express. Each runs
+Four phases check rules that the case files cannot express. Each runs
 before the case's own traffic and ends with a core reset, after which the
 case is played again from its training and checked as usual.
 
@@ -292,6 +295,19 @@ same blocks, so the k-th block of each engine must come out equal: blocks
 4k to 4k + 3 are compared word by word for k = 0 to 3. A fault in one
 engine shows as a block that differs from its round, and the large step
 makes the DFE and FFE taps matter within a block.
+
+The second phase of ``ring_reset`` sends an unmodulated carrier with the
+register defaults. Each polarization carries the samples 12, -6, -12 and
+6, repeated, which the downconverter turns into I = 12 and Q = 6, an
+envelope of 360. Every FFE input is then 0, and the ring decision depends on
+the DFE taps and the two decisions before it alone. The first block of each
+engine starts from b1 = b2 = 0 and decides the outer ring at every symbol,
+and the LMS takes b1 + b2 to about -216. The next block starts from
+a[-1] = a[-2] = 0, so y[0] is about -216, and every decision of that block
+is the inner ring. Two rounds are compared across the engines as above. In
+addition every ring LLR of the first round must be negative and every ring
+LLR of the second zero or positive. An engine that carried its last
+decisions into a new block would stay on the outer ring.
 
 In ``overrun``, ``DROP_COUNT`` is taken past 4095, which needs about
 200 us of simulated time at 0.8 ns a word and takes most of the run's wall
@@ -360,7 +376,8 @@ Design review findings
      - ``overrun`` and ``engine_off``: every accepted block comes out equal
        to the model's, which it would not if its bank had been overwritten
    * - S3, gated engine and the core reset
-     - ``engine_off_reset``
+     - ``engine_off_reset``: engine 3 stops with adapted taps, and segment 1
+       after the reset is compared from its first symbol
 
 Running one run by hand
 -----------------------

@@ -124,7 +124,9 @@ changes no expected output.
    * - ``ring_reset``
      - ``workload``
      - ``ring_rst_n`` in mid-access, a ring access in the first cycle after,
-       datapath output unchanged
+       datapath output unchanged; before that, every engine on one repeated
+       block and on an unmodulated carrier, whose second block on each
+       engine must start from inner-ring decisions
    * - ``ring_in_core_reset``
      - ``core_reset``
      - ring accesses during the core reset are answered with status 01 and
@@ -151,20 +153,55 @@ changes no expected output.
        order kept, ``DROP_COUNT`` checked
    * - ``engine_off_reset``
      - ``engine_off_reset``
-     - engine 3 turned off as in ``engine_off``; once ``ENGINE_IDLE`` shows
-       it, ``core_rst_n`` low for one cycle; retraining; segment 1, with the
-       register defaults and all four engines on, checked symbol by symbol
-       from its start, so the engine whose clock was stopped must leave
-       reset like the others (design review row S3)
+     - every engine adapting with ``LMS_STEP`` 15, then engine 3 turned off;
+       once ``ENGINE_IDLE`` shows it, ``core_rst_n`` low for one cycle;
+       retraining; segment 1, with the register defaults and all four
+       engines on, checked symbol by symbol from its start, so the engine
+       whose clock was stopped on adapted taps must leave reset like the
+       others (design review row S3)
    * - ``registers``
      - ``workload``
      - every register read and written, an unknown address, a busy answer
 
-The runs with drops (``engine_off``, ``overrun``, and segment 0 of
-``engine_off_reset``) set ``LMS_STEP`` to 0 and ``EST_HOLD`` to 1 before
-traffic, so that every block's result depends only on its own samples, and
-compare each block that comes out with the next block of
-``seg0_blocks.hex`` that it matches in order. The core reset of
-``engine_off_reset`` returns every register to its reset value, so segment 1
-is checked against ``seg1_fec.hex`` and ``seg1_ter.hex`` like the other
-reset runs.
+The runs with drops (``engine_off`` and ``overrun``) set ``LMS_STEP`` to 0
+and ``EST_HOLD`` to 1 before traffic, so that every block's result depends
+only on its own samples, and compare each block that comes out with the next
+block of ``seg0_blocks.hex`` that it matches in order. Segment 0 of
+``engine_off_reset`` runs with ``LMS_STEP`` 15 instead, so that engine 3
+stops on taps far from their reset values. Its drops then make the output
+depend on timing, and only its ``ter_word`` values are compared. The core
+reset returns every register and every engine's taps to their reset values,
+so segment 1 is checked against ``seg1_fec.hex`` and ``seg1_ter.hex`` like
+the other reset runs.
+
+Mutants
+-------
+
+The sign-off mutants check at its default draw catches 29 of 30 mutants
+drawn over all modules and 19 of 20 in control logic. The ``ring_reset``
+run's carrier phase catches the DFE mutant that lets a block's first symbol
+see the decisions left from the engine's previous block. Two mutants
+survive, and no port-level test can separate either of them from the
+specification.
+
+- ``bank_high`` of one tile set on every read of a bank, not only on reads
+  of its high half. The high macro then also reads at low-half cycles, and
+  its output is not captured. The bank's done flag rises at the read of the
+  low half of word 63, one half-word (four cycles) early. That flag clears
+  ``bank_busy`` and ``bank_complete``. The sequencer accepts a block only
+  when the bank and the result slot of the same index are both free, and
+  that slot stays busy until the merger has read result word 59 of the
+  block. That word depends on S510, which can only be computed after the
+  last half-word has been read. The engine reads ``bank_complete`` only at
+  the start of a block, and between the two reads it is inside the block.
+  No output can therefore change. The check could not prove this within
+  its time, because the proof needs the merger's order.
+- ``waiting`` of the ring bridge inverted. When no access is in progress,
+  the inverted register toggles every core cycle, so a request is taken up
+  to one core cycle later. A taken access still gets its reply two cycles
+  later, at a cycle when the register reads high, so every answer is kept.
+  At 1.35 GHz against the 100 MHz ring, one cycle moves no response to
+  another ring cycle. It changes the status only when a request meets the
+  first or last cycle of a core reset, and there the specification allows
+  either 00 or 01. This mutant is not equivalent, but no test can fail it
+  without fixing the latency of the crossing to the cycle.

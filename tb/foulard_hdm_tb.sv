@@ -72,6 +72,11 @@ module foulard_hdm_tb;
   localparam logic [383:0] MARKER_WORD = {64{6'h1F}};
   localparam logic [383:0] FILLER_WORD = {64{6'h20}};
 
+  // Unmodulated IF carrier: each polarization x = 12, -6, -12, 6, repeated,
+  // which the downconverter turns into I = 12, Q = 6 and an envelope of 360
+  localparam logic [95:0] CARRIER_LANE = {4{6'h06, 6'h34, 6'h3A, 6'h0C}};
+  localparam logic [383:0] CARRIER_WORD = {4{CARRIER_LANE}};
+
   // Ports
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -129,6 +134,7 @@ module foulard_hdm_tb;
   int stream_entry = 0;
   bit adc_idle = 1'b1;
   bit periodic = 1'b0;
+  bit carrier = 1'b0;
   bit lanes_resume = 1'b0;
   bit hold_training = 1'b1;
   bit start_seg1 = 1'b0;
@@ -175,6 +181,7 @@ module foulard_hdm_tb;
   int block_cursor = 0;
   int blocks_matched = 0;
   int blocks_skipped = 0;
+  int fec_ignored = 0;
 
   // Ring host
   bit ring_trace = 1'b0;
@@ -394,6 +401,8 @@ module foulard_hdm_tb;
       if (adc_idle && stream_seg == 0)
         for (int j = 0; j < 12; j++)
           word[32 * j +: 32] = $urandom;
+      else if (carrier && stream_entry >= data_start[stream_seg])
+        word = CARRIER_WORD;
       else if (periodic && stream_entry >= data_start[stream_seg])
         word = adc_entry(stream_seg, data_start[stream_seg] + (stream_entry - data_start[stream_seg]) % BLOCK_STRIDE);
       else if (stream_entry < n_adc[stream_seg])
@@ -560,11 +569,34 @@ module foulard_hdm_tb;
       note($sformatf("%0d blocks matched, %0d skipped", blocks_matched, blocks_skipped));
   endfunction
 
+  // On the carrier, the first round decides the outer ring at every symbol and
+  // every later round the inner ring. The ring LLR is negative for the outer ring.
+  function automatic void check_carrier_ring(input int block);
+    bit outer;
+    int wrong;
+    int first_wrong;
+    outer = block < ENGINES;
+    wrong = 0;
+    first_wrong = -1;
+    for (int w = 0; w < BLOCK_WORDS; w++)
+      for (int b = 0; b < 8; b++)
+        if (block_buffer[w][8 * b + 7] != outer) begin
+          if (first_wrong < 0)
+            first_wrong = 8 * w + b;
+          wrong++;
+        end
+    if (wrong > 0)
+      error($sformatf("carrier block %0d (engine %0d): %0d ring decisions not on the %s ring, the first at S%0d",
+                      block, block % ENGINES, wrong, outer ? "outer" : "inner", 31 + first_wrong));
+  endfunction
+
   // Every engine sees the same blocks, so the blocks of one round must agree
   function automatic void compare_same();
     int block;
     int first_bad;
     block = blocks_matched;
+    if (carrier)
+      check_carrier_ring(block);
     if (block % ENGINES == 0) begin
       for (int w = 0; w < BLOCK_WORDS; w++)
         round_buffer[w] = block_buffer[w];
@@ -651,6 +683,8 @@ module foulard_hdm_tb;
           check_fec_seq(fec_data);
         else if (fec_mode != MODE_IGNORE)
           check_fec_block(fec_data);
+        else
+          fec_ignored++;
       end
       if (ter_valid) begin
         last_progress = cycle;
@@ -1015,12 +1049,22 @@ module foulard_hdm_tb;
     check_idle(ENGINE_EN_RESET);
   endtask
 
+  // Adapt with the largest step, the estimate held
+  task automatic fast_adaptation();
+    note("phase: LMS_STEP 15, offset estimate held");
+    reg_write(REG_LMS_STEP, 16'h000F);
+    reg_write(REG_EST_CTRL, EST_CTRL_RESET | EST_HOLD);
+    reg_expect(REG_LMS_STEP, 16'h000F);
+    reg_expect(REG_EST_CTRL, EST_CTRL_RESET | EST_HOLD);
+  endtask
+
   // Reset the core in mid-traffic and play segment 0 again, training first
   task automatic replay_after_reset();
     note("phase: core reset, then segment 0 again from its training");
     stall_watch = 1'b0;
     adc_idle = 1'b1;
     periodic = 1'b0;
+    carrier = 1'b0;
     hold_training = 1'b1;
     data_sent[0] = 0;
     switch_seg = 0;
@@ -1073,6 +1117,24 @@ module foulard_hdm_tb;
     blocks_matched = 0;
     start_traffic();
     while (blocks_matched < 4 * ENGINES)
+      @(posedge core_clk);
+    replay_after_reset();
+  endtask
+
+  // An unmodulated carrier puts every envelope at ENV_MID, so every FFE input
+  // is 0 and y depends on the DFE taps and the earlier decisions alone. From
+  // b1 = b2 = 0 the first block of each engine decides the outer ring, and the
+  // LMS takes b1 + b2 to about -RING_TARGET. The next block must start from
+  // a[-1] = a[-2] = 0 and then holds the inner ring. An engine that carried its
+  // last decisions into the block would stay on the outer ring.
+  task automatic carrier_phase();
+    note("phase: unmodulated carrier on every engine, register defaults");
+    carrier = 1'b1;
+    fec_mode = MODE_SAME;
+    ter_check = 1'b0;
+    blocks_matched = 0;
+    start_traffic();
+    while (blocks_matched < 2 * ENGINES)
       @(posedge core_clk);
     replay_after_reset();
   endtask
@@ -1196,6 +1258,7 @@ module foulard_hdm_tb;
     longint sent;
     bring_up();
     same_blocks_phase();
+    carrier_phase();
     start_traffic();
 
     // Reset the node one cycle after it took a read
@@ -1264,15 +1327,19 @@ module foulard_hdm_tb;
     logic [1:0] status;
     logic [15:0] value;
     bit written;
+    string progress;
     bring_up();
 
-    // With an engine stopped, segment 0 is matched block by block as in the runs with drops
+    // Let every engine adapt before engine 3 stops, so that its clock stops on
+    // taps far from their reset values. The drops then make the output depend on
+    // timing, and segment 0 is not compared.
     if (stopped_engine) begin
-      fec_mode = MODE_BLOCKS;
-      hold_adaptation();
+      fec_mode = MODE_IGNORE;
+      fast_adaptation();
       start_traffic();
-      while (blocks_matched < trigger)
+      while (fec_ignored < trigger * BLOCK_WORDS)
         @(posedge core_clk);
+      note($sformatf("%0d output blocks with the LMS running", fec_ignored / BLOCK_WORDS));
       engine_off(3);
     end else begin
       start_traffic();
@@ -1285,9 +1352,12 @@ module foulard_hdm_tb;
     reg_read(REG_OFS, value);
     note($sformatf("OFS reads %0d before the core reset", $signed(value)));
     plan_core_reset(length, 40, assert_edge, ring_edge);
-    note($sformatf("phase: core reset for %0d cycle(s) from core edge %0d, after %0d %s and %0d ter words of segment 0",
-                   length, assert_edge + 1, fec_mode == MODE_BLOCKS ? blocks_matched : fec_pos,
-                   fec_mode == MODE_BLOCKS ? "blocks" : "fec words", ter_pos));
+    if (fec_mode == MODE_IGNORE)
+      progress = $sformatf("%0d blocks", fec_ignored / BLOCK_WORDS);
+    else
+      progress = $sformatf("%0d fec words", fec_pos);
+    note($sformatf("phase: core reset for %0d cycle(s) from core edge %0d, after %s and %0d ter words of segment 0",
+                   length, assert_edge + 1, progress, ter_pos));
     stall_watch = 1'b0;
     switch_on_reset = 1'b1;
     fork
@@ -1723,7 +1793,7 @@ module foulard_hdm_tb;
       "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0);
       "core_reset_long": run_core_reset(200, 210, 1'b0, 1'b0);
       "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0);
-      "engine_off_reset": run_core_reset(1, 3, 1'b0, 1'b1);
+      "engine_off_reset": run_core_reset(1, 2 * ENGINES, 1'b0, 1'b1);
       "ring_reset": run_ring_reset();
       "offset_pos": run_offset(0.12, 0.12, 0.005, 1'b1);
       "offset_neg": run_offset(-0.12, -0.12, 0.005, 1'b0);
