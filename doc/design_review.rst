@@ -100,9 +100,10 @@ First round
      - serious
      - ``scan_en`` is held at 0 in ``func`` and timed only in ``shift``;
        ``core_rst_n`` is registered at its pin and pipelined.
-     - sign-off's sdc, constrained and slack checks in both modes
-     - open:
-       shift-mode hold on ``scan_en``
+     - sign-off's sdc, constrained and slack checks in both modes, run
+       012 on the layout after the shift-mode hold ECO (hold +5.6 ps at FF
+       in both modes, ``scan_en`` setup +4.55 ns at SS in ``shift``)
+     - closed
    * - R10
      - A test clock mux and a deep lane tree put the capture spread past
        -110 ps.
