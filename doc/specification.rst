@@ -594,3 +594,18 @@ for each ``fakeram7_64x256`` and 1.2 mW for each ``fakeregfile_128x64``
 counted at 1.35 GHz. The chip shares its drop budget between levels; this
 block takes the whole 2.5% of the specification's limit, since it is the
 only level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bc2de24``, the four-engine build. The whole
+sign-off run on the routed layout (run 010) and the project's own checks
+asked for no change to the RTL. Their misses were mended in the testbench
+(the ``ring_reset`` run), in the layout (the shift-mode hold ECO) and in the
+sign-off configuration (the registers that the scan swap renames, with the
+routed netlist proved equal to the RTL).
+
+From the freeze on, a change under ``rtl/`` needs a reason from a report, a
+review or a failing test. The commit that makes it names that reason, and
+this section lists it. Coverage of lines and branches is checked in CI from
+the freeze on. There has been no change since the freeze.
