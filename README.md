@@ -16,61 +16,75 @@ on the east edge, macro columns A, B and C under the three M7 bands).
 
 ## Targets and results
 
-Measured by the whole sign-off run of 09:54 UTC on the routed layout of
-commit 2e1b6bf (run 010), except where a row names run 009 (the sign-off
-slack check after the hold ECO of commit 79cc83f) or run 011 (the project's
-clock and capture-spread reports on that same layout, from extracted
-parasitics). SS is 0.63 V and 100 C.
+Measured by the whole sign-off run 012 (12:46 UTC, commit 792c972) on the
+final layout, except where a row names run 011 (the project's clock and
+capture-spread reports on the same layout, from extracted parasitics) or
+the floorplan check (`make check-floorplan-final` on the final DEF of
+commit 4baeb3a, identical to the layout of run 012). SS is 0.63 V and 100 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | >= 0 | +14.8 ps (func) | 009, 010 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps (func and shift, FF) | 009 |
-| shift-mode hold before the ECO | >= 0 | -39.3 ps (SS) | 010 |
-| core_clk insertion | <= 380 ps | 357 ps latest at SS, 254 ps at FF | 011 |
-| core_clk skew | <= 60 ps | 49.3 ps at SS, 58.8 ps at FF (derated, no common-path credit); 46 ps in sign-off | 011, 010 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +14.8 ps (`func`), +4.55 ns (`shift`) | 012 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +25.8 ps at SS (both modes) | 012 |
+| core_clk insertion | <= 380 ps | 357 ps latest at SS, 254 ps at FF; 311 ps mean in sign-off | 011, 012 |
+| core_clk skew | <= 60 ps | 49.3 ps at SS, 58.8 ps at FF (derated, no common-path credit); 46.0 ps in sign-off | 011, 012 |
 | fclk skew | <= 60 ps | 7.3 to 8.5 ps | 011 |
 | lane capture spread | -110 to +80 ps | -38.0 to -4.2 ps at SS, -24.0 to -11.5 ps at FF (`runs/reports/capture_spread.txt`) | 011 |
-| SLVT share | <= 25% | 11.5% | 009 |
-| utilization | 62% at RTL freeze | 62% at the floorplan, 65.5% routed | 010 |
-| die aspect | 1.5:1, ADC and FEC on the long edges | 202.7 x 304.0 um core | 010 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band | CI |
-| static IR drop | <= 2.5% | 1.04% | 010 |
-| throughput at the built line rate | >= 3.70 a cycle | 3.7037 | bench |
-| throughput, locked limit | >= 7.40 a cycle | open: states eight engines | bench |
-| instances as placed | about 84,000 | 78,350 placed, 92,030 routed | 004, 010 |
-| router and DRC violations | 0 | 0 and 0 | 010 |
-| LVS, equivalence, crossings | pass | pass | 010, CI |
-| coverage | 90% lines and branches | 99.2% and 97.8% | 010 |
-| mutants | 85% and 70% | 93.3% and 95.0% | 010, CI |
+| SLVT share | <= 25% of instances | 12.8% of the functional instances (11,901 of 93,116) | floorplan check |
+| utilization | 62% at RTL freeze | 62% at the floorplan, 63.3% placed, 65.6% final | floorplan check, 012 |
+| die aspect | 1.5:1, ADC and FEC on the long edges | 202.7 x 304.0 um core | 012 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | CI |
+| static IR drop | <= 2.5% | 1.04% (7.3 mV) | 012 |
+| power on the workload | | 195.6 mW (126.8 mW in the macros, an estimate) | 012 |
+| throughput at the built line rate | >= 3.70 a cycle | 3.7037 | 012 |
+| throughput, locked limit | >= 7.40 a cycle | open: states eight engines | 012 |
+| instances as placed | about 84,000 | 78,350 placed, 93,116 final | 004, 012 |
+| router and DRC violations | 0 | 0 and 0 | 012 |
+| LVS, equivalence, crossings | pass | pass | 012, CI |
+| coverage | 90% lines and branches | 99.2% and 97.8% | 012 |
+| mutants | 85% and 70% | 93.3% and 95.0% (96.7% all with the later testbench) | 012, verification plan |
+
+Figures that rest on the SRAM macros' abstract timing and power models are
+estimates (see `doc/integration.rst`).
 
 ## Status
 
-The block is **not signed off**. The one whole sign-off run (010) was made
-before the hold ECO and ended in SIGNOFF FAIL; every failure it found has
-been mended since, but no whole run has been made on the final layout yet.
+The block is **not signed off**. The whole sign-off run 012 on the final
+layout passed 27 checks. The locked throughput goal stays open, and the
+record check failed only because the pending row for the missing record no
+longer matched a failure; that row is removed and `runs/signoff.csv` is
+committed. With the locked goal open, the best verdict the block can reach
+is SIGNOFF OPEN.
+
+RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
+specification's RTL freeze section lists any later RTL change with its
+reason. There has been none.
 
 Closed:
 - Specification, interface, reference model and test cases; the RTL of the
   whole block; the self-checking testbench with 12 runs, all passing.
 - Constraints for `func` and `shift`; the flow from synthesis through the
   floorplan, scan, placement, scripted clock trees, routing, the hold ECO
-  and the GDS, run in CI at full size.
-- The project's own checks: floorplan and routed-layout checks, the
-  four-state reset simulation, the scan shift through all 32 chains, and
-  equivalence of the routed netlist with the RTL, each seen to fail on a
-  bad input.
+  and the GDS, run in CI at full size with equivalence of the routed
+  netlist.
+- The hand-off views (`make handoff`: GDS, LEF abstract, Liberty at SS and
+  FF, netlist, SPEF, SDC), described in `doc/integration.rst`.
+- The project's own checks, each seen to fail on a bad input: the
+  floorplan, SLVT and routed-layout checks, the LEF check, the four-state
+  reset simulation, the scan shift through all 32 chains, equivalence of the
+  routed netlist, and the clock and capture-spread reports.
 
-Open (also in `signoff/pending` and `doc/design_review.rst`):
-- A whole sign-off run on the final layout, with `--record`.
-- The locked throughput limit of 7.40, which states the 8-engine line rate;
-  the block is built with four engines, the count nearest the planned
+Open (also in `signoff/pending`, `doc/design_review.rst` and the
+verification plan):
+- The locked throughput limit of 7.40, which states the 8-engine line rate.
+  The block is built with four engines, the count nearest the planned
   84,000 instances (see the specification).
-- The SLVT and utilization report on the routed database as a check of
-  its own (the figures are in the flow's reports), and the clock and
-  capture-spread reports in CI.
-- The hand-off views (LEF abstract, Liberty, SPEF) and `make signoff`.
-- RTL freeze has not been declared.
+- `make signoff` has not yet been run to its end from a clean checkout.
+- Mutant 111 (the ring bridge's `waiting` inverted) survives, and mutant 5
+  is argued equivalent without a proof. Review row R2 has no assertion on
+  the bank pins.
+- The core_clk skew at FF leaves 1.2 ps to its limit in the project's
+  clock report.
 
 ## Running it
 
@@ -82,15 +96,21 @@ and the step each one runs. CI takes about 20 minutes.
 
 | Target | What it does |
 |---|---|
-| `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check, the flow to GDS with its checks, equivalence and the scan shift |
+| `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check, the flow to GDS with its checks, equivalence, the scan shift, the clock reports and the LEF check |
+| `make signoff` | rebuilds the layout and its views, runs the whole sign-off command, then the project's own checks (about two hours) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage,goals` |
 | `make mutants` | `signoff run --only mutants` |
 | `make place`, `make final` | the flow to placement, or to the final DEF and GDS |
+| `make handoff` | the hand-off views in `build/foulard_hdm/handoff` |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make check-floorplan` | the floorplan and scan targets on the placed DEF |
+| `make check-floorplan`, `make check-floorplan-final` | the floorplan, SLVT and scan targets on the placed or final DEF |
+| `make check-lef` | the LEF abstract against the final DEF |
 | `make reset-xcheck`, `make scan-shift`, `make equiv-final` | the four-state reset simulation, the scan shift, and equivalence of the routed netlist |
 | `make clock-report`, `make capture-spread` | clock insertion and skew at both corners, and the per-lane capture spread, on the routed layout |
+
+Each own check has a `-bad` target that runs it on a spoiled input and
+passes only if the check fails there (`doc/checks.rst`).
 
 Build results go to `build/`, which is never committed. Make `build` a link
 to a folder outside the checkout if you want the results to outlive it.
