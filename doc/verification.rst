@@ -178,11 +178,11 @@ Mutants
 -------
 
 The sign-off mutants check at its default draw (``make mutants`` on the
-testbench of commit 5ba76dc) catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic. The ``ring_reset``
-run's carrier phase catches the DFE mutant that lets a block's first symbol
-see the decisions left from the engine's previous block. Two mutants
-survive, and no port-level test can separate either of them from the
-specification.
+testbench of commit 5ba76dc) catches 29 of 30 mutants drawn over all modules
+and 19 of 20 in control logic. The ``ring_reset`` run's carrier phase
+catches the DFE mutant that lets a block's first symbol see the decisions
+left from the engine's previous block. Two mutants survive, and no port-
+level test can separate either of them from the specification.
 
 - ``bank_high`` of one tile set on every read of a bank, not only on reads
   of its high half. The high macro then also reads at low-half cycles, and

@@ -2,11 +2,11 @@
 """Floorplan and scan check of foulard_hdm."""
 
 import argparse
-import os
 import re
-import subprocess
 import sys
 from collections import defaultdict
+
+from layout_check import Failures, read_lef_sizes, read_settings
 
 SIDES = {
     "west": [r"adc\d_data\[\d+\]", r"fclk\d", r"ter_word\[\d+\]", "ter_valid"],
@@ -24,40 +24,8 @@ SETTINGS = ["utilization", "aspect", "band_share", "macro_halo", "side_layers", 
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLVT_LIMIT = 0.25
 
-failures = []
-
-
-def check(condition, message):
-    if not condition:
-        failures.append(message)
-    return condition
-
-
-def read_settings(path):
-    """Source the flow's settings in tclsh and take the values that the targets name."""
-    script = f"source {path}\n" + "".join(f"puts [list {name} ${name}]\n" for name in SETTINGS)
-    env = dict(os.environ)
-    env.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env, check=True)
-    values = {}
-    for line in result.stdout.splitlines():
-        name, _, value = line.partition(" ")
-        values[name] = value.strip("{}")
-    return values
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+failures = Failures()
+check = failures.check
 
 
 def statements(lines):
@@ -209,7 +177,7 @@ def main():
     arguments = parser.parse_args()
 
     print(f"check_floorplan: reading {arguments.def_path}")
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, SETTINGS)
     design = Def(arguments.def_path)
     sizes = read_lef_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
     bank_macro, buffer_macro = settings["bank_macro"], settings["buffer_macro"]
@@ -398,15 +366,7 @@ def main():
     # Scan chains
     check_chains(design, arguments.chains)
 
-    if failures:
-        for message in failures[:50]:
-            print(f"check_floorplan: FAIL {message}")
-        if len(failures) > 50:
-            print(f"check_floorplan: ... and {len(failures) - 50} more")
-        print(f"check_floorplan: {len(failures)} failures")
-        return 1
-    print("check_floorplan: PASS")
-    return 0
+    return failures.verdict("check_floorplan")
 
 
 def check_units(design, sizes, core, columns, bank_width, middles):

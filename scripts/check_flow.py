@@ -5,6 +5,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from layout_check import Failures
+
 # Counts that must be zero whatever signoff/pending says
 ABSOLUTE = ["illegal_macros", "open_supplies", "unrouted_nets"]
 
@@ -49,7 +51,7 @@ def main():
     arguments = parser.parse_args()
 
     stage = Path(arguments.stage)
-    failures = []
+    failures = Failures()
     pending = read_pending(Path(arguments.pending))
     print(f"check_flow: {len(pending)} keys in {arguments.pending}")
 
@@ -84,13 +86,7 @@ def main():
             if value < 0 and key not in pending:
                 failures.append(f"{group} misses {kind} by {-value:.1f} ps, and signoff/pending lists no {key}")
 
-    for message in failures:
-        print(f"check_flow: FAIL {message}")
-    if failures:
-        print(f"check_flow: {len(failures)} failures")
-        return 1
-    print("check_flow: PASS")
-    return 0
+    return failures.verdict("check_flow", shown=len(failures))
 
 
 if __name__ == "__main__":

@@ -2,47 +2,17 @@
 """LEF abstract check of foulard_hdm."""
 
 import argparse
-import os
 import re
-import subprocess
 import sys
+
+from layout_check import Failures, read_lef_sizes, read_settings
 
 SETTINGS = ["band_share", "bank_macro", "macro_lefs"]
 COLUMNS = 3
 TOLERANCE = 0.0015
 
-failures = []
-
-
-def check(condition, message):
-    if not condition:
-        failures.append(message)
-    return condition
-
-
-def read_settings(path):
-    script = f"source {path}\n" + "".join(f"puts [list {name} ${name}]\n" for name in SETTINGS)
-    environment = dict(os.environ)
-    environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment, check=True)
-    values = {}
-    for line in result.stdout.splitlines():
-        name, _, value = line.partition(" ")
-        values[name] = value.strip("{}")
-    return values
-
-
-def macro_width(paths, name):
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro == name and len(words) >= 4 and words[0] == "SIZE":
-                    return float(words[1])
-    raise SystemExit(f"check_lef: no size for {name} in {paths}")
+failures = Failures()
+check = failures.check
 
 
 class Lef:
@@ -225,7 +195,7 @@ def main():
     parser.add_argument("--settings", required=True)
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, SETTINGS)
     bank_macro = settings["bank_macro"]
     print(f"check_lef: reading {arguments.lef}")
     lef = Lef(arguments.lef)
@@ -273,7 +243,10 @@ def main():
     # M7 bands, centred on the macro columns
     core_left, core_right = design.core()
     band_width = (core_right - core_left) * float(settings["band_share"])
-    bank_width = macro_width(settings["macro_lefs"].split(), bank_macro)
+    sizes = read_lef_sizes(settings["macro_lefs"].split())
+    if not check(bank_macro in sizes, f"no LEF size for {bank_macro}"):
+        return report()
+    bank_width = sizes[bank_macro][0]
     columns = sorted({round(x, 3) for x in design.banks})
     if not check(len(columns) == COLUMNS, f"the DEF has {len(columns)} columns of {bank_macro}, not {COLUMNS}"):
         return report()
@@ -312,15 +285,7 @@ def main():
 
 
 def report():
-    if failures:
-        for message in failures[:50]:
-            print(f"check_lef: FAIL {message}")
-        if len(failures) > 50:
-            print(f"check_lef: ... and {len(failures) - 50} more")
-        print(f"check_lef: {len(failures)} failures")
-        return 1
-    print("check_lef: PASS")
-    return 0
+    return failures.verdict("check_lef")
 
 
 if __name__ == "__main__":

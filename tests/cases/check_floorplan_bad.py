@@ -8,7 +8,7 @@ from pathlib import Path
 from spoiled_check import expect_failure
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_floorplan import read_settings
+from layout_check import read_settings
 
 BUILD = Path("build/foulard_hdm")
 GOOD = BUILD / "3_place.def"
@@ -51,7 +51,8 @@ def spoil(text):
 
 def swap_to_slvt(text):
     """Swap LVT cells to their SLVT twins, in the order of the DEF, until SLVT holds 27% of the functional cells."""
-    settings = read_settings("flow/settings.tcl")
+    names = ["cell_lefs", "filler_cells", "tap_cell", "bank_macro", "buffer_macro"]
+    settings = read_settings("flow/settings.tcl", names)
     slvt_lef = next(path for path in settings["cell_lefs"].split() if "_SL_" in Path(path).name)
     twins = set(re.findall(r"^MACRO (\S+_ASAP7_75t_SL)\s*$", Path(slvt_lef).read_text(), re.M))
     skipped = set(settings["filler_cells"].split()) | {settings["tap_cell"], settings["bank_macro"],
