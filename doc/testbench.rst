@@ -379,6 +379,20 @@ Design review findings
      - ``engine_off_reset``: engine 3 stops with adapted taps, and segment 1
        after the reset is compared from its first symbol
 
+Limits
+------
+
+Some rules are checked more loosely than the documents state them:
+
+- A ring response must arrive within 60 ``ring_clk`` cycles. The lower
+  bound of five cycles from request to response is not checked.
+- The order check of R2 needs 500 cycles from a block's word 63 to its
+  first output word, against 546 to 547 measured, so an engine that
+  started about 40 cycles early would still pass.
+- Segment 0 of ``engine_off_reset`` is not compared block by block, since
+  the adapting taps and the drops make it depend on timing. ``engine_off``
+  compares the same case data with the LMS held.
+
 Running one run by hand
 -----------------------
 
