@@ -61,6 +61,10 @@ Running the checks
      - the placed netlist, scan and repair buffers included, against the
        RTL
      - 45 s
+   * - ``equiv-final``
+     - final netlist
+     - the routed netlist after the hold ECO and fill, against the RTL
+     - 45 s
    * - ``scan-shift``
      - placed design
      - a shift through all 32 chains of the placed netlist
@@ -215,8 +219,10 @@ crossings). Registers may be merged or copied, and the RTL is taken to
 power up in whatever state serves.
 
 ``equiv-place`` compares the netlist that ``scan-shift`` writes from the
-placed DEF. It holds ``scan_en`` at 0 and takes ``scan_out``, which the RTL
-ties low, off both designs. The stages that synthesis keeps beside its
+placed DEF, and ``equiv-final`` the final netlist of the routed layout. Both
+run the same job as ``equiv-synth`` and its failing counterpart
+``equiv-synth-bad``, and in addition hold ``scan_en`` at 0 and take
+``scan_out``, which the RTL ties low, off both designs. The stages that synthesis keeps beside its
 netlist guide the search in both targets. The budget is 1800 s
 (``EQUIV_BUDGET_S``). Only a proof passes: a difference fails, and so does
 a run that ends without an answer.
@@ -483,6 +489,7 @@ without wire load there. Lane 0's largest spread at the slow corner moves
 from -5.5 to -3.7 ps because of that. The reports do not check the shift
 mode.
 
-The flow ends at placement for now, so the last netlist that is proved
-equal to the RTL is the placed one. A routed netlist can be checked the same
-way as ``equiv-place`` does.
+The last netlist that is proved equal to the RTL is the final one of the
+routed layout (``equiv-final``, in CI). ``equiv-place`` and ``equiv-final``
+have no failing counterparts of their own; ``equiv-synth-bad`` shows that
+the same check finds a difference.
