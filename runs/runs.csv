@@ -24,3 +24,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 010,signoff,4,whole sign-off (before the ECO),14.8 (SS),0.0,-39.3 (shift SS),0,0,65.5%
 011,clock-and-capture-reports,4,reports on the ECO layout,9.6,0.0,9.2,0,0,66%
 012,signoff-final,4,whole sign-off on the final layout,14.8 (SS),0.0,5.6 (FF),0,0,65.6%
+013,make-signoff,4,make signoff from a clean checkout (GDS and whole sign-off),14.8 (SS),0.0,5.6 (FF),0,0,65.6%

@@ -17,10 +17,11 @@ on the east edge, macro columns A, B and C under the three M7 bands).
 ## Targets and results
 
 Measured by the whole sign-off run 012 (12:46 UTC, commit 792c972) on the
-final layout, except where a row names run 011 (the project's clock and
-capture-spread reports on the same layout, from extracted parasitics) or
-the floorplan check (`make check-floorplan-final` on the final DEF of
-commit 4baeb3a, identical to the layout of run 012). SS is 0.63 V and 100 C.
+final layout, and repeated exactly by `make signoff` from a clean checkout
+of commit 4baeb3a (run 013, which also ran the project's own checks),
+except where a row names run 011 (the project's clock and capture-spread
+reports on the same layout, from extracted parasitics). SS is 0.63 V and
+100 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,8 +31,8 @@ commit 4baeb3a, identical to the layout of run 012). SS is 0.63 V and 100 C.
 | core_clk skew | <= 60 ps | 49.3 ps at SS, 58.8 ps at FF (derated, no common-path credit); 46.0 ps in sign-off | 011, 012 |
 | fclk skew | <= 60 ps | 7.3 to 8.5 ps | 011 |
 | lane capture spread | -110 to +80 ps | -38.0 to -4.2 ps at SS, -24.0 to -11.5 ps at FF (`runs/reports/capture_spread.txt`) | 011 |
-| SLVT share | <= 25% of instances | 12.8% of the functional instances (11,901 of 93,116) | floorplan check |
-| utilization | 62% at RTL freeze | 62% at the floorplan, 63.3% placed, 65.6% final | floorplan check, 012 |
+| SLVT share | <= 25% of instances | 12.8% of the functional instances (11,901 of 93,116) | 013 |
+| utilization | 62% at RTL freeze | 62% at the floorplan, 63.3% placed, 65.6% final | 013 |
 | die aspect | 1.5:1, ADC and FEC on the long edges | 202.7 x 304.0 um core | 012 |
 | routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | CI |
 | static IR drop | <= 2.5% | 1.04% (7.3 mV) | 012 |
@@ -42,19 +43,19 @@ commit 4baeb3a, identical to the layout of run 012). SS is 0.63 V and 100 C.
 | router and DRC violations | 0 | 0 and 0 | 012 |
 | LVS, equivalence, crossings | pass | pass | 012, CI |
 | coverage | 90% lines and branches | 99.2% and 97.8% | 012 |
-| mutants | 85% and 70% | 93.3% and 95.0% (96.7% all with the later testbench) | 012, verification plan |
+| mutants | 85% and 70% | 96.7% and 95.0% | 013 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run 012 on the final
-layout passed 27 checks. The locked throughput goal stays open, and the
-record check failed only because the pending row for the missing record no
-longer matched a failure; that row is removed and `runs/signoff.csv` is
-committed. With the locked goal open, the best verdict the block can reach
-is SIGNOFF OPEN.
+The block is **not signed off**. `make signoff` from a clean checkout
+(run 013) ended in SIGNOFF OPEN with 27 checks passed and the project's own
+checks all passing. The one open item is the locked throughput goal, which
+states the 8-engine line rate, so the block cannot reach SIGNOFF PASS at
+four engines. `runs/signoff.csv` holds the recorded figures of runs 012 and
+013, which were equal.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists any later RTL change with its
@@ -73,13 +74,13 @@ Closed:
   floorplan, SLVT and routed-layout checks, the LEF check, the four-state
   reset simulation, the scan shift through all 32 chains, equivalence of the
   routed netlist, and the clock and capture-spread reports.
+- `make signoff`, run to its end from a clean checkout (run 013).
 
 Open (also in `signoff/pending`, `doc/design_review.rst` and the
 verification plan):
 - The locked throughput limit of 7.40, which states the 8-engine line rate.
   The block is built with four engines, the count nearest the planned
   84,000 instances (see the specification).
-- `make signoff` has not yet been run to its end from a clean checkout.
 - Mutant 111 (the ring bridge's `waiting` inverted) survives, and mutant 5
   is argued equivalent without a proof. Review row R2 has no assertion on
   the bank pins.
@@ -97,7 +98,7 @@ and the step each one runs. CI takes about 20 minutes.
 | Target | What it does |
 |---|---|
 | `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check, the flow to GDS with its checks, equivalence, the scan shift, the clock reports and the LEF check |
-| `make signoff` | rebuilds the layout and its views, runs the whole sign-off command, then the project's own checks (about two hours) |
+| `make signoff` | rebuilds the layout and its views, runs the whole sign-off command, then the project's own checks (2 h 13 min in run 013) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage,goals` |
 | `make mutants` | `signoff run --only mutants` |
