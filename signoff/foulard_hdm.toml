@@ -41,12 +41,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched after the floorplan"
 
-# Throughput at the line rate of the four engines built: 5 / 1.35 = 3.704 soft symbols a cycle
-
-[[goal]]
-figure = "bench_soft_symbols_per_cycle"
-min = 3.70
-
 # Clock-domain crossings
 
 [[crossing]]
