@@ -46,11 +46,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [cell_area $inst]}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($aspect * $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

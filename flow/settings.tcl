@@ -24,8 +24,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 # Floorplan
-set utilization 0.62
-set aspect 1.5
+# The outline is fixed at RTL freeze: 62% utilization of the frozen netlist in a 1.5:1 core, on the site grid.
+set core_width 202.716
+set core_height 304.02
 set core_margin 2.16
 # Shares of the free width, west to east: front-end strip, channel W, channel E, east strip
 set strip_shares {40 44 12 7}

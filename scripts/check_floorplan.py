@@ -19,10 +19,12 @@ TILES = 4
 BUFFER_ORIENT = "FN"
 LANE_CLOCKS = ["fclk0", "fclk1", "fclk2", "fclk3"]
 CORE_CHAINS = 27
-SETTINGS = ["utilization", "aspect", "band_share", "macro_halo", "side_layers", "signal_layers", "clock_layers",
+SETTINGS = ["core_width", "core_height", "core_margin", "band_share", "macro_halo", "side_layers", "signal_layers", "clock_layers",
             "bank_macro", "buffer_macro", "cell_lefs", "macro_lefs", "filler_cells", "tap_cell"]
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLVT_LIMIT = 0.25
+# Utilization of the frozen netlist in the fixed outline
+FROZEN_UTILIZATION = 0.62
 
 failures = Failures()
 check = failures.check
@@ -182,12 +184,18 @@ def main():
     sizes = read_lef_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
     bank_macro, buffer_macro = settings["bank_macro"], settings["buffer_macro"]
 
-    # Core, aspect and utilization
+    # Outline and utilization
     core = design.core()
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    aspect = core_height / core_width
-    print(f"check_floorplan: core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
-    check(abs(aspect - float(settings["aspect"])) < 0.01, f"aspect {aspect:.3f}, target {settings['aspect']} (tall)")
+    margin = float(settings["core_margin"])
+    fixed = (float(settings["core_width"]), float(settings["core_height"]))
+    die_width, die_height = design.die[2] - design.die[0], design.die[3] - design.die[1]
+    print(f"check_floorplan: core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um "
+          f"({die_width * die_height:.1f} um2)")
+    check(abs(core_width - fixed[0]) < 0.001 and abs(core_height - fixed[1]) < 0.001,
+          f"core {core_width:.3f} x {core_height:.3f} um, not the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
+    check(abs(die_width - fixed[0] - 2 * margin) < 0.001 and abs(die_height - fixed[1] - 2 * margin) < 0.001,
+          f"die {die_width:.3f} x {die_height:.3f} um, not the core with a {margin} um margin")
     fillers = set(settings["filler_cells"].split())
     used = 0.0
     cells = 0
@@ -202,9 +210,9 @@ def main():
         used += width * height
         cells += 1
     utilization = used / (core_width * core_height)
-    target = float(settings["utilization"])
-    print(f"check_floorplan: {cells} instances and {filled} fillers, utilization {100 * utilization:.1f}% without the "
-          f"fillers (floorplan target {100 * target:.0f}%)")
+    target = FROZEN_UTILIZATION
+    print(f"check_floorplan: {cells} instances and {filled} fillers, utilization {100 * utilization:.1f}% of the fixed "
+          f"outline without the fillers ({100 * target:.0f}% at RTL freeze)")
     check(target - 0.005 <= utilization <= target + 0.08,
           f"utilization {100 * utilization:.1f}% outside {100 * target - 0.5:.1f} to {100 * target + 8:.0f}%")
 

@@ -20,20 +20,23 @@ EXPECTED = [
     "lies in the band",
     "unit u_merge centres at 20.7",
     "of the functional instances, above 25%",
+    "not the core with a 2.16 um margin",
 ]
 # Stop at 27%, where the share over all instances stays below 25%, so that only the functional count fails
 SLVT_TARGET = 0.27
 
 
 def spoil(text):
-    """Turn a column A macro, move an east pin to the west edge, draw M7 over column A, inside its band, move
-    the result merger's registers into the front-end strip, and make too many cells SLVT."""
+    """Turn a column A macro, move an east pin to the west edge, make the die taller than the fixed outline, draw
+    M7 over column A, inside its band, move the result merger's registers into the front-end strip, and make too
+    many cells SLVT."""
     text, turned = re.subn(r"(- g_tile\\\[0\\\]\.u_tile\.u_bank0_lo\.u_macro fakeram7_64x256 .*?\) )FN ;", r"\1N ;", text,
                            count=1)
     text, moved = re.subn(r"(- fec_valid \+ NET fec_valid.*?(?:PLACED|FIXED) \( )\d+ (\d+ \))", r"\g<1>0 \2", text, count=1,
                           flags=re.S)
     die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text, re.M)
     height = int(die.group(2))
+    text = text[:die.start()] + f"DIEAREA ( 0 0 ) ( {die.group(1)} {height + 2700} )" + text[die.end():]
     macro = re.search(r"- g_tile\\\[0\\\]\.u_tile\.u_bank0_lo\.u_macro fakeram7_64x256 .*?\( (\d+) \d+ \)", text)
     stripe = f"\n      NEW M7 544 + SHAPE STRIPE ( {int(macro.group(1)) + 16625} 10000 ) ( * {height - 10000} )"
     start = text.index("\nSPECIALNETS")
