@@ -25,8 +25,11 @@ module lane_fifo (
 
   localparam logic [5:0] MARKER_SAMPLE = 6'h1F;
   localparam logic [5:0] FILLER_SAMPLE = 6'h20;
+  localparam int LONG_RESET_CYCLES = 32;
 
   logic rst;
+  logic [LONG_RESET_CYCLES-2:0] reset_history;
+  logic long_reset;
   handshake_t state;
   handshake_t state_next;
   logic request_q;
@@ -53,43 +56,58 @@ module lane_fifo (
     rst <= rst_in;
   end
 
+  // Count the core reset's cycles with a shift register, which is known
+  // after as many cycles of reset even when it starts unknown.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[LONG_RESET_CYCLES-3:0], rst};
+  end
+
+  assign long_reset = rst && (&reset_history);
+
   // Step the write-side reset handshake. A reset that finds the acknowledge
   // of an earlier request still high waits in DRAIN for it to fall, so that
-  // a stale acknowledge is never taken for the new request.
+  // a stale acknowledge is never taken for the new request. A reset that has
+  // lasted 32 cycles holds the handshake in REQUEST, so that its state is
+  // known at power-up too. A lane with a running fclk has passed REQUEST by
+  // then from every state, so the hold changes no handshake in progress.
   always_comb begin
     state_next = state;
-    case (state)
-      DRAIN: begin
-        if (!acknowledge) begin
-          state_next = REQUEST;
+    if (long_reset) begin
+      state_next = REQUEST;
+    end else begin
+      case (state)
+        DRAIN: begin
+          if (!acknowledge) begin
+            state_next = REQUEST;
+          end
         end
-      end
-      REQUEST: begin
-        if (acknowledge) begin
-          state_next = HOLD;
+        REQUEST: begin
+          if (acknowledge) begin
+            state_next = HOLD;
+          end
         end
-      end
-      HOLD: begin
-        if (release_write && !rst) begin
-          state_next = RELEASE;
+        HOLD: begin
+          if (release_write && !rst) begin
+            state_next = RELEASE;
+          end
         end
-      end
-      RELEASE: begin
-        if (rst) begin
-          state_next = acknowledge ? DRAIN : REQUEST;
-        end else if (!acknowledge) begin
-          state_next = RUN;
+        RELEASE: begin
+          if (rst) begin
+            state_next = acknowledge ? DRAIN : REQUEST;
+          end else if (!acknowledge) begin
+            state_next = RUN;
+          end
         end
-      end
-      RUN: begin
-        if (rst) begin
-          state_next = REQUEST;
+        RUN: begin
+          if (rst) begin
+            state_next = REQUEST;
+          end
         end
-      end
-      default: begin
-        state_next = DRAIN;
-      end
-    endcase
+        default: begin
+          state_next = DRAIN;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
