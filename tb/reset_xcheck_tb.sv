@@ -68,9 +68,14 @@ module reset_xcheck_tb #(
   int responses = 0;
   logic [5:0] next_tag = 6'd1;
 
+  // The netlist has its engine count built in
+`ifdef GATE_NETLIST
+  foulard_hdm dut (
+`else
   foulard_hdm #(
     .ENGINES (ENGINES)
   ) dut (
+`endif
     .fclk0          (fclk[0]),
     .fclk1          (fclk[1]),
     .fclk2          (fclk[2]),
