@@ -7,7 +7,7 @@ VERIFY := build/verify
 VERIFY_THREADS ?= 4
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 
-.PHONY: reset-xcheck reset-xcheck-bad equiv-synth equiv-synth-bad equiv-place equiv-final scan-shift scan-shift-bad
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-final equiv-synth equiv-synth-bad equiv-place equiv-final scan-shift scan-shift-bad
 
 # Four-state simulation, every register and memory starting unknown
 simulate = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --timescale 1ns/1ps
@@ -55,6 +55,14 @@ scan-shift-bad: $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chai
 	python3 tests/cases/scan_shift_bad.py $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/scan_chains.tsv $(SCAN_SHIFT)/bad.v
 	python3 scripts/scan_shift.py run --log $(SCAN_SHIFT)/sim_bad.log --expect "chain  7 " -- $(scan_shift_sim) \
 	    $(SCAN_SHIFT)/bad.v tb/scan_shift_tb.sv +chains=$(SCAN_SHIFT)/chains.hex
+
+# The reset check on a routed netlist, with the kit's cell models and no timing
+RESET_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+reset_xcheck_netlist = python3 scripts/reset_xcheck.py --sources $(SCAN_SHIFT)/cells.v $(MACRO_MODELS) \
+    $(RESET_NETLIST) tb/reset_xcheck_tb.sv
+
+reset-xcheck-final: $(RESET_NETLIST) $(SCAN_SHIFT)/cells.v
+	$(reset_xcheck_netlist) --out $(VERIFY)/reset_xcheck_final -- $(reset_xcheck_sim) -nospecify -D GATE_NETLIST
 
 # Word-level reference of the RTL, and the equivalence check
 reference = gatesyn ref --threads $(VERIFY_THREADS) --top $(DESIGN) -G ENGINES=$(ENGINES)
