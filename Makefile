@@ -311,7 +311,7 @@ ci-function: model-test
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equiv-final scan-shift scan-shift-bad
+	$(MAKE) --no-print-directory equiv-final reset-xcheck-final scan-shift scan-shift-bad
 	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
 	    check-lef check-lef-bad
 
@@ -322,8 +322,8 @@ ci:
 # project's own checks. Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef reset-xcheck scan-shift \
-    equiv-final clock-report capture-spread
+OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef reset-xcheck reset-xcheck-final \
+    scan-shift equiv-final clock-report capture-spread
 
 .PHONY: signoff
 signoff:

@@ -7,8 +7,8 @@ the layout, since they are stitched after placement. The testbench and the
 sign-off command simulate in two states and do not trace scan chains, so
 three checks of the project's own cover these points:
 
-- a four-state simulation of the RTL from reset, in which no control
-  output may be unknown once the reset has acted,
+- a four-state simulation of the RTL and of the routed netlist from reset,
+  in which no control output may be unknown once the reset has acted,
 - a formal equivalence check of the synthesized netlist, and of the placed
   netlist with its scan chains, against the RTL,
 - a scan shift simulation of the placed netlist through every chain.
@@ -47,6 +47,11 @@ Running the checks
      - the same on a copy with ``tests/cases/reset_xcheck_bad.patch``
        applied, which must fail
      - 1 s
+   * - ``reset-xcheck-final``
+     - final netlist
+     - the routed netlist, with the kit's cell models and no timing, from an
+       unknown state through both resets
+     - 15 s
    * - ``equiv-synth``
      - synthesized netlist
      - the synthesized netlist against the RTL
@@ -299,6 +304,10 @@ flops.
        soft-symbol words, 6 timing-error words) and the ring outputs over
        161 cycles (16 responses)
      - under 1 s
+   * - ``reset-xcheck-final``
+     - pass on the routed netlist of commit ``3281005``, with the same
+       counts as the RTL run
+     - 11 s
    * - ``equiv-synth``
      - pass, proved equal, 20 macros compared at their pins
      - 41 s
@@ -458,21 +467,22 @@ passed``.
 Limits
 ------
 
-The reset simulation runs the RTL, where an ``if`` on an unknown condition
-takes its ``else`` branch and a ``case`` on an unknown value takes its
-``default``, so an unknown state can be hidden where the netlist would show
-it. It covers one power-up with both resets long. The short and mid-traffic
+In the RTL run an ``if`` on an unknown condition takes its ``else`` branch
+and a ``case`` on an unknown value takes its ``default``, so an unknown
+state can be hidden there that the netlist would show. Both runs cover one
+power-up with both resets long. The short and mid-traffic
 resets are covered by the testbench runs ``core_reset_short``,
 ``core_reset_long`` and ``ring_reset``.
 
-The same testbench was run once by hand on the synthesized netlist, and
-``fec_valid`` and ``ter_valid`` became unknown 17 cycles after the core
-reset. The state of each lane's reset handshake (``u_laneK.state`` in
-``lane_fifo``) has no reset value. In the RTL an unknown state falls to the
-``default`` item, which is ``DRAIN``, while the gates keep it unknown, and
-the lane read sides behind it stay unknown too. The netlist check is
-therefore not part of ``reset-xcheck``. The sign-off gate simulation starts
-from random and all-ones states, where the handshake state is known.
+``reset-xcheck-final`` runs the same testbench on the routed netlist with
+the kit's cell models and no timing, so an unknown state can't hide there.
+On the final netlist of the layout before the lane handshake was given its
+long-reset hold (commit ``bf743a7``), it failed with ``fec_valid`` unknown
+12 ns after the core reset and ``ter_valid`` unknown soon after, which is
+its failure on a bad input. Its zero-delay clock tree relies on the
+simulator's ordering of events at each edge, which the kit's models handle
+here, but a race in it would show up as a wrong value rather than as an
+unknown one.
 
 The scan simulation has no timing, so hold on the shift paths rests on the
 sign-off timing checks in ``shift``. It tests shifting only, not capture.

@@ -296,7 +296,9 @@ Resets
        and the registers. Each lane's write side is reset through a request
        and acknowledge. A lane's read side stays in reset until its
        acknowledge has come back asserted and then released, so a reset
-       pulse of any length resets both halves of each FIFO. ``fec_valid``
+       pulse of any length resets both halves of each FIFO. Once the reset
+       has lasted 32 cycles, each handshake is held at its request until the
+       reset ends, so that it starts from a known state at power-up. ``fec_valid``
        and ``ter_valid`` stay low, and the lanes are ignored.
      - the ring node; an access in progress is answered with status 01
    * - ``ring_rst_n``
@@ -312,7 +314,11 @@ status 01 and has no effect. After the core reset, the lanes are unaligned:
 again. Start the pattern only once ``STATUS.LANE_RESET`` reads 0. A pattern
 that runs on through the reset can let the search begin between two lanes'
 markers and slip a lane by most of a period. The lane read sides leave reset
-7 to 13 cycles after the other core registers, once the handshake is done.
+7 to 13 cycles after the other core registers, once the handshake is done,
+and one cycle later after a reset of 32 cycles or more. At power-up, hold
+``core_rst_n`` low for at least 64 ``core_clk`` cycles with every fclk
+running, so that each lane's handshake and its synchronizers reach known
+values before the reset ends.
 The first access after either reset ends is served normally.
 
 A write that is in flight when ``ring_rst_n`` falls may have taken effect in

@@ -439,9 +439,13 @@ Floorplan
 
 The floorplan follows the data flow from the west edge to the east edge.
 The die is a 1.5:1 rectangle, taller than it is wide, so that the ADC lanes
-and the FEC bus both sit on long edges. The core is sized from the cells
-(flip-flops counted at their scan-flop area) and the macros at 62%
-utilization.
+and the FEC bus both sit on long edges. The outline was derived once, at
+RTL freeze, from the frozen netlist's cells (flip-flops counted at their
+scan-flop area) and the macros at 62% utilization, and it is fixed from then
+on. The floorplan settings hold the core and die sizes, a later netlist must
+fit that outline, and the floorplan and its check report the utilization
+that the current netlist gives in it (62.1% after the lane handshake change
+below).
 
 .. list-table:: Main sizes at four engines
    :header-rows: 1
@@ -460,13 +464,15 @@ utilization.
      -
    * - Standard cells
      - 12,203 um2
-     - synthesis, with every flip-flop at its scan twin's area
+     - synthesis of the frozen netlist, with every flip-flop at its scan
+       twin's area
    * - Core
-     - 202.72 x 304.02 um
-     - (26,021 + 12,203) / 0.62 at 1.5:1
+     - 202.716 x 304.02 um
+     - (26,021 + 12,203) / 0.62 at 1.5:1, on the 0.054 um site and 0.27 um
+       row grid
    * - Die
-     - 207.04 x 308.34 um
-     - a 2.16 um margin
+     - 207.036 x 308.34 um (63,837.5 um2)
+     - a 2.16 um margin, against the specification's limit of 63,840 um2
    * - M7 keep-out bands
      - three of 22.5 um, one ninth of the core width each
      - a third of the M7 tracks for the chip's buses
@@ -608,4 +614,18 @@ routed netlist proved equal to the RTL).
 From the freeze on, a change under ``rtl/`` needs a reason from a report, a
 review or a failing test. The commit that makes it names that reason, and
 this section lists it. Coverage of lines and branches is checked in CI from
-the freeze on. There has been no change since the freeze.
+the freeze on.
+
+.. list-table:: Changes since the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``lane_fifo``: a core reset that has lasted 32 cycles holds the lane's
+       reset handshake in ``REQUEST``
+     - The four-state reset simulation of the synthesized and of the routed
+       netlist showed ``fec_valid`` and ``ter_valid`` unknown after the core
+       reset (finding T1 of the implementation review), because the
+       handshake state and its two synchronizers have no reset value and
+       only the RTL's ``default`` branch hid it. The check now runs on the
+       routed netlist in CI (``reset-xcheck-final``).
