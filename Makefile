@@ -233,18 +233,17 @@ VIEWS := $(BUILD)/views
 FINAL_DB := $(BUILD)/7_final.odb
 view_corner_ss := slow
 view_corner_ff := fast
+HANDOFF_RUN ?= unnamed
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+    $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef \
+        $(HANDOFF)/$(DESIGN)_func_$(corner).sdc $(HANDOFF)/$(DESIGN)_shift_$(corner).sdc) \
+    $(HANDOFF)/$(DESIGN)_capture_spread.txt
 
-.PHONY: handoff check-lef check-lef-bad
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-    $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
-    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
-	@ls -l $^
+.PHONY: handoff check-lef check-lef-bad check-views check-views-bad check-view-timing check-view-timing-bad
+handoff: $(HANDOFF)/manifest.rst
+	@ls -l $(HANDOFF)
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -266,11 +265,43 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/func_views.sdc flow/
 	@mkdir -p $(@D)
 	CORNER=$(view_corner_$*) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS)/func_views.sdc VIEW=$@ $(layout) flow/timing_view.tcl \
 	    > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	@grep "^timing_view:" $(VIEWS)/timing_$*.log
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/parasitics.tcl
 	@mkdir -p $(@D) $(VIEWS)
 	FINAL_DB=$(FINAL_DB) SPEF=$@ $(layout) flow/parasitics.tcl > $(VIEWS)/parasitics_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/parasitics_$*.log; exit 1; }
+
+# Constraints of each mode at each corner, with every port delay resolved from the final layout's clock arrivals
+$(HANDOFF)/$(DESIGN)_func_%.sdc: $(FINAL)/$(DESIGN).def $(FUNC_SDC) flow/settings.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(@D) $(VIEWS)
+	MODE=func CORNER=$(view_corner_$*) SDC=$(FUNC_SDC) FINAL_DB=$(FINAL_DB) OUT=$@ $(layout) flow/handoff_sdc.tcl \
+	    > $(VIEWS)/sdc_func_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_func_$*.log; exit 1; }
+	@grep "^handoff_sdc:" $(VIEWS)/sdc_func_$*.log
+
+$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(FINAL)/$(DESIGN).def $(SHIFT_SDC) flow/settings.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(@D) $(VIEWS)
+	MODE=shift CORNER=$(view_corner_$*) SDC=$(SHIFT_SDC) FINAL_DB=$(FINAL_DB) OUT=$@ $(layout) flow/handoff_sdc.tcl \
+	    > $(VIEWS)/sdc_shift_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_shift_$*.log; exit 1; }
+	@grep "^handoff_sdc:" $(VIEWS)/sdc_shift_$*.log
+
+# Capture spread of the final layout at both corners
+$(HANDOFF)/$(DESIGN)_capture_spread.txt: $(FINAL)/$(DESIGN).def $(FUNC_SDC) flow/settings.tcl flow/report.tcl \
+    flow/capture_spread.tcl
+	@mkdir -p $(@D) $(VIEWS)/spread
+	REPORT_DIR=$(VIEWS)/spread REPORT_DB=$(FINAL_DB) SDC=$(FUNC_SDC) $(layout) flow/capture_spread.tcl \
+	    > $(VIEWS)/spread/capture_spread.log 2>&1 || { tail -20 $(VIEWS)/spread/capture_spread.log; exit 1; }
+	cp $(VIEWS)/spread/capture_spread.txt $@
+
+# Manifest, rewritten when a view, the commit, the state of the tree or the run changes
+$(STAMPS)/handoff: $(HANDOFF_VIEWS) FORCE
+	$(call content_stamp,$(HANDOFF_VIEWS) $(FINAL_DB) scripts/handoff_manifest.py,$(shell git rev-parse HEAD) \
+	    $(shell git status --porcelain --untracked-files=no | sha256sum) RUN=$(HANDOFF_RUN))
+
+$(HANDOFF)/manifest.rst: $(STAMPS)/handoff
+	@for file in $(filter-out $(HANDOFF_VIEWS) $@,$(wildcard $(HANDOFF)/*)); do echo "removing $$file"; rm -f $$file; done
+	python3 scripts/handoff_manifest.py --out $@ --design $(DESIGN) --run "$(HANDOFF_RUN)" --database $(FINAL_DB) \
+	    $(HANDOFF_VIEWS)
 
 # The abstract against the final DEF: pins, size and the open M7 bands
 check-lef: $(HANDOFF)/$(DESIGN).lef
@@ -279,6 +310,58 @@ check-lef: $(HANDOFF)/$(DESIGN).lef
 # The same check on a spoiled copy, which must fail
 check-lef-bad: $(HANDOFF)/$(DESIGN).lef
 	python3 tests/cases/check_lef_bad.py
+
+# Pin names, directions and bus ranges of the LEF, both Liberty views and the netlist
+check-views: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN).v
+	python3 scripts/check_views.py --lef $(HANDOFF)/$(DESIGN).lef --lib $(HANDOFF)/$(DESIGN)_ss.lib \
+	    --lib $(HANDOFF)/$(DESIGN)_ff.lib --netlist $(HANDOFF)/$(DESIGN).v
+
+# The same check on spoiled copies, which must fail
+check-views-bad: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN).v
+	python3 tests/cases/check_views_bad.py
+
+# Port timing of each Liberty view against the flat netlist with its SPEF, both read from the hand-off folder
+# alone with the resolved constraints; the flat netlist is also timed with the project's own constraints, to
+# show that the resolved port delays give the same slacks.
+VIEW_TIMING := $(VIEWS)/timing
+VIEW_TOLERANCE ?= 3.0
+VIEW_PESSIMISM ?= 20.0
+BUDGET_TOLERANCE ?= 0.5
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+timer = sta -no_init -no_splash -exit
+VIEW_TABLES := $(foreach corner,ss ff,$(foreach form,flat box project,$(VIEW_TIMING)/func_$(corner)_$(form)/ports.tsv) \
+    $(foreach form,flat box project,$(VIEW_TIMING)/shift_$(corner)_$(form)/ports.tsv))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(view_corner_$(word 2,$(subst _, ,$(1))))
+
+$(VIEW_TIMING)/%_flat/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
+    $(HANDOFF)/$(DESIGN)_%.sdc flow/settings.tcl flow/view_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$(call view_corner,$*) FORM=flat HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/$(DESIGN)_$*.sdc OUT_DIR=$(@D) \
+	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+
+$(VIEW_TIMING)/%_box/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib \
+    $(HANDOFF)/$(DESIGN)_%.sdc flow/settings.tcl flow/view_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$(call view_corner,$*) FORM=box HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/$(DESIGN)_$*.sdc OUT_DIR=$(@D) \
+	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+
+$(VIEW_TIMING)/%_project/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
+    $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/view_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$(call view_corner,$*) FORM=flat HANDOFF=$(HANDOFF) SDC=constraints/$(call view_mode,$*).sdc \
+	    HELPER=$(SIGNOFF_HELPER) OUT_DIR=$(@D) \
+	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+
+check-view-timing: $(VIEW_TABLES) scripts/compare_views.py
+	python3 scripts/compare_views.py --work $(VIEW_TIMING) --handoff $(HANDOFF) --tolerance $(VIEW_TOLERANCE) \
+	    --pessimism $(VIEW_PESSIMISM) --budget-tolerance $(BUDGET_TOLERANCE) --out $(VIEW_TIMING)/compare.txt
+
+# The same comparison with a spoiled slow view, and a spoiled constraint file that sources the helper, which must
+# both fail
+check-view-timing-bad: $(VIEW_TABLES)
+	python3 tests/cases/check_view_timing_bad.py --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) \
+	    --budget-tolerance $(BUDGET_TOLERANCE)
 
 # Continuous integration: the flow through detailed routing and its checks
 ci-flow: $(BUILD)/6_droute.odb
@@ -313,7 +396,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-final scan-shift scan-shift-bad
 	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
-	    check-lef check-lef-bad
+	    check-lef check-lef-bad check-views check-views-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
@@ -322,8 +405,8 @@ ci:
 # project's own checks. Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef reset-xcheck scan-shift \
-    equiv-final clock-report capture-spread
+OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef check-views check-view-timing \
+    reset-xcheck scan-shift equiv-final clock-report capture-spread
 
 .PHONY: signoff
 signoff:

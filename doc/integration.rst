@@ -1,103 +1,80 @@
-Foulard-HDM integration notes
+Foulard-HDM integration guide
 =============================
 
-``foulard_hdm`` is one flat ASAP7 block of 207.036 x 308.340 um, routed on
-M1 to M7, with its supplies on M9 and 20 SRAM macros inside. You place it as
-a hard macro. Its ADC lanes enter on the west edge, the soft-symbol bus
-leaves on the east edge, the register ring sits on the north edge and scan
-on the south edge. Three vertical bands of M7 over the block are left free
-for your buses. The ports and their behaviour are given in the interface
-description. The block is not yet signed off, so these views come from the
-best routed layout so far.
+``foulard_hdm`` is one flat ASAP7 block with 20 SRAM macros and about
+93,000 placed instances. You place it as a hard macro. Its ADC lanes enter
+on the west edge, the soft-symbol bus leaves on the east edge, the register
+ring sits on the north edge and scan on the south edge. Signals are routed on
+M1 to M7 and the supplies are pins on M9. The ports and their behaviour are
+given in the interface description.
+
+The block is not signed off: the sign-off command ends open on the locked
+throughput goal, which states the eight-engine line rate (runs 012 and 013).
+Every other sign-off check passed on the layout that these views come from.
+
+Figures in this guide come from the places named with them. The layout is
+the one of runs 012 and 013 (``build/foulard_hdm/7_final.odb``), and its
+views were rebuilt by ``make handoff`` on the hand-off branch. When the
+block is laid out again, the figures of the views change with it and are
+read again from the same places.
 
 Hand-off views
 --------------
 
-You build the views with::
+You build the views from the final database with::
 
-   make handoff THREADS=4
+   make handoff HANDOFF_RUN=NNN THREADS=4
 
-This writes ``build/foulard_hdm/handoff/``, and the logs and the working
-files go to ``build/foulard_hdm/views/``. Every view except the SDC is taken
-from the final routed database (``build/foulard_hdm/7_final.odb``, written
-together with the final DEF), and the GDS is the final one. The LEF and the
-netlist come from one session, and each Liberty view and each SPEF from a
-session of its own, because a session with both corners loaded writes the
-slow clock-to-output into the fast view. The whole target took 71 s and at
-most 1.6 GB with four threads. It rebuilds the layout only when the
-layout's own inputs have changed.
+This writes ``build/foulard_hdm/handoff/``, with logs and working files in
+``build/foulard_hdm/views/``. Each view is read in a session of its own, so
+that no view mixes the two corners. The folder is complete in itself: the
+netlist, SPEF, Liberty views and constraints time the block with OpenSTA and
+the kit's libraries alone, without this repository or the sign-off command.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Size
+   * - File
      - Content
-   * - GDS
-     - ``foulard_hdm.gds``
-     - 167 MB
-     - the final layout, with the cells' layouts merged in
-   * - LEF abstract
-     - ``foulard_hdm.lef``
-     - 97 kB
-     - size, 616 pins, obstructions, M7 open in the three bands
-   * - Liberty, slow
-     - ``foulard_hdm_ss.lib``
-     - 1.6 MB
-     - SS, 0.63 V, 100 C, times in ps and loads in fF
-   * - Liberty, fast
-     - ``foulard_hdm_ff.lib``
-     - 1.6 MB
-     - FF, 0.77 V, 0 C
-   * - Netlist
-     - ``foulard_hdm.v``
-     - 11.5 MB
-     - 93,136 instances, without the fillers and taps
-   * - SPEF, slow and fast
-     - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
-     - 143 MB each
-     - 102,855 signal nets with their couplings, in ns, pF and ohm
-   * - SDC
-     - ``foulard_hdm_func.sdc``, ``foulard_hdm_shift.sdc``
-     - 5 kB each
-     - the block's constraints for the ``func`` and ``shift`` modes, in ps
+   * - ``foulard_hdm.gds``
+     - the final layout, with the cells' layouts and fill merged in
+   * - ``foulard_hdm.lef``
+     - size, 614 signal pins and 2 supply pins, obstructions, M7 open in the
+       three bands
+   * - ``foulard_hdm.v``
+     - netlist, without the fillers and taps, which have no timing view
+   * - ``foulard_hdm_ss.lib``, ``foulard_hdm_ff.lib``
+     - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``
+       mode, times in ps and loads in fF
+   * - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
+     - 102,855 signal nets with their coupling capacitances
+   * - ``foulard_hdm_func_ss.sdc``, ``foulard_hdm_func_ff.sdc``
+     - ``func`` mode, port delays resolved at SS and at FF
+   * - ``foulard_hdm_shift_ss.sdc``, ``foulard_hdm_shift_ff.sdc``
+     - ``shift`` mode, port delays resolved at SS and at FF
+   * - ``foulard_hdm_capture_spread.txt``
+     - capture spread of every lane register at SS and FF
+   * - ``manifest.rst``
+     - commit and state of the tree, run, database, and the size and
+       sha256 of every file
 
-The kit gives one set of extraction rules, so both SPEF files hold the same
-values. They carry the corner in their names so that you can read each with
-``read_spef -corner``. The netlist leaves out the fillers and tap cells
-because they have no timing view. The DEF-level netlist with them is
-``build/foulard_hdm/final/foulard_hdm.v``.
+The kit gives one set of extraction rules, so the two SPEF files hold the
+same values. Both are kept, so that you read each corner's own file with
+``read_spef -corner``. Use the SS files together (Liberty, SPEF, SDC) and
+the FF files together.
 
-The SDC files source the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``), which sets the port delays from the mean clock
-arrival at the block's registers. You need that file wherever you read
-them.
+The project's constraints count the port budgets from the clock arrival at
+the block's registers through the sign-off command's helper. The hand-off
+SDC files hold those delays as numbers instead, with the arrival that each
+counts from written in a comment above it, so each file holds for its own
+corner. They source no file.
 
-The Liberty views are written from the functional constraints without their
-``set_driving_cell`` line, because the timing-model writer counts the clock
-port's driving cell into every arc. The arcs are tables of the input
-transition, so your own drivers set the slew. The 5% derate of the
-specification and the 10% derate of the macros are in the views. Two
-properties of the views need care:
+Outline and pins
+----------------
 
-- They are written in ``func`` mode only. ``scan_en`` and ``scan_mode`` are
-  held at 0 there, so these two pins have no arcs. Time the shift mode with
-  the netlist, the SPEF and ``foulard_hdm_shift.sdc``.
-- The model writer leaves out path exceptions with ``-to``. The block's only
-  such exceptions bound its own clock-domain crossings, and no port of the
-  views has an arc against a clock other than its own.
-
-The header line of the LEF and of each Liberty view, and the program and
-version lines of each SPEF, name the layout tool and its version. The
-Liberty views have no supply pins, so VDD and VSS stand only in the LEF.
-
-Pins
-----
-
-Signal pins are 0.024 um wide and reach 0.084 um into the block from its
-edge. Positions are the pin centres from the final DEF, in um from the
-south-west corner of the die.
+The die is 207.036 x 308.340 um, fixed at RTL freeze. Signal pins are
+0.024 um wide and reach 0.084 um into the block from its edge. Positions are
+pin centres from the final DEF, in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +122,13 @@ south-west corner of the die.
      - M9
      - 19 straps each, see Supplies
 
-M7 bands
---------
+Routing over the block
+----------------------
 
 A third of the M7 tracks over the block is yours. The block leaves three
 vertical bands over its macro columns with no M7 shape at all, power vias
-included. Each band is one ninth of the core width (202.72 um), 22.524 um
-wide, and runs over the whole height of the die.
+included. Each band is one ninth of the core width, 22.524 um, and runs over
+the whole height of the die.
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +150,10 @@ wide, and runs over the whole height of the die.
      - 170.063
      - 192.587
 
-The LEF closes M7 from the south edge to the north edge in the four
-stretches between the bands and the die edges, and leaves the bands open.
-M1 to M6, M8 and M9 are closed over the whole die. Route no signal on M8 or
-M9 over the block. The specification derives the bands in its Floorplan
-section.
+The LEF closes M7 in the four stretches between the bands and the die
+edges, and closes M1 to M6, M8 and M9 over the whole die. You may route
+signals on M7 inside the bands only. Route no signal on M8 or M9 over the
+block, since its power mesh uses them.
 
 Supplies
 --------
@@ -185,64 +161,348 @@ Supplies
 ``VDD`` and ``VSS`` are pins on M9, 19 straps each, 1.6 um wide at a pitch
 of 10.8 um, running from y 2.151 to y 306.189. The first ``VDD`` strap lies
 at x 6.56 to 8.16 and the first ``VSS`` strap at x 3.36 to 4.96. Connect
-your grid to every strap. The block's own static drop was 1.04% in run 010.
-The specification gives this block the whole 2.5% limit, as the only level
-so far. The drop of your grid adds to the block's, so the two levels must
-share the chip's budget.
+your grid to every strap.
+
+The block's own static drop was 1.04% (7.3 mV) in run 012, with 195.6 mW on
+the testbench's sustained workload at 1.35 GHz and ideal supplies at the
+block's M9 pins. That power counts 2.0 mW for each of the 16
+``fakeram7_64x256`` and 1.2 mW for each of the 4 ``fakeregfile_128x64``,
+36.8 mW in all, as the specification assumes. The drop of your grid adds to
+the block's, so the two levels share the specification's 2.5% per rail.
 
 Clocks
 ------
 
-The figures below are from ``runs/reports/clock_report.txt`` of run 011,
-taken on the patched layout before the fillers were added. They are the late
-arrival of the rising edge at every register and macro clock pin, with
-extracted parasitics, the 5% derate and a ``BUFx4_ASAP7_75t_L`` driver on
-each clock port.
+Each clock enters on its own pin with no gate or mux ahead of its tree. The
+functional periods are those of the block as built, with the lanes at
+625 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Sinks
-     - Latest at SS (ps)
-     - Skew at SS (ps)
-     - Latest at FF (ps)
-     - Skew at FF (ps)
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
    * - ``core_clk``
-     - 14,327 (20 macros)
-     - 357.2
-     - 49.3
-     - 254.0
-     - 58.8
+     - 740.7 ps
+     - 10 ns
+     - 22.23 ps (3%)
+     - 8 ps
    * - ``fclk0`` .. ``fclk3``
-     - 890 each
-     - 97.4 to 98.6
-     - 7.3 to 7.9
-     - 60.3 to 61.2
-     - 7.6 to 8.5
+     - 800 ps
+     - 10 ns
+     - 24 ps (3%)
+     - 8 ps
    * - ``ring_clk``
-     - 74
-     - 49.9
-     - 0.8
-     - 32.2
-     - 0.9
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
 
-The specification allows a ``core_clk`` insertion of at most 380 ps and a
-skew of at most 60 ps for every clock. The fast-corner ``core_clk`` skew
-leaves 1.2 ps of margin. The Liberty views give the tree delays from the
-port without a driver. At a clock transition of 0 ps, ``core_clk`` reaches
-its sinks after 269.5 to 327.0 ps at SS and 173.1 to 236.0 ps at FF, and
-``fclk0`` after 67.7 to 82.4 ps and 41.6 to 52.9 ps. The minimum
-``core_clk`` period in the views is 731.1 ps at SS and 437.2 ps at FF,
-against the 740.7 ps of the specification.
+The block's own slacks and the capture spread include these uncertainties.
+The Liberty views do not: your SDC applies its own uncertainty to their
+setup and hold arcs. In ``shift`` the setup uncertainty is 300 ps on every
+clock.
+
+The latencies below are those of the register that the project's
+constraints take as each clock's reference, the one nearest the mean
+latency of its registers. They are read from the comments of the hand-off
+SDC files, with extracted parasitics, the 5% derates and no driver on the
+clock pin. The port budgets count from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - SS early / late (ps)
+     - FF early / late (ps)
+   * - ``core_clk``
+     - ``u_ddc.ter_word[13]`` (SS), ``u_align.word_data[42]`` (FF)
+     - 290.85 / 336.56
+     - 194.74 / 224.74
+   * - ``fclk0``
+     - ``u_lane0.entry[5][22]`` (SS), ``u_lane0.entry[1][82]`` (FF)
+     - 76.76 / 94.97
+     - 47.96 / 57.79
+   * - ``fclk1`` .. ``fclk3``
+     - one register of each lane's FIFO
+     - 76.64 to 77.17 / 94.88 to 95.38
+     - 47.71 to 48.02 / 57.63 to 57.93
+   * - ``ring_clk``
+     - ``u_ring.ring_out_flit[11]`` (SS), ``u_ring.tag[3]`` (FF)
+     - 41.38 / 49.55
+     - 27.08 / 31.80
+
+The tree's spread over all its sinks is in the clock report of run 011
+(``runs/reports/clock_report.txt``, late arrivals with a ``BUFx4_ASAP7_75t_L``
+driver on each clock pin): ``core_clk`` reaches its 14,327 sinks between
+307.8 and 357.2 ps at SS (49.3 ps of skew) and between 195.2 and 254.0 ps at
+FF (58.8 ps), each fclk its 890 sinks with at most 8.5 ps of skew, and
+``ring_clk`` its 74 sinks with 0.9 ps. The specification allows a
+``core_clk`` insertion of at most 380 ps and a skew of at most 60 ps. The
+clock tree arcs of the Liberty views give the same trees from the block's
+pin, without a driver (see Timing views).
+
+Resets
+------
+
+Both resets are synchronous and active low. Assert each for at least one
+cycle of its own clock, with that clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - What it does alone
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Three ``core_clk`` cycles after the pin, every core register takes
+       its reset value: lane read sides and lane align, downconverter,
+       sequencer, engines and their taps, estimator, merger and the
+       registers. Each lane's write side is reset through a request and
+       acknowledge, and the lane read sides leave reset 7 to 13 cycles after
+       the other core registers. ``fec_valid`` and ``ter_valid`` stay low.
+       The ring node keeps running, and answers an access with status 01
+       while the core is in reset or leaving it. The lanes are unaligned
+       afterwards, so the ADC must send its training pattern again once
+       ``STATUS.LANE_RESET`` reads 0.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - The ring node drops any access in progress and any response waiting
+       for a slot. ``ring_out_valid`` stays low and incoming flits are
+       discarded. Through a synchronizer it also resets the core half of the
+       ring crossing. The registers and the whole datapath run on.
+
+The interface description gives the full behaviour, and what a write in
+flight at a ring reset has done.
+
+Port timing budgets
+-------------------
+
+The budgets below are those of the specification, as the project's
+constraints set them. "From the pin" counts from the clock edge at the
+block's clock pin. "From the registers" counts from the reference
+latency of the clock (see Clocks), which each hand-off SDC adds in at its
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Budget
+     - Counted
+   * - ``adcK_data``
+     - ``func``
+     - ``fclkK``
+     - input valid from 140 ps before to 140 ps after the rise
+       (``-max 660``, ``-min 140``)
+     - from the pin
+   * - ``ter_word``, ``ter_valid``
+     - ``func``
+     - ``core_clk``
+     - output delay 370 ps, hold 0
+     - from the registers
+   * - ``fec_data``, ``fec_valid``
+     - ``func``
+     - ``core_clk``
+     - output delay 300 ps, hold 0
+     - from the registers
+   * - ``core_rst_n``
+     - ``func``
+     - ``core_clk``
+     - input delay 370.35 ps (half the period), hold 0
+     - from the registers
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - ``func``
+     - ``ring_clk``
+     - input and output delay 4.5 ns, hold 0
+     - from the registers
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - the chain's clock
+     - half the period, hold 0
+     - from the registers
+   * - every port
+     - ``shift``
+     - each port's domain
+     - 4 ns (40% of 10 ns), hold 0; ``scan_en`` against every clock
+     - from the registers
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees
+10 fF in the block's constraints.
+
+Timing views
+------------
+
+The Liberty views model the block in ``func`` mode. They are written from
+the functional constraints without their ``set_driving_cell`` line, because
+the timing-model writer counts the clock pin's driver into every arc. The
+arcs are tables of the input transition and of the output load, so your
+drivers and loads set the figures.
+
+Every arc of a view holds the block's 5% derates (and the 10% of the
+macros), early and late. The model writer derates its setup and hold arcs
+but not its clock-to-output and clock tree tables, which came out about
+22 ps short on the ``core_clk`` outputs at SS. The view script therefore
+scales those tables by the same derates after writing them. Take the
+block's cell out of your own derates, for example::
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */foulard_hdm]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */foulard_hdm]
+
+``make check-view-timing`` compares each view with the flat netlist and its
+SPEF, both read from the hand-off folder in OpenSTA with the resolved SDC of
+the same corner and this derate setting. It also times the flat netlist
+with the project's own constraints: every port slack agreed with the
+resolved ones within 0.34 ps at SS and 0.13 ps at FF, in both modes. The table
+gives the difference of the worst slack of each port, view minus netlist,
+over each group. A positive difference means that the view is optimistic.
+
+The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of the
+views built here, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``adc0_data`` .. ``adc3_data``
+     - ``fclkK``
+     - -0.3 to +0.1
+     - -0.2 to 0.0
+     - 0.0 to +0.2
+     - -0.3 to -0.1
+   * - ``core_rst_n``
+     - ``core_clk``
+     - -0.2
+     - -0.1
+     - -0.3
+     - -0.1
+   * - ``ter_word``, ``ter_valid``
+     - ``core_clk``
+     - -1.4 to -0.9
+     - +0.3 to +0.6
+     - -1.1 to -0.8
+     - +0.3 to +0.5
+   * - ``fec_data``, ``fec_valid``
+     - ``core_clk``
+     - -1.4 to -0.8
+     - -0.1 to +0.7
+     - -1.0 to -0.6
+     - 0.0 to +0.5
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - +0.1
+     - -0.1
+     - +0.1
+     - -0.1
+   * - ``ring_in_valid``
+     - ``ring_clk``
+     - -9.7
+     - -6.6
+     - -5.5
+     - -0.9
+   * - ``ring_in_flit``
+     - ``ring_clk``
+     - -15.7 to +0.1
+     - -11.3 to 0.0
+     - -5.4 to +0.1
+     - -6.3 to 0.0
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - ``ring_clk``
+     - -0.3 to -0.2
+     - +0.1 to +0.2
+     - -0.3 to -0.2
+     - +0.1 to +0.2
+   * - ``scan_in``
+     - the chain's clock
+     - -2.5 to +0.6
+     - -0.8 to +2.2
+     - -2.6 to +0.4
+     - -0.6 to +2.1
+   * - ``scan_out``
+     - the chain's clock
+     - -1.4 to -0.2
+     - -0.1 to +0.6
+     - -1.0 to +0.1
+     - -0.1 to +0.5
+
+The differences within a few picoseconds are those of the tables: each arc
+is the worst over rise and fall and over every register behind the pin,
+looked up between table points, and the clock pin's slew enters the tables
+while the netlist sees it at every sink. The ring inputs are pessimistic by
+up to 15.7 ps. Their registers are reached by ``ring_in_valid`` and many
+``ring_in_flit`` bits at once, and the netlist search takes 50 paths to each
+register, which need not hold each bit's worst path, so part of that figure
+may come from the netlist side. It was not settled further, and it costs
+nothing against the 4.5 ns budget.
+
+The clock tree arcs, read at the slew that the clock pin sees, against the
+earliest and latest arrival at the registers on the netlist from the same
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS netlist (ps)
+     - SS view (ps)
+     - FF netlist (ps)
+     - FF view (ps)
+   * - ``core_clk``
+     - 259.9 to 347.7
+     - 262.1 to 349.9
+     - 165.1 to 248.3
+     - 166.9 to 250.4
+   * - ``fclk0`` .. ``fclk3``
+     - 68.1 to 91.7
+     - 69.2 to 92.6
+     - 40.8 to 57.1
+     - 41.7 to 58.1
+   * - ``ring_clk``
+     - 35.8 to 43.2
+     - 36.7 to 43.9
+     - 23.5 to 28.2
+     - 24.2 to 29.0
+
+The minimum ``core_clk`` period in the views is 731.1 ps at SS, against the
+740.7 ps of the specification.
+
+Pins without arcs in ``func``:
+
+- ``scan_en`` and ``scan_mode`` are held at 0 there, so they have no arc.
+  Time ``shift`` with the netlist, the SPEF and the ``shift`` SDC.
+- The ring ports carry arcs against ``ring_clk`` only. The ring bridge's
+  request, response and reset cross to ``core_clk`` through two-stage
+  synchronizers inside the block, bounded by ``set_max_delay
+  -ignore_clock_latency`` with no hold check, so no ring port has an arc
+  against ``core_clk``. The model writer leaves out exceptions with
+  ``-to``; the block's only such exceptions bound these inner crossings.
+- The clock pins carry the minimum period, the minimum pulse width and the
+  clock tree arcs, and no data arc.
+
+The ``scan_in`` and ``scan_out`` bits carry arcs in ``func`` against their
+chain's clock, because their flip-flops' scan-input checks stay in force
+with ``scan_en`` at 0.
 
 Capture spread
 --------------
 
 For each ADC lane, the capture spread is the data delay from the pin minus
-the clock delay from the fclk port, across the lane's 96 capture registers.
-The specification allows -110 to +80 ps. The figures are from
-``runs/reports/capture_spread.txt`` of run 011, on extracted parasitics.
+the clock delay from the fclk pin, over the lane's 96 capture registers, on
+extracted parasitics with the derates. The specification allows -110 to
++80 ps. ``foulard_hdm_capture_spread.txt`` lists every register. The
+summary from the final database:
 
 .. list-table::
    :header-rows: 1
@@ -273,49 +533,45 @@ The specification allows -110 to +80 ps. The figures are from
      - -24.0
      - -11.5
 
-Port timing in the views
-------------------------
+Scan
+----
 
-The table gives the late clock-to-output of the Liberty views over each
-bus, read at a clock transition of 0 ps and a load of 10 fF. The figures
-include the clock tree, and come from the views that ``make handoff`` built
-on the layout of run 011.
+Every flip-flop is a scan flip-flop, in 32 chains that each shift on their
+own domain's clock, so no chain crosses a domain and there is no lockup
+latch or test clock mux. Set ``scan_mode`` to 1 and toggle ``scan_en`` for
+shift and capture. ``scan_mode`` is kept for your test controller, and no
+cell reads it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Outputs
+   * - Chains
      - Clock
-     - SS (ps)
-     - FF (ps)
-   * - ``fec_data``
-     - ``core_clk``
-     - 430.5 to 530.4
-     - 258.8 to 307.4
-   * - ``ter_word``
-     - ``core_clk``
-     - 429.8 to 477.1
-     - 267.5 to 290.2
-   * - ``ring_out_flit``
+     - Flip-flops per chain
+   * - 0 to 3
+     - ``fclk0`` to ``fclk3``
+     - 890
+   * - 4
      - ``ring_clk``
-     - 160.7 to 172.7
-     - 90.9 to 94.1
+     - 74
+   * - 5 to 31
+     - ``core_clk``
+     - 529 or 530
 
-Every data input has setup and hold arcs against its own clock. The ADC
-inputs need 6.4 to 32.3 ps of setup and 7.9 to 37.8 ps of hold at SS, and
--3.5 to 12.2 ps of setup and 6.9 to 30.1 ps of hold at FF, at 0 ps
-transitions.
+The chains shift at 100 MHz on every clock. ``scan_en`` has a buffer tree
+and is timed against every clock in ``shift``.
 
-SRAM timing models
-------------------
+Estimates
+---------
 
-The kit's ``fakeram7_64x256`` and ``fakeregfile_128x64`` come with an
-abstract timing model at the typical corner only, and their GDS are empty.
-The block times them with a 10% derate at both corners. Every figure that
-rests on them is therefore an estimate: the ``core_clk`` insertion and skew,
-which include the macro clock pins, the minimum periods of the views, and
-every path into or out of a macro. The GDS holds the macros as black boxes,
-so DRC and LVS do not see inside them.
+The kit's ``fakeram7_64x256`` and ``fakeregfile_128x64`` come with a timing
+view at the typical corner only, and their GDS are empty. The block times
+them with a 10% derate at both corners. These figures rest on them and are
+therefore estimates: the ``core_clk`` insertion and skew, which include the
+macro clock pins; the minimum periods of the views; every path into or out
+of a macro; the power and the IR drop, whose macro share is the assumed
+36.8 mW. The GDS holds the macros as black boxes, so DRC and LVS do not see
+inside them.
 
 Checks on the views
 -------------------
@@ -323,26 +579,23 @@ Checks on the views
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Target
      - What it holds
-     - Result
    * - ``make check-lef``
-     - every signal and supply pin of the final DEF is in the LEF, on the
-       same layer, side and shape, with the same direction; the macro size
-       equals the DIEAREA; no M7 obstruction or pin shape lies in a band,
-       with the bands computed as in the floorplan check; M7 is closed in
-       full between the bands
-     - pass, 616 pins, 4 M7 obstructions
-   * - ``make check-lef-bad``
-     - the same check on a copy with an M7 obstruction across band 1 and
-       the pin ``fec_valid`` dropped must fail and name both
-     - pass, the check failed on both
-   * - Liberty views, read once
-     - one cell ``foulard_hdm``, a pin for each of the 614 signal ports,
-       setup and hold on every data input and clock-to-output on every
-       output against its clock, SS clock-to-output above FF on every output
-     - all held, 151 of 151 outputs slower at SS
+     - every pin of the final DEF is in the LEF, on the same layer, side and
+       shape, with the same direction; the size equals the die; no M7 shape
+       lies in a band, and M7 is closed between the bands
+   * - ``make check-views``
+     - the LEF, both Liberty views and the netlist's module ports agree on
+       names, directions and bus ranges; a file that cannot be parsed fails
+   * - ``make check-view-timing``
+     - the table above, with at most 3 ps of optimism and 20 ps of
+       pessimism for every port, the clock tree arcs within 20 ps of the
+       netlist's, and the resolved SDC within 0.5 ps of the project's own
+       on every port slack
+   * - ``make check-lef-bad``, ``check-views-bad``,
+       ``check-view-timing-bad``
+     - each check on spoiled copies, which must fail and name every fault
 
-The check-floorplan-routed target proves on the routed DEF that no M7 shape
-lies in a band. The views themselves were not run through sign-off, DRC or
-LVS, and no top level has read them yet.
+The views were not run through sign-off, DRC or LVS, and no top level has
+read them yet.

@@ -23,6 +23,7 @@ class Lef:
         self.size = None
         self.pins = {}
         self.directions = {}
+        self.uses = {}
         self.obstructions = None
         self.errors = []
         context = []
@@ -48,6 +49,8 @@ class Lef:
                     context.append("PIN")
                 elif keyword == "DIRECTION":
                     self.directions[pin] = words[1]
+                elif keyword == "USE":
+                    self.uses[pin] = words[1]
                 elif keyword == "PORT":
                     context.append("PORT")
                 elif keyword == "OBS":

@@ -103,10 +103,12 @@ and the step each one runs. CI takes about 20 minutes.
 | `make bench` | `signoff run --only lock,design,bench,coverage,goals` |
 | `make mutants` | `signoff run --only mutants` |
 | `make place`, `make final` | the flow to placement, or to the final DEF and GDS |
-| `make handoff` | the hand-off views in `build/foulard_hdm/handoff` |
+| `make handoff` | the hand-off views in `build/foulard_hdm/handoff`, with the SDC of each mode resolved at each corner and a manifest |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan`, `make check-floorplan-final` | the floorplan, SLVT and scan targets on the placed or final DEF |
 | `make check-lef` | the LEF abstract against the final DEF |
+| `make check-views` | pin names, directions and bus ranges of the LEF, the Liberty views and the netlist |
+| `make check-view-timing` | each Liberty view against the flat netlist and SPEF, read from the hand-off folder alone |
 | `make reset-xcheck`, `make scan-shift`, `make equiv-final` | the four-state reset simulation, the scan shift, and equivalence of the routed netlist |
 | `make clock-report`, `make capture-spread` | clock insertion and skew at both corners, and the per-lane capture spread, on the routed layout |
 
