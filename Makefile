@@ -401,18 +401,25 @@ ci-layout:
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
-# Sign-off: the layout and its views rebuilt from the sources, every check of the sign-off command, then the
-# project's own checks. Each part runs even when an earlier one fails, and the target fails if any did.
+# Sign-off: the layout and its views rebuilt from the sources, then every check of the sign-off command beside the
+# project's own checks, whose log is printed once both have ended. Each part runs even when an earlier one fails,
+# and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef check-views check-view-timing \
     reset-xcheck reset-xcheck-final scan-shift equiv-final clock-report capture-spread
+OWN_CHECK_JOBS ?= 3
+OWN_CHECK_LOG := $(BUILD)/own_checks.log
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) --output-sync=target $(OWN_CHECKS) > $(OWN_CHECK_LOG) 2>&1 & \
+	checks=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	wait $$checks || status=1; \
+	echo "Own checks, from $(OWN_CHECK_LOG):"; \
+	cat $(OWN_CHECK_LOG); \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
