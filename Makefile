@@ -75,7 +75,8 @@ eco: $(BUILD)/7_eco.odb
 final: $(FINAL)/$(DESIGN).gds
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call content_stamp,$(BUILD)/3_place.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl flow/report.tcl)
+	$(call content_stamp,$(BUILD)/3_place.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl flow/report.tcl \
+	    tools/layout_hooks.tcl)
 
 $(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
 	$(call content_stamp,$(BUILD)/4_cts.odb $(FUNC_SDC) flow/settings.tcl flow/global_route.tcl flow/report.tcl)

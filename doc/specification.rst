@@ -542,13 +542,14 @@ Clock trees
      - Targets
    * - ``core_clk``
      - a root buffer beside the east-edge port, a hub in channel W and a hub
-       in the front-end strip, all ``BUFx16f`` on M5 and M6 at double width
-       and spacing, feeding nine taps: one for each tile, four along the
-       front-end strip and one east of column B. The taps are padded with
-       buffers of the trunk's type to the latest tap. The trees behind the
-       clock gates are built first, then the tree builder makes the leaf
-       levels below the taps. Each macro clock pin gets a buffer beside the
-       nearest leaf of its gated tree.
+       in the front-end strip, all ``BUFx16f`` on M5 and M6, feeding nine
+       taps: one for each tile, four along the front-end strip and one east
+       of column B. Every tap hangs on a hub. The taps are padded with
+       buffers of the trunk's type toward the latest tap at both corners.
+       The trees behind the clock gates are built first, then the tree
+       builder makes the leaf levels below the taps. Each macro clock pin
+       gets a buffer of its own beside the pin, fed from the nearest leaf of
+       its gated tree.
      - insertion at most 380 ps, skew at most 60 ps, at every corner
    * - ``fclk0`` to ``fclk3``
      - one ``BUFx16f`` root and 16 ``BUFx12f`` leaves of about 56 registers
@@ -562,6 +563,39 @@ Clock trees
 The farthest ``core_clk`` sinks lie about 300 um from the root, and the
 gated trees of the tiles set the latest arrival, so the trunk is drawn by
 script rather than left to the tree builder.
+
+A branch of the tree is a mix of cell delay and wire delay. Cell delay at
+the fast corner is about 60% of that at the slow corner, while the wire
+delay stays the same, so two branches that are balanced at one corner drift
+apart at the other when their mixes differ. The tree is therefore built so
+that the mixes are alike. Every branch carries the trunk wire from the root
+to the hub in channel W and a feed of its own, and no tap is fed from the
+root through a chain of pads. The macros' clock buffers stand at the pins,
+so that no long wire follows them. The script times each tap and each leaf
+at both corners. A tap gets the number of pads that leaves the smaller
+error at the worse of the two, and a leaf gets a pad only where it lags at
+both. The trunk nets carry a rule of double width and spacing, but the
+router draws them at the default width, so the tree is balanced with the
+trunk priced at the default width.
+
+The clock report (``make clock-report``) gives the figures that are held to
+the targets. It reads the patched layout with extracted parasitics and
+takes the slow and the fast corner separately. At each corner it takes the
+late arrival of the rising edge at every register clock pin and every macro
+clock pin, counted from the clock port, with the 5% late derate on cells
+and wires and without common-path credit. Insertion is the latest of these
+arrivals, and skew is the latest less the earliest. The measure covers
+every pair of sinks, whether or not a path joins them, because the
+specification limits the tree and not a set of paths, and the macros are
+included because they are clocked from the same leaves. Both ends are taken
+late, so that the figure shows the tree rather than the window between the
+early and the late derate, and no common-path credit is needed. Because the
+late derate scales both ends, the skew reads 5% above that of the arrivals
+without derates. Other figures are not comparable with it. The
+timer's ``report_clock_latency`` takes the earliest sink with the early
+derate (75.0 ps at the slow corner where this report reads 30.1 ps), and
+the sign-off clock check looks only at the registers on port paths. Note
+that the limits must be met at each corner separately.
 
 For each lane, the capture spread is the data delay minus the clock delay
 across its 96 capture registers. Setup holds only up to about +70 ps (24 ps

@@ -28,6 +28,45 @@ proc clock_sinks {clock} {
     dict values $sinks
 }
 
+# Instance that drives the net on a pin, or empty at a port
+proc driving_instance {pin} {
+    foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {[get_property $candidate direction] eq "output"} {
+            return [get_property $candidate instance]
+        }
+    }
+    return ""
+}
+
+# Leaf driver and trunk tap of a clock sink
+# The walk goes up through each driver's clocked input. The tap is the nearest trunk buffer (clock_trunk_*) above
+# the sink, and is "-" for a tree without one.
+proc clock_branch {pin} {
+    set leaf ""
+    set tap "-"
+    set current $pin
+    for {set level 0} {$level < 64} {incr level} {
+        set inst [driving_instance $current]
+        if {$inst eq ""} break
+        set name [get_full_name $inst]
+        if {$leaf eq ""} {
+            set leaf $name
+        }
+        if {[string match clock_trunk_* $name]} {
+            set tap [string range $name [string length clock_trunk_] end]
+            break
+        }
+        set current ""
+        foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+            if {[llength [get_property $input clocks]]} {
+                set current $input
+            }
+        }
+        if {$current eq ""} break
+    }
+    list $tap [expr {$leaf eq "" ? "-" : $leaf}]
+}
+
 set report [open $out/clock_report.txt w]
 puts $report "Clock trees of $::env(REPORT_DB), written by flow/clock_report.tcl"
 puts $report "Late arrival of the rising edge at each register and macro clock pin, extracted parasitics, derates included"
@@ -39,6 +78,7 @@ puts $line
 
 # Measure every clock at every corner
 set failures {}
+set ends {}
 set expected {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk}
 foreach clock $expected {
     if {![llength [get_clocks -quiet $clock]]} {
@@ -71,6 +111,14 @@ foreach scene {slow fast} {
             if {$arrival eq ""} {
                 incr missing
                 continue
+            }
+            if {![llength $arrivals] || $arrival < $earliest_arrival} {
+                set earliest_arrival $arrival
+                set earliest_pin $pin
+            }
+            if {![llength $arrivals] || $arrival > $latest_arrival} {
+                set latest_arrival $arrival
+                set latest_pin $pin
             }
             lappend arrivals $arrival
             incr macros $macro
@@ -107,7 +155,25 @@ foreach scene {slow fast} {
             $earliest $latest $mean $skew $check]
         puts $report $line
         puts $line
+
+        # Note the sinks at both ends with their branches
+        foreach end {earliest latest} {
+            set pin [set ${end}_pin]
+            lappend ends [list $scene $clock $end [set ${end}_arrival] [get_full_name $pin] {*}[clock_branch $pin]]
+        }
     }
+}
+
+# List the earliest and latest sink of each clock at each corner
+puts $report ""
+set line [format "%-8s %-10s %-8s %10s  %-8s %-44s %s" corner clock end arrival_ps tap leaf_driver sink]
+puts $report $line
+puts $line
+foreach item $ends {
+    lassign $item scene clock end arrival sink tap leaf
+    set line [format "%-8s %-10s %-8s %10.1f  %-8s %-44s %s" $scene $clock $end $arrival $tap $leaf $sink]
+    puts $report $line
+    puts $line
 }
 
 # Verdict

@@ -1,6 +1,8 @@
 # Clock trees of foulard_hdm
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../tools/layout_hooks.tcl
 set out $::env(OUT_DIR)
 
 # Read the placed design at both corners
@@ -95,8 +97,11 @@ dict for {tap sinks} $taps {
 }
 
 # Draw the trunk from the port to the taps
-# The root stands beside the port and feeds the taps east of column B and a hub in channel W. The hub feeds the
-# tiles of channel W and a hub in the front-end strip at the height of the port, which feeds the front taps.
+# The root stands beside the port and feeds a hub in channel W. The hub feeds the tiles, the east tap and a hub in
+# the front-end strip at the height of the port, which feeds the front taps. No tap hangs on the root, although
+# the east tap and tile 3 lie near it. Fed from there, their branches were mostly pads, whose delay shrinks at the
+# fast corner while the trunk wire of the other branches does not, and they ran up to 40 ps early there. Through
+# the hub every branch carries the root's wire and a feed of its own.
 set port_y [micron [lindex [[[$block findBTerm core_clk] getBBox] yCenter] 0]]
 set core [$block getCoreArea]
 set channel_w_x [expr {($column_a_right + $column_b) / 2}]
@@ -107,7 +112,7 @@ set nodes [list \
     hub_f hub_w $front_x $port_y]
 dict for {tap sinks} $taps {
     lassign [centre_of $sinks] x y
-    set parent [expr {[string match front* $tap] ? "hub_f" : $x < $column_b ? "hub_w" : "root"}]
+    set parent [expr {[string match front* $tap] ? "hub_f" : "hub_w"}]
     lappend nodes $tap $parent $x $y
 }
 
@@ -151,16 +156,16 @@ puts "cts: [llength $macro_pins] macro clock pins held back"
 # Legalize the trunk and keep it as drawn
 # The taps' own nets stay free, since the leaf trees are built on them.
 detailed_placement
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+set trunk_nets {}
 proc keep_trunk {inst keep_output} {
-    global trunk_layers
+    global trunk_layers trunk_nets
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
     if {$keep_output} {
         set net [[[$inst findITerm Y] getNet] getName]
         set_dont_touch [get_nets $net]
-        assign_ndr -ndr clock_trunk -net $net
-        set_net_routing -layers $trunk_layers [get_nets $net]
+        route_on_layers $net $trunk_layers
+        lappend trunk_nets $net
     }
 }
 foreach {node parent x y} $nodes {
@@ -272,13 +277,23 @@ foreach item $macro_pins {
         }
     }
 
-    # Give the pin a buffer of its own beside the nearest leaf buffer, on that buffer's input
+    # Give the pin a buffer of its own on the nearest leaf buffer's input, outside the macro's halo beside the pin
+    # The long wire then lies ahead of the buffer, where it carries only the buffer's input. Beside the leaf
+    # buffer, the wire to the pin added 12 to 35 ps at both corners, and the macros were the latest sinks.
     if {![string match BUF* [[$best getMaster] getName]]} {
         $iterm connect $best_net
         continue
     }
     set leaf_buffer [odb::dbInst_create $block [$best getMaster] clock_macro_$hung]
-    $leaf_buffer setLocation {*}[$best getLocation]
+    set pin_box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set buffer_x [expr {[$macro_box xMin] - $halo - [[$best getMaster] getWidth]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $halo}]
+    }
+    $leaf_buffer setLocation $buffer_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $leaf_buffer setPlacementStatus PLACED
     [$leaf_buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block clock_macro_${hung}_out]
@@ -295,38 +310,91 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Balance the taps
-# Each tap's mean latency is brought to that of the latest, within half a buffer's delay, by buffers of the
-# trunk's own type ahead of it. The target stays that of the first round, so that the taps don't climb.
-proc tap_latency {net} {
-    set total 0.0
-    set count 0
-    foreach leaf [leaf_nets_below $net] {
-        foreach iterm [$leaf getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-                set total [expr {$total + [get_property $pin arrival_max_rise]}]
-                incr count
-            }
+# Mean late arrival at a leaf's registers at each corner, with their count
+# At most four registers of a leaf are timed, since they lie within a few ps of each other and each arrival at
+# one corner takes a report of its own.
+proc leaf_latency {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
     }
-    expr {$count ? $total / $count : 0.0}
+    if {![llength $pins]} {
+        return ""
+    }
+    set latency [dict create count [llength $pins]]
+    foreach scene {slow fast} {
+        set arrivals {}
+        foreach pin [lrange $pins 0 3] {
+            lappend arrivals {*}[clock_arrival $pin core_clk $scene]
+        }
+        if {![llength $arrivals]} {
+            return ""
+        }
+        dict set latency $scene [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $latency
 }
 
+proc tap_latency {net} {
+    set count 0
+    set total {slow 0.0 fast 0.0}
+    foreach leaf [leaf_nets_below $net] {
+        set latency [leaf_latency $leaf]
+        if {$latency eq ""} continue
+        incr count [dict get $latency count]
+        foreach scene {slow fast} {
+            dict set total $scene [expr {[dict get $total $scene] + [dict get $latency count] * [dict get $latency $scene]}]
+        }
+    }
+    dict map {scene sum} $total { expr {$count ? $sum / $count : 0.0} }
+}
+
+# Count of pads, up to a limit, that brings a branch nearest its targets at the worse of the two corners
+# Pads are cells, whose delay shrinks at the fast corner more than that of the wires, so a count that suits the
+# slow corner alone can leave a branch early at the fast one.
+proc pad_count {latency target limit} {
+    global pad_delay
+    set best 0
+    set best_error ""
+    for {set count 0} {$count <= $limit} {incr count} {
+        set error [tcl::mathfunc::max {*}[lmap scene {slow fast} {
+            expr {abs([dict get $target $scene] - [dict get $latency $scene] - $count * [dict get $pad_delay $scene])}
+        }]]
+        if {$best_error eq "" || $error < $best_error - 0.01} {
+            set best $count
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# Balance the taps at both corners
+# Each tap's mean latency is brought to that of the latest tap at each corner by buffers of the trunk's own type
+# ahead of it, in the count that leaves the smaller error at the worse corner. The targets stay those of the first
+# round, so that the taps don't climb.
 set pads {}
 set target ""
 for {set round 0} {$round < 4} {incr round} {
     dict for {tap sinks} $taps {
         set latency($tap) [tap_latency $output($tap)]
-        puts [format "cts: round %d tap %-7s mean latency %.1f ps" $round $tap $latency($tap)]
+        puts [format "cts: round %d tap %-7s mean latency %.1f ps slow, %.1f ps fast" $round $tap \
+            [dict get $latency($tap) slow] [dict get $latency($tap) fast]]
     }
     if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[lmap tap [dict keys $taps] { set latency($tap) }]]
+        foreach scene {slow fast} {
+            dict set target $scene [tcl::mathfunc::max {*}[lmap tap [dict keys $taps] {
+                dict get $latency($tap) $scene
+            }]]
+        }
     }
     set padded 0
     dict for {tap sinks} $taps {
-        set count [expr {int(($target - $latency($tap)) / $pad_delay + 0.5)}]
+        set limit [expr {int(ceil(([dict get $target slow] - [dict get $latency($tap) slow]) /
+            [dict get $pad_delay slow])) + 1}]
+        set count [pad_count $latency($tap) $target [expr {max($limit, 0)}]]
         for {set index 0} {$index < $count} {incr index} {
             set input [[[$buffer($tap) findITerm A] getNet] getName]
             unset_dont_touch [get_cells [$buffer($tap) getName]]
@@ -345,38 +413,35 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
-# Even out the leaves
-# A leaf whose registers are clocked earlier than most by more than a step gets a buffer of its driver's type
-# ahead of that driver. This takes up the spread inside a tap, between registers behind a clock gate and those
-# beside it.
-proc leaf_latency {net} {
-    set arrivals {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-            lappend arrivals [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-        }
-    }
-    expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : ""}
-}
-
+# Even out the leaves at both corners
+# A leaf whose registers are clocked earlier than most gets a buffer of its driver's type ahead of that driver.
+# This takes up the spread inside a tap, between registers behind a clock gate and those beside it. The lag is
+# counted in pads at each corner and must pass the step at both. A leaf that lags at one corner only differs from
+# the others in its mix of cells and wire, and a pad would move its error to the other corner. Padded so, 376
+# registers of tile 0 had ended 17 ps late at the slow corner.
 set leaf_pads 0
 for {set round 0} {$round < 3} {incr round} {
     set leaves {}
     dict for {tap sinks} $taps {
         foreach leaf [leaf_nets_below $output($tap)] {
-            set mean [leaf_latency $leaf]
-            if {$mean ne ""} {
-                lappend leaves [list $mean $leaf]
+            set timing [leaf_latency $leaf]
+            if {$timing ne ""} {
+                lappend leaves [list $timing $leaf]
             }
         }
     }
-    set leaves [lsort -real -index 0 $leaves]
-    set leaf_target [lindex $leaves [expr {int(0.9 * [llength $leaves])}] 0]
+    set leaf_target [dict create]
+    foreach scene {slow fast} {
+        set means [lsort -real [lmap item $leaves { dict get [lindex $item 0] $scene }]]
+        dict set leaf_target $scene [lindex $means [expr {int(0.9 * [llength $means])}]]
+    }
     set padded 0
     foreach item $leaves {
-        lassign $item mean leaf
-        if {$leaf_target - $mean <= $pad_step} break
+        lassign $item timing leaf
+        set lag [tcl::mathfunc::min {*}[lmap scene {slow fast} {
+            expr {([dict get $leaf_target $scene] - [dict get $timing $scene]) / [dict get $pad_delay $scene]}
+        }]]
+        if {$lag <= double($pad_step) / [dict get $pad_delay slow]} continue
         set driver ""
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -390,10 +455,26 @@ for {set round 0} {$round < 3} {incr round} {
         incr leaf_pads
         incr padded
     }
-    puts [format "cts: round %d leaf target %.1f ps, %d leaves padded" $round $leaf_target $padded]
+    puts [format "cts: round %d leaf target %.1f ps slow, %.1f ps fast, %d leaves padded" $round \
+        [dict get $leaf_target slow] [dict get $leaf_target fast] $padded]
     if {!$padded} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+dict for {tap sinks} $taps {
+    set balanced [tap_latency $output($tap)]
+    puts [format "cts: balanced tap %-7s mean latency %.1f ps slow, %.1f ps fast" $tap \
+        [dict get $balanced slow] [dict get $balanced fast]]
+}
+
+# Give the trunk its non-default rule once the tree is balanced
+# The router draws the trunk at the default width (every routed segment is TAPER), while the estimate takes the
+# rule's double width and then prices the trunk wires at about half their extracted delay. Balanced so, the
+# branches with the most trunk wire came out up to 25 ps late.
+create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+foreach net [lsort -unique $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net $net
 }
 
 # Repair slew, load, setup and hold behind the tree
@@ -405,7 +486,6 @@ check_placement
 
 # Report and save
 estimate_parasitics -placement
-source [file dirname [info script]]/report.tcl
 report_stage $out/4_cts
 report_clock_trees $out/4_cts
 write_db $out/4_cts.odb

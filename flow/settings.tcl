@@ -59,8 +59,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Clock trees
-# The core_clk trunk uses one buffer type and runs on M5 and M6 at double width and spacing, so that it stays out
-# of the M7 bands and keeps its delay across corners.
+# The core_clk trunk uses one buffer type and runs on M5 and M6, so that it stays out of the M7 bands and keeps
+# its delay across corners. Its rule of double width and spacing is not drawn by the router, so the tree is
+# balanced at the default width.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_layers M5-M6
 set front_taps 4
@@ -72,7 +73,8 @@ set lane_leaf_sinks 56
 set hold_margin 10
 set routed_hold_margin 3
 set pad_step 15
-set pad_delay 22
+# Delay of one trunk pad at each corner, as routed and extracted
+set pad_delay {slow 20 fast 12}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
