@@ -382,7 +382,7 @@ cases:
 SIGNOFF_THREADS ?= 4
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,goals -j $(SIGNOFF_THREADS) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) \
 	    --out build/signoff/function
 
 mutants:

@@ -100,7 +100,7 @@ and the step each one runs. CI takes about 20 minutes.
 | `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check, the flow to GDS with its checks, equivalence, the scan shift, the clock reports and the LEF check |
 | `make signoff` | rebuilds the layout and its views, runs the whole sign-off command, then the project's own checks (2 h 13 min in run 013) |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make bench` | `signoff run --only lock,design,bench,coverage,goals` |
+| `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
 | `make place`, `make final` | the flow to placement, or to the final DEF and GDS |
 | `make handoff` | the hand-off views in `build/foulard_hdm/handoff`, with the SDC of each mode resolved at each corner and a manifest |
