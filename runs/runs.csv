@@ -25,3 +25,5 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 011,clock-and-capture-reports,4,reports on the ECO layout,9.6,0.0,9.2,0,0,66%
 012,signoff-final,4,whole sign-off on the final layout,14.8 (SS),0.0,5.6 (FF),0,0,65.6%
 013,make-signoff,4,make signoff from a clean checkout (GDS and whole sign-off),14.8 (SS),0.0,5.6 (FF),0,0,65.6%
+014,lane-reset-netlist,4,final layout with the lane handshake fix (sign-off without drc and mutants),10.1 (SS),0.0,10.7 (FF),0,0,62.1% at the floorplan
+015,clock-balance,4,final layout with the tree balanced at both corners,5.3 (SS),0.0,10.2 (FF),0,0,65.2%
