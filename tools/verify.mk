@@ -121,4 +121,19 @@ equiv-place: $(SCAN_SHIFT)/3_place.v
 equiv-final: $(BUILD)/final/$(DESIGN).gds
 	$(call check_equivalence,$(VERIFY)/equiv_final,$(BUILD)/final/$(DESIGN).v,$(dir $(NETLIST))stages,0,scan)
 
+# The testbench on a copy of the RTL whose engines read a bank before it is complete, which must trip the
+# bank assertion. Verilator builds it from the design configuration's file list, unoptimised, which builds several
+# times faster and still runs the short run in seconds.
+BENCH_BAD := $(VERIFY)/bench_bank_collision
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+bench_build = verilator --binary --timing -Wno-fatal -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+    --top-module foulard_hdm_tb -Mdir $(BENCH_BAD)/obj
+
+.PHONY: bench-bank-collision-bad
+bench-bank-collision-bad:
+	python3 scripts/bench_bad.py --out $(BENCH_BAD) --patch tests/cases/bank_read_early.patch \
+	    --sources $(BENCH_RTL) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv tb/foulard_hdm_tb.sv \
+	    --binary $(BENCH_BAD)/obj/Vfoulard_hdm_tb --run "+test=workload +period_ns=0.7407" \
+	    --expect "read and write requested in one cycle" -- $(bench_build)
+
 .DEFAULT_GOAL := $(verify_default_goal)
