@@ -137,6 +137,18 @@ module engine_tile (
     end
   end
 
+`ifndef SYNTHESIS
+  // check bank port sharing
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst === 1'b0) begin
+        assert (!(bank_select[b] && read_issue && (read_bank == 1'(b))))
+          else $error("engine tile bank %0d: read and write requested in one cycle", b);
+      end
+    end
+  end
+`endif
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_start[b] = bank_write[b] & (bank_address[b] == 6'd0);
