@@ -180,15 +180,27 @@ out the access in the core domain and sends the response in the first slot
 in which no flit passes through. A request for ``RING_NODE`` that arrives
 while an access is in progress, or its response is still waiting for a slot,
 is answered at once in its own slot with status 11 (busy). A host should
-therefore keep one access to this node in flight. A response takes at least
-five ``ring_clk`` cycles from request to response.
+therefore keep one access to this node in flight.
 
 A response copies ``write``, ``address`` and ``tag`` from its request.
 A write with status 00 has taken effect before its response leaves. A read
 returns the value at the moment of the access in the core domain. Writes to
 the read-only registers are answered with status 00 and change nothing. The
-status field of a request is not read. From a request at ``ring_in`` to its
-response at ``ring_out`` takes 5 ``ring_clk`` cycles when the slot is free.
+status field of a request is not read.
+
+Count ``ring_clk`` rises from the one that samples a request at ``ring_in``
+(rise r). The ring half hands the request to the core at rise r + 1. The
+core half takes it at the third ``core_clk`` rise after rise r + 1, past a
+two-stage synchronizer, and reads or writes the register at the fourth. It
+refuses the access with status 01 when ``core_rst_n`` was sampled low at one
+of the three ``core_clk`` rises before the one that takes it. The response
+is back at the ring half within five ``core_clk`` cycles of rise r + 1
+(3.7 ns), so before rise r + 2 at any phase of the two clocks. It passes the
+ring half's synchronizer at rises r + 2 and r + 3 and leaves on ``ring_out``
+at rise r + 4, or at the first later rise at which no flit arrives. The next
+node samples it one rise later. With the slot free, every access takes
+exactly 5 ``ring_clk`` cycles from request to response, and a busy answer
+exactly 1.
 
 Registers
 ---------

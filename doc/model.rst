@@ -244,12 +244,13 @@ of the repository (about 25 s):
 Name cases on the command line to regenerate only those. The generator is
 deterministic, so an unchanged model rewrites the same files, with Python
 3.13 and numpy 2.2 as with Python 3.11 and numpy 2.4. Every case is computed for the 4 engines built. The segments
-with drops (``engine_off``, ``overrun`` and segment 0 of
-``engine_off_reset``) get a ``blocks`` file instead of a ``fec`` file,
-computed with ``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS`` 0, so that each
-block's result does not depend on which engine ran it, on the engine count
-or on which blocks were dropped before it. Segment 0 of ``engine_off_reset``
-is the ``engine_off`` stream, file for file.
+with drops (``engine_off`` and ``overrun``) get a ``blocks`` file instead
+of a ``fec`` file, computed with ``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS``
+0, so that each block's result does not depend on which engine ran it, on
+the engine count or on which blocks were dropped before it. Segment 0 of
+``engine_off_reset`` carries the ``engine_off`` stream, and its ``fec``
+file is computed with ``LMS_STEP`` 15 and ``EST_HOLD`` 1 on all four
+engines, which holds only until the run turns engine 3 off.
 
 To run the unit tests of the model (about 30 s):
 

@@ -403,6 +403,30 @@ words of the slot, then reads them in order, one a cycle, onto ``fec_data``
 with ``fec_valid``, and frees the slot. Result word i of a block holds soft
 symbols 8i to 8i + 7 of S31 to S510, the earliest in bits 7:0.
 
+Latency
+~~~~~~~
+
+Count ``core_clk`` rises from the first one after the fclk rise at which the
+last lane writes a data word into its FIFO, the fclk rise after the one that
+captured it (rise 0). The pointer synchronizer takes rises 0 and 1, the
+FIFO head loads at rise 2, and lane align registers the word at rise 3.
+
+For word 63 of a block, the downconverter, the sequencer and the write bus
+bring it to the bank, which writes it and sets the complete flag at rise 11.
+The engine issues its first read at rise 12 and writes the block's last
+result word 526 cycles later, at rise 538, after a cycle for each symbol
+S0 to S510 and the depth of its read-ahead and pipeline. The merger starts
+to read the slot at rise 541, and the first result word is on ``fec_data``
+after rise 543, so the FEC decoder samples it at rise 544. A
+``ter_word`` leaves its output register at rise 11 after the last of its 64
+data words and is sampled at rise 12.
+
+Both figures are exact whenever the block's engine is free when its bank
+completes and the merger is free when its slot is ready. That holds at or
+below line rate, where each engine gets a block every 518.4 cycles. With
+drops a block can only come later, never earlier, and the timing-error word
+is unaffected.
+
 Memories
 --------
 
@@ -663,3 +687,7 @@ the freeze on.
        handshake state and its two synchronizers have no reset value and
        only the RTL's ``default`` branch hid it. The check now runs on the
        routed netlist in CI (``reset-xcheck-final``).
+   * - ``engine_tile``: an assertion, seen only in simulation, that a bank
+       is never asked for a read and a write in one cycle
+     - finding T4 of the implementation review (review row R2 had no
+       assertion). The netlist is unchanged, since synthesis skips it.

@@ -87,12 +87,11 @@ with random values.
    * - ``ter_word``
      - every word with ``ter_valid`` equals the next entry of
        ``segS_ter.hex``
-   * - order
-     - a block's first output word comes at least 500 core cycles after its
-       last data word (word 63) reached the lanes, since the engine starts
-       only on a complete bank and spends a cycle on each of S0 to S510; a
-       ``ter_word`` comes at least 2 cycles after the last of its 64 data
-       words
+   * - latency
+     - a block's first output word comes exactly 544 core cycles after
+       its word 63 reached the core, and a ``ter_word`` exactly 12 cycles
+       after the last of its 64 data words did (see below); in the runs with
+       drops a block's word may come later, but never earlier
    * - core reset
      - with ``core_rst_n`` sampled low at rise k - 4, ``fec_valid`` and
        ``ter_valid`` are low at rise k (three cycles of reset pipeline and the
@@ -110,21 +109,35 @@ with random values.
        An access that a ring reset cancels may still answer at the rise that
        first samples the reset, since that response left before it, and
        never later
+   * - ring latency
+     - every response arrives exactly 5 ``ring_clk`` cycles after its
+       request, later only by the slots that carried a flit from the fourth
+       cycle on, and a busy answer exactly 1 cycle after
+   * - ring status
+     - every access is answered 01 exactly when ``core_rst_n`` was sampled
+       low at one of the three core rises before the one that takes the
+       request, the third core rise after the ring rise that follows it
    * - ring host
-     - one access in flight; its response arrives within 60 ``ring_clk``
-       cycles with the expected status and data, and a write response
-       carries data 0
+     - one access in flight; its response has the expected status and data,
+       a write response carries data 0, and no response comes for 60
+       ``ring_clk`` cycles ends the run
    * - stall
      - no fec or ter word for 5000 core cycles while output is due ends the
        run; a watchdog ends any run that runs past 20 us plus 1.5 fclk
        periods a case entry
 
+The latencies are counted from the first core rise after the fclk rise at
+which the last lane writes the data word into its FIFO, the rise after the
+one that captured it. The bench knows every edge, so it knows that core
+rise exactly. Where a core rise falls within 5 ps of that fclk rise, or of
+the ring rise after a request, the two orders of the edges are both
+allowed (one cycle less latency, or the take one core rise earlier).
+
 A run stops at its tenth error. At the end it prints the shortest latency
-that it saw from a block's last data word to its first output word, and
-from a ``ter_word``'s last data word to the word, and the range of both for
-each segment. At the default seed these are 546 to 547 and 14 to 15 core
-cycles in every segment, before and after a core reset. Add
-``+ring_trace`` to print every ring response with its latency.
+that it saw from a block's word 63 to its first output word, and from a
+``ter_word``'s last data word to the word, and the range of both for each
+segment. Add ``+ring_trace`` to print every ring response with its
+latency.
 
 Register values follow the interface description at four engines:
 ``ENGINE_EN`` resets to 0x000F and keeps bits 3:0, ``ENGINE_IDLE`` uses bits
@@ -154,16 +167,23 @@ Runs
        then segment 1 with its training, checked from its first word
    * - ``core_reset_long``
      - ``core_reset``
-     - the same with ``core_rst_n`` low for 200 cycles, after 210 words
+     - after 210 words, ``core_rst_n`` low for an odd number of cycles from
+       181 to 221, placed against the ring clock so that a write of
+       ``ENV_MID`` is taken at the first core rise that samples the pin low
+       (answered 00, and wiped by the reset) and a read of ``OFS`` at the
+       second rise after the first that samples it high (answered 01); no
+       core rise lies within 50 ps of either ring rise. Then as in
+       ``core_reset_short``
    * - ``ring_in_core_reset``
      - ``core_reset``
-     - ``core_rst_n`` low for 1200 cycles; a write of ``ENV_MID`` in flight
-       as the reset begins (status 00 or 01, and wiped by the reset either
-       way); five writes and a read during the reset, each answered 01; a
-       ring reset inside the core reset, followed by a read in the first ring
-       cycle after it that must still be answered 01; a write of
-       ``RING_TARGET`` sampled by the first ring rise after the pin rises,
-       whose effect must agree with its status; every register written
+     - ``core_rst_n`` low for 1190 to 1210 cycles, placed so that a write of
+       ``ENV_MID`` is taken at the first core rise that refuses it, one after
+       the first that samples the pin low (answered 01, and no effect), and
+       so that the pin rises 1.5 to 3 ns before a ring rise; five writes and a read during the
+       reset, each answered 01; a ring reset inside the core reset, followed
+       by a read in the first ring cycle after it that must still be
+       answered 01; a write of ``RING_TARGET`` sampled by the first ring rise
+       after the pin rises, answered 00 and in effect; every register written
        during the reset reads its reset value; segment 1 checked
    * - ``ring_reset``
      - ``workload``
@@ -199,18 +219,22 @@ Runs
    * - ``overrun``
      - ``overrun``
      - the same settings with all four engines on and the lanes at 0.8 ns,
-       twice the line rate; at least one drop; blocks matched in order,
-       ``DROP_COUNT`` checked, then cleared by a write together with
-       ``STATUS.DROPPED``; then ``ENGINE_EN`` 0 and the lanes running on
-       until more than 4100 blocks have dropped, with ``DROP_COUNT`` read
-       every 20,000 cycles against the blocks that have started
+       twice the line rate; at least one drop; ``ENGINE_EN`` 0 as soon as
+       the lanes stop, so that every engine reads out its last blocks with
+       its enable off (their last words are checked, and ``ENGINE_IDLE``
+       then reads 0x000F); blocks matched in order, ``DROP_COUNT`` checked,
+       then cleared by a write together with ``STATUS.DROPPED``; then the
+       lanes running on with every engine off until more than 4100 blocks
+       have dropped, with ``DROP_COUNT`` read every 20,000 cycles against the
+       blocks that have started
    * - ``engine_off_reset``
      - ``engine_off_reset``
-     - segment 0 with ``LMS_STEP`` 15 and ``EST_HOLD`` 1, its output not
-       compared; engine 3 turned off after 8 output blocks, so that it has
-       adapted on two blocks, and ``ENGINE_IDLE`` polled as in
-       ``engine_off``; then ``core_rst_n`` low for one cycle, with a read in
-       the first ring cycle after; every changed register back at its reset
+     - segment 0 with ``LMS_STEP`` 15 and ``EST_HOLD`` 1, compared symbol by
+       symbol up to the last block that the sequencer decided before
+       engine 3 was turned off (see below); engine 3 turned off after 8
+       output blocks, so that it has adapted on two blocks, and
+       ``ENGINE_IDLE`` polled as in ``engine_off``; then ``core_rst_n`` low
+       for one cycle, with a read in the first ring cycle after; every changed register back at its reset
        value, ``ENGINE_IDLE`` and ``DROP_COUNT`` 0; segment 1 with the
        register defaults and all four engines, checked symbol by symbol from
        its start, so the engine whose clock was stopped must have left reset
@@ -325,6 +349,17 @@ among the case's blocks. The first words of the next block have entered
 too, and that block may have been dropped as well, so ``DROP_COUNT`` must
 equal the number skipped or one more.
 
+In ``engine_off_reset`` the LMS runs at step 15 on every engine, and the
+case's ``seg0_fec.hex`` holds the output of all four engines taking the
+blocks in turn. The write that turns engine 3 off lands at the fourth core
+rise after the ring rise that follows its request. The sequencer decides a
+block at its first word, at most 544 - 512 = 32 cycles after that word
+reached the core, since the engine still spends 512 cycles after the
+block's word 63. Every block whose first word reached the core earlier by
+that margin is compared word by word, and later words are only counted. At
+the default seed these are blocks 0 to 13, and the core reset comes before
+any later block is out.
+
 With engine 3 off, three engines carry at most 2.81 soft symbols a cycle
 against a line of 3.70. Each of them gets a block every 388.8 cycles and
 needs about 518, so once its second bank is taken, blocks drop. In the
@@ -345,9 +380,12 @@ Design review findings
      - every run that compares soft symbols, ``workload`` first: S31 to S510
        of every block across every block boundary
    * - R2, read-ahead against the write burst
-     - the order check (first output word at least 500 cycles after the
-       block's word 63 reached the lanes). A read and a write of one bank
-       macro in the same cycle is not visible at the ports
+     - the latency check (first output word exactly 544 cycles after
+       the block's word 63 reached the core, never earlier), and the
+       assertion in ``engine_tile`` that fails on a read and a write asked of
+       one bank in the same cycle, which fails any run that meets it.
+       ``make bench-bank-collision-bad`` shows it fail on a copy of the RTL
+       whose engines start on the first word of a bank
    * - R3, short throughput windows
      - ``workload``: the figure over 20 blocks, with its window printed
    * - R4, four engines at the 8-engine rate
@@ -360,8 +398,10 @@ Design review findings
      - ``core_reset_short``, ``core_reset_long`` (each seed gives other fclk
        phases), and the held fclk in ``registers``
    * - R7, ring access during core reset
-     - ``ring_in_core_reset``, the first-cycle accesses of
-       ``core_reset_short`` and ``core_reset_long``, and ``ring_reset``
+     - ``ring_in_core_reset``, the first-cycle access of
+       ``core_reset_short``, the accesses at both ends of the reset in
+       ``core_reset_long``, ``ring_reset``, and the ring status check in
+       every run
    * - R8, realignment after a core reset
      - ``core_reset_short`` and ``core_reset_long``: ``STATUS`` reads 0
        while the ADC sends data, and segment 1 retrains
@@ -384,14 +424,18 @@ Limits
 
 Some rules are checked more loosely than the documents state them:
 
-- A ring response must arrive within 60 ``ring_clk`` cycles. The lower
-  bound of five cycles from request to response is not checked.
-- The order check of R2 needs 500 cycles from a block's word 63 to its
-  first output word, against 546 to 547 measured, so an engine that
-  started about 40 cycles early would still pass.
-- Segment 0 of ``engine_off_reset`` is not compared block by block, since
-  the adapting taps and the drops make it depend on timing. ``engine_off``
-  compares the same case data with the LMS held.
+- In the runs with drops, a block's latency is only bounded below, since a
+  busy engine or merger delays it by an amount that depends on timing.
+- Segment 0 of ``engine_off_reset`` is compared only up to the last block
+  that the sequencer decided before engine 3 was turned off (block 13 of 40
+  at the default seed). From there on each engine's taps depend on which
+  blocks it got and which were dropped, and those depend on timing, so the
+  bench only counts those words, while it still compares every
+  ``ter_word``. At the default seed the core reset comes before any such
+  word. ``engine_off`` compares the same case data with the LMS held.
+- Where a core rise falls within 5 ps of a lane's FIFO write or of the ring
+  rise that hands a request to the core, either order of the two edges is
+  accepted.
 
 Running one run by hand
 -----------------------

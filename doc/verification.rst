@@ -120,7 +120,9 @@ changes no expected output.
        first cycle after; retraining; segment 1 checked from its start
    * - ``core_reset_long``
      - ``core_reset``
-     - the same with ``core_rst_n`` low for 200 cycles
+     - ``core_rst_n`` low for an odd number of cycles near 200, with a ring
+       access taken at each end of the reset's reach, so that the status of
+       both is fixed to the core cycle
    * - ``ring_reset``
      - ``workload``
      - ``ring_rst_n`` in mid-access, a ring access in the first cycle after,
@@ -150,11 +152,13 @@ changes no expected output.
      - ``overrun``
      - all four engines with the lanes at 1.25 GHz, the 8-engine rate and
        twice the line rate, so about every other block drops; drops skipped,
-       order kept, ``DROP_COUNT`` checked
+       order kept, ``DROP_COUNT`` checked; every engine turned off while it
+       still reads out its last blocks
    * - ``engine_off_reset``
      - ``engine_off_reset``
-     - every engine adapting with ``LMS_STEP`` 15, then engine 3 turned off;
-       once ``ENGINE_IDLE`` shows it, ``core_rst_n`` low for one cycle;
+     - every engine adapting with ``LMS_STEP`` 15, compared symbol by symbol
+       until engine 3 is turned off; once ``ENGINE_IDLE`` shows it,
+       ``core_rst_n`` low for one cycle;
        retraining; segment 1, with the register defaults and all four
        engines on, checked symbol by symbol from its start, so the engine
        whose clock was stopped on adapted taps must leave reset like the
@@ -166,42 +170,81 @@ changes no expected output.
 The runs with drops (``engine_off`` and ``overrun``) set ``LMS_STEP`` to 0
 and ``EST_HOLD`` to 1 before traffic, so that every block's result depends
 only on its own samples, and compare each block that comes out with the next
-block of ``seg0_blocks.hex`` that it matches in order. Segment 0 of
-``engine_off_reset`` runs with ``LMS_STEP`` 15 instead, so that engine 3
-stops on taps far from their reset values. Its drops then make the output
-depend on timing, and only its ``ter_word`` values are compared. The core
-reset returns every register and every engine's taps to their reset values,
-so segment 1 is checked against ``seg1_fec.hex`` and ``seg1_ter.hex`` like
-the other reset runs.
+block of ``seg0_blocks.hex`` that it matches in order.
+
+Segment 0 of ``engine_off_reset`` runs with ``LMS_STEP`` 15 instead, so that
+engine 3 stops on taps far from their reset values, and its ``seg0_fec.hex``
+is the output of all four engines with the LMS running. The model predicts
+it only while the four engines take the blocks in turn. Once engine 3 is
+off, the engine of each later block, and whether it drops, depend on when
+the write of ``ENGINE_EN`` lands against the blocks' first words and on
+when each bank and result slot frees. Each engine's taps then carry a
+history that depends on cycle timing, and so does every soft symbol after
+it. The bench therefore compares segment 0 symbol by symbol up to the last
+block that the sequencer must have decided before the write took effect
+(blocks 0 to 13 at the default seed, which include three blocks of
+engine 3), and from there on only counts the words and compares every
+``ter_word``, which the engines do not touch. The core reset returns every
+register and every engine's taps to their reset values, so segment 1 is
+checked against ``seg1_fec.hex`` and ``seg1_ter.hex`` like the other reset
+runs.
 
 Mutants
 -------
 
-The sign-off mutants check at its default draw (``make mutants`` on the
-testbench of commit 5ba76dc) catches 29 of 30 mutants drawn over all modules
-and 19 of 20 in control logic. The ``ring_reset`` run's carrier phase
-catches the DFE mutant that lets a block's first symbol see the decisions
-left from the engine's previous block. Two mutants survive, and no port-
-level test can separate either of them from the specification.
+The sign-off mutants check catches 29 of 30 mutants drawn over all modules
+and 20 of 20 in control logic at its default draw, and 29 of 30 and 19 of
+20 at ``--seed 7``. The ``ring_reset`` run's carrier phase catches the DFE
+mutant that lets a block's first symbol see the decisions left from the
+engine's previous block. Several mutants needed a test of their own:
+
+- ``waiting`` of the ring bridge inverted. When no access is in progress,
+  the inverted register toggles every core cycle, so a request is taken one
+  core cycle late at every other core rise. At 1.35 GHz against the
+  100 MHz ring that never moves a response to another ring cycle, so the
+  ring latency alone cannot show it. The interface description fixes the
+  core rise that takes a request and the rises at which a core reset
+  refuses it, and ``core_reset_long`` places one access at the last rise
+  that is still served and one at the last that is refused. The two rises
+  differ in parity, so a late take changes one of the two statuses
+  whatever the phase of the toggle.
+- ``core_in_reset`` of the ring bridge without the pin register and the
+  regional stage. The refusal then starts two cycles late.
+  ``ring_in_core_reset`` takes its first write at the first core rise that
+  must refuse it.
+- ``result_pending`` of a tile set only in reset. The engine clock of a
+  turned-off engine then stops before the read data of the last result
+  word is registered. ``overrun`` turns every engine off while each still
+  reads out its last blocks.
+
+One mutant survives at the default draw and two more at ``--seed 7``:
 
 - ``bank_high`` of one tile set on every read of a bank, not only on reads
   of its high half. The high macro then also reads at low-half cycles, and
   its output is not captured. The bank's done flag rises at the read of the
-  low half of word 63, one half-word (four cycles) early. That flag clears
-  ``bank_busy`` and ``bank_complete``. The sequencer accepts a block only
-  when the bank and the result slot of the same index are both free, and
-  that slot stays busy until the merger has read result word 59 of the
-  block. That word depends on S510, which can only be computed after the
-  last half-word has been read. The engine reads ``bank_complete`` only at
-  the start of a block, and between the two reads it is inside the block.
-  No output can therefore change. The check could not prove this within
-  its time, because the proof needs the merger's order.
-- ``waiting`` of the ring bridge inverted. When no access is in progress,
-  the inverted register toggles every core cycle, so a request is taken up
-  to one core cycle later. A taken access still gets its reply two cycles
-  later, at a cycle when the register reads high, so every answer is kept.
-  At 1.35 GHz against the 100 MHz ring, one cycle moves no response to
-  another ring cycle. It changes the status only when a request meets the
-  first or last cycle of a core reset, and there the specification allows
-  either 00 or 01. This mutant is not equivalent, but no test can fail it
-  without fixing the latency of the crossing to the cycle.
+  low half of word 63, one half-word early. That flag clears ``bank_busy``
+  and ``bank_complete``. The sequencer accepts a block only when the bank
+  and the result slot of the same index are both free, and that slot stays
+  busy until the merger has read result word 59 of the block. That word
+  depends on S510, which can only be computed after the last half-word has
+  been read. The engine reads ``bank_complete`` only at the start of a
+  block, and between the two reads it is inside the block. No output can
+  therefore change, and no test can catch it. It is not equivalent at the
+  tile, though: the equivalence checker, run on the mutated ``engine_tile``
+  against the original with the macros compared at their pins, finds the
+  difference at the high macro's chip enable (exit 1), while the original
+  against itself passes (exit 0). A proof would need the sequencer and the
+  merger around the tile.
+- ``release_write`` of lane 0 stuck at 1. Lane 0 then leaves reset as soon
+  as its own write side has answered, without waiting for the other lanes.
+  Its FIFO then runs on while lane align waits for the others, and the
+  marker search realigns the lanes when the training starts. Only a read
+  and a write meeting on one FIFO entry would show it, and that depends on
+  how long the lane ran early, which the ports do not fix.
+- The acknowledge of lane 2 inverted as the condition that ends ``DRAIN``.
+  The lane then leaves ``DRAIN`` on a stale acknowledge, which changes
+  nothing that the ports show, or stays in ``DRAIN`` for good when the
+  acknowledge has already fallen. That needs a core reset in the last
+  cycle before a lane's stale acknowledge falls, or a power-up in
+  ``DRAIN`` with a reset shorter than 32 cycles, and neither can be placed
+  from the ports without the internal cycle timing of the handshake.

@@ -20,6 +20,7 @@ class Segment:
     offset_end: float = None
     with_drops: bool = False
     channel: signal.Channel = signal.STRONG
+    registers: foulard.Registers = None
 
 
 @dataclass
@@ -28,8 +29,10 @@ class Case:
     segments: list
 
 
-# The engine_off_reset run replays the engine_off stream before its reset.
+# The engine_off_reset run replays the engine_off stream before its reset, with
+# every engine adapting at the largest step and the estimate held.
 ENGINE_OFF = Segment(4001, 40, with_drops=True)
+ENGINE_OFF_ADAPTING = Segment(4001, 40, registers=foulard.Registers(lms_step=15, est_hold=True))
 
 CASES = [
     Case("workload", [Segment(1001, 36)]),
@@ -39,7 +42,7 @@ CASES = [
     Case("offset_drift", [Segment(3003, 120, 0.12, -0.12, channel=signal.MILD)]),
     Case("engine_off", [ENGINE_OFF]),
     Case("overrun", [Segment(4002, 40, with_drops=True)]),
-    Case("engine_off_reset", [ENGINE_OFF, Segment(4003, 8)]),
+    Case("engine_off_reset", [ENGINE_OFF_ADAPTING, Segment(4003, 8)]),
 ]
 
 
@@ -71,7 +74,7 @@ def write_segment(folder, index, segment):
         blocks = [word for block in result.blocks for word in block.words]
         counts["blocks"] = write_hex(folder / f"seg{index}_blocks.hex", blocks, 16)
     else:
-        result = foulard.run_stream(words, foulard.Registers(), foulard.ENGINES)
+        result = foulard.run_stream(words, segment.registers or foulard.Registers(), foulard.ENGINES)
         assert not any(block.dropped for block in result.blocks)
         counts["fec"] = write_hex(folder / f"seg{index}_fec.hex", result.fec, 16)
     counts["ter"] = write_hex(folder / f"seg{index}_ter.hex", result.ter, 4)
@@ -123,7 +126,9 @@ def write_readme(folder, rows):
         "Each segment starts with 8 periods of the training pattern, followed by",
         "the data words of the listed number of blocks (60 words a block and 4",
         "more). The ``fec`` and ``ter`` files hold every result that those data",
-        f"words complete, computed with the register defaults and {foulard.ENGINES} engines.",
+        f"words complete, computed with the register defaults and {foulard.ENGINES} engines,",
+        "except in segment 0 of ``engine_off_reset``, which has ``LMS_STEP`` 15 and",
+        "``EST_HOLD`` 1.",
         "The ``blocks`` files hold every block as if it were accepted, with",
         "``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS`` 0, which no engine count",
         "changes.",

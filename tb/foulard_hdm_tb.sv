@@ -29,15 +29,20 @@ module foulard_hdm_tb;
   localparam longint LANE_SKEW_PS = 400;
   localparam longint STREAM_LEAD_PS = 200;
 
-  // Output order bounds, in core cycles
-  localparam longint MIN_BLOCK_LATENCY = 500;
-  localparam longint MIN_TER_LATENCY = 2;
+  // Output latency from the last lane's FIFO write of a word, in core cycles
+  localparam longint BLOCK_LATENCY = 544;
+  localparam longint TER_LATENCY = 12;
+  localparam longint ENGINE_SYMBOLS = 512;
+  localparam longint RACE_PS = 5;
   localparam longint STALL_CYCLES = 5000;
   localparam longint DRAIN_CYCLES = 2500;
 
   // Ring
   localparam logic [3:0] RING_NODE = 4'd0;
   localparam longint RING_TIMEOUT = 60;
+  localparam longint RING_SEND_CYCLES = 4;
+  localparam int RING_HISTORY = 256;
+  localparam longint BOUNDARY_PS = 50;
   localparam logic [1:0] ST_DONE = 2'b00;
   localparam logic [1:0] ST_CORE_RESET = 2'b01;
   localparam logic [1:0] ST_NO_REGISTER = 2'b10;
@@ -144,8 +149,8 @@ module foulard_hdm_tb;
   bit lane_stopped [4] = '{0, 0, 0, 0};
   logic [383:0] stream_slot [4];
   int data_sent [2] = '{0, 0};
-  longint data_cycle0 [MAX_ADC];
-  longint data_cycle1 [MAX_ADC];
+  longint data_index0 [MAX_ADC];
+  longint data_index1 [MAX_ADC];
 
   // Output checking
   localparam int MODE_SEQ = 0;
@@ -165,6 +170,8 @@ module foulard_hdm_tb;
   longint last_progress = 0;
   bit stall_watch = 1'b0;
   longint block_first_cycle [MAX_BLOCKS];
+  bit latency_exact = 1'b1;
+  int seg0_compare_blocks = -1;
   longint min_block_latency = 0;
   longint min_ter_latency = 0;
   longint block_latency_low [2] = '{0, 0};
@@ -194,6 +201,10 @@ module foulard_hdm_tb;
   logic [35:0] tag_flit [64];
   longint tag_sent [64];
   longint tag_answered [64];
+  longint last_request_sent = 0;
+  bit ring_slot_taken [RING_HISTORY];
+  longint reset_low_first [$];
+  longint reset_low_last [$];
   logic [35:0] pass_flit [$];
   longint pass_due [$];
 
@@ -330,6 +341,23 @@ module foulard_hdm_tb;
     return core_t0_ps + longint'(real'(k) * core_period_ps);
   endfunction
 
+  function automatic longint ring_rise_ps(input longint j);
+    return ring_t0_ps + j * RING_PS;
+  endfunction
+
+  // Index of the first core_clk rise after a time; close when a rise lies
+  // within RACE_PS of it, so that the order of the two edges is not certain
+  function automatic longint core_rise_after(input longint time_ps, output bit close);
+    longint k;
+    k = longint'(real'(time_ps - core_t0_ps) / core_period_ps) - 2;
+    if (k < 0)
+      k = 0;
+    while (core_rise_ps(k) <= time_ps)
+      k++;
+    close = core_rise_ps(k) - time_ps < RACE_PS || (k > 0 && time_ps - core_rise_ps(k - 1) < RACE_PS);
+    return k;
+  endfunction
+
   // Clocks
 
   initial begin : core_clock
@@ -371,12 +399,19 @@ module foulard_hdm_tb;
     return word == MARKER_WORD || word == FILLER_WORD;
   endfunction
 
-  function automatic longint data_cycle(input int seg, input int word);
-    if (word < 0 || word >= MAX_ADC)
+  // First core_clk rise after the last lane writes a data word into its
+  // FIFO, at the fclk rise after the one that captured it. A core rise
+  // within RACE_PS of that edge may see the word a cycle earlier.
+  function automatic longint data_rise(input int seg, input int word, output bit close);
+    longint index;
+    longint written;
+    if (word < 0 || word >= MAX_ADC) begin
+      close = 1'b0;
       return 0;
-    if (seg == 0)
-      return data_cycle0[word];
-    return data_cycle1[word];
+    end
+    index = seg == 0 ? data_index0[word] : data_index1[word];
+    written = fclk_t0_ps + (index + 1) * fclk_ps + LANE_SKEW_PS;
+    return core_rise_after(written, close);
   endfunction
 
   initial begin : stream
@@ -408,14 +443,14 @@ module foulard_hdm_tb;
       else if (stream_entry < n_adc[stream_seg])
         word = adc_entry(stream_seg, stream_entry);
 
-      // Time stamp each data word for the order checks
+      // Note the fclk rise of each data word for the latency checks
       if (stream_entry >= data_start[stream_seg]) begin
         d = stream_entry - data_start[stream_seg];
         if (d < MAX_ADC) begin
           if (stream_seg == 0)
-            data_cycle0[d] = cycle;
+            data_index0[d] = i;
           else
-            data_cycle1[d] = cycle;
+            data_index1[d] = i;
         end
         data_sent[stream_seg] = d + 1;
         if (stop_word >= 0 && longint'(d) == stop_word)
@@ -498,20 +533,24 @@ module foulard_hdm_tb;
       high = latency;
   endfunction
 
-  // A block's output must wait for its last data word and 512 symbols of work
+  // A block's first output word comes BLOCK_LATENCY cycles after its word 63
+  // reached the core, and later only where an engine or the merger is busy
   function automatic void check_block_order(input int seg, input int block, input longint first_cycle);
     int last;
+    longint latency;
+    bit close;
     last = block * BLOCK_STRIDE + BLOCK_SPAN - 1;
-    if (data_sent[seg] <= last)
+    if (data_sent[seg] <= last) begin
       error($sformatf("segment %0d block %0d: output before data word %0d reached the lanes", seg, block, last));
-    else begin
-      if (min_block_latency == 0 || first_cycle - data_cycle(seg, last) < min_block_latency)
-        min_block_latency = first_cycle - data_cycle(seg, last);
-      note_latency(block_latency_low[seg], block_latency_high[seg], first_cycle - data_cycle(seg, last));
+      return;
     end
-    if (data_sent[seg] > last && first_cycle - data_cycle(seg, last) < MIN_BLOCK_LATENCY)
-      error($sformatf("segment %0d block %0d: output %0d cycles after its data word %0d, fewer than %0d",
-                      seg, block, first_cycle - data_cycle(seg, last), last, MIN_BLOCK_LATENCY));
+    latency = first_cycle - data_rise(seg, last, close);
+    if (min_block_latency == 0 || latency < min_block_latency)
+      min_block_latency = latency;
+    note_latency(block_latency_low[seg], block_latency_high[seg], latency);
+    if (latency < BLOCK_LATENCY - longint'(close) || (latency_exact && latency > BLOCK_LATENCY))
+      error($sformatf("segment %0d block %0d: first output word %0d core cycles after data word %0d reached the core, expected %s%0d",
+                      seg, block, latency, last, latency_exact ? "" : "at least ", BLOCK_LATENCY));
   endfunction
 
   function automatic void check_fec_seq(input logic [63:0] got);
@@ -520,6 +559,10 @@ module foulard_hdm_tb;
     int word;
     if (fec_pos >= n_fec[fec_seg])
       return;
+    if (fec_seg == 0 && seg0_compare_blocks >= 0 && fec_pos >= seg0_compare_blocks * BLOCK_WORDS) begin
+      fec_ignored++;
+      return;
+    end
     block = fec_pos / BLOCK_WORDS;
     word = fec_pos % BLOCK_WORDS;
     if (word == 0) begin
@@ -631,6 +674,8 @@ module foulard_hdm_tb;
 
   function automatic void check_ter(input logic [15:0] got);
     int last;
+    longint latency;
+    bit close;
     logic [15:0] want;
     if (ter_pos >= n_ter[ter_seg])
       return;
@@ -638,13 +683,14 @@ module foulard_hdm_tb;
     if (data_sent[ter_seg] <= last)
       error($sformatf("segment %0d ter word %0d before data word %0d reached the lanes", ter_seg, ter_pos, last));
     else begin
-      if (min_ter_latency == 0 || cycle - data_cycle(ter_seg, last) < min_ter_latency)
-        min_ter_latency = cycle - data_cycle(ter_seg, last);
-      note_latency(ter_latency_low[ter_seg], ter_latency_high[ter_seg], cycle - data_cycle(ter_seg, last));
+      latency = cycle - data_rise(ter_seg, last, close);
+      if (min_ter_latency == 0 || latency < min_ter_latency)
+        min_ter_latency = latency;
+      note_latency(ter_latency_low[ter_seg], ter_latency_high[ter_seg], latency);
+      if (latency < TER_LATENCY - longint'(close) || latency > TER_LATENCY)
+        error($sformatf("segment %0d ter word %0d: %0d core cycles after data word %0d reached the core, expected %0d",
+                        ter_seg, ter_pos, latency, last, TER_LATENCY));
     end
-    if (data_sent[ter_seg] > last && cycle - data_cycle(ter_seg, last) < MIN_TER_LATENCY)
-      error($sformatf("segment %0d ter word %0d only %0d cycles after data word %0d",
-                      ter_seg, ter_pos, cycle - data_cycle(ter_seg, last), last));
     want = expected_ter(ter_seg, ter_pos);
     if (got != want)
       error($sformatf("segment %0d ter word %0d: got %04h, expected %04h", ter_seg, ter_pos, got, want));
@@ -654,6 +700,14 @@ module foulard_hdm_tb;
   // Sample every output at the core rise, before the design updates it
   always @(posedge core_clk) begin
     core_rst_hist <= {core_rst_hist[6:0], core_rst_n};
+    if (!core_rst_n) begin
+      if (reset_low_last.size() > 0 && reset_low_last[$] == cycle - 1)
+        reset_low_last[$] = cycle;
+      else begin
+        reset_low_first.push_back(cycle);
+        reset_low_last.push_back(cycle);
+      end
+    end
 
     // The pin low at edge k-4 holds every core output low at edge k
     if (core_rst_hist[3] == 1'b0) begin
@@ -699,6 +753,52 @@ module foulard_hdm_tb;
 
   // Ring monitor
 
+  // Core rises at which core_rst_n was sampled low, as windows
+  function automatic bit core_reset_near(input longint take);
+    for (int i = 0; i < reset_low_first.size(); i++)
+      if (reset_low_first[i] <= take - 1 && reset_low_last[i] >= take - 3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A response leaves in the first slot without a flit from the fourth ring
+  // rise after its request on, and a busy answer in the request's own slot
+  function automatic void check_ring_latency(input logic [5:0] tag, input logic [35:0] flit);
+    longint due;
+    if (flit[23:22] == ST_BUSY)
+      due = tag_sent[tag] + 1;
+    else begin
+      due = tag_sent[tag] + RING_SEND_CYCLES;
+      while (due < rcycle && ring_slot_taken[int'(due % RING_HISTORY)])
+        due++;
+      due++;
+    end
+    if (rcycle != due)
+      error($sformatf("ring response %09h to tag %0d after %0d ring cycles, expected %0d",
+                      flit, tag, rcycle - tag_sent[tag], due - tag_sent[tag]));
+  endfunction
+
+  // The core takes a request at the third core rise after the ring rise that
+  // follows the request, and refuses it with 01 when core_rst_n was sampled
+  // low at one of the three core rises before that
+  function automatic void check_ring_status(input logic [5:0] tag, input logic [35:0] flit);
+    longint take;
+    bit close;
+    bit refused;
+    if (flit[23:22] == ST_BUSY)
+      return;
+    take = core_rise_after(ring_rise_ps(tag_sent[tag] + 1), close) + 2;
+    refused = core_reset_near(take);
+    if (close && core_reset_near(take - 1) != refused)
+      return;
+    if (refused && flit[23:22] != ST_CORE_RESET)
+      error($sformatf("ring response %09h to tag %0d: status %02b, expected 01 for an access taken at core rise %0d, within three rises of core_rst_n low",
+                      flit, tag, flit[23:22], take));
+    if (!refused && flit[23:22] == ST_CORE_RESET)
+      error($sformatf("ring response %09h to tag %0d: status 01 for an access taken at core rise %0d, clear of the core reset",
+                      flit, tag, take));
+  endfunction
+
   function automatic void ring_monitor(input logic [35:0] flit);
     logic [5:0] tag;
     if (flit[35] && flit[33:30] == RING_NODE) begin
@@ -709,6 +809,8 @@ module foulard_hdm_tb;
         tag_answered[tag] = rcycle;
         if (ring_trace)
           note($sformatf("ring response %09h to tag %0d after %0d ring cycles", flit, tag, rcycle - tag_sent[tag]));
+        check_ring_latency(tag, flit);
+        check_ring_status(tag, flit);
       end else begin
         error($sformatf("ring response %09h with tag %0d that no access waits for", flit, tag));
       end
@@ -722,6 +824,7 @@ module foulard_hdm_tb;
     ring_rst_prev <= ring_rst_n;
     if (!ring_rst_n)
       ring_reset_seen <= 1'b1;
+    ring_slot_taken[int'(rcycle % RING_HISTORY)] = ring_in_valid;
     taken = 1'b0;
 
     // The reset sampled at the previous edge must hold ring_out_valid low
@@ -780,6 +883,7 @@ module foulard_hdm_tb;
     tag_done[tag] = 1'b0;
     ring_send({1'b0, write, RING_NODE, address, 2'b00, tag, write ? data : 16'h0}, at_edge, sent);
     tag_sent[tag] = sent;
+    last_request_sent = sent;
   endtask
 
   task automatic ring_wait(input logic [5:0] tag, input bit write, output logic [1:0] status, output logic [15:0] data);
@@ -963,6 +1067,69 @@ module foulard_hdm_tb;
     ring_edge = (release_ps - ring_t0_ps) / RING_PS + 1;
   endtask
 
+  // Ring rise j and the first core rise after it, with no core rise within
+  // BOUNDARY_PS of it on either side
+  function automatic bit ring_rise_clear(input longint j, output longint first);
+    bit close;
+    longint rise;
+    rise = ring_rise_ps(j);
+    first = core_rise_after(rise, close);
+    return core_rise_ps(first) - rise >= BOUNDARY_PS && (first == 0 || rise - core_rise_ps(first - 1) >= BOUNDARY_PS);
+  endfunction
+
+  // Place a core reset of odd length near 200 cycles, so that one request is
+  // taken at the first rise that samples the pin low and a later one at the
+  // last rise that refuses, two rises after the first that samples it high.
+  // The two takes then differ in parity, and a take delayed by one core cycle
+  // at either parity changes one of the two statuses.
+  task automatic plan_boundary_reset(input int margin, output longint assert_edge, output int length,
+                                     output longint start_edge, output longint end_edge);
+    longint first;
+    longint last;
+    bit found;
+    found = 1'b0;
+    for (longint j = rcycle + 2; !found; j++) begin
+      if (!ring_rise_clear(j, first) || first + 2 < cycle + longint'(margin))
+        continue;
+      for (longint later = j + 6; later < j + 30 && !found; later++)
+        if (ring_rise_clear(later, last) && last - first - 2 >= 181 && last - first - 2 <= 221
+            && (last - first - 2) % 2 == 1) begin
+          assert_edge = first + 2;
+          length = int'(last - assert_edge);
+          start_edge = j - 1;
+          end_edge = later - 1;
+          found = 1'b1;
+        end
+    end
+  endtask
+
+  // Place a core reset of about the given length so that a request is taken
+  // at the first core rise that refuses it, one after the first that samples
+  // the pin low, and the pin rises 1.5 to 3 ns before a ring rise
+  task automatic plan_refused_reset(input int length, input int margin, output longint assert_edge,
+                                    output int reset_length, output longint start_edge, output longint ring_edge);
+    longint first;
+    longint release_ps;
+    longint phase;
+    bit found;
+    found = 1'b0;
+    for (longint j = rcycle + 2; !found; j++) begin
+      if (!ring_rise_clear(j, first) || first + 1 < cycle + longint'(margin))
+        continue;
+      for (int extra = -10; extra <= 10 && !found; extra++) begin
+        release_ps = core_rise_ps(first + 1 + longint'(length + extra)) - longint'(core_period_ps / 2.0);
+        phase = (release_ps - ring_t0_ps) % RING_PS;
+        if (phase >= 7000 && phase <= 8500) begin
+          assert_edge = first + 1;
+          reset_length = length + extra;
+          start_edge = j - 1;
+          ring_edge = (release_ps - ring_t0_ps) / RING_PS + 1;
+          found = 1'b1;
+        end
+      end
+    end
+  endtask
+
   task automatic pulse_core_reset(input longint assert_edge, input int length);
     wait_core_edge(assert_edge);
     core_rst_n = 1'b0;
@@ -1139,6 +1306,23 @@ module foulard_hdm_tb;
     replay_after_reset();
   endtask
 
+  // Blocks that the sequencer decided before a write sent at ring rise sent
+  // took effect. The write lands at the fourth core rise after the next ring
+  // rise, and the sequencer decides a block at most BLOCK_LATENCY -
+  // ENGINE_SYMBOLS cycles after its first word reached the core, since the
+  // engine spends ENGINE_SYMBOLS cycles after its word 63.
+  function automatic int blocks_decided_before(input longint sent);
+    longint effect;
+    bit close;
+    int blocks;
+    effect = core_rise_after(ring_rise_ps(sent + 1), close) + 3;
+    blocks = 0;
+    while (blocks * BLOCK_STRIDE < data_sent[0]
+           && data_rise(0, blocks * BLOCK_STRIDE, close) + BLOCK_LATENCY - ENGINE_SYMBOLS < effect - 1)
+      blocks++;
+    return blocks;
+  endfunction
+
   // Turn one engine off and wait until it has drained and reads idle
   task automatic engine_off(input int engine);
     logic [15:0] value;
@@ -1146,6 +1330,10 @@ module foulard_hdm_tb;
     bit_mask = 16'(1 << engine);
     note($sformatf("phase: engine %0d turned off", engine));
     reg_write(REG_ENGINE_EN, ENGINE_EN_RESET & ~bit_mask);
+    if (fec_mode == MODE_SEQ) begin
+      seg0_compare_blocks = blocks_decided_before(last_request_sent);
+      note($sformatf("segment 0 compared up to block %0d, the last decided before the write", seg0_compare_blocks - 1));
+    end
     for (int i = 0; ; i++) begin
       reg_read(REG_ENGINE_IDLE, value);
       if ((value & ~bit_mask) != 16'h0)
@@ -1320,9 +1508,13 @@ module foulard_hdm_tb;
     check_no_drop();
   endtask
 
-  task automatic run_core_reset(input int length, input int trigger, input bit in_reset, input bit stopped_engine);
+  task automatic run_core_reset(input int length, input int trigger, input bit in_reset, input bit stopped_engine,
+                                input bit boundary);
     longint assert_edge;
     longint ring_edge;
+    longint start_edge;
+    longint end_edge;
+    int reset_length;
     logic [5:0] tag;
     logic [1:0] status;
     logic [15:0] value;
@@ -1331,15 +1523,13 @@ module foulard_hdm_tb;
     bring_up();
 
     // Let every engine adapt before engine 3 stops, so that its clock stops on
-    // taps far from their reset values. The drops then make the output depend on
-    // timing, and segment 0 is not compared.
+    // taps far from their reset values. Segment 0 is compared only up to the
+    // last block decided before engine 3 is turned off.
     if (stopped_engine) begin
-      fec_mode = MODE_IGNORE;
       fast_adaptation();
       start_traffic();
-      while (fec_ignored < trigger * BLOCK_WORDS)
-        @(posedge core_clk);
-      note($sformatf("%0d output blocks with the LMS running", fec_ignored / BLOCK_WORDS));
+      wait_fec(0, trigger * BLOCK_WORDS);
+      note($sformatf("%0d output blocks with the LMS running", trigger));
       engine_off(3);
     end else begin
       start_traffic();
@@ -1351,27 +1541,52 @@ module foulard_hdm_tb;
     end
     reg_read(REG_OFS, value);
     note($sformatf("OFS reads %0d before the core reset", $signed(value)));
-    plan_core_reset(length, 40, assert_edge, ring_edge);
-    if (fec_mode == MODE_IGNORE)
-      progress = $sformatf("%0d blocks", fec_ignored / BLOCK_WORDS);
+    reset_length = length;
+    if (boundary)
+      plan_boundary_reset(40, assert_edge, reset_length, start_edge, end_edge);
+    else if (in_reset)
+      plan_refused_reset(length, 40, assert_edge, reset_length, start_edge, ring_edge);
+    else
+      plan_core_reset(length, 40, assert_edge, ring_edge);
+    if (seg0_compare_blocks >= 0)
+      progress = $sformatf("%0d fec words compared and %0d ignored", fec_pos, fec_ignored);
     else
       progress = $sformatf("%0d fec words", fec_pos);
     note($sformatf("phase: core reset for %0d cycle(s) from core edge %0d, after %s and %0d ter words of segment 0",
-                   length, assert_edge + 1, progress, ter_pos));
+                   reset_length, assert_edge + 1, progress, ter_pos));
     stall_watch = 1'b0;
     switch_on_reset = 1'b1;
     fork
-      pulse_core_reset(assert_edge, length);
+      pulse_core_reset(assert_edge, reset_length);
     join_none
 
-    // A write in flight as the reset begins is answered either way, and the
-    // reset must wipe it whichever status it got
-    if (in_reset) begin
-      wait_ring_edge((core_rise_ps(assert_edge) - longint'(core_period_ps / 2.0) - ring_t0_ps) / RING_PS);
+    // One write taken at the rise that first samples the pin low, still
+    // served, and one read taken at the last rise that is refused
+    if (boundary) begin
+      wait_ring_edge(start_edge);
       ring_request(1'b1, REG_ENV_MID, 16'h0155, 1'b1, tag);
       ring_wait(tag, 1'b1, status, value);
-      if (status != ST_DONE && status != ST_CORE_RESET)
-        error($sformatf("write as the core reset begins: status %02b", status));
+      if (status != ST_DONE)
+        error($sformatf("write taken at core rise %0d, the first that samples core_rst_n low: status %02b, expected 00",
+                        assert_edge, status));
+      wait_ring_edge(end_edge);
+      ring_request(1'b0, REG_OFS, 16'h0, 1'b1, tag);
+      ring_wait(tag, 1'b0, status, value);
+      if (status != ST_CORE_RESET)
+        error($sformatf("read taken at core rise %0d, two after the first that samples core_rst_n high: status %02b, expected 01",
+                        assert_edge + reset_length + 2, status));
+      note("accesses taken at both ends of the core reset's reach");
+    end
+
+    // A write taken at the first core rise that refuses, one after the first
+    // that samples the pin low, is answered 01 and has no effect
+    if (in_reset) begin
+      wait_ring_edge(start_edge);
+      ring_request(1'b1, REG_ENV_MID, 16'h0155, 1'b1, tag);
+      ring_wait(tag, 1'b1, status, value);
+      if (status != ST_CORE_RESET)
+        error($sformatf("write taken at core rise %0d, one after the first that samples core_rst_n low: status %02b, expected 01",
+                        assert_edge + 1, status));
       note($sformatf("write in flight as the core reset begins: status %02b", status));
     end
 
@@ -1413,25 +1628,26 @@ module foulard_hdm_tb;
         fatal("accesses during the core reset ran past its end");
     end
 
-    // Access at the first ring rise after the pin rises
-    wait_ring_edge(ring_edge);
+    // Access at the first ring rise after the pin rises, which the core
+    // takes well clear of the reset
     if (in_reset) begin
+      wait_ring_edge(ring_edge);
       ring_request(1'b1, REG_RING_TARGET, 16'h0100, 1'b1, tag);
       ring_wait(tag, 1'b1, status, value);
       written = status == ST_DONE;
-      if (status != ST_DONE && status != ST_CORE_RESET)
-        error($sformatf("write in the first ring cycle after core reset: status %02b", status));
+      if (status != ST_DONE)
+        error($sformatf("write in the first ring cycle after core reset: status %02b, expected 00", status));
       note($sformatf("write in the first ring cycle after the core reset: status %02b", status));
       reg_expect(REG_RING_TARGET, written ? 16'h0100 : RING_TARGET_RESET);
       if (written)
         reg_write(REG_RING_TARGET, RING_TARGET_RESET);
-    end else begin
+    end else if (!boundary) begin
+      wait_ring_edge(ring_edge);
       ring_request(1'b0, REG_OFS, 16'h0, 1'b1, tag);
       ring_wait(tag, 1'b0, status, value);
-      if (status == ST_DONE && value != 16'h0)
-        error($sformatf("OFS reads %04h in the first ring cycle after core reset, expected 0", value));
-      else if (status != ST_DONE && status != ST_CORE_RESET)
-        error($sformatf("read in the first ring cycle after core reset: status %02b", status));
+      if (status != ST_DONE || value != 16'h0)
+        error($sformatf("read of OFS in the first ring cycle after core reset: status %02b data %04h, expected 00 and 0",
+                        status, value));
       note($sformatf("read in the first ring cycle after the core reset: status %02b", status));
     end
     reg_expect(REG_OFS, 16'h0);
@@ -1440,7 +1656,7 @@ module foulard_hdm_tb;
     reg_poll(REG_STATUS, STATUS_LANE_RESET, 16'h0, 20, value);
     if (value != 16'h0)
       error($sformatf("STATUS reads %04h after core reset with no training, expected 0", value));
-    if (in_reset || stopped_engine) begin
+    if (in_reset || stopped_engine || boundary) begin
       reg_expect(REG_ENV_MID, ENV_MID_RESET);
       reg_expect(REG_LMS_STEP, LMS_STEP_RESET);
       reg_expect(REG_ENGINE_EN, ENGINE_EN_RESET);
@@ -1465,6 +1681,7 @@ module foulard_hdm_tb;
     int ter_due;
     longint stop_cycle;
     fec_mode = MODE_BLOCKS;
+    latency_exact = 1'b0;
     stop_word = longint'((n_blocks - 1) * BLOCK_STRIDE + BLOCK_SPAN + 2);
     bring_up();
 
@@ -1494,6 +1711,14 @@ module foulard_hdm_tb;
     stall_watch = 1'b0;
     stop_cycle = cycle;
     note("phase: lanes stopped after the last block, draining");
+
+    // Turn every engine off while each still holds blocks, so that each
+    // reads out its last block with its enable off
+    if (overrun) begin
+      note("phase: every engine off while the last blocks drain");
+      reg_write(REG_ENGINE_EN, 16'h0);
+    end
+
     while (cycle - stop_cycle < DRAIN_CYCLES || cycle - last_fec_cycle < DRAIN_CYCLES)
       @(posedge core_clk);
     if (block_fill != 0)
@@ -1508,7 +1733,7 @@ module foulard_hdm_tb;
     if (skipped == 0)
       error("no block was dropped");
     reg_expect(REG_STATUS, STATUS_ALIGNED | STATUS_STARTED | (value != 0 ? STATUS_DROPPED : 16'h0));
-    reg_expect(REG_ENGINE_IDLE, 16'h0000);
+    reg_expect(REG_ENGINE_IDLE, overrun ? ENGINE_MASK : 16'h0000);
     reg_write(REG_DROP_COUNT, 16'h0);
     reg_expect(REG_DROP_COUNT, 16'h0);
     reg_expect(REG_STATUS, STATUS_ALIGNED | STATUS_STARTED);
@@ -1753,7 +1978,6 @@ module foulard_hdm_tb;
       end
       "engine_off_reset": begin
         case_name = test_name;
-        uses_blocks = 1'b1;
         uses_seg1 = 1'b1;
       end
       default:
@@ -1774,8 +1998,8 @@ module foulard_hdm_tb;
 
     // Clear the bench's own tables, which a gate-level start fills at random
     for (int i = 0; i < MAX_ADC; i++) begin
-      data_cycle0[i] = 0;
-      data_cycle1[i] = 0;
+      data_index0[i] = 0;
+      data_index1[i] = 0;
     end
     for (int i = 0; i < MAX_BLOCKS; i++)
       block_first_cycle[i] = 0;
@@ -1790,10 +2014,10 @@ module foulard_hdm_tb;
 
     case (test_name)
       "workload": run_workload();
-      "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0);
-      "core_reset_long": run_core_reset(200, 210, 1'b0, 1'b0);
-      "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0);
-      "engine_off_reset": run_core_reset(1, 2 * ENGINES, 1'b0, 1'b1);
+      "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0, 1'b0);
+      "core_reset_long": run_core_reset(0, 210, 1'b0, 1'b0, 1'b1);
+      "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0, 1'b0);
+      "engine_off_reset": run_core_reset(1, 2 * ENGINES, 1'b0, 1'b1, 1'b0);
       "ring_reset": run_ring_reset();
       "offset_pos": run_offset(0.12, 0.12, 0.005, 1'b1);
       "offset_neg": run_offset(-0.12, -0.12, 0.005, 1'b0);
