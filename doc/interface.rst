@@ -179,8 +179,8 @@ has no access in progress, and the slot leaves empty. The node then carries
 out the access in the core domain and sends the response in the first slot
 in which no flit passes through. A request for ``RING_NODE`` that arrives
 while an access is in progress, or its response is still waiting for a slot,
-is answered at once in its own slot with status 11 (busy). A host should
-therefore keep one access to this node in flight. A response takes at least
+is answered at once in its own slot with status 11 (busy) and has no
+effect. A host should therefore keep one access to this node in flight. A response takes at least
 five ``ring_clk`` cycles from request to response.
 
 A response copies ``write``, ``address`` and ``tag`` from its request.
@@ -256,9 +256,11 @@ Unused bits read 0 and ignore writes.
 
 ``LMS_STEP``, ``ENV_MID`` and ``RING_TARGET`` are read by the engines
 directly. Change them only while no block is in flight; otherwise a block
-may use the old value for some symbols and the new for others. A change of
-``ENGINE_EN`` counts from the next block's first word. ``EST_CTRL`` counts
-from the next block's first word.
+may use the old value for some symbols and the new for others. A write of
+``ENGINE_EN`` or ``EST_CTRL`` counts from the first block whose first word
+reaches the sequencer after it. A write that reaches the core within two
+``core_clk`` cycles of a block's first word may count from that block or
+from the next, since the ring crossing is not timed to the core cycle.
 
 ``STATUS.LANE_RESET`` bit k is set while lane k waits for its own write
 side to acknowledge the reset. It stays set for a lane whose fclk is absent,
@@ -270,15 +272,74 @@ reset.
 Requests on one resource
 ------------------------
 
-- A ring write and the engines both touch ``OFS``: a write sets the
-  estimate, and an update that falls due in the same cycle is lost.
-- A write to ``DROP_COUNT`` and a drop in the same cycle: the count becomes
-  0, and ``DROPPED`` stays set.
+The core carries out a ring access in one ``core_clk`` cycle. A read returns
+the register as it stands at the start of that cycle, before any update that
+the core makes in it, and a write takes effect at its end. The core itself
+changes only the registers below, and a ring write that meets such a change
+in the same cycle ends as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Changed by the core
+     - Ring write in the same cycle
+   * - ``OFS``
+     - the updates that fall due at a block's first word
+     - The write wins. The block publishes the written value, and the
+       updates due at it are lost.
+   * - ``DROP_COUNT``
+     - each drop
+     - The count becomes 0, and the drop is not counted.
+   * - ``STATUS.DROPPED``
+     - each drop
+     - A write to ``DROP_COUNT`` leaves it set.
+   * - ``STATUS`` bits 5:0
+     - lane reset and lane align
+     - The write is ignored, as at any other time.
+   * - ``ENGINE_IDLE``
+     - the engines
+     - The write is ignored, as at any other time.
+
+A write to ``OFS`` at any other time also replaces the estimate. Updates
+that are still pending stay queued and are added when they fall due, so the
+next block publishes the written value plus the updates due at it.
+
+Clearing a bit of ``ENGINE_EN`` affects only blocks that start later. A
+block that is being written into the engine's bank, or is being processed,
+when its bit clears is finished and comes out in order. It also keeps its
+reference flag, so its sum still reaches the estimator. ``ENGINE_IDLE``
+shows the engine only once its last block has been read out.
+
+The lanes are aligned once after each core reset. From data word 0 on,
+every word is data and lane align does not search again, so a training
+pattern or a marker that the ADC sends during traffic passes through as
+data. A lane that gains or loses a word during traffic, for example because
+its fclk stops, stays out of step with the others until the next core reset
+and training.
+
+Inside the core, requests meet on these resources:
+
 - A bank is never read and written in one cycle, because an engine starts a
   block only when its bank is complete, and a block is accepted only into a
-  free bank.
+  free bank. A result slot is written only after the merger has read all 60
+  words of its previous block, and it is read only after the engine has
+  written all 60.
+- The sequencer sees a bank or result slot as free from the second cycle
+  after the read that frees it. A block whose first word comes in the cycle
+  right after that read is dropped.
+- During the four shared words one bus word is written into the banks of two
+  engines in the same cycle, each at its own address. The two blocks are
+  always on different engines, because a block whose engine is still being
+  filled is dropped.
 - Two reference engines that finish in the same cycle hand their sums to the
   estimator one after the other, lower engine first.
+- A sum that reaches the estimator while four updates are pending is
+  discarded, even when one of them falls due in the same cycle. A sum that
+  reaches it within two cycles before a block's first word is applied at the
+  next block at the earliest.
+- The merger reads one result slot at a time, in block order, whichever
+  engine finishes first. A block that is finished early waits in its slot.
 
 Resets
 ------
@@ -298,23 +359,34 @@ Resets
        acknowledge has come back asserted and then released, so a reset
        pulse of any length resets both halves of each FIFO. ``fec_valid``
        and ``ter_valid`` stay low, and the lanes are ignored.
-     - the ring node; an access in progress is answered with status 01
+     - the ring node, which answers every request as described below
    * - ``ring_rst_n``
      - The ring node drops any access in progress and any response waiting
-       for a slot. ``ring_out_valid`` stays low and incoming flits are
-       discarded while the reset is asserted. Through a synchronizer it also
-       resets the core half of the ring crossing.
+       for a slot. ``ring_out_valid`` stays low while the reset is asserted,
+       and every incoming flit is discarded, so a request that arrives then
+       gets no response and has no effect. Through a synchronizer the reset
+       also resets the core half of the ring crossing.
      - the registers and the whole datapath, which runs on
 
-While the core is in reset or leaving it, a ring access is answered with
-status 01 and has no effect. After the core reset, the lanes are unaligned:
+The core half carries out a request one ``ring_clk`` cycle and up to four
+``core_clk`` cycles after the node takes it. A request that reaches the core
+while the core is in reset is answered with status 01 and has no effect. For
+the ring crossing the reset lasts from the ``core_clk`` rise that samples
+``core_rst_n`` low to the second rise after the one that samples it high.
+A request that the node takes at either of the last two ``ring_clk`` rises
+before ``core_rst_n`` falls or rises can therefore find the core on either
+side of the reset. Status 00 then means that it has taken effect, before the
+reset, which then wipes it, or after it. Status 01 means that it has not. A
+request that the node takes at a ``ring_clk`` rise after ``core_rst_n`` has
+risen is always served with status 00, the first one included.
+
+After the core reset, the lanes are unaligned:
 ``ALIGNED`` is 0, and the host must have the ADC send its training pattern
 again. Start the pattern only once ``STATUS.LANE_RESET`` reads 0. A pattern
 that runs on through the reset can let the search begin between two lanes'
 markers and slip a lane by most of a period. The lane read sides leave reset
 7 to 13 cycles after the other core registers, once the handshake is done.
-The first access after either reset ends is served normally.
 
 A write that is in flight when ``ring_rst_n`` falls may have taken effect in
-the core with no response. A write answered with status 00 has taken effect,
-and one answered with 01 has not.
+the core with no response. A request that the node takes at the first
+``ring_clk`` rise after ``ring_rst_n`` rises is served normally.

@@ -60,6 +60,10 @@ be given.
 
 ``Registers`` holds the register values, with the reset values as defaults
 (``EST_SHIFT`` 6). Enable bits at and above the engine count are ignored.
+``OffsetEstimator.write`` stands for a write of ``OFS`` between two blocks.
+It replaces the estimate and keeps the pending updates, which are added when
+they fall due. The update lost when a write meets a block's first word in the
+same cycle depends on cycle timing and is not modelled.
 When a mismatch must be traced, pass a list as ``trace`` to
 ``Engine.run_block``. It receives one entry per symbol with z, y, the ring
 decision, the differential product, theta, phi and the taps in effect.

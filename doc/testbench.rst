@@ -149,7 +149,8 @@ Runs
      - ``core_reset``
      - after at least 150 words of segment 0, ``core_rst_n`` low for one
        cycle; a read of ``OFS`` sampled by the first ring rise after the pin
-       rises (1.5 to 3 ns after it), then ``OFS`` 0 and ``STATUS`` 0 (lanes
+       rises (1.5 to 3 ns after it), which must be served with status 00 and
+       read 0, then ``OFS`` 0 and ``STATUS`` 0 (lanes
        out of reset, not aligned) while the ADC still sends segment 0's data;
        then segment 1 with its training, checked from its first word
    * - ``core_reset_long``
@@ -163,7 +164,7 @@ Runs
        ring reset inside the core reset, followed by a read in the first ring
        cycle after it that must still be answered 01; a write of
        ``RING_TARGET`` sampled by the first ring rise after the pin rises,
-       whose effect must agree with its status; every register written
+       which must be served with status 00 and take effect; every register written
        during the reset reads its reset value; segment 1 checked
    * - ``ring_reset``
      - ``workload``
@@ -181,7 +182,8 @@ Runs
      - first engine 3 alone as the reference engine (see below), then a
        core reset and the case from its training; offset +0.12 of the symbol
        rate over 120 blocks; every soft symbol; ``OFS`` read every 20 blocks
-       and judged at block 116
+       and judged at block 116. In the first phase ``OFS`` is also written
+       while an update is pending, which must still be added
    * - ``offset_neg``
      - ``offset_neg``
      - the same at -0.12
@@ -191,7 +193,9 @@ Runs
    * - ``engine_off``
      - ``engine_off``
      - ``LMS_STEP`` 0 and ``EST_HOLD`` 1 first; engine 3 turned off after 3
-       output blocks, ``ENGINE_IDLE`` polled until it reads exactly 0x0008;
+       output blocks, while its next block is being written into its bank
+       (the lanes 16 words into it), which must still come out;
+       ``ENGINE_IDLE`` polled until it reads exactly 0x0008;
        engine 3 kept off until ``DROP_COUNT`` is no longer 0 and a skipped
        block has come out (or 10 blocks of the case remain, which is an
        error), then turned on, ``ENGINE_IDLE`` 0 at once; blocks matched in
@@ -202,8 +206,10 @@ Runs
        twice the line rate; at least one drop; blocks matched in order,
        ``DROP_COUNT`` checked, then cleared by a write together with
        ``STATUS.DROPPED``; then ``ENGINE_EN`` 0 and the lanes running on
-       until more than 4100 blocks have dropped, with ``DROP_COUNT`` read
-       every 20,000 cycles against the blocks that have started
+       with the training pattern until more than 4100 blocks have dropped,
+       with ``DROP_COUNT`` read every 20,000 cycles against the blocks that
+       have started, so the markers must pass as data; then a write of
+       ``DROP_COUNT`` moved across a drop (see below)
    * - ``engine_off_reset``
      - ``engine_off_reset``
      - segment 0 with ``LMS_STEP`` 15 and ``EST_HOLD`` 1, its output not
@@ -225,12 +231,15 @@ Runs
        implemented bits; ``ENGINE_IDLE`` against every ``ENGINE_EN`` value;
        writes to the read-only registers ignored; reads and writes of four
        unknown addresses (status 10) that alias no register; a busy answer
-       in the slot of the second request; passing flits (requests for other
+       in the slot of the second request, and a write refused as busy that
+       changes nothing; passing flits (requests for other
        nodes, and a response naming this node); a response that waits for a
        free slot in a train of eleven passing flits, while a request sent in
        the train is refused in its own slot; a ring reset that keeps the
-       registers, with a read in the first cycle after it. Then the whole
-       workload, which shows that the register traffic left no trace
+       registers, with a read in the first cycle after it; two writes sent
+       during a ring reset, which must get no response and change nothing.
+       Then the whole workload, which shows that the register traffic left
+       no trace
 
 Throughput
 ----------
@@ -312,6 +321,33 @@ decisions into a new block would stay on the outer ring.
 In ``overrun``, ``DROP_COUNT`` is taken past 4095, which needs about
 200 us of simulated time at 0.8 ns a word and takes most of the run's wall
 time. No shorter run reads the upper four bits of the register.
+
+``overrun`` then moves a write of ``DROP_COUNT`` across a drop, with every
+engine off. The lanes are stopped and fed single words until one starts a
+block, so that from then on every 60th word starts one. Each of 80 trials
+lets exactly 60 words through and stretches one ``ring_clk`` cycle so that
+the write is sampled at a chosen offset before the fclk rise of the last of
+them, from 1 ns to 12.85 ns in steps of 150 ps. The write reaches the core
+about one ``ring_clk`` cycle after it is sampled, and it met the drop at
+offsets of 6.3 to 7.3 ns at seeds 0 to 5. The 60 words are chosen so that
+the core sees the last one at the same phase of ``core_clk`` in every
+trial, which keeps the outcome from jumping by more than one cycle between
+two trials. After each trial ``STATUS`` and ``DROP_COUNT`` are read with the
+lanes stopped. A write after the drop must leave 0 with ``DROPPED`` clear,
+one before it 1 with ``DROPPED`` set, and one in the same cycle 0 with
+``DROPPED`` set. The outcomes must follow that order as the write moves
+earlier, the sweep must cover both ends, and between one and six trials
+must meet the drop, since the collision spans one core cycle and the phase
+of the last word varies by up to 60 ps. The run prints the outcome of every
+trial.
+
+The other same-cycle rules of the interface description are not provoked,
+because nothing at the ports shows their cycle: a write of ``OFS`` in the
+cycle of a block's first word, a write of ``ENGINE_EN`` or ``EST_CTRL``
+within two cycles of one, a bank or slot freed in the cycle before a first
+word, two reference sums in one cycle, and a sum that meets a full
+estimator queue. The soft symbols of every run check the published offsets,
+and ``offset_pos`` checks that a write of ``OFS`` keeps the pending updates.
 
 Drops
 -----
@@ -411,4 +447,4 @@ Add ``+seed=N`` to place the clocks differently. The sign-off command runs
 the twelve runs above with ``+period_ns`` added, and ``signoff run
 signoff/foulard_hdm.toml --only design,bench`` repeats them all. The build
 takes about five minutes. Every run takes well under a second of wall time
-except ``overrun``, which takes about 9 s, so the twelve take about 13 s.
+except ``overrun``, which takes about 10 s, so the twelve take about 15 s.

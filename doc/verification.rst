@@ -142,7 +142,8 @@ changes no expected output.
      - offset drifting from +0.12 to -0.12
    * - ``engine_off``
      - ``engine_off``
-     - engine 3 of four turned off mid-traffic and on again; three engines
+     - engine 3 of four turned off while a block is written into its bank,
+       and on again later; three engines
        carry only 2.81 of the 3.70 symbols a cycle, so blocks drop within a
        few blocks; output in block order with drops skipped, ``DROP_COUNT``
        and ``ENGINE_IDLE`` checked
@@ -150,7 +151,8 @@ changes no expected output.
      - ``overrun``
      - all four engines with the lanes at 1.25 GHz, the 8-engine rate and
        twice the line rate, so about every other block drops; drops skipped,
-       order kept, ``DROP_COUNT`` checked
+       order kept, ``DROP_COUNT`` checked; then training words as data, and a
+       write of ``DROP_COUNT`` in the cycle of a drop
    * - ``engine_off_reset``
      - ``engine_off_reset``
      - every engine adapting with ``LMS_STEP`` 15, then engine 3 turned off;
@@ -162,6 +164,7 @@ changes no expected output.
    * - ``registers``
      - ``workload``
      - every register read and written, an unknown address, a busy answer
+       that changes nothing, requests during a ring reset
 
 The runs with drops (``engine_off`` and ``overrun``) set ``LMS_STEP`` to 0
 and ``EST_HOLD`` to 1 before traffic, so that every block's result depends

@@ -339,6 +339,10 @@ class OffsetEstimator:
     def report(self, block, total):
         self.pending.append((block, total))
 
+    def write(self, value):
+        # A register write replaces the estimate and leaves the pending updates queued.
+        self.ofs = value % 65536
+
 
 # Block sequencer and merger
 

@@ -379,6 +379,9 @@ module foulard_hdm_tb;
     return data_cycle1[word];
   endfunction
 
+  // Repeat the training pattern after the last case entry instead of bare fillers
+  bit training_fill = 1'b0;
+
   initial begin : stream
     logic [383:0] word;
     int d;
@@ -407,6 +410,8 @@ module foulard_hdm_tb;
         word = adc_entry(stream_seg, data_start[stream_seg] + (stream_entry - data_start[stream_seg]) % BLOCK_STRIDE);
       else if (stream_entry < n_adc[stream_seg])
         word = adc_entry(stream_seg, stream_entry);
+      if (training_fill && stream_entry >= n_adc[stream_seg] && stream_entry % TRAINING_PERIOD == 0)
+        word = MARKER_WORD;
 
       // Time stamp each data word for the order checks
       if (stream_entry >= data_start[stream_seg]) begin
@@ -1081,6 +1086,7 @@ module foulard_hdm_tb;
   // With engine 3 alone every block it accepts is a reference block. Block 0's
   // sum must reach OFS at the first word of block 12, and no earlier.
   task automatic sole_reference_phase();
+    localparam logic [15:0] OFS_WRITTEN = 16'h2000;
     logic [15:0] value;
     int due;
     note("phase: engine 3 alone, the only reference engine");
@@ -1102,6 +1108,25 @@ module foulard_hdm_tb;
     if ($signed(value) <= 0)
       error($sformatf("OFS reads %0d after block 12 with engine 3 alone, expected the positive update of block 0",
                       $signed(value)));
+
+    // A write replaces the estimate and keeps the pending sum of block 2, due at block 14
+    note("phase: OFS written while the update from block 2 is pending");
+    reg_write(REG_OFS, OFS_WRITTEN);
+    due = 14 * BLOCK_STRIDE;
+    if (data_sent[0] >= due)
+      error($sformatf("OFS written only after block 14 reached the lanes, %0d data words in", data_sent[0]));
+    do begin
+      reg_read(REG_OFS, value);
+      if (value != OFS_WRITTEN && data_sent[0] < due)
+        error($sformatf("OFS reads %04h after a write of %04h, before block 14", value, OFS_WRITTEN));
+    end while (data_sent[0] < due);
+    while (data_sent[0] < due + 24)
+      @(posedge core_clk);
+    reg_read(REG_OFS, value);
+    note($sformatf("OFS reads %04h once block 14 is in, %0d above the written value", value, $signed(value - OFS_WRITTEN)));
+    if ($signed(value - OFS_WRITTEN) <= 0)
+      error($sformatf("OFS reads %04h after block 14, expected the positive update of block 2 on the written %04h",
+                      value, OFS_WRITTEN));
     replay_after_reset();
   endtask
 
@@ -1422,6 +1447,8 @@ module foulard_hdm_tb;
       if (status != ST_DONE && status != ST_CORE_RESET)
         error($sformatf("write in the first ring cycle after core reset: status %02b", status));
       note($sformatf("write in the first ring cycle after the core reset: status %02b", status));
+      if (status != ST_DONE)
+        error($sformatf("write in the first ring cycle after core reset refused with status %02b", status));
       reg_expect(REG_RING_TARGET, written ? 16'h0100 : RING_TARGET_RESET);
       if (written)
         reg_write(REG_RING_TARGET, RING_TARGET_RESET);
@@ -1433,6 +1460,8 @@ module foulard_hdm_tb;
       else if (status != ST_DONE && status != ST_CORE_RESET)
         error($sformatf("read in the first ring cycle after core reset: status %02b", status));
       note($sformatf("read in the first ring cycle after the core reset: status %02b", status));
+      if (status != ST_DONE)
+        error($sformatf("read in the first ring cycle after core reset refused with status %02b", status));
     end
     reg_expect(REG_OFS, 16'h0);
 
@@ -1474,6 +1503,11 @@ module foulard_hdm_tb;
     if (!overrun) begin
       while (blocks_matched < 3)
         @(posedge core_clk);
+
+      // Clear the bit while engine 3's next block is being written into its bank
+      while (data_sent[0] % (ENGINES * BLOCK_STRIDE) != 3 * BLOCK_STRIDE + 16)
+        @(posedge core_clk);
+      note($sformatf("engine 3 turned off while its block %0d is written", data_sent[0] / BLOCK_STRIDE));
       engine_off(3);
 
       // Keep it off until a drop has come out, or ten blocks of the case remain
@@ -1518,8 +1552,10 @@ module foulard_hdm_tb;
       ter_due = n_ter[0];
     if (ter_pos != ter_due)
       error($sformatf("%0d ter words out, %0d expected", ter_pos, ter_due));
-    if (overrun)
+    if (overrun) begin
       count_past_4095();
+      drop_clear_sweep();
+    end
   endtask
 
   // Drop more than 4095 blocks with every engine off, so that the upper bits of DROP_COUNT are read
@@ -1534,6 +1570,9 @@ module foulard_hdm_tb;
     check_idle(16'h0);
     words_before = stop_word + 1;
     base = longint'(data_sent[0]) + 1;
+
+    // Markers among the fillers must pass as data, since the lanes never realign in traffic
+    training_fill = 1'b1;
     lanes_resume = 1'b1;
     do begin
       repeat (20000)
@@ -1546,6 +1585,173 @@ module foulard_hdm_tb;
       note($sformatf("DROP_COUNT %0d with every engine off", value));
     end while (low <= longint'(LONG_DROP_TARGET) && errors == 0);
     reg_expect(REG_STATUS, STATUS_ALIGNED | STATUS_STARTED | STATUS_DROPPED);
+  endtask
+
+  // Let every lane carry exactly the stream words from_word to to_word - 1. The
+  // stream publishes word i before the earliest lane opens its eye for it,
+  // so all four lanes start and stop on the same word.
+  task automatic deliver_words(input longint from_word, input longint to_word);
+    if (stream_index >= from_word)
+      fatal($sformatf("lane word %0d already passed", from_word));
+    wait (stream_index == from_word);
+    for (int k = 0; k < 4; k++)
+      lane_stopped[k] = 1'b0;
+    wait (stream_index == to_word);
+    for (int k = 0; k < 4; k++)
+      lane_stopped[k] = 1'b1;
+  endtask
+
+  // Offset of a time after the core rise at or before it, in ps
+  function automatic longint core_phase_ps(input longint time_ps);
+    longint k;
+    k = longint'($floor(real'(time_ps - core_t0_ps) / core_period_ps));
+    while (core_rise_ps(k + 1) <= time_ps)
+      k++;
+    while (core_rise_ps(k) > time_ps)
+      k--;
+    return time_ps - core_rise_ps(k);
+  endfunction
+
+  // A core rise no closer than margin to any lane's fclk rise, for a rise of lane 0 at phase
+  function automatic bit lanes_clear_of_core(input longint phase, input longint margin);
+    longint period;
+    longint offset;
+    period = longint'(core_period_ps);
+    for (int k = 0; k < 4; k++) begin
+      offset = (phase + skew_ps[k]) % period;
+      if (offset < margin || offset > period - margin)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Move a write of DROP_COUNT across a drop in steps of a fifth of a core
+  // cycle. The lanes deliver one block's first word at a time, and the ring
+  // clock is stretched so that the write reaches the core at a chosen offset
+  // from that word. A write after the drop leaves 0 with DROPPED clear, one
+  // before it leaves 1 with DROPPED set, and one in the same cycle must leave
+  // 0 with DROPPED set. Since the core sees the word at the same phase in
+  // every trial, the outcome moves by at most one cycle a step and the
+  // collision cannot be stepped over.
+  task automatic drop_clear_sweep();
+    localparam longint STEP_PS = 150;
+    localparam longint OFFSET_HIGH_PS = -1000;
+    localparam int TRIALS = 80;
+    localparam longint PHASE_BAND_PS = 60;
+    logic [15:0] value;
+    logic [15:0] count_start;
+    logic [15:0] status_value;
+    logic [5:0] tag;
+    logic [1:0] status;
+    longint band;
+    longint first_word;
+    longint word;
+    longint offset;
+    longint request_ps;
+    longint ring_edge;
+    longint phase;
+    int outcome;
+    int last_outcome;
+    int collisions;
+    int found;
+    string trace;
+    note("phase: writes to DROP_COUNT moved across a drop, every engine off");
+
+    // Stop the lanes and feed single words until one starts a block
+    first_word = stream_index + 4;
+    wait (stream_index == first_word);
+    for (int k = 0; k < 4; k++)
+      lane_stopped[k] = 1'b1;
+    repeat (200)
+      @(posedge core_clk);
+    reg_write(REG_DROP_COUNT, 16'h0);
+    reg_read(REG_DROP_COUNT, count_start);
+    found = 0;
+    for (int w = 0; w <= BLOCK_STRIDE && found == 0; w++) begin
+      first_word = stream_index + 2;
+      deliver_words(first_word, first_word + 1);
+      repeat (60)
+        @(posedge core_clk);
+      reg_read(REG_DROP_COUNT, value);
+      if (value != count_start)
+        found = w + 1;
+    end
+    if (found == 0)
+      fatal($sformatf("no drop after %0d single lane words", BLOCK_STRIDE + 1));
+    note($sformatf("the block started at single lane word %0d", found));
+
+    // Keep the last lane word of every trial at one phase of the core clock, clear of every lane's rise
+    band = -1;
+    for (phase = 0; phase < longint'(core_period_ps) && band < 0; phase += 20)
+      if (lanes_clear_of_core(phase, 100) && lanes_clear_of_core(phase + PHASE_BAND_PS, 100))
+        band = phase;
+    if (band < 0)
+      fatal("no core phase clear of every lane's fclk rise");
+
+    last_outcome = 0;
+    collisions = 0;
+    trace = "";
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      offset = OFFSET_HIGH_PS - longint'(trial) * STEP_PS;
+
+      // Find the next block whose write edge lands in the phase band
+      first_word = stream_index + 8;
+      forever begin
+        word = first_word + BLOCK_STRIDE - 1;
+        phase = core_phase_ps(fclk_t0_ps + (word + 1) * fclk_ps) - band;
+        if (phase >= 0 && phase < PHASE_BAND_PS && fclk_t0_ps + word * fclk_ps + offset > now_ps() + 3 * RING_PS)
+          break;
+        first_word++;
+      end
+
+      // Stretch the ring clock so that a rise samples the request at the chosen offset
+      request_ps = fclk_t0_ps + word * fclk_ps + offset;
+      ring_edge = (request_ps - ring_t0_ps) / RING_PS;
+      if (ring_edge < rcycle + 2)
+        fatal($sformatf("ring edge %0d for the sweep is too close, at ring cycle %0d", ring_edge, rcycle));
+      ring_t0_ps += request_ps - (ring_t0_ps + ring_edge * RING_PS);
+      fork
+        deliver_words(first_word, first_word + BLOCK_STRIDE);
+        begin
+          wait_ring_edge(ring_edge);
+          ring_request(1'b1, REG_DROP_COUNT, 16'h0, 1'b1, tag);
+          ring_wait(tag, 1'b1, status, value);
+          if (status != ST_DONE)
+            error($sformatf("write to DROP_COUNT in the sweep: status %02b", status));
+        end
+      join
+      repeat (60)
+        @(posedge core_clk);
+      reg_read(REG_STATUS, status_value);
+      reg_read(REG_DROP_COUNT, value);
+
+      // 0: write after the drop, 1: in the same cycle, 2: before it
+      if (value == 16'h0 && !status_value[6])
+        outcome = 0;
+      else if (value == 16'h0 && status_value[6])
+        outcome = 1;
+      else if (value == 16'h1 && status_value[6])
+        outcome = 2;
+      else begin
+        error($sformatf("write %0d ps from a drop: DROP_COUNT %0d and DROPPED %0b", offset, value, status_value[6]));
+        outcome = last_outcome;
+      end
+      trace = {trace, $sformatf("%0d", outcome)};
+      if (outcome < last_outcome)
+        error($sformatf("write %0d ps from a drop gives outcome %0d after outcome %0d at a later offset",
+                        offset, outcome, last_outcome));
+      if (outcome == 1)
+        collisions++;
+      last_outcome = outcome;
+    end
+    note($sformatf("outcomes from %0d ps down in steps of %0d ps (0 after, 1 same cycle, 2 before the drop): %s",
+                   OFFSET_HIGH_PS, STEP_PS, trace));
+    if (trace[0] != "0" || trace[TRIALS - 1] != "2")
+      error("the sweep does not reach from writes after the drop to writes before it");
+    else if (collisions == 0)
+      error("no write met the drop: a write in the cycle of a drop must leave DROP_COUNT 0 and DROPPED set");
+    else if (longint'(collisions) * STEP_PS > longint'(core_period_ps) + 2 * STEP_PS)
+      error($sformatf("%0d writes in steps of %0d ps met the drop, more than one core cycle", collisions, STEP_PS));
   endtask
 
   // Blocks whose first word is among the first words data words
@@ -1661,6 +1867,18 @@ module foulard_hdm_tb;
     if (status != ST_DONE || value != ENGINE_EN_RESET)
       error($sformatf("first request in flight: status %02b data %04h, expected 00 and %04h", status, value, ENGINE_EN_RESET));
 
+    // A write refused as busy changes nothing
+    ring_request(1'b0, REG_ENV_MID, 16'h0, 1'b0, tag);
+    ring_request(1'b1, REG_LMS_STEP, 16'h0007, 1'b1, tag_busy);
+    ring_wait(tag_busy, 1'b1, status, value);
+    if (status != ST_BUSY)
+      error($sformatf("write sent while a read is in flight: status %02b, expected 11", status));
+    ring_wait(tag, 1'b0, status, value);
+    if (status != ST_DONE || value != ENV_MID_RESET)
+      error($sformatf("read in flight beside a busy write: status %02b data %04h, expected 00 and %04h",
+                      status, value, ENV_MID_RESET));
+    reg_expect(REG_LMS_STEP, LMS_STEP_RESET);
+
     // Flits for other nodes, and responses, pass unchanged
     ring_pass({1'b0, 1'b0, 4'd5, 6'h03, 2'b00, 6'h2A, 16'hBEEF}, 1'b0);
     ring_pass({1'b1, 1'b1, RING_NODE, 6'h01, 2'b10, 6'h15, 16'h1357}, 1'b1);
@@ -1707,6 +1925,20 @@ module foulard_hdm_tb;
     reg_write(REG_ENV_MID, ENV_MID_RESET);
     check_defaults(STATUS_ALIGNED);
 
+    // Requests that arrive during a ring reset are discarded unanswered
+    note("phase: requests during a ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_request(1'b1, REG_ENV_MID, 16'h0321, 1'b1, tag);
+    ring_cancel(tag);
+    ring_request(1'b1, REG_RING_TARGET, 16'h0321, 1'b1, tag_busy);
+    ring_cancel(tag_busy);
+    ring_rst_n = 1'b1;
+    repeat (20)
+      @(posedge ring_clk);
+    reg_expect(REG_ENV_MID, ENV_MID_RESET);
+    reg_expect(REG_RING_TARGET, RING_TARGET_RESET);
+
     // The registers left no trace on the data path
     start_traffic();
     wait_fec(0, n_fec[0] / 2);
@@ -1723,6 +1955,10 @@ module foulard_hdm_tb;
     limit_ns = 20000.0 + 1.5 * real'(fclk_ps) / 1000.0 * real'(n_adc[0] + n_adc[1]);
     if (test_name == "overrun")
       limit_ns += 1.1 * real'(fclk_ps) / 1000.0 * real'(LONG_DROP_TARGET * BLOCK_STRIDE);
+
+    // Add the DROP_COUNT sweep of overrun, about 300 ns a trial
+    if (test_name == "overrun")
+      limit_ns += 60000.0;
     #(limit_ns);
     fatal($sformatf("watchdog: %s did not finish in %.0f ns (fec word %0d, ter word %0d)",
                     test_name, limit_ns, fec_pos, ter_pos));

@@ -94,6 +94,17 @@ def test_estimator_hold_discards_due_updates():
     assert estimator.publish(13, foulard.Registers()) == 100
 
 
+def test_estimator_write_keeps_pending_updates():
+    estimator = foulard.OffsetEstimator()
+    registers = foulard.Registers()
+    estimator.report(0, 640)
+    estimator.report(2, 1280)
+    assert estimator.publish(12, registers) == 10
+    estimator.write(0x2000)
+    assert estimator.publish(13, registers) == 0x2000
+    assert estimator.publish(14, registers) == 0x2000 + 20
+
+
 def test_single_engine_drops_every_other_block():
     result = foulard.run_stream(WORDS[:60 * 6 + 4], foulard.Registers(engine_en=0x04))
     assert [block.dropped for block in result.blocks] == [False, True] * 3
