@@ -48,7 +48,8 @@ def test_cases_are_current(tmp_path, name):
 
 
 def test_engine_off_reset_replays_engine_off():
-    for kind in ("adc", "blocks", "ter"):
+    # The same stream, adapting at another step, so only the input and the timing-error words match
+    for kind in ("adc", "ter"):
         name = f"seg0_{kind}.hex"
         assert (CASES / "engine_off_reset" / name).read_bytes() == (CASES / "engine_off" / name).read_bytes()
 
