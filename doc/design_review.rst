@@ -37,13 +37,11 @@ First round
      - minor
      - An engine starts a block only on the bank-complete flag.
      - the bit-exact comparison in ``workload``, ``engine_off`` and
-       ``overrun``, which a lost read or write would break. No assertion
-       watches the bank pins, because the bench sees the design through its
-       ports only, as sign-off requires of it. A single-port macro cannot
-       show a read and a write in one cycle at its pins anyway: a collision
-       appears as a lost word, which the comparison catches
-     - open: no
-       assertion
+       ``overrun``, which a lost read or write would break; an assertion in
+       ``engine_tile``, seen only in simulation, on a read and a write asked
+       of one bank in one cycle, which fails on a copy whose engines start
+       on a bank's first word (``make bench-bank-collision-bad``)
+     - closed
    * - R3
      - Over 8 blocks the throughput reads 7.393, below its limit, with
        nothing wrong.
@@ -137,7 +135,7 @@ First round
      - serious
      - No test clock muxes; a scripted trunk and H-tree on M5 and M6.
      - ``make clock-report`` from the routed database (core_clk at most
-       357 ps and 49.3 ps of skew at SS, 58.8 ps at FF)
+       345 ps and 30.1 ps of skew at SS, 30.2 ps at FF, run 015)
      - closed
    * - Row
      - Failing case
@@ -178,3 +176,94 @@ First round
        from their reset values, and segment 1 after the reset is compared
        from its first symbol; the four-state reset simulation
      - closed
+
+Implementation review
+---------------------
+
+A later reading of the routed layout, the whole sign-off run 013 and the
+documents gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - After a core reset, a four-state simulation of the synthesized
+       netlist shows ``fec_valid`` and ``ter_valid`` unknown, because each
+       lane's reset handshake state and its synchronizers have no reset
+       value and only the RTL's ``default`` branch hid it.
+     - serious
+     - A core reset that has lasted 32 cycles holds the handshake in
+       ``REQUEST``, from a shift register that is known after 32 reset
+       cycles (run 014).
+     - ``reset-xcheck-final`` on the routed netlist in CI, which failed on
+       the netlist of commit ``bf743a7``; ``reset-xcheck`` on the RTL
+     - closed
+   * - T2
+     - core_clk skew at FF read 58.8 ps against the 60 ps limit, and 67.2 ps
+       after the lane change, while SS read 49.3 and 55.5 ps: branches
+       mixed cell and wire delay differently.
+     - serious
+     - Every tap on a hub, macro clock buffers at their pins, taps and
+       leaves balanced at the worse of the two corners, the trunk priced at
+       the width that the router draws (run 015).
+     - ``make clock-report``: 30.1 ps at SS and 30.2 ps at FF; the
+       specification states the skew definition
+     - closed
+   * - T3
+     - Mutant 111 (the ring bridge takes a request one core cycle late)
+       survives, and the bench does not check the lower bound of a ring
+       response. Mutant 5 is argued equivalent without proof.
+     - minor
+     - The interface description states an exact latency of five ring
+       cycles (one for a busy answer) and the core cycle in which a request
+       is taken or refused around a core reset.
+     - every ring access checked at its exact cycle; ``core_reset_long``
+       places accesses at the last served and the first refused core rise,
+       which catches mutant 111. Mutant 5 is not equivalent at tile level
+       (the equivalence checker found a difference at the bank's enable in
+       25 s), and no test catches it
+     - open for mutant 5
+   * - T4
+     - The R2 order check allowed 500 cycles from a block's word 63 to its
+       first output word against 546 measured, and R2 had no assertion.
+     - minor
+     - The specification states the latency exactly (544 core rises to the
+       first output word, 12 to a timing-error word), and an assertion in
+       ``engine_tile`` watches the bank port selection.
+     - every run checks both latencies exactly; the assertion fails on a
+       copy whose engines read early (``make bench-bank-collision-bad``)
+     - closed
+   * - T5
+     - Segment 0 of ``engine_off_reset`` was not compared block by block.
+     - minor
+     - The case generator writes that segment with the adapting taps, and
+       the bench compares every block that was decided before the enable
+       write. Later blocks depend on which blocks dropped, which the model
+       can't predict, so only their count and the timing-error words are
+       checked (verification plan).
+     - ``engine_off_reset``
+     - closed
+   * - T6
+     - DRC ran on 131 of the die's 651 windows.
+     - minor
+     - Four further draws of 131 windows (run 016).
+     - ``signoff run --only drc --seed N``: no judged marker in any draw
+     - closed
+   * - T7
+     - A further draw of mutants (seed 7) left mutants 10, 24, 91, 99 and
+       105 alive.
+     - minor
+     - Better tests in ``overrun`` (every engine turned off while it reads
+       out its last blocks) and ``ring_in_core_reset`` (the first write
+       placed at the first core rise that must refuse it).
+     - 10, 91 and 105 are caught. 24 (lane 0's release stuck at 1, which
+       lane align absorbs) and 99 (a lane leaving ``DRAIN`` on a stale
+       acknowledge, which needs a reset in one exact cycle) are not
+     - open for 24 and 99
