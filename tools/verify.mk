@@ -61,7 +61,8 @@ RESET_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 reset_xcheck_netlist = python3 scripts/reset_xcheck.py --sources $(SCAN_SHIFT)/cells.v $(MACRO_MODELS) \
     $(RESET_NETLIST) tb/reset_xcheck_tb.sv
 
-reset-xcheck-final: $(RESET_NETLIST) $(SCAN_SHIFT)/cells.v
+# The routed netlist is written together with the final GDS
+reset-xcheck-final: $(BUILD)/final/$(DESIGN).gds $(SCAN_SHIFT)/cells.v
 	$(reset_xcheck_netlist) --out $(VERIFY)/reset_xcheck_final -- $(reset_xcheck_sim) -nospecify -D GATE_NETLIST
 
 # Word-level reference of the RTL, and the equivalence check
