@@ -2,30 +2,15 @@
 """Testbench run on a deliberately broken copy of the RTL."""
 
 import argparse
-import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-from simulation import run_simulation
+from simulation import patched_sources, run_simulation
 
 
 def say(text):
     print(f"bench_bad: {text}", flush=True)
-
-
-def patched_sources(args, out):
-    """Copy the RTL, apply the patch and list the sources with the copy in place of rtl/."""
-    copy = out / "rtl"
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree("rtl", copy)
-    result = subprocess.run(["patch", "-p1", "-d", str(out), "-i", str(Path(args.patch).resolve())],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise SystemExit(f"bench_bad: {args.patch} does not apply:\n{result.stdout}{result.stderr}")
-    say(f"applied {args.patch} to a copy of the RTL in {copy}")
-    return [str(out / source) if source.startswith("rtl/") else source for source in args.sources]
 
 
 def main():
@@ -45,7 +30,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     file_list = out / "files.f"
     file_list.write_text("// Written by scripts/bench_bad.py\n"
-                         + "".join(f"{source}\n" for source in patched_sources(args, out)))
+                         + "".join(f"{source}\n" for source in patched_sources(args.patch, args.sources, out, "bench_bad", say)))
 
     # Build the bench on the broken copy
     say(f"building, log in {out / 'build.log'}")

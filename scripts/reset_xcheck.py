@@ -2,34 +2,16 @@
 """Four-state reset simulation of foulard_hdm."""
 
 import argparse
-import shutil
-import subprocess
 import sys
 from pathlib import Path
 
-from simulation import run_simulation
+from simulation import patched_sources, run_simulation
 
 SHOWN_FAILURES = 10
 
 
 def say(text):
     print(f"reset_xcheck: {text}", flush=True)
-
-
-def sources_for(args, out):
-    """List the sources, taking the RTL from a patched copy when a patch is given."""
-    if args.patch is None:
-        return args.sources
-    copy = out / "rtl"
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree("rtl", copy)
-    result = subprocess.run(["patch", "-p1", "-d", str(out), "-i", str(Path(args.patch).resolve())],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise SystemExit(f"reset_xcheck: {args.patch} does not apply:\n{result.stdout}{result.stderr}")
-    say(f"applied {args.patch} to a copy of the RTL in {copy}")
-    return [str(out / source) if source.startswith("rtl/") else source for source in args.sources]
 
 
 def main():
@@ -46,7 +28,9 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     file_list = out / "files.f"
-    sources = sources_for(args, out)
+    sources = args.sources
+    if args.patch is not None:
+        sources = patched_sources(args.patch, args.sources, out, "reset_xcheck", say)
     file_list.write_text("// Written by scripts/reset_xcheck.py\n" + "".join(f"{source}\n" for source in sources))
 
     # Run the simulation, showing the testbench's progress and the first failures

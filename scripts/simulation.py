@@ -1,8 +1,10 @@
 """Simulation runs with a kept log."""
 
+import shutil
 import subprocess
 import threading
 import time
+from pathlib import Path
 
 
 def run_simulation(command, log_path, timeout, shown, say):
@@ -26,3 +28,17 @@ def run_simulation(command, log_path, timeout, shown, say):
     if seconds >= timeout:
         say(f"stopped after {timeout} s")
     return code, lines, seconds
+
+
+def patched_sources(patch, sources, out, name, say):
+    """Copy the RTL into out, apply the patch to the copy, and list the sources with the copy in place of rtl/."""
+    copy = out / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree("rtl", copy)
+    result = subprocess.run(["patch", "-p1", "-d", str(out), "-i", str(Path(patch).resolve())],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"{name}: {patch} does not apply:\n{result.stdout}{result.stderr}")
+    say(f"applied {patch} to a copy of the RTL in {copy}")
+    return [str(out / source) if source.startswith("rtl/") else source for source in sources]
