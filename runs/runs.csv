@@ -27,3 +27,5 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 013,make-signoff,4,make signoff from a clean checkout (GDS and whole sign-off),14.8 (SS),0.0,5.6 (FF),0,0,65.6%
 014,lane-reset-netlist,4,final layout with the lane handshake fix (sign-off without drc and mutants),10.1 (SS),0.0,10.7 (FF),0,0,62.1% at the floorplan
 015,clock-balance,4,final layout with the tree balanced at both corners,5.3 (SS),0.0,10.2 (FF),0,0,65.2%
+016,drc-draws,4,DRC on four further draws of 131 windows (seeds 1 to 4),,,,,0 judged,
+016,drc-draws,4,DRC on four further draws of 131 windows (seeds 1 to 4),,,,,0 judged,
