@@ -51,7 +51,7 @@ by the centre of its cell layers, on a grid of 21 by 31 windows of about
      - 141,137 (13)
      - 64 min
 
-Seeds 1 and 2 shared 61 windows, as did seeds 3 and 4, so the draws are not
+Seeds 1 and 2 shared 61 grid places and seeds 3 and 4 shared 60, so the draws are not
 uniform. Together the four covered 270 of the 651 grid places, in all 31
 rows and 20 of the 21 columns. They fall mostly on the standard-cell
 channels and strips, and seldom on the macro columns, where the GDS holds
