@@ -273,16 +273,21 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/paras
 	FINAL_DB=$(FINAL_DB) SPEF=$@ $(layout) flow/parasitics.tcl > $(VIEWS)/parasitics_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/parasitics_$*.log; exit 1; }
 
-# Constraints of each mode at each corner, with every port delay resolved from the final layout's clock arrivals
-$(HANDOFF)/$(DESIGN)_func_%.sdc: $(FINAL)/$(DESIGN).def $(FUNC_SDC) flow/settings.tcl flow/handoff_sdc.tcl
+# Constraints of each mode at each corner, with every port delay resolved from the clock arrivals of the hand-off
+# netlist and SPEF, in the timer that reads them
+$(HANDOFF)/$(DESIGN)_func_%.sdc: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef $(FUNC_SDC) flow/settings.tcl \
+    flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(VIEWS)
-	MODE=func CORNER=$(view_corner_$*) SDC=$(FUNC_SDC) FINAL_DB=$(FINAL_DB) OUT=$@ $(layout) flow/handoff_sdc.tcl \
+	MODE=func CORNER=$(view_corner_$*) SDC=$(FUNC_SDC) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
+	    OUT=$@ $(timer) flow/handoff_sdc.tcl \
 	    > $(VIEWS)/sdc_func_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_func_$*.log; exit 1; }
 	@grep "^handoff_sdc:" $(VIEWS)/sdc_func_$*.log
 
-$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(FINAL)/$(DESIGN).def $(SHIFT_SDC) flow/settings.tcl flow/handoff_sdc.tcl
+$(HANDOFF)/$(DESIGN)_shift_%.sdc: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef $(SHIFT_SDC) flow/settings.tcl \
+    flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(VIEWS)
-	MODE=shift CORNER=$(view_corner_$*) SDC=$(SHIFT_SDC) FINAL_DB=$(FINAL_DB) OUT=$@ $(layout) flow/handoff_sdc.tcl \
+	MODE=shift CORNER=$(view_corner_$*) SDC=$(SHIFT_SDC) NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
+	    OUT=$@ $(timer) flow/handoff_sdc.tcl \
 	    > $(VIEWS)/sdc_shift_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_shift_$*.log; exit 1; }
 	@grep "^handoff_sdc:" $(VIEWS)/sdc_shift_$*.log
 

@@ -6,16 +6,16 @@ set corner_name [dict get {slow SS fast FF} $corner]
 set sdc $::env(SDC)
 set mode $::env(MODE)
 
-# Read the final layout at one corner with its extracted wires
+# Read the hand-off netlist at one corner with its parasitics
 # The port budgets count from clock arrivals that the tree and the wires set, so the wires are read before the
-# constraints.
+# constraints. The arrivals are taken in the timer that an integrator uses, from the netlist and SPEF handed off,
+# because the layout tool's own timer reads them up to 0.6 ps apart at SS.
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $::env(FINAL_DB)
-source $platform/setRC.tcl
-set_thread_count $threads
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_verilog $::env(NETLIST)
+link_design foulard_hdm
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 
 namespace eval handoff {
@@ -49,6 +49,7 @@ foreach command {get_ports get_clocks get_lib_cells all_clocks all_inputs all_ou
 
 # Record each constraint that the mode file sets itself, with its source line
 # Calls from inside the helper procs stand deeper in the stack and are left out, since the helper only measures.
+# Each is applied in its caller's frame, because the timer looks up an exception's source line in the frames above.
 set constraint_commands {create_clock set_propagated_clock set_clock_uncertainty set_case_analysis set_driving_cell
     set_load set_timing_derate set_input_delay set_output_delay set_max_delay set_false_path}
 foreach command $constraint_commands {
@@ -60,7 +61,7 @@ foreach command $constraint_commands {
                             [dict get $frame line] : 0}]
             lappend ::handoff::calls [list @ $args $line]
         }
-        ::handoff::apply_@ {*}$args
+        tailcall ::handoff::apply_@ {*}$args
     }]
 }
 
@@ -85,7 +86,9 @@ if {![llength $::handoff::calls]} {
 
 # Late and early arrival of a clock's rising edge at a register clock pin
 proc clock_window {pin clock} {
-    sta::with_output_to_variable report { report_arrival -digits 3 $pin }
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set report [sta::redirect_string_end]
     foreach line [split $report \n] {
         if {[regexp "^\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $line -> early late]} {
             return [list $early $late]
@@ -123,9 +126,9 @@ proc argument_text {word} {
 set out [open $::env(OUT) w]
 puts $out "# Foulard-HDM $mode mode at $corner_name, port delays resolved"
 puts $out ""
-puts $out "# Written from [file tail $sdc] on the final layout. Times in ps. A port delay that the mode file counts from"
-puts $out "# a register's clock arrival is given here with that arrival at $corner_name added in, so this file holds for"
-puts $out "# the $corner_name corner only."
+puts $out "# Written from [file tail $sdc] on the final netlist and its SPEF. Times in ps. A port delay that the mode"
+puts $out "# file counts from a register's clock arrival is given here with that arrival at $corner_name added in, so this"
+puts $out "# file holds for the $corner_name corner only."
 set written {}
 set resolved 0
 foreach call $::handoff::calls {
