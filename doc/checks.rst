@@ -344,10 +344,12 @@ The reset run read these values after the core reset.
 ``STATUS`` read 0x0030 (``ALIGNED`` and ``STARTED``) after training. The
 read during the core reset was answered with status 01.
 
-The layout checks were run with 4 threads on the build whose clock and
-capture-spread reports are those of run 011, which they repeated exactly.
-Times and peak memory are from ``/usr/bin/time -v`` on a machine that a
-sign-off run shared.
+The layout checks were run with 4 threads on the build of run 011. Times
+and peak memory are from ``/usr/bin/time -v`` on a machine that a sign-off
+run shared. The results of ``clock-report`` and ``capture-spread`` are
+those of run 017, the ``make signoff`` of commit ``c4d0932``, whose reports
+are kept in ``runs/reports/``, while their times and memory are still those
+of the run on the build of run 011.
 
 .. list-table::
    :header-rows: 1
@@ -372,12 +374,12 @@ sign-off run shared.
      - 62 s
      - 1.6 GB
    * - ``clock-report``
-     - pass, core_clk insertion 357.2 ps at slow, core_clk skew 49.3 ps at
-       slow and 58.8 ps at fast, fclk skew 8.5 ps at most
+     - pass, core_clk insertion 344.6 ps at slow, core_clk skew 30.1 ps at
+       slow and 30.2 ps at fast, fclk skew 8.4 ps at most
      - 20 s
      - 1.6 GB
    * - ``capture-spread``
-     - pass, -38.0 to -4.2 ps at slow and -24.0 to -11.5 ps at fast
+     - pass, -38.0 to -5.7 ps at slow and -24.6 to -12.4 ps at fast
      - 20 s
      - 1.7 GB
 

@@ -2,7 +2,7 @@ Foulard-HDM integration guide
 =============================
 
 ``foulard_hdm`` is one flat ASAP7 block with 20 SRAM macros and about
-93,000 placed instances. You place it as a hard macro. Its ADC lanes enter
+90,000 placed instances. You place it as a hard macro. Its ADC lanes enter
 on the west edge, the soft-symbol bus leaves on the east edge, the register
 ring sits on the north edge and scan on the south edge. Signals are routed on
 M1 to M7 and the supplies are pins on M9. The ports and their behaviour are
@@ -10,13 +10,16 @@ given in the interface description.
 
 The block is not signed off: the sign-off command ends open on the locked
 throughput goal, which states the eight-engine line rate (runs 012 and 013).
-Every other sign-off check passed on the layout that these views come from.
+Every other sign-off check passed on the layout of those runs. The sign-off
+command's results on the layout of run 017 are not given in this guide, and
+the project's own check of the views failed there (see Timing views).
 
-Figures in this guide come from the places named with them. The layout is
-the one of runs 012 and 013 (``build/foulard_hdm/7_final.odb``), and its
-views were rebuilt by ``make handoff`` on the hand-off branch. When the
-block is laid out again, the figures of the views change with it and are
-read again from the same places.
+Figures in this guide come from the places named with them. The layout and
+its views are those of run 017, in which ``make signoff`` rebuilt the block
+and ran ``make handoff`` from a clean checkout of commit ``c4d0932``
+(``build/foulard_hdm/7_final.odb`` and ``build/foulard_hdm/handoff/``).
+When the block is laid out again, the figures of the views change with it
+and are read again from the same places.
 
 Hand-off views
 --------------
@@ -47,7 +50,7 @@ the kit's libraries alone, without this repository or the sign-off command.
      - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``
        mode, times in ps and loads in fF
    * - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
-     - 102,855 signal nets with their coupling capacitances
+     - 99,990 signal nets with their coupling capacitances
    * - ``foulard_hdm_func_ss.sdc``, ``foulard_hdm_func_ff.sdc``
      - ``func`` mode, port delays resolved at SS and at FF
    * - ``foulard_hdm_shift_ss.sdc``, ``foulard_hdm_shift_ff.sdc``
@@ -209,8 +212,9 @@ clock.
 The latencies below are those of the register that the project's
 constraints take as each clock's reference, the one nearest the mean
 latency of its registers. They are read from the comments of the hand-off
-SDC files, with extracted parasitics, the 5% derates and no driver on the
-clock pin. The port budgets count from them.
+SDC files of run 017, which OpenSTA writes from the hand-off netlist and
+SPEF with the 5% derates and the project's input drivers. The port budgets
+count from them.
 
 .. list-table::
    :header-rows: 1
@@ -220,31 +224,32 @@ clock pin. The port budgets count from them.
      - SS early / late (ps)
      - FF early / late (ps)
    * - ``core_clk``
-     - ``u_ddc.ter_word[13]`` (SS), ``u_align.word_data[42]`` (FF)
-     - 290.85 / 336.56
-     - 194.74 / 224.74
+     - ``g_tile[0].u_tile.u_engine.u_ffe.product_low_q[1][8]`` (SS),
+       ``g_tile[3].u_tile.u_engine.u_lms.taps[14]`` (FF)
+     - 285.84 / 332.91
+     - 190.66 / 220.70
    * - ``fclk0``
-     - ``u_lane0.entry[5][22]`` (SS), ``u_lane0.entry[1][82]`` (FF)
-     - 76.76 / 94.97
-     - 47.96 / 57.79
+     - ``u_lane0.entry[2][23]`` (SS), ``u_lane0.entry[4][20]`` (FF)
+     - 78.76 / 96.87
+     - 48.69 / 58.63
    * - ``fclk1`` .. ``fclk3``
      - one register of each lane's FIFO
-     - 76.64 to 77.17 / 94.88 to 95.38
-     - 47.71 to 48.02 / 57.63 to 57.93
+     - 77.49 to 78.77 / 95.73 to 96.90
+     - 48.08 to 48.68 / 57.94 to 58.59
    * - ``ring_clk``
-     - ``u_ring.ring_out_flit[11]`` (SS), ``u_ring.tag[3]`` (FF)
-     - 41.38 / 49.55
-     - 27.08 / 31.80
+     - ``u_ring.tag[4]`` (SS), ``u_ring.ring_out_flit[20]`` (FF)
+     - 44.61 / 53.65
+     - 29.25 / 34.54
 
-The tree's spread over all its sinks is in the clock report of run 011
+The tree's spread over all its sinks is in the clock report of run 017
 (``runs/reports/clock_report.txt``, late arrivals with a ``BUFx4_ASAP7_75t_L``
-driver on each clock pin): ``core_clk`` reaches its 14,327 sinks between
-307.8 and 357.2 ps at SS (49.3 ps of skew) and between 195.2 and 254.0 ps at
-FF (58.8 ps), each fclk its 890 sinks with at most 8.5 ps of skew, and
-``ring_clk`` its 74 sinks with 0.9 ps. The specification allows a
-``core_clk`` insertion of at most 380 ps and a skew of at most 60 ps. The
-clock tree arcs of the Liberty views give the same trees from the block's
-pin, without a driver (see Timing views).
+driver on each clock pin). ``core_clk`` reaches its 14,451 sinks between
+314.5 and 344.6 ps at SS (30.1 ps of skew) and between 204.5 and 234.7 ps at
+FF (30.2 ps), as in run 015. Each fclk reaches its 890 sinks with at most
+8.4 ps of skew, and ``ring_clk`` its 74 sinks with 0.9 ps. The specification
+allows a ``core_clk`` insertion of at most 380 ps and a skew of at most
+60 ps. The clock tree arcs of the Liberty views give the same trees from
+the block's pin, without a driver (see Timing views).
 
 Resets
 ------
@@ -359,13 +364,19 @@ block's cell out of your own derates, for example::
 ``make check-view-timing`` compares each view with the flat netlist and its
 SPEF, both read from the hand-off folder in OpenSTA with the resolved SDC of
 the same corner and this derate setting. It also times the flat netlist
-with the project's own constraints: every port slack agreed with the
-resolved ones within 0.34 ps at SS and 0.13 ps at FF, in both modes. The table
-gives the difference of the worst slack of each port, view minus netlist,
-over each group. A positive difference means that the view is optimistic.
+with the project's own constraints. In run 017 the two gave the same port
+slacks within 0.01 ps at both corners in both modes. In an earlier attempt
+of that run the layout tool's timer resolved the port delays, and at SS it
+read ``core_clk``'s arrivals 0.6 ps later than OpenSTA on the same netlist
+and SPEF, so the check failed on 275 setup slacks. The constraints are now
+resolved in OpenSTA, the timer that reads the hand-off files.
 
-The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of the
-views built here, in ps.
+The table gives the difference of the worst slack of each port, view minus
+netlist, over each group. A positive difference means that the view is
+optimistic.
+
+The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of
+run 017, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -378,64 +389,64 @@ views built here, in ps.
      - Hold FF
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
-     - -0.3 to +0.1
-     - -0.2 to 0.0
+     - -0.2 to +0.1
+     - -0.3 to 0.0
      - 0.0 to +0.2
      - -0.3 to -0.1
    * - ``core_rst_n``
      - ``core_clk``
-     - -0.2
-     - -0.1
-     - -0.3
-     - -0.1
+     - -1.9
+     - +1.2
+     - -1.7
+     - +1.0
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
-     - -1.4 to -0.9
-     - +0.3 to +0.6
      - -1.1 to -0.8
-     - +0.3 to +0.5
+     - +0.2 to +0.3
+     - -1.0 to -0.8
+     - +0.2 to +0.3
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
-     - -1.4 to -0.8
-     - -0.1 to +0.7
-     - -1.0 to -0.6
-     - 0.0 to +0.5
+     - -1.2 to -0.8
+     - +0.1 to +0.6
+     - -1.0 to -0.7
+     - +0.1 to +0.5
    * - ``ring_rst_n``
      - ``ring_clk``
      - +0.1
-     - -0.1
+     - -2.4
      - +0.1
-     - -0.1
+     - -1.4
    * - ``ring_in_valid``
      - ``ring_clk``
-     - -9.7
+     - -0.2
      - -6.6
-     - -5.5
-     - -0.9
+     - -0.1
+     - -1.3
    * - ``ring_in_flit``
      - ``ring_clk``
      - -15.7 to +0.1
-     - -11.3 to 0.0
+     - -11.2 to -0.1
      - -5.4 to +0.1
-     - -6.3 to 0.0
+     - -6.2 to -0.1
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
      - -0.3 to -0.2
-     - +0.1 to +0.2
-     - -0.3 to -0.2
+     - +0.2 to +0.3
+     - -0.3
      - +0.1 to +0.2
    * - ``scan_in``
      - the chain's clock
-     - -2.5 to +0.6
-     - -0.8 to +2.2
-     - -2.6 to +0.4
-     - -0.6 to +2.1
+     - -2.9 to +0.4
+     - -0.6 to +2.2
+     - -2.8 to +0.5
+     - -0.7 to +2.2
    * - ``scan_out``
      - the chain's clock
-     - -1.4 to -0.2
-     - -0.1 to +0.6
-     - -1.0 to +0.1
-     - -0.1 to +0.5
+     - -1.3 to -0.2
+     - 0.0 to +0.5
+     - -1.0 to -0.2
+     - -0.2 to +0.5
 
 The differences within a few picoseconds are those of the tables: each arc
 is the worst over rise and fall and over every register behind the pin,
@@ -460,23 +471,23 @@ pin:
      - FF netlist (ps)
      - FF view (ps)
    * - ``core_clk``
-     - 259.9 to 347.7
-     - 262.1 to 349.9
-     - 165.1 to 248.3
-     - 166.9 to 250.4
+     - 261.7 to 334.7
+     - 263.8 to 336.9
+     - 173.6 to 228.7
+     - 175.3 to 230.9
    * - ``fclk0`` .. ``fclk3``
-     - 68.1 to 91.7
-     - 69.2 to 92.6
-     - 40.8 to 57.1
-     - 41.7 to 58.1
+     - 68.6 to 92.3
+     - 69.7 to 93.5
+     - 40.9 to 57.3
+     - 41.8 to 58.5
    * - ``ring_clk``
-     - 35.8 to 43.2
-     - 36.7 to 43.9
-     - 23.5 to 28.2
-     - 24.2 to 29.0
+     - 39.1 to 47.0
+     - 40.1 to 47.8
+     - 25.7 to 30.9
+     - 26.5 to 31.7
 
-The minimum ``core_clk`` period in the views is 731.1 ps at SS, against the
-740.7 ps of the specification.
+The minimum ``core_clk`` period in the views of run 017 is 735.4 ps at SS,
+against the 740.7 ps of the specification.
 
 Pins without arcs in ``func``:
 
@@ -502,7 +513,7 @@ For each ADC lane, the capture spread is the data delay from the pin minus
 the clock delay from the fclk pin, over the lane's 96 capture registers, on
 extracted parasitics with the derates. The specification allows -110 to
 +80 ps. ``foulard_hdm_capture_spread.txt`` lists every register. The
-summary from the final database:
+summary from the final database of run 017:
 
 .. list-table::
    :header-rows: 1
@@ -513,25 +524,25 @@ summary from the final database:
      - FF min (ps)
      - FF max (ps)
    * - 0
-     - -37.3
-     - -5.5
+     - -37.4
+     - -7.9
      - -23.0
-     - -13.4
+     - -14.9
    * - 1
-     - -36.4
-     - -6.5
-     - -23.5
-     - -14.2
-   * - 2
-     - -28.2
-     - -4.2
-     - -18.6
-     - -12.6
-   * - 3
      - -38.0
-     - -5.0
-     - -24.0
-     - -11.5
+     - -5.7
+     - -24.6
+     - -12.4
+   * - 2
+     - -37.5
+     - -6.7
+     - -23.7
+     - -14.3
+   * - 3
+     - -36.6
+     - -7.1
+     - -22.7
+     - -15.0
 
 Scan
 ----
@@ -556,7 +567,7 @@ cell reads it.
      - 74
    * - 5 to 31
      - ``core_clk``
-     - 529 or 530
+     - 534 or 535
 
 The chains shift at 100 MHz on every clock. ``scan_en`` has a buffer tree
 and is timed against every clock in ``shift``.
