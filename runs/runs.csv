@@ -29,3 +29,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 015,clock-balance,4,final layout with the tree balanced at both corners,5.3 (SS),0.0,10.2 (FF),0,0,65.2%
 016,drc-draws,4,DRC on four further draws of 131 windows (seeds 1 to 4),,,,,0 judged,
 016,drc-draws,4,DRC on four further draws of 131 windows (seeds 1 to 4),,,,,0 judged,
+018,signoff-record,4,whole sign-off with --record on the final layout: SIGNOFF PASS,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
