@@ -8,11 +8,11 @@ ring sits on the north edge and scan on the south edge. Signals are routed on
 M1 to M7 and the supplies are pins on M9. The ports and their behaviour are
 given in the interface description.
 
-The block is not signed off: the sign-off command ends open on the locked
-throughput goal, which states the eight-engine line rate (runs 012 and 013).
-Every other sign-off check passed on the layout of those runs. The sign-off
-command's results on the layout of run 017 are not given in this guide, and
-the project's own check of the views failed there (see Timing views).
+The block is not signed off yet. The whole sign-off run 018 on this layout
+ended in SIGNOFF PASS. The clean-checkout ``make signoff`` with the release
+bars (run 017) passed every check and every project check but its record
+comparison, which read the record of an earlier layout, so the release run
+is still to be repeated.
 
 Figures in this guide come from the places named with them. The layout and
 its views are those of run 017, in which ``make signoff`` rebuilt the block

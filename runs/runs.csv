@@ -12,11 +12,11 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 005B,clock-trees,4,global route,22.3,0.0,10.0,0,,
 005C,clock-trees,4,global route,8.5,0.0,10.0,0,,
 005D,clock-trees,4,global route,15.9,0.0,10.1,0,,
+005F,clock-trees,4,clock tree,13.0,0.0,9.5,,,40014 um2 (65%)
 006A,routing,4,detailed route,21.2,0.0,3.2,0,1634,
 006B,routing,4,detailed route,12.0,0.0,1.7,0,333,
 006C,routing,4,detailed route,15.6,0.0,0.6,0,350,
 006D,routing,4,detailed route,21.2,0.0,5.2,0,0,40519 um2 (66%)
-005F,clock-trees,4,clock tree,13.0,0.0,9.5,,,40014 um2 (65%)
 006D-final,routing,4,global route,8.2,0.0,10.0,0,,40301 um2 (65%)
 006D-final,routing,4,detailed route,9.6,0.0,9.2,0,0,40350 um2 (65%)
 007,final-layout,4,GDS,9.6,0.0,9.2,0,0,40350 um2 (65%)
@@ -28,6 +28,5 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 014,lane-reset-netlist,4,final layout with the lane handshake fix (sign-off without drc and mutants),10.1 (SS),0.0,10.7 (FF),0,0,62.1% at the floorplan
 015,clock-balance,4,final layout with the tree balanced at both corners,5.3 (SS),0.0,10.2 (FF),0,0,65.2%
 016,drc-draws,4,DRC on four further draws of 131 windows (seeds 1 to 4),,,,,0 judged,
-016,drc-draws,4,DRC on four further draws of 131 windows (seeds 1 to 4),,,,,0 judged,
-018,signoff-record,4,whole sign-off with --record on the final layout: SIGNOFF PASS,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
 017,make-signoff-release,4,make signoff --release from a clean checkout: SIGNOFF FAIL on the stale record only; own checks pass,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
+018,signoff-record,4,whole sign-off with --record on the final layout: SIGNOFF PASS,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%

@@ -12,80 +12,115 @@ frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 ![Routed layout](doc/images/layout.png)
 
 The routed layout after the hold ECO (ADC lanes on the west edge, FEC bus
-on the east edge, macro columns A, B and C under the three M7 bands).
+on the east edge, macro columns A, B and C under the three M7 bands), drawn
+by `flow/picture.tcl` from the layout of run 017.
 
 ## Targets and results
 
-Measured by the whole sign-off run 012 (12:46 UTC, commit 792c972) on the
-final layout, and repeated exactly by `make signoff` from a clean checkout
-of commit 4baeb3a (run 013, which also ran the project's own checks),
-except where a row names run 011 (the project's clock and capture-spread
-reports on the same layout, from extracted parasitics). SS is 0.63 V and
-100 C.
+Measured by run 018, the whole `signoff run --record` on the final layout
+(commit `0acc677`, SIGNOFF PASS), and by run 017, `make signoff` with
+`signoff run --release` from a clean checkout of commit `c4d0932` with an
+empty build folder, which rebuilt the same layout (identical DEF) and ran
+the project's own reports (clock tree and capture spread, from extracted
+parasitics). SS is 0.63 V and 100 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +14.8 ps (`func`), +4.55 ns (`shift`) | 012 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +5.6 ps at FF, +25.8 ps at SS (both modes) | 012 |
-| core_clk insertion | <= 380 ps | 357 ps latest at SS, 254 ps at FF; 311 ps mean in sign-off | 011, 012 |
-| core_clk skew | <= 60 ps | 49.3 ps at SS, 58.8 ps at FF (derated, no common-path credit); 46.0 ps in sign-off | 011, 012 |
-| fclk skew | <= 60 ps | 7.3 to 8.5 ps | 011 |
-| lane capture spread | -110 to +80 ps | -38.0 to -4.2 ps at SS, -24.0 to -11.5 ps at FF (`runs/reports/capture_spread.txt`) | 011 |
-| SLVT share | <= 25% of instances | 12.8% of the functional instances (11,901 of 93,116) | 013 |
-| utilization | 62% at RTL freeze | 62% at the floorplan, 63.3% placed, 65.6% final | 013 |
-| die aspect | 1.5:1, ADC and FEC on the long edges | 202.7 x 304.0 um core | 012 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | CI |
-| static IR drop | <= 2.5% | 1.04% (7.3 mV) | 012 |
-| power on the workload | | 195.6 mW (126.8 mW in the macros, an estimate) | 012 |
-| throughput at the built line rate | >= 3.70 a cycle | 3.7037 | 012 |
-| throughput, locked limit | >= 7.40 a cycle | open: states eight engines | 012 |
-| instances as placed | about 84,000 | 78,350 placed, 93,116 final | 004, 012 |
-| router and DRC violations | 0 | 0 and 0 | 012 |
-| LVS, equivalence, crossings | pass | pass | 012, CI |
-| coverage | 90% lines and branches | 99.2% and 97.8% | 012 |
-| mutants | 85% and 70% | 96.7% and 95.0% | 013 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +10.8 ps (`func`), +4.42 ns (`shift`) | 018 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.2 ps at FF and +22.3 ps at SS (`func`), +7.8 ps at FF (`shift`) | 018 |
+| core_clk insertion | <= 380 ps | 344.6 ps latest at SS, 234.7 ps at FF | 017 (clock report) |
+| core_clk skew | <= 60 ps | 30.1 ps at SS, 30.2 ps at FF (late arrivals, derated, no common-path credit) | 017 (clock report) |
+| fclk skew | <= 60 ps | 8.4 ps at most | 017 (clock report) |
+| lane capture spread | -110 to +80 ps | -38.0 to -5.7 ps at SS, -24.6 to -12.4 ps at FF (`runs/reports/capture_spread.txt`) | 017 |
+| SLVT share | <= 25% of instances | 13.3% of the functional instances (11,964 of 90,264) | 017 |
+| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 018 |
+| utilization | 62% at RTL freeze | 62.1% at the floorplan, 65.2% final | 017 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 017, CI |
+| static IR drop | <= 2.5% | 1.04% (7.28 mV) | 018 |
+| power on the workload | | 194.3 mW (126.8 mW in the macros, an estimate) | 018 |
+| throughput | >= 3.70 a cycle | 3.7037 | 018 |
+| instances | about 84,000 | 73,596 synthesized, 90,264 placed in the final DEF | 018 |
+| router and DRC violations | 0 | 0 and 0 (and none in four further window draws, run 016) | 018, 016 |
+| LVS, equivalence, crossings | pass | pass | 018, CI |
+| coverage | 90% lines and branches | 99.2% and 97.8% | 018 |
+| mutants | 85% and 70% | 96.7% and 100% (further draw, seed 7: 96.7% and 95%) | 018 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-The block is **not signed off**. `make signoff` from a clean checkout
-(run 013) ended in SIGNOFF OPEN with 27 checks passed and the project's own
-checks all passing. The one open item is the locked throughput goal, which
-states the 8-engine line rate, so the block cannot reach SIGNOFF PASS at
-four engines. `runs/signoff.csv` holds the recorded figures of runs 012 and
-013, which were equal.
+The block is **not signed off**, by one step. The whole sign-off run 018
+(`signoff run --record` on the final layout) ended in SIGNOFF PASS with 28
+checks, and wrote its figures to `runs/signoff.csv`. `make signoff` with
+`--release` from a clean checkout of commit `c4d0932` (run 017) rebuilt the
+same layout, passed the same 28 checks and every own check, and failed only
+its record check: the clone still held the record of runs 012 and 013, whose
+count of excepted endpoints (152,338) differs from the 153,578 measured, and
+that count is compared exactly. The record committed since holds 153,578.
+`make signoff` with `--release` from a clean checkout of the present commit
+is the remaining step; it was not run in this round. `signoff/pending` is
+empty.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
-specification's RTL freeze section lists any later RTL change with its
-reason. There has been none.
+specification's RTL freeze section lists the two changes since, each with
+its reason: the lane reset handshake's long-reset hold (the four-state
+reset check of the netlist, run 014) and a simulation-only bank assertion.
 
 Closed:
-- Specification, interface, reference model and test cases; the RTL of the
-  whole block; the self-checking testbench with 12 runs, all passing.
+- Specification, interface (with the outcome wherever requests meet on one
+  register or resource), reference model and test cases; the RTL of the
+  whole block; the self-checking testbench with 12 runs, all passing, with
+  the ring access and block latencies checked exactly.
 - Constraints for `func` and `shift`; the flow from synthesis through the
-  floorplan, scan, placement, scripted clock trees, routing, the hold ECO
-  and the GDS, run in CI at full size with equivalence of the routed
-  netlist.
-- The hand-off views (`make handoff`: GDS, LEF abstract, Liberty at SS and
-  FF, netlist, SPEF, SDC), described in `doc/integration.rst`.
+  fixed floorplan, scan, placement, scripted clock trees balanced at both
+  corners (run 015), routing, the hold ECO and the GDS, run in CI at full
+  size with equivalence of the routed netlist.
+- The hand-off views, built by `make handoff` into one folder with a
+  manifest (see Release below), and the integrator's guide in
+  `doc/integration.rst`.
 - The project's own checks, each seen to fail on a bad input: the
-  floorplan, SLVT and routed-layout checks, the LEF check, the four-state
-  reset simulation, the scan shift through all 32 chains, equivalence of the
-  routed netlist, and the clock and capture-spread reports.
-- `make signoff`, run to its end from a clean checkout (run 013).
+  floorplan, SLVT and routed-layout checks, the LEF check, the views'
+  pins and port timing, the four-state reset simulation of the RTL and of
+  the routed netlist, the scan shift through all 32 chains, equivalence of
+  the routed netlist, the clock and capture-spread reports, and the bank
+  assertion.
 
-Open (also in `signoff/pending`, `doc/design_review.rst` and the
-verification plan):
-- The locked throughput limit of 7.40, which states the 8-engine line rate.
-  The block is built with four engines, the count nearest the planned
-  84,000 instances (see the specification).
-- Mutant 111 (the ring bridge's `waiting` inverted) survives, and mutant 5
-  is argued equivalent without a proof. Review row R2 has no assertion on
-  the bank pins.
-- The core_clk skew at FF leaves 1.2 ps to its limit in the project's
-  clock report.
+Open (also in `doc/design_review.rst` and the verification plan):
+- Mutant 5 (a bank's read term) is not equivalent at tile level and no
+  test catches it. Mutants 24 and 99 of a further draw (seed 7), in the lane
+  reset handshake, survive: lane align absorbs the first, and the second
+  needs a core reset in one exact cycle of a stale acknowledge.
+- The trunk's rule of double width and spacing is not drawn by the router,
+  and the SS setup margin rests on a net that the shift-mode hold ECO
+  buffered.
+- The two SPEF files are identical (one set of extraction rules in the
+  kit), and there is no Liberty view of the `shift` mode.
+- `duplicates` over the tree lists the four lane instances of the top and
+  other port maps of the RTL, which the RTL freeze keeps as they are, and
+  same-shape preambles of the flow and report scripts; real repetition
+  found in this round (the patched-RTL copy of two check runners) was
+  folded.
+
+## Release
+
+No release is tagged yet, since the release bars have not passed in one
+run (see Status). `make handoff` builds the hand-off folder
+`build/foulard_hdm/handoff/` from the final database, with a manifest that
+names the commit and the run and gives the size and sha256 of each file:
+
+| View | Files | Checked by |
+|---|---|---|
+| layout | `foulard_hdm.gds` (merged, with fill) | sign-off `drc`, `lvs`, `grid` |
+| abstract | `foulard_hdm.lef` (pins, obstructions, the three M7 bands open) | `make check-lef`, `make check-views` |
+| netlist | `foulard_hdm.v` (no fillers or taps) | `make check-views`, `make equiv-final` on the routed netlist |
+| timing | `foulard_hdm_ss.lib`, `foulard_hdm_ff.lib` (func mode, derated) | `make check-views`, `make check-view-timing` (each port group against the flat netlist) |
+| parasitics | `foulard_hdm_ss.spef`, `foulard_hdm_ff.spef` (equal, one rule set in the kit) | used by `make check-view-timing` |
+| constraints | `foulard_hdm_func_ss.sdc` and `_ff`, `foulard_hdm_shift_ss.sdc` and `_ff`, every port delay resolved | `make check-view-timing` (within 0.01 ps of the project's SDC), read with no file sourced |
+| lanes | `foulard_hdm_capture_spread.txt` (both corners) | `make capture-spread` |
+
+In run 017 the manifest named commit `c4d0932`, a clean tree and the
+database `3a577386...`, which run 018's layout shares.
 
 ## Running it
 
@@ -93,12 +128,12 @@ The test command is `make ci`, which CI runs from `.ci/run`. It needs the
 sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools, OpenROAD, KLayout and the ASAP7 kit as installed on this
 machine; `tools/README.rst` names the four design tools with their versions
-and the step each one runs. CI takes about 20 minutes.
+and the step each one runs. CI takes 17 to 24 minutes.
 
 | Target | What it does |
 |---|---|
-| `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check, the flow to GDS with its checks, equivalence, the scan shift, the clock reports and the LEF check |
-| `make signoff` | rebuilds the layout and its views, runs the whole sign-off command, then the project's own checks (2 h 13 min in run 013) |
+| `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check and the views' pin check |
+| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (1 h 57 min in run 017) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
@@ -109,7 +144,7 @@ and the step each one runs. CI takes about 20 minutes.
 | `make check-lef` | the LEF abstract against the final DEF |
 | `make check-views` | pin names, directions and bus ranges of the LEF, the Liberty views and the netlist |
 | `make check-view-timing` | each Liberty view against the flat netlist and SPEF, read from the hand-off folder alone |
-| `make reset-xcheck`, `make scan-shift`, `make equiv-final` | the four-state reset simulation, the scan shift, and equivalence of the routed netlist |
+| `make reset-xcheck`, `make reset-xcheck-final`, `make scan-shift`, `make equiv-final` | the four-state reset simulation of the RTL and of the routed netlist, the scan shift, and equivalence of the routed netlist |
 | `make clock-report`, `make capture-spread` | clock insertion and skew at both corners, and the per-lane capture spread, on the routed layout |
 
 Each own check has a `-bad` target that runs it on a spoiled input and
