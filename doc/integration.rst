@@ -166,7 +166,7 @@ of 10.8 um, running from y 2.151 to y 306.189. The first ``VDD`` strap lies
 at x 6.56 to 8.16 and the first ``VSS`` strap at x 3.36 to 4.96. Connect
 your grid to every strap.
 
-The block's own static drop was 1.04% (7.3 mV) in run 012, with 195.6 mW on
+The block's own static drop was 1.04% (7.28 mV) in run 018, with 194.3 mW on
 the testbench's sustained workload at 1.35 GHz and ideal supplies at the
 block's M9 pins. That power counts 2.0 mW for each of the 16
 ``fakeram7_64x256`` and 1.2 mW for each of the 4 ``fakeregfile_128x64``,
