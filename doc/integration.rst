@@ -376,7 +376,8 @@ netlist, over each group. A positive difference means that the view is
 optimistic.
 
 The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of
-run 017, in ps.
+run 020, which timed the views of run 017's layout again with each input
+pin searched alone, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +426,9 @@ run 017, in ps.
      - -1.3
    * - ``ring_in_flit``
      - ``ring_clk``
-     - -15.7 to +0.1
+     - -4.0 to +0.1
      - -11.2 to -0.1
-     - -5.4 to +0.1
+     - -2.1 to +0.1
      - -6.2 to -0.1
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
@@ -451,12 +452,24 @@ run 017, in ps.
 The differences within a few picoseconds are those of the tables: each arc
 is the worst over rise and fall and over every register behind the pin,
 looked up between table points, and the clock pin's slew enters the tables
-while the netlist sees it at every sink. The ring inputs are pessimistic by
-up to 15.7 ps. Their registers are reached by ``ring_in_valid`` and many
-``ring_in_flit`` bits at once, and the netlist search takes 50 paths to each
-register, which need not hold each bit's worst path, so part of that figure
-may come from the netlist side. It was not settled further, and it costs
-nothing against the 4.5 ns budget.
+while the netlist sees it at every sink.
+
+The ring inputs' hold arcs are pessimistic by up to 11.2 ps at SS and
+6.2 ps at FF. The layout tool's timer, which writes the views, lowers a
+gate's earliest delay where inputs that are tied to one net switch
+together, and the flat check's timer does not. ``ring_in_flit[13]``'s
+path to its write-data register passes an ``AO32x1_ASAP7_75t_L`` whose A2
+and A3 pins share the bit's net, and at SS the layout tool took 11.05 ps
+off that gate's falling delay, against the bit's difference of 11.2 ps.
+The other bits were not traced one by one, and neither was
+``ring_in_valid``'s 6.6 ps at SS. The view is on the safe side there and is
+not changed.
+
+Run 017's check searched each input bus at once, with 50 paths to each
+register, and read the ``ring_in_flit`` setup differences as -15.7 ps at SS
+and -5.4 ps at FF. Searched pin by pin, the same layout reads -4.0 and
+-2.1 ps, so the bus search had missed some bits' worst setup paths. The
+check now searches each input pin alone.
 
 The clock tree arcs, read at the slew that the clock pin sees, against the
 earliest and latest arrival at the registers on the netlist from the same

@@ -71,13 +71,14 @@ if {$form eq "box"} {
 }
 
 # Worst slack and arrival of each port's paths, setup and hold
-# Inputs are searched one bus or pin at a time, with several paths to each endpoint, since the worst path to a
-# register that several inputs reach (ring_in_valid and the bits of ring_in_flit) names only one of them. Each
-# search frees the paths of the one before, so every search is read before the next.
+# Inputs are searched one pin at a time, with the worst path to each endpoint, which gives each pin's exact worst
+# path. A search over a whole bus with a few paths to each endpoint misses a bit whose worst path is not among the
+# bus's worst paths to that register: that read the setup slack of two ring_in_flit bits about 12 ps better than their exact figures. Each search frees
+# the paths of the one before, so every search is read before the next.
 set groups {}
 foreach port [get_ports *] {
     if {[get_property $port direction] eq "input" && ![sta::is_clock_src [sta::get_port_pin $port]]} {
-        dict lappend groups [regsub {\[\d+\]$} [get_full_name $port] ""] $port
+        dict lappend groups [get_full_name $port] $port
     }
 }
 set worst {}
@@ -91,7 +92,7 @@ foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
     dict for {name ports} $groups {
         foreach path [find_timing_paths -from $ports -path_delay $delay -group_path_count 100000 \
-                          -endpoint_path_count 50 -unique_paths_to_endpoint] {
+                          -endpoint_path_count 1] {
             set points [get_property $path points]
             set arrival [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
             keep_path $path [get_full_name [get_property [lindex $points 0] pin]] $arrival
