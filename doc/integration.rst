@@ -8,18 +8,18 @@ ring sits on the north edge and scan on the south edge. Signals are routed on
 M1 to M7 and the supplies are pins on M9. The ports and their behaviour are
 given in the interface description.
 
-The block is not signed off yet. The whole sign-off run 018 on this layout
-ended in SIGNOFF PASS. The clean-checkout ``make signoff`` with the release
-bars (run 017) passed every check and every project check but its record
-comparison, which read the record of an earlier layout, so the release run
-is still to be repeated.
+The block is signed off: release 1.0 (tag ``v1.0``, commit ``308a466``)
+passed ``make signoff`` with the release bars from a clean checkout in run
+021, with SIGNOFF PASS and every project check passing.
 
-Figures in this guide come from the places named with them. The layout and
-its views are those of run 017, in which ``make signoff`` rebuilt the block
-and ran ``make handoff`` from a clean checkout of commit ``c4d0932``
-(``build/foulard_hdm/7_final.odb`` and ``build/foulard_hdm/handoff/``).
-When the block is laid out again, the figures of the views change with it
-and are read again from the same places.
+Figures in this guide come from the places named with them. Runs 017, 019 and
+021 each rebuilt the block from the RTL to the same final database (sha256
+``3a577386``), and their hand-off folders hold the same files, apart from
+the dates in the GDS headers. So the figures of run 017 quoted below are
+those of the release. Each comes from ``build/foulard_hdm/7_final.odb``,
+``build/foulard_hdm/handoff/`` or the report named with it. When the block
+is laid out again, the figures of the views change with it and are read
+again from the same places.
 
 Hand-off views
 --------------

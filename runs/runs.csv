@@ -32,3 +32,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 018,signoff-record,4,whole sign-off with --record on the final layout: SIGNOFF PASS,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
 019,make-signoff-release,4,make signoff --release from a clean checkout of a9744a7: SIGNOFF PASS and every own check passes,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
 020,view-timing-ring-inputs,4,views of the final layout timed again with each input pin searched alone: check-view-timing PASS,,,,,,
+021,release-1.0,4,make signoff --release from a clean checkout of 308a466 (v1.0): SIGNOFF PASS and every own check passes,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%

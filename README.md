@@ -13,54 +13,51 @@ frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 
 The routed layout after the hold ECO (ADC lanes on the west edge, FEC bus
 on the east edge, macro columns A, B and C under the three M7 bands), drawn
-by `flow/picture.tcl` from the layout of run 017.
+by `flow/picture.tcl` from the final layout, the one database (sha256
+`3a577386...`) that runs 017, 019 and 021 each rebuilt from the RTL.
 
 ## Targets and results
 
-Measured by run 018, the whole `signoff run --record` on the final layout
-(commit `0acc677`, SIGNOFF PASS), and by run 017, `make signoff` with
-`signoff run --release` from a clean checkout of commit `c4d0932` with an
-empty build folder, which rebuilt the same layout (identical DEF) and ran
-the project's own reports (clock tree and capture spread, from extracted
-parasitics). SS is 0.63 V and 100 C.
+Measured by run 021: `make signoff` with `signoff run --release` from a
+clean checkout of commit `308a466` (tag `v1.0`) with an empty build folder.
+It rebuilt the layout from the RTL, built the hand-off views, ran the whole
+sign-off command (SIGNOFF PASS, nothing pending) and ran every own check
+beside it (all pass). SS is 0.63 V and 100 C. Run 018, the whole sign-off
+run with `--record` on the same database, gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +10.8 ps (`func`), +4.42 ns (`shift`) | 018 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.2 ps at FF and +22.3 ps at SS (`func`), +7.8 ps at FF (`shift`) | 018 |
-| core_clk insertion | <= 380 ps | 344.6 ps latest at SS, 234.7 ps at FF | 017 (clock report) |
-| core_clk skew | <= 60 ps | 30.1 ps at SS, 30.2 ps at FF (late arrivals, derated, no common-path credit) | 017 (clock report) |
-| fclk skew | <= 60 ps | 8.4 ps at most | 017 (clock report) |
-| lane capture spread | -110 to +80 ps | -38.0 to -5.7 ps at SS, -24.6 to -12.4 ps at FF (`runs/reports/capture_spread.txt`) | 017 |
-| SLVT share | <= 25% of instances | 13.3% of the functional instances (11,964 of 90,264) | 017 |
-| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 018 |
-| utilization | 62% at RTL freeze | 62.1% at the floorplan, 65.2% final | 017 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 017, CI |
-| static IR drop | <= 2.5% | 1.04% (7.28 mV) | 018 |
-| power on the workload | | 194.3 mW (126.8 mW in the macros, an estimate) | 018 |
-| throughput | >= 3.70 a cycle | 3.7037 | 018 |
-| instances | about 84,000 | 73,596 synthesized, 90,264 placed in the final DEF | 018 |
-| router and DRC violations | 0 | 0 and 0 (and none in four further window draws, run 016) | 018, 016 |
-| LVS, equivalence, crossings | pass | pass | 018, CI |
-| coverage | 90% lines and branches | 99.2% and 97.8% | 018 |
-| mutants | 85% and 70% | 96.7% and 100% (further draw, seed 7: 96.7% and 95%) | 018 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +10.8 ps (`func`), +4.42 ns (`shift`) | 021 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.2 ps at FF and +22.3 ps at SS (`func`), +7.8 ps at FF (`shift`) | 021 |
+| core_clk insertion | <= 380 ps | 344.6 ps latest at SS, 234.7 ps at FF | 021 (clock report) |
+| core_clk skew | <= 60 ps | 30.1 ps at SS, 30.2 ps at FF (late arrivals, derated, no common-path credit) | 021 (clock report) |
+| fclk skew | <= 60 ps | 8.4 ps at most | 021 (clock report) |
+| lane capture spread | -110 to +80 ps | -38.0 to -5.7 ps at SS, -24.6 to -12.4 ps at FF (`runs/reports/capture_spread.txt`) | 021 |
+| SLVT share | <= 25% of instances | 13.3% of the functional instances (11,964 of 90,264) | 021 |
+| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 021 |
+| utilization | 62% at RTL freeze | 62.1% at the floorplan, 65.2% final | 021 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 021, CI |
+| static IR drop | <= 2.5% | 1.04% (7.28 mV) | 021 |
+| power on the workload | | 194.3 mW (126.8 mW in the macros, an estimate) | 021 |
+| throughput | >= 3.70 a cycle | 3.7037 | 021 |
+| instances | about 84,000 | 73,596 synthesized, 90,264 placed in the final DEF | 021 |
+| router and DRC violations | 0 | 0 and 0 (and none in four further window draws, run 016) | 021, 016 |
+| LVS, equivalence, crossings | pass | pass | 021, CI |
+| coverage | 90% lines and branches | 99.2% and 97.8% | 021 |
+| mutants | 85% and 70% | 96.7% and 100% (further draw, seed 7: 96.7% and 95%) | 021 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-The block is **not signed off**, by one step. The whole sign-off run 018
-(`signoff run --record` on the final layout) ended in SIGNOFF PASS with 28
-checks, and wrote its figures to `runs/signoff.csv`. `make signoff` with
-`--release` from a clean checkout of commit `c4d0932` (run 017) rebuilt the
-same layout, passed the same 28 checks and every own check, and failed only
-its record check: the clone still held the record of runs 012 and 013, whose
-count of excepted endpoints (152,338) differs from the 153,578 measured, and
-that count is compared exactly. The record committed since holds 153,578.
-`make signoff` with `--release` from a clean checkout of the present commit
-is the remaining step; it was not run in this round. `signoff/pending` is
-empty.
+The block is **signed off**. Run 021, `make signoff` with `--release`
+from a clean checkout of commit `308a466` with an empty build folder, ended
+in SIGNOFF PASS with 29 checks and nothing pending, and every own check
+passed (2 h 1 min). Run 019 had passed the same way at commit `a9744a7`; the
+commit between them changed only how the view timing check searches input
+ports (run 020). `signoff/pending` is empty. What stays open below is
+listed as weakness, not as a failing check.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists the two changes since, each with
@@ -96,6 +93,10 @@ Open (also in `doc/design_review.rst` and the verification plan):
   buffered.
 - The two SPEF files are identical (one set of extraction rules in the
   kit), and there is no Liberty view of the `shift` mode.
+- The views' hold arcs of the ring inputs are up to 11.2 ps pessimistic
+  against OpenSTA's flat timing, because the layout tool's timer, which
+  writes them, speeds up a gate whose tied inputs switch together. Only one
+  bit was traced to its gate (run 020).
 - `duplicates` over the tree lists the four lane instances of the top and
   other port maps of the RTL, which the RTL freeze keeps as they are, and
   same-shape preambles of the flow and report scripts; real repetition
@@ -104,10 +105,12 @@ Open (also in `doc/design_review.rst` and the verification plan):
 
 ## Release
 
-No release is tagged yet, since the release bars have not passed in one
-run (see Status). `make handoff` builds the hand-off folder
+Release 1.0 is the tag `v1.0` on commit `308a466`, signed off by run 021
+(`runs/021-release-1.0.rst`, with the sign-off excerpt in
+`runs/reports/signoff_021.txt`). `make handoff` builds the hand-off folder
 `build/foulard_hdm/handoff/` from the final database, with a manifest that
-names the commit and the run and gives the size and sha256 of each file:
+names the commit and the run and gives the size and sha256 of each file.
+`make signoff` builds it too, and runs every check below:
 
 | View | Files | Checked by |
 |---|---|---|
@@ -119,8 +122,11 @@ names the commit and the run and gives the size and sha256 of each file:
 | constraints | `foulard_hdm_func_ss.sdc` and `_ff`, `foulard_hdm_shift_ss.sdc` and `_ff`, every port delay resolved | `make check-view-timing` (within 0.01 ps of the project's SDC), read with no file sourced |
 | lanes | `foulard_hdm_capture_spread.txt` (both corners) | `make capture-spread` |
 
-In run 017 the manifest named commit `c4d0932`, a clean tree and the
-database `3a577386...`, which run 018's layout shares.
+In run 021 the manifest named commit `308a466`, a clean tree, run 021 and
+the database `3a577386...`. Every file in it has the same sha256 as in run
+019 except the GDS, whose library and structure headers carry the date of
+writing. The views were not run through a top level's sign-off, and no
+chip has read them yet.
 
 ## Running it
 
@@ -133,7 +139,7 @@ and the step each one runs. CI takes 17 to 24 minutes.
 | Target | What it does |
 |---|---|
 | `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check and the views' pin check |
-| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (1 h 57 min in run 017) |
+| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (2 h 1 min in run 021, at `THREADS=8 SIGNOFF_THREADS=4`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
