@@ -456,14 +456,21 @@ while the netlist sees it at every sink.
 
 The ring inputs' hold arcs are pessimistic by up to 11.2 ps at SS and
 6.2 ps at FF. The layout tool's timer, which writes the views, lowers a
-gate's earliest delay where inputs that are tied to one net switch
-together, and the flat check's timer does not. ``ring_in_flit[13]``'s
-path to its write-data register passes an ``AO32x1_ASAP7_75t_L`` whose A2
-and A3 pins share the bit's net, and at SS the layout tool took 11.05 ps
-off that gate's falling delay, against the bit's difference of 11.2 ps.
-The other bits were not traced one by one, and neither was
-``ring_in_valid``'s 6.6 ps at SS. The view is on the safe side there and is
-not changed.
+gate's earliest delay where several of its inputs switch together, and the
+flat check's timer does not. Two ports were traced at SS:
+
+- ``ring_in_flit[13]``'s path to its write-data register passes an
+  ``AO32x1_ASAP7_75t_L`` whose A2 and A3 pins share the bit's net. The
+  layout tool took 11.05 ps off that gate's falling delay, against the
+  bit's difference of 11.2 ps.
+- ``ring_in_valid``'s path to ``ring_out_flit[34]``'s register passes an
+  ``AO332x1_ASAP7_75t_L`` whose C1 comes from ``ring_in_flit[34]``, a port
+  with the same input delay. The layout tool took 6.77 ps off its falling
+  delay (4.83 ps off its rising one), against the port's difference of
+  6.6 ps.
+
+The other bits were not traced one by one. The views are on the safe side
+there and are not changed.
 
 Run 017's check searched each input bus at once, with 50 paths to each
 register, and read the ``ring_in_flit`` setup differences as -15.7 ps at SS

@@ -43,8 +43,16 @@ worst hold path ends at ``u_ring.access_wdata[13]``:
 So the views, written by the layout tool, hold the shorter earliest delay,
 and OpenSTA's flat timing does not. The difference comes from the model
 writer's delay calculation and lies on the safe side for hold, so the views
-are not changed. The other bits and ``ring_in_valid`` (-6.6 ps at SS) were
-not traced gate by gate.
+are not changed.
+
+After the release (run 021), ``ring_in_valid``'s hold difference of -6.6 ps
+at SS was traced the same way, on the same database and constraints. Its
+worst hold path ends at ``u_ring.ring_out_flit[34]`` and passes
+``_118547_``, an ``AO332x1_ASAP7_75t_L``. Its C2 is ``ring_in_valid``'s
+buffered net, and its C1 comes from ``ring_in_flit[34]``, whose input delay
+is the same. The layout tool took 6.77 ps off the gate's falling delay
+and 4.83 ps off its rising one, because those inputs switch together. The
+other ``ring_in_flit`` bits were not traced gate by gate.
 
 The check with the new search
 -----------------------------

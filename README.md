@@ -95,8 +95,8 @@ Open (also in `doc/design_review.rst` and the verification plan):
   kit), and there is no Liberty view of the `shift` mode.
 - The views' hold arcs of the ring inputs are up to 11.2 ps pessimistic
   against OpenSTA's flat timing, because the layout tool's timer, which
-  writes them, speeds up a gate whose tied inputs switch together. Only one
-  bit was traced to its gate (run 020).
+  writes them, speeds up a gate whose inputs switch together. Two ports were
+  traced to their gates, the other bits were not (run 020).
 - `duplicates` over the tree lists the four lane instances of the top and
   other port maps of the RTL, which the RTL freeze keeps as they are, and
   same-shape preambles of the flow and report scripts; real repetition
