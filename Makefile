@@ -42,7 +42,7 @@ $(STAMPS)/scan: $(BUILD)/1_floorplan.odb FORCE
 	$(call content_stamp,$(BUILD)/1_floorplan.odb flow/settings.tcl flow/scan.tcl scripts/scan_chains.py)
 
 $(STAMPS)/place: $(BUILD)/2_scan.odb FORCE
-	$(call content_stamp,$(BUILD)/2_scan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/report.tcl)
+	$(call content_stamp,$(BUILD)/2_scan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/report.tcl)
 
 # Synthesis
 $(NETLIST): $(STAMPS)/synth
@@ -67,7 +67,8 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 # Layout stages after placement
 FINAL := $(BUILD)/final
 
-.PHONY: cts groute droute eco final early-synth check-floorplan-routed check-floorplan-bad check-flow check-flow-bad check-eco ci-flow
+.PHONY: cts groute droute eco final early-synth check-floorplan-routed check-floorplan-bad check-flow check-flow-bad check-eco ci-flow \
+    check-eco-pads check-eco-pads-bad check-spares check-spares-bad
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_groute.odb
 droute: $(BUILD)/6_droute.odb
@@ -130,6 +131,13 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	DEF=$(BUILD)/$*.def IMAGE=$@ RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	    > $(BUILD)/$*.png.log 2>&1
 
+# Placement picture of the final layout, cells coloured by unit, with the macros, M7 bands and spare-cell clusters
+.PHONY: placement-picture
+placement-picture: $(BUILD)/placement.png
+
+$(BUILD)/placement.png: $(FINAL)/$(DESIGN).def scripts/placement_picture.py scripts/layout_check.py flow/settings.tcl
+	python3 scripts/placement_picture.py --def $< --settings flow/settings.tcl --out $@
+
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/early
@@ -165,6 +173,24 @@ check-flow: $(BUILD)/6_droute.odb
 # The patched layout against the same checks, with its functional timing
 check-eco: $(BUILD)/7_eco.odb
 	python3 scripts/check_flow.py --stage $(BUILD)/7_eco --pending signoff/pending
+
+# Shift-mode hold pads against the functional logic, with the table of pads
+check-eco-pads: $(BUILD)/7_eco.odb
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_eco_pads.py --before $(BUILD)/6_droute.def --after $(BUILD)/7_eco.def \
+	    --report $(REPORTS)/eco_pads.tsv
+
+# The same check with a functional input hung on a pad, which must fail
+check-eco-pads-bad: $(BUILD)/7_eco.odb
+	python3 tests/cases/check_eco_pads_bad.py
+
+# Spare-cell reserve of the final layout against the specification
+check-spares: $(FINAL)/$(DESIGN).def
+	python3 scripts/spares.py check --def $< --spec doc/specification.rst
+
+# The same check with a spare dropped and another one's output joined to a register, which must fail
+check-spares-bad: $(FINAL)/$(DESIGN).def
+	python3 tests/cases/check_spares_bad.py
 
 # Clock trees and lane capture spread of the patched layout, on extracted parasitics at both corners
 REPORTS ?= $(BUILD)/reports
@@ -402,7 +428,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-final reset-xcheck-final scan-shift scan-shift-bad
 	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
-	    check-lef check-lef-bad check-views check-views-bad
+	    check-lef check-lef-bad check-views check-views-bad check-spares check-spares-bad check-eco-pads check-eco-pads-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
@@ -413,7 +439,7 @@ ci:
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef check-views check-view-timing \
-    reset-xcheck reset-xcheck-final scan-shift equiv-final clock-report capture-spread
+    reset-xcheck reset-xcheck-final scan-shift equiv-final clock-report capture-spread check-spares check-eco-pads
 OWN_CHECK_JOBS ?= 3
 OWN_CHECK_LOG := $(BUILD)/own_checks.log
 

@@ -112,6 +112,30 @@ Running the checks
      - spoiled copy of the patched database
      - the spread report, which must fail on lane 0 alone
      - 21 s
+   * - ``check-eco-pads``
+     - routed DEF and patched DEF (``7_eco.def``)
+     - every cell that the shift-mode hold ECO added drives scan inputs,
+       scan enables or ``scan_out`` alone, or one ADC capture register's
+       data input on a net of its own; writes ``reports/eco_pads.tsv``
+     - 40 s
+   * - ``check-eco-pads-bad``
+     - spoiled copy of the patched DEF
+     - a merger register's data input hung on a pad's output, which must
+       fail on that pad
+     - 40 s
+   * - ``check-spares``
+     - final DEF
+     - the spare-cell reserve against the specification's kit: the
+       contents of each cluster, inputs tied low in the cluster, outputs
+       open, flip-flops clocked from ``core_clk``, every cell within 30 um
+       of its cluster's centre, a cluster in every bin of the 4 x 6 grid and
+       beside the merger and the ring node, 1 to 2% of the instances
+     - 25 s
+   * - ``check-spares-bad``
+     - spoiled copy of the final DEF
+     - one spare dropped and another one's output joined to a capture
+       register, which must fail on both
+     - 25 s
 
 A target first builds what it needs, so that ``make scan-shift`` runs the
 flow up to placement if the placed design is out of date. To run the three
@@ -131,8 +155,9 @@ To run the layout checks and their failing counterparts:
 
 .. code-block:: text
 
-   make check-floorplan check-floorplan-routed check-floorplan-final clock-report capture-spread
-   make check-floorplan-bad clock-report-bad capture-spread-bad
+   make check-floorplan check-floorplan-routed check-floorplan-final clock-report capture-spread \
+       check-eco-pads check-spares
+   make check-floorplan-bad clock-report-bad capture-spread-bad check-eco-pads-bad check-spares-bad
 
 The layout reports take the flow's ``THREADS``, which is 8 unless it is
 set.

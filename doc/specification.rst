@@ -598,9 +598,11 @@ root through a chain of pads. The macros' clock buffers stand at the pins,
 so that no long wire follows them. The script times each tap and each leaf
 at both corners. A tap gets the number of pads that leaves the smaller
 error at the worse of the two, and a leaf gets a pad only where it lags at
-both. The trunk nets carry a rule of double width and spacing, but the
-router draws them at the default width, so the tree is balanced with the
-trunk priced at the default width.
+both. The trunk nets carry a rule of double spacing on M5 and M6, which
+is assigned before the balance and drawn by the router. The rule has no
+double width, because the kit's width tables for M5 and M6 hold no width
+between the minimum and five times it, and the router draws a rule with
+such a width at the default width and spacing (run 025).
 
 The clock report (``make clock-report``) gives the figures that are held to
 the targets. It reads the patched layout with extracted parasitics and
@@ -646,6 +648,120 @@ in ``func`` it is held at 0.
 Clock gates (``clock_gate``, test enable on ``scan_en``) hold the registers
 that load rarely: each tile's write-data register, the bank read registers,
 the LMS taps, and a gate per engine for an engine that is turned off.
+
+Hold in ``shift`` is mended on the routed layout by pads of
+``BUFx2_ASAP7_75t_L``, each put ahead of the one pin that misses hold, so
+that the other loads of a shared net keep their timing. A pad may drive a
+scan input, a scan enable or ``scan_out``, and no functional input. The
+ADC inputs are timed in ``shift`` from the mean fclk arrival with no
+minimum delay, so capture registers clocked late would see them early.
+Their port buffers are therefore delay cells (``HB4xp67_ASAP7_75t_L``),
+chosen at placement and kept from the optimizer, which hold the data
+without a cell added on the lane's path. A capture register that still
+misses hold then gets a pad on its data input, which is the ADC's net of
+its own. Run 026 needed one such pad.
+
+Spare cells
+-----------
+
+A reserve of spare cells is placed in the base layers, so that a late logic
+fix can be made by changing metal and vias alone. The reserve is a kit of
+cells repeated in clusters over the core. The flow adds it after global
+placement, ties every input low through tie cells of the cluster, leaves
+every output open and keeps the optimizer off the gates and the tie nets.
+
+.. list-table:: Kit of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``INVx2_ASAP7_75t_L``
+     - 6
+     - a missing or wrong inversion, the select inversion of a mux
+   * - ``BUFx2_ASAP7_75t_L``
+     - 3
+     - a rerouted long net, a delay on a hold path
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - a term added to or taken out of a cone
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - as NAND2
+   * - ``NAND3x1_ASAP7_75t_L``
+     - 2
+     - a decode of three bits
+   * - ``NOR3x1_ASAP7_75t_L``
+     - 2
+     - as NAND3
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 2
+     - an enable or a clear folded into a path
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 2
+     - as AOI21
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - a choice of two terms
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 2
+     - as AOI22
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - a 2:1 mux with a spare inverter, since the LVT library has no mux
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - a compare or parity bit, a conditional inversion
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - as XOR2
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 3
+     - a missing register stage, a held control bit
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a changed input
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 7
+     - the ties of the kit's 82 inputs, 12 inputs each at most
+
+A cluster holds 45 cells, of which 38 are usable, in about 5.0 um2. The
+mix follows the changes that a metal fix most often needs: single inverting
+gates, because any function can be rebuilt from them in a few levels, and
+a few complex gates, XORs and flip-flops for the changes that would
+otherwise take many gates.
+
+The clusters are spread by logic density. The core is divided into a grid
+of 4 x 6 bins of about 51 x 51 um. Every bin gets one cluster, and a bin
+that holds more than 1.5 times the mean cell count gets a second one. The
+cluster is anchored on the placed cell nearest the centre of the bin's
+cells, or of the southern or northern half of them. The merger and the
+ring node in the narrow east strip get one cluster each beside their
+registers. With the four-engine placement this gives 30 clusters: 10 in the
+front-end strip, 12 in and beside channel W over the tiles 0 to 2, the
+reorder buffers and the estimator, 6 around column C for tile 3, and the
+two in the east strip. Every cell of a cluster lies within 10 um of the
+cluster's centre, or within 40 um in the east strip, which is 7 um wide
+and full beside the merger, so that its clusters stretch along it. The
+1,350 spare cells are about 1.5% of the placed
+instances. In the layout of run 026 half the cells lie within 15 um of a
+cluster's centre and 99% within 42 um (Manhattan distance), and the
+farthest cell lies 66 um away.
+
+The spare flip-flops are clocked from ``core_clk`` from the start, with
+their data input tied low, so that a change that uses one needs no clock
+wiring. The tree is built and balanced without them, and each is then hung
+on the leaf of the nearest register that no clock gate drives, as the
+macros' clock pins are. In a trial build that sorted them into the taps
+like the other registers, they stretched the tile taps' trees across
+channel W, and the mean core_clk arrival came out 17 ps later. Hung on the leaves, they add one load to a leaf of the tree's
+last level and leave the tree as it was balanced. A spare is clocked up to
+8 ps after the latest register (run 026), which the clock report counts in
+the skew. A flip-flop that a change uses is not on a scan chain. The ring
+and lane domains have no spare flip-flops of their own.
+
+The flow writes a report of the reserve from the final layout, cluster by
+cluster (place, contents and the nearest unit), into the hand-off folder.
 
 Power
 -----

@@ -72,6 +72,18 @@ foreach inst [$block getInsts] {
     }
 }
 lassign [lsort -real $tile_rows] - row_1 row_2
+
+# Take the spare flip-flops off the port net until the register tree stands
+# Sorted into the taps, they stretched the tile taps' trees across channel W and made every tap 15 to 20 ps later.
+set spare_clocks {}
+foreach iterm [$port_net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        lappend spare_clocks $iterm
+    }
+}
+puts "cts: [llength $spare_clocks] spare flip-flops held back"
+
 set front {}
 foreach iterm [$port_net getITerms] {
     lassign [centre_of [list $iterm]] x y
@@ -153,19 +165,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins held back"
 
+# Give the trunk double spacing on M5 and M6
+# The rule sets no width, because the kit's width tables for M5 and M6 have no double width (0.048 and 0.064 um),
+# and the router then draws every segment as a taper without the spacing either. A spacing rule is drawn, and
+# the estimate prices the default width that is drawn, so the rule is assigned before the tree is balanced.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
+
 # Legalize the trunk and keep it as drawn
 # The taps' own nets stay free, since the leaf trees are built on them.
 detailed_placement
-set trunk_nets {}
 proc keep_trunk {inst keep_output} {
-    global trunk_layers trunk_nets
+    global trunk_layers
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
     if {$keep_output} {
         set net [[[$inst findITerm Y] getNet] getName]
         set_dont_touch [get_nets $net]
         route_on_layers $net $trunk_layers
-        lappend trunk_nets $net
+        assign_ndr -ndr clock_trunk -net $net
     }
 }
 foreach {node parent x y} $nodes {
@@ -304,6 +321,55 @@ foreach item $macro_pins {
 }
 detailed_placement
 puts "cts: hung [llength $macro_pins] macro clock pins on the register tree"
+
+# Hang each spare flip-flop on the leaf of the nearest register that no clock gate drives
+# A leaf here drives registers alone, so that the spare adds one load at the tree's last level and is clocked
+# with its neighbours.
+set free_leaves {}
+set nets [lmap tap [dict keys $taps] { set output($tap) }]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            incr others
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            incr registers
+        } else {
+            incr others
+        }
+    }
+    if {$registers && !$others} {
+        lappend free_leaves $net
+    }
+}
+set leaf_sinks {}
+foreach leaf $free_leaves {
+    foreach sink [$leaf getITerms] {
+        if {![$sink isOutputSignal]} {
+            lappend leaf_sinks [list {*}[centre_of [list $sink]] $leaf]
+        }
+    }
+}
+foreach iterm $spare_clocks {
+    lassign [centre_of [list $iterm]] x y
+    set best ""
+    foreach sink $leaf_sinks {
+        lassign $sink sink_x sink_y leaf
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+puts "cts: hung [llength $spare_clocks] spare flip-flops on [llength $free_leaves] free leaves"
 
 # Time the built tree, with the constraints read again for port budgets against the tree
 set ::clock_tree_built 1
@@ -466,15 +532,6 @@ dict for {tap sinks} $taps {
     set balanced [tap_latency $output($tap)]
     puts [format "cts: balanced tap %-7s mean latency %.1f ps slow, %.1f ps fast" $tap \
         [dict get $balanced slow] [dict get $balanced fast]]
-}
-
-# Give the trunk its non-default rule once the tree is balanced
-# The router draws the trunk at the default width (every routed segment is TAPER), while the estimate takes the
-# rule's double width and then prices the trunk wires at about half their extracted delay. Balanced so, the
-# branches with the most trunk wire came out up to 25 ps late.
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
-foreach net [lsort -unique $trunk_nets] {
-    assign_ndr -ndr clock_trunk -net $net
 }
 
 # Repair slew, load, setup and hold behind the tree

@@ -22,12 +22,58 @@ foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Pad hold in the shift mode
-# The scan enable and the ADC inputs are timed from the mean clock arrival with no minimum delay, so registers
-# clocked late see them too early. The margin covers the sign-off extraction, which reads a few ps below the flow's.
+# Pad each pin that misses hold in the shift mode on its own branch
+# Scan inputs fed by a register clocked early, and the scan enable and ADC inputs, which are timed from the mean
+# clock arrival with no minimum delay, reach registers clocked late too early. A pad goes ahead of the missing pin
+# alone, so that the other loads of its net, the functional logic among them, keep their timing. An ADC input
+# feeds its capture register alone, so its pad lies on the lane's data path, which has setup slack to spare. Any
+# other pin is left to the functional repair. The margin covers the sign-off extraction, which reads a few ps
+# below the flow's.
 set eco_hold_margin 8
+set eco_pad_cell BUFx2_ASAP7_75t_L
+set eco_rounds 6
+set scan_pins {SI SE}
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+set pads {}
+set functional {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set ends {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max $eco_hold_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+        }
+    }
+    if {![dict size $ends]} break
+
+    # Pad scan pins and the ADC capture inputs, and note any other pin
+    set padded 0
+    dict for {name pin} $ends {
+        if {[get_property $pin is_port]} {
+            if {![string match scan_out* $name]} {
+                dict set functional $name $round
+                continue
+            }
+            set pad [insert_buffer -buffer_cell $eco_pad_cell -net [get_nets -of_objects $pin] \
+                -buffer_name scan_hold -net_name scan_hold]
+        } elseif {[get_property $pin name] in $scan_pins ||
+            [regexp {^u_lane[0-3]\.capture_q\\?\[\d+\\?\]\S*/D$} $name]} {
+            set pad [insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name scan_hold \
+                -net_name scan_hold]
+        } else {
+            dict set functional $name $round
+            continue
+        }
+        lappend pads [get_full_name $pad]
+        incr padded
+    }
+    puts "eco: round $round, [dict size $ends] ends under $eco_hold_margin ps, $padded padded"
+    if {!$padded} break
+}
+puts "eco: [llength $pads] pads, [dict size $functional] functional pins left to the functional repair"
+dict for {name round} $functional {
+    puts "eco: functional pin $name under $eco_hold_margin ps in shift"
+}
 
 # Legalize the new and resized cells around the others, which stay where they are
 set held {}

@@ -17,8 +17,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
 
+# Make the ADC inputs' port buffers delay cells
+# In the shift mode the ADC data is timed from the mean clock arrival with no minimum delay, so capture registers
+# clocked late would see it too early. A slow port buffer holds hold there with no added cell on the lane's path,
+# and it moves the lane's capture spread towards the middle of its window. It is kept from the optimizer.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $adc_port_buffer]
+foreach bterm [$block getBTerms] {
+    if {![string match adc*_data* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        $inst swapMaster $delay_master
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # Place for timing and routes
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# Add the spare cells where the logic is
+source [file dirname [info script]]/spares.tcl
 
 # Repair slew, load and fanout
 # scan_en is held by case analysis in the functional constraints, so its net is buffered on request.

@@ -60,8 +60,7 @@ set clock_layers M4-M7
 
 # Clock trees
 # The core_clk trunk uses one buffer type and runs on M5 and M6, so that it stays out of the M7 bands and keeps
-# its delay across corners. Its rule of double width and spacing is not drawn by the router, so the tree is
-# balanced at the default width.
+# its delay across corners. Its rule gives double spacing alone, since the kit's tables have no double width.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_layers M5-M6
 set front_taps 4
@@ -82,6 +81,34 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Placement
 set place_density 0.70
 set place_seed 1
+set adc_port_buffer HB4xp67_ASAP7_75t_L
+
+# Spare cells
+# One kit a cluster, 38 gates and flip-flops with their tie cells. Every bin of a 4 x 6 grid over the core gets a
+# cluster, a bin with over 1.5 times the mean cell count a second, and the merger and the ring node one each.
+set spare_kit {
+    INVx2_ASAP7_75t_L 6
+    BUFx2_ASAP7_75t_L 3
+    NAND2x1_ASAP7_75t_L 4
+    NOR2x1_ASAP7_75t_L 4
+    NAND3x1_ASAP7_75t_L 2
+    NOR3x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 2
+    OAI21x1_ASAP7_75t_L 2
+    AOI22x1_ASAP7_75t_L 2
+    OAI22x1_ASAP7_75t_L 2
+    AO22x1_ASAP7_75t_L 2
+    XOR2x1_ASAP7_75t_L 2
+    XNOR2x1_ASAP7_75t_L 1
+    DFFHQNx1_ASAP7_75t_L 3
+    TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads 12
+set spare_bins {4 6}
+set spare_dense_factor 1.5
+set spare_units {u_merge {u_ring u_regs u_bridge}}
+set spare_row_width 8.64
 
 # Read the slow corner for setup and the fast one for hold
 proc read_corners {} {

@@ -22,6 +22,7 @@ CORE_CHAINS = 27
 SETTINGS = ["core_width", "core_height", "core_margin", "band_share", "macro_halo", "side_layers", "signal_layers", "clock_layers",
             "bank_macro", "buffer_macro", "cell_lefs", "macro_lefs", "filler_cells", "tap_cell"]
 SLVT_SUFFIX = "_ASAP7_75t_SL"
+SPARE_PREFIX = "spare_"
 SLVT_LIMIT = 0.25
 # Utilization of the frozen netlist in the fixed outline
 FROZEN_UTILIZATION = 0.62
@@ -198,7 +199,9 @@ def main():
           f"die {die_width:.3f} x {die_height:.3f} um, not the core with a {margin} um margin")
     fillers = set(settings["filler_cells"].split())
     used = 0.0
+    reserve = 0.0
     cells = 0
+    spares = 0
     filled = 0
     for name, (master, place) in design.components.items():
         check(place is not None, f"{name} is not placed")
@@ -209,10 +212,15 @@ def main():
             continue
         used += width * height
         cells += 1
+        if name.startswith(SPARE_PREFIX):
+            reserve += width * height
+            spares += 1
     utilization = used / (core_width * core_height)
     target = FROZEN_UTILIZATION
     print(f"check_floorplan: {cells} instances and {filled} fillers, utilization {100 * utilization:.1f}% of the fixed "
           f"outline without the fillers ({100 * target:.0f}% at RTL freeze)")
+    print(f"check_floorplan: {spares} spare cells of {reserve:.1f} um2 in that, utilization "
+          f"{100 * (used - reserve) / (core_width * core_height):.1f}% without them")
     check(target - 0.005 <= utilization <= target + 0.08,
           f"utilization {100 * utilization:.1f}% outside {100 * target - 0.5:.1f} to {100 * target + 8:.0f}%")
 
@@ -452,7 +460,9 @@ def check_chains(design, chains_path):
         for connection in connections:
             net_of[connection] = net
     flops = {name for name, (master, place) in design.components.items() if master.startswith("SDFH")}
-    plain = [name for name, (master, place) in design.components.items() if re.match(r"DFF|DFFL|ASYNC", master)]
+    # Spare flip-flops stay off the chains until a change uses one
+    plain = [name for name, (master, place) in design.components.items()
+             if re.match(r"DFF|DFFL|ASYNC", master) and not name.startswith(SPARE_PREFIX)]
     check(not plain, f"{len(plain)} flip-flops without scan, such as {plain[:1]}")
 
     def clock_of(instance):
