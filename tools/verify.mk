@@ -137,4 +137,65 @@ bench-bank-collision-bad:
 	    --binary $(BENCH_BAD)/obj/Vfoulard_hdm_tb --run "+test=workload +period_ns=0.7407" \
 	    --expect "read and write requested in one cycle" -- $(bench_build)
 
+# Surviving mutants of the sign-off check, kept as patches in tests/cases (scripts/mutant_patches.py)
+.PHONY: mutant-tests mutant-proofs mutant-proofs-bad
+MUTANT_RUN := +verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.7407
+
+# The bench on a mutated copy of the RTL, which the named run must fail with the named error
+# Arguments: name of the patch, run, text of the error
+define bench_mutant
+	python3 scripts/bench_bad.py --out $(VERIFY)/$(1) --patch tests/cases/$(1).patch \
+	    --sources $(BENCH_RTL) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv tb/foulard_hdm_tb.sv \
+	    --binary $(VERIFY)/$(1)/obj/Vfoulard_hdm_tb --run "+test=$(2) $(MUTANT_RUN)" --expect "$(3)" \
+	    -- $(bench_build:$(BENCH_BAD)/obj=$(VERIFY)/$(1)/obj)
+endef
+
+mutant-tests:
+	$(call bench_mutant,mutant_seed7_99,core_reset_short,STATUS reads 0004 after core reset with no training)
+
+# Mutated RTL against the RTL at the ports, both with the macro models, from a power-up reset of 64 core cycles
+# with scan held off. The checker reads the reference as word cells and the candidate as gates only, so the
+# mutated reference is mapped to gates and its unknowns set to 0. Only exit 0 proves; 1 is a difference and 2,
+# a spent budget, is no answer, which fails as well.
+MUTANT_PROOFS := $(VERIFY)/mutant_proofs
+MUTANT_BUDGET_S ?= 600
+MUTANT_RESET_CYCLES := 64
+PROOF_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+proof_reference = gatesyn ref --threads $(VERIFY_THREADS) --top $(DESIGN) -G ENGINES=$(ENGINES) --lib $(PROOF_LIBERTY)
+gate_map = TMPDIR=/tmp yosys -q -p "read_liberty -lib $(PROOF_LIBERTY); read_verilog -sv -icells $(2); \
+    hierarchy -top $(DESIGN); techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(1)"
+
+# Arguments: name of the patch, exit wanted
+define prove_mutant
+	rm -rf $(MUTANT_PROOFS)/$(1)
+	mkdir -p $(MUTANT_PROOFS)/$(1)/in $(MUTANT_PROOFS)/$(1)/copy
+	cp -r rtl $(MUTANT_PROOFS)/$(1)/copy/
+	patch -s -p1 -d $(MUTANT_PROOFS)/$(1)/copy -i $(CURDIR)/tests/cases/$(1).patch
+	@echo "mutant proof: $(1), references of the RTL and of the mutated copy"
+	$(proof_reference) --findings $(MUTANT_PROOFS)/$(1)/in/golden.findings -o $(MUTANT_PROOFS)/$(1)/in/golden.v \
+	    $(RTL) $(MACRO_MODELS) > $(MUTANT_PROOFS)/$(1)/golden.log 2>&1 || { cat $(MUTANT_PROOFS)/$(1)/golden.log; exit 1; }
+	$(proof_reference) --findings $(MUTANT_PROOFS)/$(1)/copy/mutated.findings -o $(MUTANT_PROOFS)/$(1)/copy/mutated.v \
+	    $(addprefix $(MUTANT_PROOFS)/$(1)/copy/,$(RTL) $(MACRO_MODELS)) > $(MUTANT_PROOFS)/$(1)/mutated.log 2>&1 \
+	    || { cat $(MUTANT_PROOFS)/$(1)/mutated.log; exit 1; }
+	@echo "mutant proof: $(1), mutated reference mapped to gates"
+	$(call gate_map,$(MUTANT_PROOFS)/$(1)/in/candidate.v,$(MUTANT_PROOFS)/$(1)/copy/mutated.v) \
+	    > $(MUTANT_PROOFS)/$(1)/gates.log 2>&1 || { tail -20 $(MUTANT_PROOFS)/$(1)/gates.log; exit 1; }
+	@{ echo "# Written by tools/verify.mk from tools/eqcheck/mutant_job.yaml.in"; \
+	    sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|'$(PROOF_LIBERTY)'|" \
+	    -e "s|@CLOCKS@|$(call quoted,$(CLOCK_PORTS))|" -e "s|@THREADS@|$(VERIFY_THREADS)|" \
+	    -e "s|@RESET_CYCLES@|$(MUTANT_RESET_CYCLES)|" -e "s|@BUDGET@|$(MUTANT_BUDGET_S)|" \
+	    tools/eqcheck/mutant_job.yaml.in; } > $(MUTANT_PROOFS)/$(1)/job.yaml
+	@echo "mutant proof: $(1), $(MUTANT_BUDGET_S) s budget, log in $(MUTANT_PROOFS)/$(1)/eqcheck.out"
+	@cd $$(realpath $(MUTANT_PROOFS)/$(1)) || exit 1; start=$$(date +%s); $(equivalence) job.yaml > eqcheck.out 2>&1; \
+	    code=$$?; seconds=$$(( $$(date +%s) - start )); grep -E "Found difference|Verdict" eqcheck.out | cut -c1-400; \
+	    echo "mutant proof: $(1), exit $$code after $$seconds s, exit $(2) wanted" | tee result.txt; test $$code -eq $(2)
+endef
+
+mutant-proofs:
+	$(call prove_mutant,mutant_default_5,0)
+
+# The same on a mutant that the bench catches, which must end not equivalent
+mutant-proofs-bad:
+	$(call prove_mutant,mutant_default_97,1)
+
 .DEFAULT_GOAL := $(verify_default_goal)
