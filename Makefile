@@ -419,6 +419,12 @@ bench:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j $(SIGNOFF_THREADS) --out build/signoff/mutants
 
+# Surviving mutants: the bench on the one that a test catches, the proof of the one that no test can show, and
+# that proof's recipe on a caught mutant, which must find the difference. Each part runs even when one fails.
+.PHONY: mutant-checks
+mutant-checks:
+	$(MAKE) --no-print-directory -k mutant-tests mutant-proofs mutant-proofs-bad
+
 # Everything that CI runs: the function checks beside the layout and its checks
 ci-function: model-test
 	$(MAKE) --no-print-directory bench

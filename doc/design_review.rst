@@ -228,7 +228,9 @@ documents gave these findings.
        places accesses at the last served and the first refused core rise,
        which catches mutant 111. Mutant 5 is not equivalent at tile level
        (the equivalence checker found a difference at the bank's enable in
-       25 s), and no test catches it
+       25 s), and no test catches it. Run 024 ran the checker on it at the
+       top from the power-up reset (``make mutant-proofs``), which gave no
+       proof
      - open for mutant 5
    * - T4
      - The R2 order check allowed 500 cycles from a block's word 63 to its
@@ -263,7 +265,8 @@ documents gave these findings.
      - Better tests in ``overrun`` (every engine turned off while it reads
        out its last blocks) and ``ring_in_core_reset`` (the first write
        placed at the first core rise that must refuse it).
-     - 10, 91 and 105 are caught. 24 (lane 0's release stuck at 1, which
-       lane align absorbs) and 99 (a lane leaving ``DRAIN`` on a stale
-       acknowledge, which needs a reset in one exact cycle) are not
-     - open for 24 and 99
+     - 10, 91 and 105 are caught. 99 (lane 2 leaving ``DRAIN`` on its
+       acknowledge high) is caught since run 024 by the reset pairs of
+       ``core_reset_short`` (``make mutant-tests``). 24 (``release_write``
+       stuck at 1, which lane align absorbs) is not
+     - open for 24

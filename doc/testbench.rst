@@ -165,6 +165,9 @@ Runs
        rises (1.5 to 3 ns after it), which must be served with status 00 and
        read 0, then ``OFS`` 0 and ``STATUS`` 0 (lanes
        out of reset, not aligned) while the ADC still sends segment 0's data;
+       72 pairs of one-cycle core resets, the second of each pair 1 to 24
+       cycles after the first, in three rounds, so that one meets every lane
+       in each state of its reset handshake, then ``STATUS`` 0 again;
        then segment 1 with its training, checked from its first word
    * - ``core_reset_long``
      - ``core_reset``

@@ -220,34 +220,84 @@ engine's previous block. Several mutants needed a test of their own:
   word is registered. ``overrun`` turns every engine off while each still
   reads out its last blocks.
 
-One mutant survives at the default draw and two more at ``--seed 7``:
+Run 024 repeated both draws on the RTL and the testbench as they were
+before its test was added. Mutant 5 survived the default draw, and mutants
+24 and 99 survived ``--seed 7``, as before. The sign-off check has not yet
+been run with the new test, so the figures above are those of the earlier
+testbench. Each is kept as a patch of the RTL in ``tests/cases``, written by
+``python3 scripts/mutant_patches.py``, which also holds each patch to the
+place and change that a sign-off run lists for it. A change that the check
+makes in one instance of a shared module gets a parameter that only that
+instance sets.
 
-- ``bank_high`` of one tile set on every read of a bank, not only on reads
-  of its high half. The high macro then also reads at low-half cycles, and
-  its output is not captured. The bank's done flag rises at the read of the
-  low half of word 63, one half-word early. That flag clears ``bank_busy``
-  and ``bank_complete``. The sequencer accepts a block only when the bank
-  and the result slot of the same index are both free, and that slot stays
-  busy until the merger has read result word 59 of the block. That word
-  depends on S510, which can only be computed after the last half-word has
-  been read. The engine reads ``bank_complete`` only at the start of a
-  block, and between the two reads it is inside the block. No output can
-  therefore change, and no test can catch it. It is not equivalent at the
-  tile, though: the equivalence checker, run on the mutated ``engine_tile``
-  against the original with the macros compared at their pins, finds the
-  difference at the high macro's chip enable (exit 1), while the original
-  against itself passes (exit 0). A proof would need the sequencer and the
-  merger around the tile.
-- ``release_write`` of lane 0 stuck at 1. Lane 0 then leaves reset as soon
-  as its own write side has answered, without waiting for the other lanes.
-  Its FIFO then runs on while lane align waits for the others, and the
-  marker search realigns the lanes when the training starts. Only a read
-  and a write meeting on one FIFO entry would show it, and that depends on
-  how long the lane ran early, which the ports do not fix.
-- The acknowledge of lane 2 inverted as the condition that ends ``DRAIN``.
-  The lane then leaves ``DRAIN`` on a stale acknowledge, which changes
-  nothing that the ports show, or stays in ``DRAIN`` for good when the
-  acknowledge has already fallen. That needs a core reset in the last
-  cycle before a lane's stale acknowledge falls, or a power-up in
-  ``DRAIN`` with a reset shorter than 32 cycles, and neither can be placed
-  from the ports without the internal cycle timing of the handshake.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome in run 024
+   * - 99, seed 7
+     - the acknowledge of lane 2 inverted as the condition that ends
+       ``DRAIN`` (``mutant_seed7_99.patch``)
+     - caught by ``core_reset_short`` (``make mutant-tests``)
+   * - 5, default draw
+     - ``bank_high`` of bank 1 of tile 2 set on every read of the bank, not
+       only on reads of its high half (``mutant_default_5.patch``)
+     - open: no test can show it, and the equivalence checker gave no
+       answer within its budget (``make mutant-proofs``)
+   * - 24, seed 7
+     - ``release_write`` stuck at 1, so that every lane leaves ``HOLD``
+       without waiting for the others (``mutant_seed7_24.patch``)
+     - open: survives every run, ``core_reset_short`` with its reset pairs
+       included
+
+Mutant 99 takes a lane that a core reset meets in ``RELEASE``, while its
+stale acknowledge is still high, into ``DRAIN``. When the acknowledge
+falls in the next cycle, the mutated lane waits in ``DRAIN`` for an
+acknowledge that never comes, since ``DRAIN`` requests nothing, and every
+lane stays held until a reset of 32 cycles or more. The interface
+description states that a reset pulse of any length resets both halves of
+each FIFO, so ``core_reset_short`` now follows its first reset with 72
+pairs of one-cycle core resets, the second of each pair 1 to 24 cycles
+after the first, in three rounds. The second reset of some pair then meets
+every lane in every state of its handshake at several fclk phases, and the
+run checks that ``STATUS.LANE_RESET`` reads 0 afterwards and that segment 1
+comes out whole. The mutated copy fails there at seeds 0 to 7 (``STATUS
+reads 0004 after core reset with no training``), and the unmutated RTL
+passes all twelve runs.
+
+Mutant 5 makes the high macro of the bank also read at low-half cycles,
+and its output is not captured then. The bank's done flag rises at the
+read of the low half of word 63, one half-word early, and clears
+``bank_busy`` and ``bank_complete``. The sequencer accepts a block only
+when the bank and the result slot of the same index are both free, and
+that slot stays busy until the merger has read result word 59 of the
+block, which depends on S510 and so on the last half-word. The engine
+reads ``bank_complete`` only at the start of a block. No output can
+therefore change, but a proof needs the sequencer and the merger around
+the tile, and the tile alone is not equivalent (the checker finds the
+difference at the high macro's chip enable). ``make mutant-proofs`` runs
+the equivalence checker on the mutated RTL against the RTL at the top,
+with the macro models in place of the macros, from a power-up reset of 64
+core cycles with ``scan_en`` and ``scan_mode`` held at 0, and compares the
+outputs in every cycle after it. ``make mutant-proofs-bad`` runs the same
+recipe on mutant 97 of the default draw, which the bench catches, and must
+end not equivalent. In run 024 both ended with no answer after their
+600 s budget (exit 2), so both targets fail. The checker read about a
+million gates, a quarter of them the flip-flops of the macro models, and
+did not find even the difference of mutant 97, which shows one ring cycle
+after the reset. The recipe is therefore not yet seen to decide anything
+at this size, and mutant 5 stays open. A longer budget can be set with
+``MUTANT_BUDGET_S``.
+
+Mutant 24 lets a lane's write side start as soon as its own acknowledge
+is back. Lane align still waits until every lane has left reset, and
+until then each read side holds one word. Once the last lane is out, every
+read side drains its FIFO to its writer within 16 core cycles, which is
+before the host can read ``STATUS.LANE_RESET`` as 0 and start the training
+pattern. The lanes therefore align as they do on the unmutated RTL. Only a
+pattern that runs on through the reset, which the interface description
+rules out, or a read and a write meeting on one FIFO entry, which a
+simulation without delays does not show, would differ. No test within
+the interface rules can catch it, and it is no proof candidate, since
+inputs outside those rules do tell it apart.

@@ -37,6 +37,11 @@ module foulard_hdm_tb;
   localparam longint STALL_CYCLES = 5000;
   localparam longint DRAIN_CYCLES = 2500;
 
+  // One-cycle core resets placed through the lane handshake
+  localparam int HANDSHAKE_GAPS = 24;
+  localparam int HANDSHAKE_ROUNDS = 3;
+  localparam longint HANDSHAKE_SETTLE = 48;
+
   // Ring
   localparam logic [3:0] RING_NODE = 4'd0;
   localparam longint RING_TIMEOUT = 60;
@@ -1142,6 +1147,26 @@ module foulard_hdm_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // A one-cycle core reset starts the lane handshake, and a second one follows
+  // it after each gap from 1 to HANDSHAKE_GAPS cycles, so that the second one
+  // meets every lane in each state of its handshake. The fclk phase against
+  // core_clk moves from one pair to the next, and each gap is placed in
+  // several rounds so that it meets the handshake at more than one phase.
+  task automatic handshake_resets();
+    longint first;
+    note($sformatf("phase: pairs of one-cycle core resets, the second 1 to %0d cycles after the first, %0d rounds",
+                   HANDSHAKE_GAPS, HANDSHAKE_ROUNDS));
+    for (int round = 0; round < HANDSHAKE_ROUNDS; round++)
+      for (int gap = 1; gap <= HANDSHAKE_GAPS; gap++) begin
+        first = cycle + 2 + longint'(round);
+        pulse_core_reset(first, 1);
+        pulse_core_reset(first + 1 + longint'(gap), 1);
+        while (cycle < first + longint'(gap) + HANDSHAKE_SETTLE)
+          @(negedge core_clk);
+      end
+    note($sformatf("%0d reset pairs placed", HANDSHAKE_ROUNDS * HANDSHAKE_GAPS));
+  endtask
+
   // Phases shared by the runs
 
   // Wait for every lane's write side to answer the core reset
@@ -1534,7 +1559,7 @@ module foulard_hdm_tb;
   endtask
 
   task automatic run_core_reset(input int length, input int trigger, input bit in_reset, input bit stopped_engine,
-                                input bit boundary);
+                                input bit boundary, input bit reset_pairs);
     longint assert_edge;
     longint ring_edge;
     longint start_edge;
@@ -1680,6 +1705,8 @@ module foulard_hdm_tb;
         error($sformatf("read in the first ring cycle after core reset refused with status %02b", status));
     end
     reg_expect(REG_OFS, 16'h0);
+    if (reset_pairs)
+      handshake_resets();
 
     // The lanes are unaligned until the ADC trains again
     reg_poll(REG_STATUS, STATUS_LANE_RESET, 16'h0, 20, value);
@@ -2250,10 +2277,10 @@ module foulard_hdm_tb;
 
     case (test_name)
       "workload": run_workload();
-      "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0, 1'b0);
-      "core_reset_long": run_core_reset(0, 210, 1'b0, 1'b0, 1'b1);
-      "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0, 1'b0);
-      "engine_off_reset": run_core_reset(1, 2 * ENGINES, 1'b0, 1'b1, 1'b0);
+      "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0, 1'b0, 1'b1);
+      "core_reset_long": run_core_reset(0, 210, 1'b0, 1'b0, 1'b1, 1'b0);
+      "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0, 1'b0, 1'b0);
+      "engine_off_reset": run_core_reset(1, 2 * ENGINES, 1'b0, 1'b1, 1'b0, 1'b0);
       "ring_reset": run_ring_reset();
       "offset_pos": run_offset(0.12, 0.12, 0.005, 1'b1);
       "offset_neg": run_offset(-0.12, -0.12, 0.005, 1'b0);
