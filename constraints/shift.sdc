@@ -40,6 +40,18 @@ foreach clock {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
     set_input_delay {*}[dict get $arrival $clock] -min 0.0 -add_delay [get_ports scan_en]
 }
 
+# Time the scan enable's setup at each domain's registers against that domain's delay alone
+# The delay is given once for each clock. Paired with another domain's registers it is no path that the tester
+# drives, and between the lanes and the core the crossing bound below would take that domain's tree out of the
+# setup time, which the block's timing view cannot do. Hold keeps every pairing, as the safer side.
+foreach launch {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
+    foreach capture {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
+        if {$launch ne $capture} {
+            set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+        }
+    }
+}
+
 # Scan chains, each on its own domain's clock
 set chain_clocks {fclk0 fclk1 fclk2 fclk3 ring_clk}
 set scan_inputs {}
