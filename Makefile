@@ -26,10 +26,11 @@ picture: $(BUILD)/3_place.png
 
 # Record the content of a stage's inputs, and touch the record only when that content changes
 # A stamp depends on the stage before it, so that it is taken after that stage has been redone.
+# Each make writes a file of its own first, since a recursive make may take the same stamp at the same time.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) 2>/dev/null; echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1) 2>/dev/null; echo "$(2)"; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv -f $@.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 $(STAMPS)/synth: FORCE
@@ -261,10 +262,13 @@ FINAL_DB := $(BUILD)/7_final.odb
 view_corner_ss := slow
 view_corner_ff := fast
 HANDOFF_RUN ?= unnamed
+FUNC_VIEWS := $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib
+SHIFT_VIEWS := $(HANDOFF)/$(DESIGN)_shift_ss.lib $(HANDOFF)/$(DESIGN)_shift_ff.lib
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-    $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef \
-        $(HANDOFF)/$(DESIGN)_func_$(corner).sdc $(HANDOFF)/$(DESIGN)_shift_$(corner).sdc) \
-    $(HANDOFF)/$(DESIGN)_capture_spread.txt
+    $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_shift_$(corner).lib \
+        $(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_func_$(corner).sdc \
+        $(HANDOFF)/$(DESIGN)_shift_$(corner).sdc) \
+    $(HANDOFF)/$(DESIGN)_capture_spread.txt $(HANDOFF)/$(DESIGN)_spares.txt
 
 .PHONY: handoff check-lef check-lef-bad check-views check-views-bad check-view-timing check-view-timing-bad
 handoff: $(HANDOFF)/manifest.rst
@@ -280,19 +284,32 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(FINAL)/$(DESIGN).def flow/s
 	    $(layout) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	@grep "^abstract:" $(VIEWS)/abstract.log
 
-# Timing views, one session a corner
-# write_timing_model counts the clock port's driving cell into every arc, so the views are written from a copy of
-# the functional constraints without their input drivers.
+# Timing views of each mode, one session a corner
+# write_timing_model counts the clock port's driving cell into every arc, so the views are written from copies of
+# the mode constraints without their input drivers.
 $(VIEWS)/func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	@! grep -n "set_driving_cell" $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/func_views.sdc flow/settings.tcl flow/timing_view.tcl
+$(VIEWS)/shift_views.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	@! grep -n "set_driving_cell" $@
+
+$(FUNC_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/func_views.sdc flow/settings.tcl \
+    flow/timing_view.tcl
 	@mkdir -p $(@D)
 	CORNER=$(view_corner_$*) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS)/func_views.sdc VIEW=$@ $(layout) flow/timing_view.tcl \
 	    > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep "^timing_view:" $(VIEWS)/timing_$*.log
+
+$(SHIFT_VIEWS): $(HANDOFF)/$(DESIGN)_shift_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/shift_views.sdc flow/settings.tcl \
+    flow/timing_view.tcl
+	@mkdir -p $(@D)
+	CORNER=$(view_corner_$*) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS)/shift_views.sdc VIEW=$@ $(layout) flow/timing_view.tcl \
+	    > $(VIEWS)/timing_shift_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_shift_$*.log; exit 1; }
+	@grep "^timing_view:" $(VIEWS)/timing_shift_$*.log
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/parasitics.tcl
 	@mkdir -p $(@D) $(VIEWS)
@@ -325,6 +342,11 @@ $(HANDOFF)/$(DESIGN)_capture_spread.txt: $(FINAL)/$(DESIGN).def $(FUNC_SDC) flow
 	    > $(VIEWS)/spread/capture_spread.log 2>&1 || { tail -20 $(VIEWS)/spread/capture_spread.log; exit 1; }
 	cp $(VIEWS)/spread/capture_spread.txt $@
 
+# Spare-cell clusters of the final layout
+$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL)/$(DESIGN).def scripts/spares.py flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 scripts/spares.py report --def $< --settings flow/settings.tcl --out $@
+
 # Manifest, rewritten when a view, the commit, the state of the tree or the run changes
 $(STAMPS)/handoff: $(HANDOFF_VIEWS) FORCE
 	$(call content_stamp,$(HANDOFF_VIEWS) $(FINAL_DB) scripts/handoff_manifest.py,$(shell git rev-parse HEAD) \
@@ -343,13 +365,13 @@ check-lef: $(HANDOFF)/$(DESIGN).lef
 check-lef-bad: $(HANDOFF)/$(DESIGN).lef
 	python3 tests/cases/check_lef_bad.py
 
-# Pin names, directions and bus ranges of the LEF, both Liberty views and the netlist
-check-views: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN).v
-	python3 scripts/check_views.py --lef $(HANDOFF)/$(DESIGN).lef --lib $(HANDOFF)/$(DESIGN)_ss.lib \
-	    --lib $(HANDOFF)/$(DESIGN)_ff.lib --netlist $(HANDOFF)/$(DESIGN).v
+# Pin names, directions and bus ranges of the LEF, the four Liberty views and the netlist
+check-views: $(HANDOFF)/$(DESIGN).lef $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF)/$(DESIGN).v
+	python3 scripts/check_views.py --lef $(HANDOFF)/$(DESIGN).lef \
+	    $(foreach view,$(FUNC_VIEWS) $(SHIFT_VIEWS),--lib $(view)) --netlist $(HANDOFF)/$(DESIGN).v
 
 # The same check on spoiled copies, which must fail
-check-views-bad: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN).v
+check-views-bad: $(HANDOFF)/$(DESIGN).lef $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF)/$(DESIGN).v
 	python3 tests/cases/check_views_bad.py
 
 # Port timing of each Liberty view against the flat netlist with its SPEF, both read from the hand-off folder
@@ -372,10 +394,19 @@ $(VIEW_TIMING)/%_flat/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.
 	CORNER=$(call view_corner,$*) FORM=flat HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/$(DESIGN)_$*.sdc OUT_DIR=$(@D) \
 	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
 
-$(VIEW_TIMING)/%_box/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib \
-    $(HANDOFF)/$(DESIGN)_%.sdc flow/settings.tcl flow/view_timing.tcl
+# Each mode's constraints time the Liberty view of that mode
+$(VIEW_TIMING)/func_%_box/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_func_%.sdc \
+    flow/settings.tcl flow/view_timing.tcl
 	@mkdir -p $(@D)
-	CORNER=$(call view_corner,$*) FORM=box HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/$(DESIGN)_$*.sdc OUT_DIR=$(@D) \
+	CORNER=$(view_corner_$*) FORM=box HANDOFF=$(HANDOFF) VIEW=$(HANDOFF)/$(DESIGN)_$*.lib \
+	    SDC=$(HANDOFF)/$(DESIGN)_func_$*.sdc OUT_DIR=$(@D) \
+	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+
+$(VIEW_TIMING)/shift_%_box/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_shift_%.lib \
+    $(HANDOFF)/$(DESIGN)_shift_%.sdc flow/settings.tcl flow/view_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$(view_corner_$*) FORM=box HANDOFF=$(HANDOFF) VIEW=$(HANDOFF)/$(DESIGN)_shift_$*.lib \
+	    SDC=$(HANDOFF)/$(DESIGN)_shift_$*.sdc OUT_DIR=$(@D) \
 	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
 
 $(VIEW_TIMING)/%_project/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef \
@@ -385,15 +416,67 @@ $(VIEW_TIMING)/%_project/ports.tsv: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_
 	    HELPER=$(SIGNOFF_HELPER) OUT_DIR=$(@D) \
 	    $(timer) flow/view_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
 
-check-view-timing: $(VIEW_TABLES) scripts/compare_views.py
-	python3 scripts/compare_views.py --work $(VIEW_TIMING) --handoff $(HANDOFF) --tolerance $(VIEW_TOLERANCE) \
-	    --pessimism $(VIEW_PESSIMISM) --budget-tolerance $(BUDGET_TOLERANCE) --out $(VIEW_TIMING)/compare.txt
+check-view-timing: $(VIEW_TABLES) $(BUILD)/scan_chains.tsv scripts/compare_views.py
+	python3 scripts/compare_views.py --work $(VIEW_TIMING) --handoff $(HANDOFF) --chains $(BUILD)/scan_chains.tsv \
+	    --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) --budget-tolerance $(BUDGET_TOLERANCE) \
+	    --out $(VIEW_TIMING)/compare.txt
 
-# The same comparison with a spoiled slow view, and a spoiled constraint file that sources the helper, which must
-# both fail
-check-view-timing-bad: $(VIEW_TABLES)
+# The same comparison with a spoiled slow view of each mode and a spoiled table, and a spoiled constraint file that
+# sources the helper, which must all fail
+check-view-timing-bad: $(VIEW_TABLES) $(BUILD)/scan_chains.tsv
 	python3 tests/cases/check_view_timing_bad.py --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) \
 	    --budget-tolerance $(BUDGET_TOLERANCE)
+
+# Top level that reads the hand-off views: a register on every data port of the block, placed around its abstract
+# and timed in each mode at each corner, one session a corner
+TOP := $(BUILD)/top
+TOP_TOLERANCE ?= 0.05
+TOP_SESSIONS := func_ss func_ff shift_ss shift_ff
+top_view_func_ss := $(HANDOFF)/$(DESIGN)_ss.lib
+top_view_func_ff := $(HANDOFF)/$(DESIGN)_ff.lib
+top_view_shift_ss := $(HANDOFF)/$(DESIGN)_shift_ss.lib
+top_view_shift_ff := $(HANDOFF)/$(DESIGN)_shift_ff.lib
+TOP_RECORDS := $(foreach session,$(TOP_SESSIONS),$(TOP)/$(session)/session.txt)
+
+.PHONY: top-level top-level-bad
+$(TOP)/foulard_top.v: $(HANDOFF)/$(DESIGN).lef integration/port_groups.tsv scripts/top_netlist.py scripts/port_groups.py
+	@mkdir -p $(@D)
+	python3 scripts/top_netlist.py --lef $< --groups integration/port_groups.tsv --out $@
+
+$(TOP)/foulard_top_placed.v $(TOP)/foulard_top_placed.spef &: $(TOP)/foulard_top.v $(HANDOFF)/$(DESIGN)_ss.lib \
+    integration/settings.tcl integration/layout.tcl integration/func.sdc
+	HANDOFF=$(HANDOFF) NETLIST=$< SDC=integration/func.sdc OUT_DIR=$(TOP) $(layout) integration/layout.tcl \
+	    > $(TOP)/layout.log 2>&1 || { tail -20 $(TOP)/layout.log; exit 1; }
+	@grep "^top_layout:" $(TOP)/layout.log
+
+# Timing of one mode at one corner, with the view of that mode built when it is out of date
+define top_session
+$(TOP)/$(1)/session.txt: $(TOP)/foulard_top_placed.v $(TOP)/foulard_top_placed.spef $(4) \
+    integration/settings.tcl integration/timing.tcl integration/$(2).sdc
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@test -f $(top_view_$(1)) || { echo "top-level: $(1): the view $(top_view_$(1)) is missing"; exit 1; }
+	HANDOFF=$(HANDOFF) MODE=$(2) CORNER=$(3) NETLIST=$(TOP)/foulard_top_placed.v SPEF=$(TOP)/foulard_top_placed.spef \
+	    SDC=integration/$(2).sdc OUT_DIR=$$(@D) $(timer) integration/timing.tcl > $$(@D)/timing.log 2>&1 \
+	    || { tail -20 $$(@D)/timing.log; exit 1; }
+endef
+$(eval $(call top_session,func_ss,func,slow,$(top_view_func_ss)))
+$(eval $(call top_session,func_ff,func,fast,$(top_view_func_ff)))
+$(eval $(call top_session,shift_ss,shift,slow,$(top_view_shift_ss)))
+$(eval $(call top_session,shift_ff,shift,fast,$(top_view_shift_ff)))
+
+# Every session that can run, then the comparison of all four with the views, which fails on any that could not
+top-level:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(TOP_RECORDS) || status=1; \
+	python3 scripts/check_top_level.py --groups integration/port_groups.tsv --handoff $(HANDOFF) --work $(TOP) \
+	    --tolerance $(TOP_TOLERANCE) --out $(TOP)/compare.txt || status=1; \
+	exit $$status
+
+# The same comparison with a shifted arc in a copy of the slow view, a missing fast view, a line that the reader
+# cannot parse and a group cut out of the reports, which must fail
+top-level-bad: $(TOP)/func_ss/session.txt
+	python3 tests/cases/top_level_bad.py --tolerance $(TOP_TOLERANCE)
 
 # Continuous integration: the flow through detailed routing and its checks
 ci-flow: $(BUILD)/6_droute.odb
@@ -434,7 +517,8 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-final reset-xcheck-final scan-shift scan-shift-bad
 	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
-	    check-lef check-lef-bad check-views check-views-bad check-spares check-spares-bad check-eco-pads check-eco-pads-bad
+	    check-lef check-lef-bad check-views check-views-bad check-spares check-spares-bad check-eco-pads check-eco-pads-bad \
+	    top-level top-level-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout

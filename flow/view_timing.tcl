@@ -22,15 +22,15 @@ foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 
-# Read the block either flat, with its netlist and parasitics, or as its Liberty cell inside a wrapper with the
-# block's own ports
+# Read the block either flat, with its netlist and parasitics, or as the Liberty cell of one mode inside a wrapper
+# with the block's own ports
 set netlist $handoff/foulard_hdm.v
 if {$form eq "flat"} {
     read_verilog $netlist
     link_design foulard_hdm
     read_spef $handoff/foulard_hdm_$suffix.spef
 } else {
-    read_liberty $handoff/foulard_hdm_$suffix.lib
+    read_liberty $::env(VIEW)
     set file [open $netlist]
     set header {}
     while {[gets $file line] >= 0 && ![regexp {^\s*(wire|assign)\M} $line]} {
@@ -70,7 +70,7 @@ if {$form eq "box"} {
     set_timing_derate -late -cell_delay 1.0 [get_lib_cells */foulard_hdm]
 }
 
-# Worst slack and arrival of each port's paths, setup and hold
+# Worst slack and arrival of each port's paths, setup and hold, for each clock of the registers at the other end
 # Inputs are searched one pin at a time, with the worst path to each endpoint, which gives each pin's exact worst
 # path. A search over a whole bus with a few paths to each endpoint misses a bit whose worst path is not among the
 # bus's worst paths to that register: that read the setup slack of two ring_in_flit bits about 12 ps better than their exact figures. Each search frees
@@ -82,11 +82,14 @@ foreach port [get_ports *] {
     }
 }
 set worst {}
-proc keep_path {path port arrival} {
+proc keep_path {path port arrival clock} {
     set slack [get_property $path slack]
     set check $::check
-    if {[dict exists $::worst $port $check] && [lindex [dict get $::worst $port $check] 0] <= $slack} return
-    dict set ::worst $port $check [list $slack $arrival [get_full_name [get_property $path endpoint]]]
+    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    if {[dict exists $::worst $port $check $clock] && [lindex [dict get $::worst $port $check $clock] 0] <= $slack} {
+        return
+    }
+    dict set ::worst $port $check $clock [list $slack $arrival [get_full_name [get_property $path endpoint]]]
 }
 foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
@@ -95,27 +98,32 @@ foreach delay {max min} {
                           -endpoint_path_count 1] {
             set points [get_property $path points]
             set arrival [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-            keep_path $path [get_full_name [get_property [lindex $points 0] pin]] $arrival
+            keep_path $path [get_full_name [get_property [lindex $points 0] pin]] $arrival \
+                [get_property $path endpoint_clock]
         }
     }
     foreach path [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 100000 \
                       -endpoint_path_count 1] {
         set points [get_property $path points]
-        keep_path $path [get_full_name [get_property $path endpoint]] [get_property [lindex $points end] arrival]
+        keep_path $path [get_full_name [get_property $path endpoint]] [get_property [lindex $points end] arrival] \
+            [get_property $path startpoint_clock]
     }
 }
 set out [open $::env(OUT_DIR)/ports.tsv w]
-puts $out [join {port direction check slack_ps arrival_ps endpoint} \t]
+puts $out [join {port direction check clock slack_ps arrival_ps endpoint} \t]
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
     if {$port in $clock_ports} continue
     set direction [get_property [get_ports $port] direction]
     foreach check {setup hold} {
-        if {[dict exists $worst $port $check]} {
-            lassign [dict get $worst $port $check] slack arrival endpoint
-            puts $out [join [list $port $direction $check [format %.2f $slack] [format %.2f $arrival] $endpoint] \t]
-        } else {
-            puts $out [join [list $port $direction $check none none none] \t]
+        if {![dict exists $worst $port $check]} {
+            puts $out [join [list $port $direction $check none none none none] \t]
+            continue
+        }
+        foreach clock [lsort [dict keys [dict get $worst $port $check]]] {
+            lassign [dict get $worst $port $check $clock] slack arrival endpoint
+            puts $out [join [list $port $direction $check $clock [format %.2f $slack] [format %.2f $arrival] \
+                                 $endpoint] \t]
         }
     }
 }

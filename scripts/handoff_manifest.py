@@ -13,6 +13,8 @@ CONTENTS = {
     ".v": "netlist without fillers and taps",
     "_ss.lib": "timing view at SS (0.63 V, 100 C), func mode",
     "_ff.lib": "timing view at FF (0.77 V, 0 C), func mode",
+    "_shift_ss.lib": "timing view at SS (0.63 V, 100 C), shift mode",
+    "_shift_ff.lib": "timing view at FF (0.77 V, 0 C), shift mode",
     "_ss.spef": "parasitics for SS",
     "_ff.spef": "parasitics for FF, identical to SS (the kit has one rule set)",
     "_func_ss.sdc": "func mode, port delays resolved at SS",
@@ -20,6 +22,7 @@ CONTENTS = {
     "_shift_ss.sdc": "shift mode, port delays resolved at SS",
     "_shift_ff.sdc": "shift mode, port delays resolved at FF",
     "_capture_spread.txt": "capture spread of each lane at SS and FF",
+    "_spares.txt": "spare-cell clusters: place, contents and nearest unit",
 }
 
 

@@ -8,7 +8,7 @@ import sys
 from collections import Counter, defaultdict
 
 from check_floorplan import Def
-from layout_check import Failures
+from layout_check import Failures, read_lef_sizes, read_settings
 
 SPARE = re.compile(r"^spare_(c\d+)_")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H"}
@@ -218,15 +218,15 @@ def main():
     parser.add_argument("action", choices=["report", "check"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--spec", default="doc/specification.rst")
-    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--settings", help="flow settings, whose cell LEFs give the areas in the report")
     parser.add_argument("--out")
     arguments = parser.parse_args()
 
     print(f"spares: reading {arguments.def_path}")
     design = Def(arguments.def_path)
-    if arguments.lef:
-        from layout_check import read_lef_sizes
-        design.sizes = {master: width * height for master, (width, height) in read_lef_sizes(arguments.lef).items()}
+    if arguments.settings:
+        lefs = read_settings(arguments.settings, ["cell_lefs"])["cell_lefs"].split()
+        design.sizes = {master: width * height for master, (width, height) in read_lef_sizes(lefs).items()}
     reserve = Reserve(design)
     if arguments.action == "report":
         if not reserve.clusters:

@@ -45,6 +45,16 @@ def main():
     (BAD / "foulard_hdm_ff.lib").write_text(fast[:cut] + 'pin("fec_valid") {\n  direction : output\n')
     print("check_views_bad: FF Liberty: cut off inside fec_valid")
 
+    # Turn an input round in the slow shift view and renumber a bit of a bus in the fast one
+    shift_slow = (HANDOFF / "foulard_hdm_shift_ss.lib").read_text()
+    shift_slow = replace(shift_slow, r'(pin\("scan_en"\) \{\s*direction : )input;', r"\g<1>output;",
+                         "SS shift Liberty: scan_en made an output")
+    (BAD / "foulard_hdm_shift_ss.lib").write_text(shift_slow)
+    shift_fast = (HANDOFF / "foulard_hdm_shift_ff.lib").read_text()
+    shift_fast = replace(shift_fast, r'pin\("scan_out\[31\]"\)', 'pin("scan_out[32]")',
+                         "FF shift Liberty: scan_out[31] renumbered 32")
+    (BAD / "foulard_hdm_shift_ff.lib").write_text(shift_fast)
+
     # Widen a bus in the netlist
     netlist = (HANDOFF / "foulard_hdm.v").read_text()
     netlist = replace(netlist, r"output \[15:0\] ter_word;", "output [16:0] ter_word;", "netlist: ter_word widened")
@@ -60,9 +70,12 @@ def main():
         "foulard_hdm_ff.lib: the file ends inside a statement",
         "and (16, 0) in the netlist",
         "a view could not be read",
+        f"scan_en is output in the Liberty {BAD / 'foulard_hdm_shift_ss.lib'} and input in the netlist",
+        "Liberty foulard_hdm_shift_ff: bus scan_out holds bits 0 to 32 (32), its type 31 to 0",
     ]
+    views = ["foulard_hdm_ss.lib", "foulard_hdm_ff.lib", "foulard_hdm_shift_ss.lib", "foulard_hdm_shift_ff.lib"]
     arguments = ["scripts/check_views.py", "--lef", str(BAD / "foulard_hdm.lef"),
-                 "--lib", str(BAD / "foulard_hdm_ss.lib"), "--lib", str(BAD / "foulard_hdm_ff.lib"),
+                 *[word for view in views for word in ("--lib", str(BAD / view))],
                  "--netlist", str(BAD / "foulard_hdm.v")]
     return expect_failure("check_views_bad", arguments, RECORD, expected)
 
