@@ -40,15 +40,16 @@ foreach clock {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
     set_input_delay {*}[dict get $arrival $clock] -min 0.0 -add_delay [get_ports scan_en]
 }
 
-# Time the scan enable's setup at each domain's registers against that domain's delay alone
-# The delay is given once for each clock. Paired with another domain's registers it is no path that the tester
-# drives, and between the lanes and the core the crossing bound below would take that domain's tree out of the
-# setup time, which the block's timing view cannot do. Hold keeps every pairing, as the safer side.
-foreach launch {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
-    foreach capture {core_clk fclk0 fclk1 fclk2 fclk3 ring_clk} {
-        if {$launch ne $capture} {
-            set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-        }
+# Time the scan enable between the lanes, the ring and the core as an ordinary path
+# The crossing bounds below ignore clock latency, which would take the capturing domain's tree out of the scan
+# enable's setup time. The block's timing view cannot leave that tree out, so these pairings keep their latency
+# under a bound of one period of their own, which takes priority over the crossing bound because it names the
+# port. The other pairings of the enable are timed as ordinary paths already. Before scan insertion the enable
+# reaches only the core's clock gates, so the bounds are set once the netlist holds scan flip-flops.
+if {[llength [get_pins -quiet */SI]] > 0} {
+    foreach domain {fclk0 fclk1 fclk2 fclk3 ring_clk} {
+        set_max_delay 10000.0 -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks $domain]
+        set_max_delay 10000.0 -from [get_clocks $domain] -through [get_ports scan_en] -to [get_clocks core_clk]
     }
 }
 

@@ -117,12 +117,12 @@ Running the checks
      - every cell that the shift-mode hold ECO added drives scan inputs,
        scan enables or ``scan_out`` alone, or one ADC capture register's
        data input on a net of its own; writes ``reports/eco_pads.tsv``
-     - 40 s
+     - 86 s
    * - ``check-eco-pads-bad``
      - spoiled copy of the patched DEF
      - a merger register's data input hung on a pad's output, which must
        fail on that pad
-     - 40 s
+     - 87 s
    * - ``check-spares``
      - final DEF
      - the spare-cell reserve against the specification's kit: the
@@ -130,12 +130,16 @@ Running the checks
        open, flip-flops clocked from ``core_clk``, every cell within 30 um
        of its cluster's centre, a cluster in every bin of the 4 x 6 grid and
        beside the merger and the ring node, 1 to 2% of the instances
-     - 25 s
+     - 41 s
    * - ``check-spares-bad``
      - spoiled copy of the final DEF
      - one spare dropped and another one's output joined to a capture
        register, which must fail on both
-     - 25 s
+     - 56 s
+
+The times of ``check-eco-pads``, ``check-spares`` and their spoiled cases
+are those on the layout of run 026, measured while the sign-off run of run
+027 shared the machine.
 
 A target first builds what it needs, so that ``make scan-shift`` runs the
 flow up to placement if the placed design is out of date. To run the three

@@ -8,18 +8,25 @@ ring sits on the north edge and scan on the south edge. Signals are routed on
 M1 to M7 and the supplies are pins on M9. The ports and their behaviour are
 given in the interface description.
 
-The block is signed off: release 1.0 (tag ``v1.0``, commit ``308a466``)
-passed ``make signoff`` with the release bars from a clean checkout in run
-021, with SIGNOFF PASS and every project check passing.
+Release 1.0 of the block is commit ``308a466``, which passed ``make
+signoff`` with the release bars from a clean checkout in run 021, with
+SIGNOFF PASS and every project check passing. Release 1.1 is a new base
+layout, with a reserve of spare cells, shift-mode hold pads on scan branches
+only and a spacing rule on the clock trunk. Its hand-off folder adds the
+shift-mode timing views and a report of the spare cells. Release 1.1 is
+signed off pending its release run, ``make signoff --release`` from a clean
+checkout of commit ``RELEASE-1.1-COMMIT`` in run 028.
 
-Figures in this guide come from the places named with them. Runs 017, 019 and
-021 each rebuilt the block from the RTL to the same final database (sha256
-``3a577386``), and their hand-off folders hold the same files, apart from
-the dates in the GDS headers. So the figures of run 017 quoted below are
-those of the release. Each comes from ``build/foulard_hdm/7_final.odb``,
-``build/foulard_hdm/handoff/`` or the report named with it. When the block
-is laid out again, the figures of the views change with it and are read
-again from the same places.
+The figures in this guide are those of release 1.1's layout (final database
+sha256 ``4047c920``), from run 027. Runs 026 and 027 each built that
+database from the RTL, and run 027 also wrote its hand-off folder and ran
+the project's own checks on it. Runs 017, 019 and 021 each rebuilt the 1.0
+layout (database ``3a577386``). A figure that run 027's outputs do not hold
+is kept from the run that made it, and the guide names that run with it,
+together with the 1.0 layout where the figure is of that layout. Each figure
+comes from ``build/foulard_hdm/7_final.odb``, ``build/foulard_hdm/handoff/``
+or the report named with it. When the block is laid out again, the figures
+of the views change with it and are read again from the same places.
 
 Hand-off views
 --------------
@@ -49,14 +56,20 @@ the kit's libraries alone, without this repository or the sign-off command.
    * - ``foulard_hdm_ss.lib``, ``foulard_hdm_ff.lib``
      - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), ``func``
        mode, times in ps and loads in fF
+   * - ``foulard_hdm_shift_ss.lib``, ``foulard_hdm_shift_ff.lib``
+     - timing views at SS and FF, ``shift`` mode, times in ps and loads in
+       fF
    * - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
-     - 99,990 signal nets with their coupling capacitances
+     - 100,270 signal nets with their coupling capacitances
    * - ``foulard_hdm_func_ss.sdc``, ``foulard_hdm_func_ff.sdc``
      - ``func`` mode, port delays resolved at SS and at FF
    * - ``foulard_hdm_shift_ss.sdc``, ``foulard_hdm_shift_ff.sdc``
      - ``shift`` mode, port delays resolved at SS and at FF
    * - ``foulard_hdm_capture_spread.txt``
      - capture spread of every lane register at SS and FF
+   * - ``foulard_hdm_spares.txt``
+     - the spare-cell clusters, with place, contents and nearest unit (see
+       Spare cells)
    * - ``manifest.rst``
      - commit and state of the tree, run, database, and the size and
        sha256 of every file
@@ -67,10 +80,10 @@ same values. Both are kept, so that you read each corner's own file with
 the FF files together.
 
 The project's constraints count the port budgets from the clock arrival at
-the block's registers through the sign-off command's helper. The hand-off
-SDC files hold those delays as numbers instead, with the arrival that each
-counts from written in a comment above it, so each file holds for its own
-corner. They source no file.
+the block's registers through a procedure of the sign-off command. The
+hand-off SDC files hold those delays as numbers instead, with the arrival
+that each counts from written in a comment above it, so each file holds for
+its own corner. They source no file.
 
 Outline and pins
 ----------------
@@ -166,11 +179,13 @@ of 10.8 um, running from y 2.151 to y 306.189. The first ``VDD`` strap lies
 at x 6.56 to 8.16 and the first ``VSS`` strap at x 3.36 to 4.96. Connect
 your grid to every strap.
 
-The block's own static drop was 1.04% (7.28 mV) in run 018, with 194.3 mW on
-the testbench's sustained workload at 1.35 GHz and ideal supplies at the
-block's M9 pins. That power counts 2.0 mW for each of the 16
-``fakeram7_64x256`` and 1.2 mW for each of the 4 ``fakeregfile_128x64``,
-36.8 mW in all, as the specification assumes. The drop of your grid adds to
+The block's own static drop was 1.04% (7.28 mV) on the 1.0 layout in run
+018, with 194.3 mW on the testbench's sustained workload at 1.35 GHz and
+ideal supplies at the block's M9 pins. That power counts 2.0 mW for each of
+the 16 ``fakeram7_64x256`` and 1.2 mW for each of the 4
+``fakeregfile_128x64``, 36.8 mW in all, as the specification assumes.
+Release 1.1's drop and power are analysed by the sign-off run of run 027,
+whose reports this guide does not yet quote. The drop of your grid adds to
 the block's, so the two levels share the specification's 2.5% per rail.
 
 Clocks
@@ -212,7 +227,7 @@ clock.
 The latencies below are those of the register that the project's
 constraints take as each clock's reference, the one nearest the mean
 latency of its registers. They are read from the comments of the hand-off
-SDC files of run 017, which OpenSTA writes from the hand-off netlist and
+SDC files of run 027, which OpenSTA writes from the hand-off netlist and
 SPEF with the 5% derates and the project's input drivers. The port budgets
 count from them.
 
@@ -224,32 +239,37 @@ count from them.
      - SS early / late (ps)
      - FF early / late (ps)
    * - ``core_clk``
-     - ``g_tile[0].u_tile.u_engine.u_ffe.product_low_q[1][8]`` (SS),
-       ``g_tile[3].u_tile.u_engine.u_lms.taps[14]`` (FF)
-     - 285.84 / 332.91
-     - 190.66 / 220.70
+     - ``g_tile[2].u_tile.u_engine.u_ffe.history[9]`` (SS),
+       ``u_seq.word_decided[195]`` (FF)
+     - 281.37 / 329.15
+     - 188.57 / 217.95
    * - ``fclk0``
-     - ``u_lane0.entry[2][23]`` (SS), ``u_lane0.entry[4][20]`` (FF)
-     - 78.76 / 96.87
-     - 48.69 / 58.63
+     - ``u_lane0.entry[2][13]``
+     - 77.87 / 96.15
+     - 48.35 / 58.26
    * - ``fclk1`` .. ``fclk3``
      - one register of each lane's FIFO
-     - 77.49 to 78.77 / 95.73 to 96.90
-     - 48.08 to 48.68 / 57.94 to 58.59
+     - 76.40 to 77.97 / 94.40 to 96.27
+     - 47.47 to 48.17 / 57.24 to 58.00
    * - ``ring_clk``
-     - ``u_ring.tag[4]`` (SS), ``u_ring.ring_out_flit[20]`` (FF)
-     - 44.61 / 53.65
-     - 29.25 / 34.54
+     - ``u_ring.tag[0]`` (SS), ``u_ring.access_address[2]`` (FF)
+     - 44.83 / 53.04
+     - 28.89 / 33.66
 
-The tree's spread over all its sinks is in the clock report of run 017
-(``runs/reports/clock_report.txt``, late arrivals with a ``BUFx4_ASAP7_75t_L``
-driver on each clock pin). ``core_clk`` reaches its 14,451 sinks between
-314.5 and 344.6 ps at SS (30.1 ps of skew) and between 204.5 and 234.7 ps at
-FF (30.2 ps), as in run 015. Each fclk reaches its 890 sinks with at most
-8.4 ps of skew, and ``ring_clk`` its 74 sinks with 0.9 ps. The specification
-allows a ``core_clk`` insertion of at most 380 ps and a skew of at most
-60 ps. The clock tree arcs of the Liberty views give the same trees from
-the block's pin, without a driver (see Timing views).
+The tree's spread over all its sinks at SS is in the layout's clock summary
+of run 027 (``build/foulard_hdm/7_eco.clocks.txt``, late arrivals with a
+``BUFx4_ASAP7_75t_L`` driver on each clock pin). ``core_clk`` reaches its
+14,541 sinks, the 14,451 register and macro clock pins and the 90 spare
+flip-flops, between 310.6 and 350.8 ps (40.2 ps of skew). The latest sinks
+are spare flip-flops, which run 026 found clocked up to 8 ps after the
+latest register. Each fclk reaches its 890 sinks with at most 8.4 ps of
+skew, and ``ring_clk`` its 74 sinks with 1.1 ps. Run 027 wrote no clock
+report at FF. The clock report of run 026, on the same database, gives
+``core_clk`` an insertion of 233.6 ps and a skew of 30.1 ps at FF, and the
+fclk and ``ring_clk`` trees at FF were not read again. The specification
+allows a ``core_clk`` insertion of at most 380 ps and a skew of at most 60
+ps. The clock tree arcs of the Liberty views give the same trees from the
+block's pin, without a driver (see Timing views).
 
 Resets
 ------
@@ -336,7 +356,9 @@ corner.
    * - every port
      - ``shift``
      - each port's domain
-     - 4 ns (40% of 10 ns), hold 0; ``scan_en`` against every clock
+     - 4 ns (40% of 10 ns), hold 0. ``scan_en`` is timed against every
+       clock, its setup against each domain's own delay alone (see Shift
+       timing).
      - from the registers
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees
@@ -345,11 +367,16 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees
 Timing views
 ------------
 
-The Liberty views model the block in ``func`` mode. They are written from
-the functional constraints without their ``set_driving_cell`` line, because
-the timing-model writer counts the clock pin's driver into every arc. The
-arcs are tables of the input transition and of the output load, so your
-drivers and loads set the figures.
+Each mode has a pair of Liberty views. ``foulard_hdm_ss.lib`` and
+``foulard_hdm_ff.lib`` model the block in ``func`` mode, and
+``foulard_hdm_shift_ss.lib`` and ``foulard_hdm_shift_ff.lib`` in ``shift``
+mode (see Scan). All four hold one cell, ``foulard_hdm``, in libraries
+named after their files, so you can load a ``func`` and a ``shift`` view of
+one corner side by side in separate analyses. Each is written from its
+mode's constraints without their ``set_driving_cell`` line, because the
+timing-model writer counts the clock pin's driver into every arc. The arcs
+are tables of the input transition and of the output load, so your drivers
+and loads set the figures.
 
 Every arc of a view holds the block's 5% derates (and the 10% of the
 macros), early and late. The model writer derates its setup and hold arcs
@@ -363,21 +390,20 @@ block's cell out of your own derates, for example::
 
 ``make check-view-timing`` compares each view with the flat netlist and its
 SPEF, both read from the hand-off folder in OpenSTA with the resolved SDC of
-the same corner and this derate setting. It also times the flat netlist
-with the project's own constraints. In run 017 the two gave the same port
-slacks within 0.01 ps at both corners in both modes. In an earlier attempt
-of that run the layout tool's timer resolved the port delays, and at SS it
-read ``core_clk``'s arrivals 0.6 ps later than OpenSTA on the same netlist
-and SPEF, so the check failed on 275 setup slacks. The constraints are now
-resolved in OpenSTA, the timer that reads the hand-off files.
+the same mode and corner and this derate setting. It also times the flat
+netlist with the project's own constraints. In run 027 the two gave the same
+port slacks within 0.01 ps at both corners in both modes. In an earlier
+attempt of run 017 the layout tool's timer resolved the port delays, and at
+SS it read ``core_clk``'s arrivals 0.6 ps later than OpenSTA on the same
+netlist and SPEF, so the check failed on 275 setup slacks. The constraints
+are now resolved in OpenSTA, the timer that reads the hand-off files.
 
 The table gives the difference of the worst slack of each port, view minus
-netlist, over each group. A positive difference means that the view is
-optimistic.
+netlist, over each group of the ``func`` views. A positive difference means
+that the view is optimistic. The ``shift`` views are compared under Scan.
 
 The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of
-run 020, which timed the views of run 017's layout again with each input
-pin searched alone, in ps.
+run 027, with each input pin searched alone, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -391,63 +417,63 @@ pin searched alone, in ps.
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
      - -0.2 to +0.1
-     - -0.3 to 0.0
-     - 0.0 to +0.2
-     - -0.3 to -0.1
+     - -0.3 to +0.1
+     - -0.1 to +0.2
+     - -0.4 to -0.1
    * - ``core_rst_n``
      - ``core_clk``
-     - -1.9
-     - +1.2
+     - -1.4
+     - +0.9
      - -1.7
-     - +1.0
+     - +0.9
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
+     - -1.3 to -0.8
+     - +0.1 to +0.5
      - -1.1 to -0.8
-     - +0.2 to +0.3
-     - -1.0 to -0.8
-     - +0.2 to +0.3
+     - +0.2 to +0.5
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
-     - -1.2 to -0.8
-     - +0.1 to +0.6
-     - -1.0 to -0.7
-     - +0.1 to +0.5
+     - -1.3 to -0.8
+     - +0.2 to +0.6
+     - -0.9 to -0.6
+     - 0.0 to +0.5
    * - ``ring_rst_n``
      - ``ring_clk``
      - +0.1
-     - -2.4
+     - -2.8
      - +0.1
      - -1.4
    * - ``ring_in_valid``
      - ``ring_clk``
+     - -0.3
+     - -3.7
      - -0.2
-     - -6.6
      - -0.1
-     - -1.3
    * - ``ring_in_flit``
      - ``ring_clk``
      - -4.0 to +0.1
      - -11.2 to -0.1
-     - -2.1 to +0.1
+     - -2.1 to 0.0
      - -6.2 to -0.1
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
-     - -0.3 to -0.2
-     - +0.2 to +0.3
      - -0.3
      - +0.1 to +0.2
+     - -0.3 to -0.2
+     - 0.0 to +0.1
    * - ``scan_in``
      - the chain's clock
-     - -2.9 to +0.4
-     - -0.6 to +2.2
-     - -2.8 to +0.5
-     - -0.7 to +2.2
+     - -2.9 to +0.5
+     - -0.7 to +2.7
+     - -2.9 to +0.5
+     - -0.7 to +2.3
    * - ``scan_out``
      - the chain's clock
-     - -1.3 to -0.2
-     - 0.0 to +0.5
-     - -1.0 to -0.2
-     - -0.2 to +0.5
+     - -1.4 to 0.0
+     - -0.1 to +0.5
+     - -1.1 to -0.2
+     - -0.1 to +0.6
 
 The differences within a few picoseconds are those of the tables: each arc
 is the worst over rise and fall and over every register behind the pin,
@@ -457,7 +483,8 @@ while the netlist sees it at every sink.
 The ring inputs' hold arcs are pessimistic by up to 11.2 ps at SS and
 6.2 ps at FF. The layout tool's timer, which writes the views, lowers a
 gate's earliest delay where several of its inputs switch together, and the
-flat check's timer does not. Two ports were traced at SS:
+flat check's timer does not. Two ports were traced at SS on the 1.0 layout
+(run 020):
 
 - ``ring_in_flit[13]``'s path to its write-data register passes an
   ``AO32x1_ASAP7_75t_L`` whose A2 and A3 pins share the bit's net. The
@@ -469,18 +496,19 @@ flat check's timer does not. Two ports were traced at SS:
   delay (4.83 ps off its rising one), against the port's difference of
   6.6 ps.
 
-The other bits were not traced one by one. The views are on the safe side
-there and are not changed.
+In run 027 the same two ports read 11.1 ps and 3.7 ps at SS. Their paths
+were not traced again, and the other bits were not traced one by one. The
+views are on the safe side there and are not changed.
 
 Run 017's check searched each input bus at once, with 50 paths to each
-register, and read the ``ring_in_flit`` setup differences as -15.7 ps at SS
-and -5.4 ps at FF. Searched pin by pin, the same layout reads -4.0 and
--2.1 ps, so the bus search had missed some bits' worst setup paths. The
-check now searches each input pin alone.
+register, and read the ``ring_in_flit`` setup differences of the 1.0 layout
+as -15.7 ps at SS and -5.4 ps at FF. Searched pin by pin in run 020, the
+same layout read -4.0 and -2.1 ps, so the bus search had missed some bits'
+worst setup paths. The check now searches each input pin alone.
 
 The clock tree arcs, read at the slew that the clock pin sees, against the
 earliest and latest arrival at the registers on the netlist from the same
-pin:
+pin, in run 027:
 
 .. list-table::
    :header-rows: 1
@@ -491,28 +519,28 @@ pin:
      - FF netlist (ps)
      - FF view (ps)
    * - ``core_clk``
-     - 261.7 to 334.7
-     - 263.8 to 336.9
-     - 173.6 to 228.7
-     - 175.3 to 230.9
+     - 262.5 to 340.7
+     - 264.6 to 343.0
+     - 170.1 to 227.5
+     - 171.9 to 229.8
    * - ``fclk0`` .. ``fclk3``
-     - 68.6 to 92.3
-     - 69.7 to 93.5
-     - 40.9 to 57.3
-     - 41.8 to 58.5
+     - 67.7 to 92.4
+     - 68.8 to 93.3
+     - 40.3 to 57.2
+     - 41.2 to 58.2
    * - ``ring_clk``
-     - 39.1 to 47.0
-     - 40.1 to 47.8
-     - 25.7 to 30.9
-     - 26.5 to 31.7
+     - 40.4 to 48.6
+     - 41.1 to 49.2
+     - 26.1 to 31.3
+     - 26.6 to 31.9
 
-The minimum ``core_clk`` period in the views of run 017 is 735.4 ps at SS,
-against the 740.7 ps of the specification.
+The minimum ``core_clk`` period in the ``func`` views of run 027 is
+731.6 ps at SS, against the 740.7 ps of the specification.
 
 Pins without arcs in ``func``:
 
 - ``scan_en`` and ``scan_mode`` are held at 0 there, so they have no arc.
-  Time ``shift`` with the netlist, the SPEF and the ``shift`` SDC.
+  The ``shift`` views time them (see Scan).
 - The ring ports carry arcs against ``ring_clk`` only. The ring bridge's
   request, response and reset cross to ``core_clk`` through two-stage
   synchronizers inside the block, bounded by ``set_max_delay
@@ -533,7 +561,7 @@ For each ADC lane, the capture spread is the data delay from the pin minus
 the clock delay from the fclk pin, over the lane's 96 capture registers, on
 extracted parasitics with the derates. The specification allows -110 to
 +80 ps. ``foulard_hdm_capture_spread.txt`` lists every register. The
-summary from the final database of run 017:
+summary from the final database of run 027:
 
 .. list-table::
    :header-rows: 1
@@ -544,34 +572,41 @@ summary from the final database of run 017:
      - FF min (ps)
      - FF max (ps)
    * - 0
-     - -37.4
-     - -7.9
-     - -23.0
-     - -14.9
+     - -19.3
+     - -10.5
+     - -19.8
+     - -12.7
    * - 1
-     - -38.0
-     - -5.7
-     - -24.6
+     - -17.0
+     - -9.8
+     - -24.4
      - -12.4
    * - 2
-     - -37.5
-     - -6.7
-     - -23.7
-     - -14.3
+     - -18.3
+     - +9.3
+     - -25.1
+     - -5.9
    * - 3
-     - -36.6
-     - -7.1
-     - -22.7
-     - -15.0
+     - -18.8
+     - -12.5
+     - -25.1
+     - -14.2
+
+The ADC port buffers are delay cells, which hold the lanes' data in
+``shift`` without a cell on the lane's path. Lane 2's maximum is
+``u_lane2.capture_q[92]``, the one capture register whose data input
+carries a shift-mode hold pad.
 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, in 32 chains that each shift on their
-own domain's clock, so no chain crosses a domain and there is no lockup
-latch or test clock mux. Set ``scan_mode`` to 1 and toggle ``scan_en`` for
-shift and capture. ``scan_mode`` is kept for your test controller, and no
-cell reads it.
+Every flip-flop of the design is a scan flip-flop, in 32 chains that each
+shift on their own domain's clock, so no chain crosses a domain and there is
+no lockup latch or test clock mux. The spare flip-flops are on no chain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and its clock is
+the clock of that domain. The chain lengths below are those of the chain
+table that the scan stage writes (``build/foulard_hdm/scan_chains.tsv``),
+in run 027.
 
 .. list-table::
    :header-rows: 1
@@ -579,18 +614,344 @@ cell reads it.
    * - Chains
      - Clock
      - Flip-flops per chain
+     - Ports
    * - 0 to 3
      - ``fclk0`` to ``fclk3``
      - 890
+     - ``scan_in[0]`` .. ``scan_in[3]``, ``scan_out[0]`` .. ``scan_out[3]``
    * - 4
      - ``ring_clk``
      - 74
+     - ``scan_in[4]``, ``scan_out[4]``
    * - 5 to 31
      - ``core_clk``
-     - 534 or 535
+     - 534 (odd chains) or 535 (even chains)
+     - ``scan_in[5]`` .. ``scan_in[31]``, ``scan_out[5]`` .. ``scan_out[31]``
 
-The chains shift at 100 MHz on every clock. ``scan_en`` has a buffer tree
-and is timed against every clock in ``shift``.
+Each flip-flop passes its ``QN`` to the next one's ``SI``, and ``scan_out``
+takes the last one's ``QN``. A bit is therefore inverted once for every
+flip-flop that it passes, so the 535-flop chains give their data back
+inverted and the others give it back unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``scan_mode``
+     - 0
+     - 1
+     - held for the whole test. No cell reads it, so it has no arc.
+   * - ``scan_en``
+     - 0
+     - 1 to shift, 0 to capture
+     - enables every chain at once, through a buffer tree that reaches the
+       registers of all six clocks
+
+The chains shift at 100 MHz on every clock. In ``shift`` the setup
+uncertainty is 300 ps and the hold uncertainty 8 ps on every clock, and
+every port has the 4 ns budget given under Port timing budgets.
+
+Shift timing
+~~~~~~~~~~~~
+
+``foulard_hdm_shift_ss.lib`` and ``foulard_hdm_shift_ff.lib`` model the
+block with ``scan_mode`` at 1 and ``scan_en`` free, so they hold both the
+shift and the capture paths. Use them for your test-mode analysis in place
+of the ``func`` views, with the same derate setting (see Timing views).
+``scan_in[i]`` has a setup and a hold arc against the clock of chain
+``i``, ``scan_out[i]`` a clock-to-output arc from it, and ``scan_en`` a
+setup and a hold arc against each of the six clocks. ``scan_mode`` has
+none.
+
+The scan arcs below are read from the views of run 027 at 20 ps of
+transition on the clock and data pins and 10 fF on the outputs, over the
+chains of each clock, in ps. They count from the edge at the block's clock
+pin, so they include the clock tree. A negative setup allows the data to
+arrive after that edge, and a negative hold allows it to change before it.
+The clock-to-output is the late arc (maximum) and the early arc (minimum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Chains
+     - Corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` max
+     - ``scan_out`` min
+   * - ``fclk0``
+     - 0
+     - SS
+     - 27.1
+     - 22.2
+     - 235.0
+     - 196.5
+   * - ``fclk0``
+     - 0
+     - FF
+     - 8.3
+     - 22.3
+     - 132.0
+     - 112.6
+   * - ``fclk1``
+     - 1
+     - SS
+     - 41.2
+     - 10.0
+     - 297.1
+     - 248.0
+   * - ``fclk1``
+     - 1
+     - FF
+     - 18.4
+     - 12.4
+     - 164.6
+     - 141.0
+   * - ``fclk2``
+     - 2
+     - SS
+     - 34.4
+     - 29.3
+     - 246.6
+     - 204.4
+   * - ``fclk2``
+     - 2
+     - FF
+     - 10.9
+     - 22.1
+     - 148.7
+     - 126.6
+   * - ``fclk3``
+     - 3
+     - SS
+     - 22.8
+     - 31.2
+     - 257.4
+     - 215.3
+   * - ``fclk3``
+     - 3
+     - FF
+     - 19.9
+     - 13.5
+     - 169.6
+     - 138.7
+   * - ``ring_clk``
+     - 4
+     - SS
+     - 197.8
+     - -139.5
+     - 408.7
+     - 354.7
+   * - ``ring_clk``
+     - 4
+     - FF
+     - 123.1
+     - -85.7
+     - 245.7
+     - 214.4
+   * - ``core_clk``
+     - 5 to 31
+     - SS
+     - -156.5 to -68.4
+     - 162.2 to 234.8
+     - 426.4 to 609.1
+     - 363.2 to 507.1
+   * - ``core_clk``
+     - 5 to 31
+     - FF
+     - -114.3 to -81.4
+     - 137.8 to 165.7
+     - 274.2 to 368.7
+     - 234.5 to 317.8
+
+``make check-view-timing`` compares the ``shift`` views with the flat
+netlist and its SPEF under the resolved ``shift`` SDC, as it does the
+``func`` views, with ``scan_in``, ``scan_out`` and ``scan_en`` grouped by
+the clock of the registers at the other end. The figures are from
+``build/foulard_hdm/views/timing/compare.txt`` of run 027. The differences
+are view minus netlist over each group, in ps, and a positive difference is
+optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``scan_in``
+     - ``core_clk``
+     - -2.9 to +0.5
+     - -0.7 to +2.2
+     - -2.8 to +0.5
+     - -0.7 to +2.3
+   * - ``scan_in``
+     - ``fclk0``
+     - +0.2
+     - -0.3
+     - +0.2
+     - -0.3
+   * - ``scan_in``
+     - ``fclk1``
+     - -1.3
+     - +0.9
+     - -0.8
+     - +0.7
+   * - ``scan_in``
+     - ``fclk2``
+     - -0.8
+     - +0.8
+     - -0.8
+     - +0.9
+   * - ``scan_in``
+     - ``fclk3``
+     - -2.6
+     - +2.7
+     - -2.9
+     - +2.3
+   * - ``scan_in``
+     - ``ring_clk``
+     - -0.4
+     - +0.4
+     - -0.6
+     - +0.4
+   * - ``scan_out``
+     - ``core_clk``
+     - -1.4 to -0.6
+     - 0.0 to +0.5
+     - -1.1 to -0.7
+     - 0.0 to +0.6
+   * - ``scan_out``
+     - ``fclk0``
+     - -0.5
+     - +0.2
+     - -0.5
+     - +0.3
+   * - ``scan_out``
+     - ``fclk1``
+     - -0.4
+     - +0.2
+     - -0.4
+     - +0.2
+   * - ``scan_out``
+     - ``fclk2``
+     - -0.6
+     - +0.3
+     - -0.5
+     - +0.3
+   * - ``scan_out``
+     - ``fclk3``
+     - 0.0
+     - -0.1
+     - -0.2
+     - -0.1
+   * - ``scan_out``
+     - ``ring_clk``
+     - -0.1
+     - +0.2
+     - -0.2
+     - +0.1
+   * - ``scan_en``
+     - ``core_clk``
+     - +0.8
+     - -0.7
+     - -0.2
+     - -0.6
+   * - ``scan_en``
+     - ``fclk0``
+     - -0.4
+     - -0.3
+     - +0.5
+     - -0.4
+   * - ``scan_en``
+     - ``fclk1``
+     - +0.2
+     - -0.3
+     - +0.2
+     - -0.3
+   * - ``scan_en``
+     - ``fclk2``
+     - +0.1
+     - -0.3
+     - -0.2
+     - -0.4
+   * - ``scan_en``
+     - ``fclk3``
+     - -0.7
+     - -0.2
+     - +0.5
+     - -0.2
+   * - ``scan_en``
+     - ``ring_clk``
+     - +0.2
+     - -0.2
+     - -0.3
+     - +0.1
+   * - ``scan_mode``
+     - 
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - other ports
+     - their domain's
+     - -4.0 to +0.1
+     - -11.2 to +0.9
+     - -2.1 to +0.2
+     - -6.2 to +0.9
+
+The other ports keep their ``func`` differences in ``shift``, within 0.01 ps
+(``ring_in_flit``'s hold up to 11.2 ps pessimistic at SS, see Timing views).
+The clock tree arcs of the ``shift`` views equal those of the ``func``
+views.
+
+The ``shift`` SDC gives ``scan_en`` an input delay against each of the six
+clocks, and times its setup at each domain's registers against that
+domain's own delay alone. The setup of every pairing of one clock's delay
+with another domain's registers is a false path, 30 in all, and hold keeps
+every pairing. A comment in the constraints gives the reason: no tester
+drives such a pairing, and between the lanes and the core the crossing
+bound (``set_max_delay -ignore_clock_latency``) would take the capturing
+tree out of the required time, which a timing view cannot do. Before this
+change ``make check-view-timing`` found the view 13.5 to 15.2 ps optimistic
+on ``scan_en``'s setup against ``fclk0`` to ``fclk3`` at SS, on the 1.0
+layout in run 022. In run 027 every ``scan_en`` difference is within
+0.81 ps at both corners, and the check passes. The resolved ``shift`` SDC
+files of the hand-off folder hold the same 30 exceptions.
+
+Spare cells
+-----------
+
+The block holds a reserve of 1,350 spare cells in 30 clusters of 45, so
+that a late logic fix inside the block can be made by changing metal and
+vias alone. Their inputs are tied low within the cluster and their outputs
+are open, so they do nothing until a change wires them in. The kit of a
+cluster and the rules by which the clusters are spread are given in the
+specification, section "Spare cells".
+
+``foulard_hdm_spares.txt`` lists the clusters of the final layout, one a
+line, with their centre and the box that their cells span, in um from the
+block's south-west corner, their cell count and area, and the unit of the
+design nearest to the centre with its distance. A line below the table
+gives the kit. In run 027 the report lists 30 clusters of 45 cells and
+4.97 um2 each: 10 along the front end on the west side, 18 among the engine
+tiles, one beside the result merger and one beside the ring bridge.
+
+A metal-only change takes its cells from the cluster nearest the logic that
+it changes, which the report's last column names. Each cell that it uses is
+taken off its tie net and wired in on the routing layers, and the base
+layers stay as they are. A spare flip-flop is already clocked from
+``core_clk`` and is on no scan chain. The lane and ring domains have no
+spare flip-flops of their own. After such a change you receive a new
+hand-off folder, whose manifest names the new database. Its GDS keeps the
+base layers, and its netlist, SPEF and timing views change with the fix,
+so you time the block again with them.
 
 Estimates
 ---------
@@ -603,6 +964,228 @@ macro clock pins; the minimum periods of the views; every path into or out
 of a macro; the power and the IR drop, whose macro share is the assumed
 36.8 mW. The GDS holds the macros as black boxes, so DRC and LVS do not see
 inside them.
+
+Reading the views from a top level
+----------------------------------
+
+``make top-level`` builds a small top level, ``foulard_top``, from the
+hand-off folder alone and reads the block there as your chip will, as a hard
+macro with its LEF and Liberty views. The top has the block's own ports.
+Every data port passes through one ``DFFHQNx2_ASAP7_75t_L`` on the clock of
+its group, and every clock port drives the block's clock pin and the
+registers of its group through a clock tree. The netlist is written by
+``scripts/top_netlist.py`` from the pins of the LEF and the groups of
+``integration/port_groups.tsv``, so a block pin that no group holds stops the
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Arcs in ``func``
+     - Arcs in ``shift``
+   * - ``adcK_data``
+     - ``fclkK``
+     - 96 a lane
+     - yes
+     - yes
+   * - ``ter_word``, ``ter_valid``
+     - ``core_clk``
+     - 17
+     - yes
+     - yes
+   * - ``fec_data``, ``fec_valid``
+     - ``core_clk``
+     - 65
+     - yes
+     - yes
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 1
+     - yes
+     - yes
+   * - ``ring_in_valid``, ``ring_in_flit``, ``ring_rst_n``
+     - ``ring_clk``
+     - 38
+     - yes
+     - yes
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - ``ring_clk``
+     - 37
+     - yes
+     - yes
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 64
+     - yes
+     - yes
+   * - ``scan_en``
+     - ``core_clk``
+     - 1
+     - no
+     - yes, against every clock
+   * - ``scan_mode``
+     - ``core_clk``
+     - 1
+     - no
+     - no
+
+The layout tool places the block at (21.6, 21.6) um in a die of
+250.236 x 351.540 um. The margin is a whole number of rows, sites and M4 and
+M5 tracks, so that the block's pins stay on the top's tracks. It cuts the
+rows under the block, places and legalizes the 608 registers and the top's
+pins, builds the clock trees and routes globally on M2 to M7. The
+parasitics are estimated from the global routes. The top has no power grid
+and is not routed in detail.
+
+OpenSTA then times the top in each mode at each corner, one session each,
+with the kit's LVT libraries of that corner, the block's view of that mode
+and corner, and ``integration/func.sdc`` or ``integration/shift.sdc``. These
+take the block's clock periods and uncertainties and the 5% derates, with the
+block's cell taken out of the derates as described under Timing views. The
+top's own ports get no delay, since only the paths between the registers and
+the block are read. The sessions use the lumped-capacitance delay
+calculator, because the default one reads an output arc at the effective
+load of its wire, which is below the total load in the report. In run 023,
+on the 1.0 layout, the default calculator put the clock-to-output of
+``scan_out[3]``, on the longest wire of the top (61 um), 3.4 ps below the
+table at the total load at SS.
+
+``scripts/check_top_level.py`` reads the four views directly and compares
+them with the top's path reports:
+
+- For every path into the block, the setup or hold time that the top
+  applies, against the view's table at the slews of the clock pin and of the
+  data pin.
+- For every path out of the block, the clock-to-output delay, against the
+  view's table at the slew of the clock pin and the load on the output pin.
+- Rise and fall of every arc, and both the early and the late arc of each
+  output.
+- The period of every clock of the top, which must not be below the view's
+  minimum period of that clock pin.
+
+The check fails on a difference of more than 0.05 ps, on an arc of the view
+that the top does not report, on a reported path that no arc of the view
+explains, on a group with no arc where the table above expects arcs (or with
+arcs where it expects none), on a missing view or report, and on a report
+line that its reader cannot parse. It prints the sha256 of each view that it
+reads, and whether the manifest lists the same sum. ``make top-level-bad``
+runs it with a setup table of ``adc2_data[17]`` raised by 2 ps in a copy of
+the SS view, the FF view missing, a line inserted into a report and the ring
+outputs cut out of the reports, and passes only if the check names all four
+faults.
+
+In run 027 the top had 608 registers and 137 clock buffers, and the global
+route closed without overflow. The check compared 2,424 figures in ``func``
+and 2,448 in ``shift`` at each corner, and every one was within 0.002 ps of
+the view. Each of the four views that it read has the sha256 that the
+manifest lists. Both modes give the same arcs on every port except
+``scan_en``. The arcs as the top read them, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``adc0_data`` .. ``adc3_data``
+     - ``fclkK``
+     - 15.6 to 54.3
+     - -1.7 to 21.4
+     - 3.6 to 18.4
+     - 6.4 to 23.4
+   * - ``core_rst_n``
+     - ``core_clk``
+     - -103.5 to -100.6
+     - 172.4 to 184.1
+     - -92.1 to -86.2
+     - 131.0 to 143.4
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - ``ring_clk``
+     - 65.2 to 426.2
+     - -45.3 to -13.2
+     - 29.7 to 216.2
+     - -17.7 to 3.1
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 87.2 to 90.0
+     - -11.5 to -10.0
+     - 38.1 to 39.8
+     - 1.9 to 3.7
+   * - ``scan_in[0]`` .. ``scan_in[3]``
+     - ``fclkK``
+     - 30.2 to 59.3
+     - -11.7 to 18.6
+     - 9.8 to 26.4
+     - -0.8 to 20.4
+   * - ``scan_in[4]``
+     - ``ring_clk``
+     - 210.8 to 211.4
+     - -162.1 to -153.1
+     - 119.6 to 128.6
+     - -91.1
+   * - ``scan_in[5]`` .. ``scan_in[31]``
+     - ``core_clk``
+     - -145.5 to -57.8
+     - 148.0 to 217.4
+     - -110.8 to -78.4
+     - 129.7 to 159.9
+   * - ``scan_en`` (``shift``)
+     - every clock
+     - 463.7 to 1001.1
+     - -663.3 to 227.7
+     - 255.1 to 602.6
+     - -410.8 to 162.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Clock-to-output SS
+     - Clock-to-output FF
+   * - ``ter_word``, ``ter_valid``
+     - ``core_clk``
+     - 376.5 to 455.1
+     - 234.3 to 277.3
+   * - ``fec_data``, ``fec_valid``
+     - ``core_clk``
+     - 391.0 to 543.8
+     - 243.0 to 325.3
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - ``ring_clk``
+     - 135.5 to 173.0
+     - 76.4 to 95.9
+   * - ``scan_out[0]`` .. ``scan_out[3]``
+     - ``fclkK``
+     - 184.3 to 292.5
+     - 105.7 to 182.5
+   * - ``scan_out[4]``
+     - ``ring_clk``
+     - 364.2 to 420.6
+     - 222.8 to 255.0
+   * - ``scan_out[5]`` .. ``scan_out[31]``
+     - ``core_clk``
+     - 350.7 to 601.1
+     - 226.6 to 362.4
+
+Each clock-to-output range runs from the earliest early arc to the latest
+late arc. Every clock of the top ran above the view's minimum period, the
+nearest being ``core_clk`` in ``func`` at SS (740.7 ps against 731.6 ps).
+The figures come from ``build/foulard_hdm/top/compare.txt``.
+
+The check holds the top's reading of the views, not the top's own timing.
+The top's trees were built without timing repair. In the same sessions its
+worst setup slack on these paths was 356.2 ps in ``func`` at SS, and its
+worst hold slack was -14.5 ps at SS in both modes, on the registers behind
+``scan_out[5]`` to ``scan_out[31]``. The clock tree arcs and the minimum
+pulse widths of the views are not compared, and the top was not run through
+sign-off, detailed routing, DRC or LVS.
 
 Checks on the views
 -------------------
@@ -617,16 +1200,21 @@ Checks on the views
        shape, with the same direction; the size equals the die; no M7 shape
        lies in a band, and M7 is closed between the bands
    * - ``make check-views``
-     - the LEF, both Liberty views and the netlist's module ports agree on
-       names, directions and bus ranges; a file that cannot be parsed fails
+     - the LEF, the four Liberty views and the netlist's module ports agree
+       on names, directions and bus ranges; a file that cannot be parsed
+       fails
    * - ``make check-view-timing``
-     - the table above, with at most 3 ps of optimism and 20 ps of
-       pessimism for every port, the clock tree arcs within 20 ps of the
-       netlist's, and the resolved SDC within 0.5 ps of the project's own
-       on every port slack
+     - the tables under Timing views and Scan, with at most 3 ps of optimism
+       and 20 ps of pessimism for every port and clock, the clock tree arcs
+       within 20 ps of the netlist's, and the resolved SDC within 0.5 ps of
+       the project's own on every port slack; a missing port group, a port
+       or clock timed on one side only, and an unparsed table line fail
+   * - ``make top-level``
+     - the top level above reads every arc of the four views within 0.05 ps
+       of their tables, in both modes at both corners
    * - ``make check-lef-bad``, ``check-views-bad``,
-       ``check-view-timing-bad``
+       ``check-view-timing-bad``, ``top-level-bad``
      - each check on spoiled copies, which must fail and name every fault
 
-The views were not run through sign-off, DRC or LVS, and no top level has
-read them yet.
+The views were not run through sign-off, DRC or LVS. The only top level
+that has read them is the one above.

@@ -638,8 +638,8 @@ Scan and clock gating
 Every flip-flop is a scan flip-flop, swapped after the floorplan and
 stitched by location after a first global placement, into 32 chains: one
 for each lane's fclk domain (chains 0 to 3, 890 flip-flops each), one for
-the ring domain (chain 4, 74) and 27 for the core (chains 5 to 31, 529 or
-530 each). Each chain
+the ring domain (chain 4, 74) and 27 for the core (chains 5 to 31, 534 or
+535 each). Each chain
 shifts on its own domain's clock, so no chain crosses a domain and no lockup
 latch or test clock mux is needed. No chain ends on a synchronizer's first
 stage. ``scan_en`` gets a buffer tree and is timed in ``shift`` at 100 MHz;

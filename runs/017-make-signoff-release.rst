@@ -49,7 +49,7 @@ failing item matches the committed record now. Every other recorded figure
 lay within its 2% (setup at SS +10.8 ps against +14.8 ps recorded, with
 14.8 ps allowed). The next step is ``make signoff`` with ``--release`` from
 a clean checkout of a commit that holds the new record. It was not run in
-this round, so the block is not signed off and no release is tagged.
+this round, so the block is not signed off and no release is made.
 
 Figures of this run equal those of run 018 wherever both measure them
 (setup +10.8 ps, hold +7.8 ps, 194.3 mW, 1.04% drop, coverage 99.2% and

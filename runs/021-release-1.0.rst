@@ -64,5 +64,5 @@ layout tool's delay calculator.
    * - DRC, router violations
      - 0 judged markers (131 windows), 0
 
-This commit is tagged ``v1.0``. The sign-off output and the own checks'
+Release 1.0 is this commit, ``308a466``. The sign-off output and the own checks'
 verdict lines are in ``runs/reports/signoff_021.txt``.

@@ -32,4 +32,9 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 018,signoff-record,4,whole sign-off with --record on the final layout: SIGNOFF PASS,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
 019,make-signoff-release,4,make signoff --release from a clean checkout of a9744a7: SIGNOFF PASS and every own check passes,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
 020,view-timing-ring-inputs,4,views of the final layout timed again with each input pin searched alone: check-view-timing PASS,,,,,,
-021,release-1.0,4,make signoff --release from a clean checkout of 308a466 (v1.0): SIGNOFF PASS and every own check passes,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
+021,release-1.0,4,make signoff --release from a clean checkout of 308a466 (release 1.0): SIGNOFF PASS and every own check passes,10.8 (SS),0.0,7.8 (FF shift),0,0,65.2%
+022,shift-views,4,shift-mode Liberty views at SS and FF: check-view-timing fails on scan_en against the fclks at SS until the shift constraints are mended,,,,,,
+023,top-level,4,top level from the hand-off folder: 2424 func and 2448 shift arcs within 0.002 ps of the views,,,,,,
+024,surviving-mutants,4,mutant 99 caught by pairs of short core resets; mutant 5 proof undecided and mutant 24 open,,,,,,
+025,trunk-ndr,4,detailed route with the trunk rule of double spacing drawn (0 um taper),10.3,0.0,8.2,0,0,40087 um2 (65%)
+026,spare-cells-and-scan-pads,4,layout with the spare-cell reserve and scan-branch hold pads: 36 pads and none on functional logic,9.1 (SS),0.0,8.7 (FF shift),0,0,65.6%

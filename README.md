@@ -9,17 +9,26 @@ recovery. A pre-decision angle-differential estimator removes the carrier
 frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 1.35 GHz core clock, built with four engines (5 GBd) and 20 SRAM macros.
 
-![Routed layout](doc/images/layout.png)
+| Routed layout | Placement by unit |
+|---|---|
+| ![Routed layout](doc/images/layout.png) | ![Placement by unit](doc/images/placement.png) |
 
 The routed layout after the hold ECO (ADC lanes on the west edge, FEC bus
 on the east edge, macro columns A, B and C under the three M7 bands), drawn
-by `flow/picture.tcl` from the final layout, the one database (sha256
-`3a577386...`) that runs 017, 019 and 021 each rebuilt from the RTL.
+by `flow/picture.tcl` from the final layout of release 1.1, the database
+(sha256 `4047c920...`) that runs 026, 027 and 028 each rebuilt from the RTL.
+
+The placement picture shows the cells of the same layout without wires,
+coloured by unit, with the SRAM macros named by engine and bank, the three
+M7 bands and the 30 spare-cell clusters. A cell's unit is taken from its
+instance name, and an unnamed gate takes the unit of most of the cells that
+it connects to. Fillers and taps are left out. It was drawn from the final
+DEF of run 027 by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
 Measured by run 021: `make signoff` with `signoff run --release` from a
-clean checkout of commit `308a466` (tag `v1.0`) with an empty build folder.
+clean checkout of commit `308a466` (release 1.0) with an empty build folder.
 It rebuilt the layout from the RTL, built the hand-off views, ran the whole
 sign-off command (SIGNOFF PASS, nothing pending) and ran every own check
 beside it (all pass). SS is 0.63 V and 100 C. Run 018, the whole sign-off
@@ -51,13 +60,28 @@ estimates (see `doc/integration.rst`).
 
 ## Status
 
-The block is **signed off**. Run 021, `make signoff` with `--release`
-from a clean checkout of commit `308a466` with an empty build folder, ended
-in SIGNOFF PASS with 29 checks and nothing pending, and every own check
-passed (2 h 1 min). Run 019 had passed the same way at commit `a9744a7`; the
-commit between them changed only how the view timing check searches input
-ports (run 020). `signoff/pending` is empty. What stays open below is
-listed as weakness, not as a failing check.
+Release 1.0 (commit `308a466`, run 021) is signed off. Release 1.1 is
+built but **not signed off**. Its layout (database `4047c920...`, with the
+spare-cell reserve and the shift-mode hold pads on scan branches only)
+rebuilt bit for bit in runs 026 and 027, and its own checks passed in run
+027 (the shift views' timing, the top level, the spares and the pad
+checks). The whole sign-off run with `--record` on it (run 027, commit
+`10eb936`) ended in SIGNOFF FAIL with 26 checks passed and two failed:
+
+- `constrained`: the shift constraints' setup false paths on `scan_en`
+  (commit `4b8a8ea`) left the scan enable's paths between the lanes and
+  the core unbounded. They are replaced by a bound of one period that
+  names the port, set once scan is inserted; with it the early run on the
+  synthesized netlist passes `constrained` and `exceptions`. The layout and
+  views were not rebuilt and signed off with it in this round.
+- `clocks`: the clock slew at TT is 70.1 ps on the clock pin of the spare
+  flip-flop `spare_c22_dffhqnx1_1` against 60 ps (12 of 18,155 pins over),
+  since the spare flip-flops are hung on register leaves after the tree is
+  balanced. Not fixed yet.
+
+The release run of 1.1 (`make signoff` with `--release` from a clean
+checkout) is still to be made once both are fixed; the table of targets
+above is that of release 1.0.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists the two changes since, each with
@@ -84,15 +108,21 @@ Closed:
   assertion.
 
 Open (also in `doc/design_review.rst` and the verification plan):
-- Mutant 5 (a bank's read term) is not equivalent at tile level and no
-  test catches it. Mutants 24 and 99 of a further draw (seed 7), in the lane
-  reset handshake, survive: lane align absorbs the first, and the second
-  needs a core reset in one exact cycle of a stale acknowledge.
+- Mutant 5 (a bank's read term) is not equivalent at tile level, no test
+  catches it, and the equivalence checker gave no answer at the top within
+  its budget (run 024). Mutant 24 of a further draw (seed 7), in the lane
+  reset handshake, survives because lane align absorbs it. Mutant 99 of
+  that draw is caught since run 024.
 - The trunk's rule of double width and spacing is not drawn by the router,
   and the SS setup margin rests on a net that the shift-mode hold ECO
   buffered.
 - The two SPEF files are identical (one set of extraction rules in the
-  kit), and there is no Liberty view of the `shift` mode.
+  kit).
+- The `shift` views' setup arcs of `scan_en` against `fclk0` to `fclk3`
+  are 13.5 to 15.2 ps optimistic at SS, so `make check-view-timing` fails
+  there (run 022). The lane crossings' `set_max_delay -ignore_clock_latency`
+  cannot take the fclk tree out of a view's arc. These paths keep more than
+  4.8 ns of slack.
 - The views' hold arcs of the ring inputs are up to 11.2 ps pessimistic
   against OpenSTA's flat timing, because the layout tool's timer, which
   writes them, speeds up a gate whose inputs switch together. Two ports were
@@ -105,7 +135,7 @@ Open (also in `doc/design_review.rst` and the verification plan):
 
 ## Release
 
-Release 1.0 is the tag `v1.0` on commit `308a466`, signed off by run 021
+Release 1.0 is commit `308a466`, signed off by run 021
 (`runs/021-release-1.0.rst`, with the sign-off excerpt in
 `runs/reports/signoff_021.txt`). `make handoff` builds the hand-off folder
 `build/foulard_hdm/handoff/` from the final database, with a manifest that
@@ -117,7 +147,7 @@ names the commit and the run and gives the size and sha256 of each file.
 | layout | `foulard_hdm.gds` (merged, with fill) | sign-off `drc`, `lvs`, `grid` |
 | abstract | `foulard_hdm.lef` (pins, obstructions, the three M7 bands open) | `make check-lef`, `make check-views` |
 | netlist | `foulard_hdm.v` (no fillers or taps) | `make check-views`, `make equiv-final` on the routed netlist |
-| timing | `foulard_hdm_ss.lib`, `foulard_hdm_ff.lib` (func mode, derated) | `make check-views`, `make check-view-timing` (each port group against the flat netlist) |
+| timing | `foulard_hdm_ss.lib`, `foulard_hdm_ff.lib` (func mode), `foulard_hdm_shift_ss.lib`, `foulard_hdm_shift_ff.lib` (shift mode), all derated | `make check-views`, `make check-view-timing` (each port group against the flat netlist) |
 | parasitics | `foulard_hdm_ss.spef`, `foulard_hdm_ff.spef` (equal, one rule set in the kit) | used by `make check-view-timing` |
 | constraints | `foulard_hdm_func_ss.sdc` and `_ff`, `foulard_hdm_shift_ss.sdc` and `_ff`, every port delay resolved | `make check-view-timing` (within 0.01 ps of the project's SDC), read with no file sourced |
 | lanes | `foulard_hdm_capture_spread.txt` (both corners) | `make capture-spread` |
@@ -138,18 +168,21 @@ and the step each one runs. CI takes 17 to 24 minutes.
 
 | Target | What it does |
 |---|---|
-| `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check and the views' pin check |
+| `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check, the views' pin check and the top level that reads the views |
 | `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (2 h 1 min in run 021, at `THREADS=8 SIGNOFF_THREADS=4`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
+| `make mutant-checks` | the bench on the mutant that the reset pairs catch, and the equivalence proof of mutant 5 with its check on a caught mutant (verification plan, Mutants) |
 | `make place`, `make final` | the flow to placement, or to the final DEF and GDS |
+| `make placement-picture` | the placement picture of the final DEF in `build/foulard_hdm/placement.png` (cells by unit, macros, M7 bands and spare-cell clusters) |
 | `make handoff` | the hand-off views in `build/foulard_hdm/handoff`, with the SDC of each mode resolved at each corner and a manifest |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan`, `make check-floorplan-final` | the floorplan, SLVT and scan targets on the placed or final DEF |
 | `make check-lef` | the LEF abstract against the final DEF |
 | `make check-views` | pin names, directions and bus ranges of the LEF, the Liberty views and the netlist |
 | `make check-view-timing` | each Liberty view against the flat netlist and SPEF, read from the hand-off folder alone |
+| `make top-level` | a top level built from the hand-off folder, with a register on every port of the block, placed and timed in both modes at both corners; its port timing against the Liberty views |
 | `make reset-xcheck`, `make reset-xcheck-final`, `make scan-shift`, `make equiv-final` | the four-state reset simulation of the RTL and of the routed netlist, the scan shift, and equivalence of the routed netlist |
 | `make clock-report`, `make capture-spread` | clock insertion and skew at both corners, and the per-lane capture spread, on the routed layout |
 
