@@ -13,9 +13,14 @@ signoff`` with the release bars from a clean checkout in run 021, with
 SIGNOFF PASS and every project check passing. Release 1.1 is a new base
 layout, with a reserve of spare cells, shift-mode hold pads on scan branches
 only and a spacing rule on the clock trunk. Its hand-off folder adds the
-shift-mode timing views and a report of the spare cells. Release 1.1 is
-signed off pending its release run, ``make signoff --release`` from a clean
-checkout of commit ``RELEASE-1.1-COMMIT`` in run 028.
+shift-mode timing views and a report of the spare cells.
+
+Release 1.1 is not signed off yet. The whole sign-off run on its layout, in
+run 027, failed two checks. The clock slew at TT reached 70.1 ps, against 60
+ps, at the clock pin of a spare flip-flop, and some paths of ``scan_en``
+between domains had no bound (see Shift timing). Its release run is ``make
+signoff --release`` from a clean checkout of commit ``RELEASE-1.1-COMMIT``,
+in run 028.
 
 The figures in this guide are those of release 1.1's layout (final database
 sha256 ``4047c920``), from run 027. Runs 026 and 027 each built that
@@ -184,8 +189,8 @@ The block's own static drop was 1.04% (7.28 mV) on the 1.0 layout in run
 ideal supplies at the block's M9 pins. That power counts 2.0 mW for each of
 the 16 ``fakeram7_64x256`` and 1.2 mW for each of the 4
 ``fakeregfile_128x64``, 36.8 mW in all, as the specification assumes.
-Release 1.1's drop and power are analysed by the sign-off run of run 027,
-whose reports this guide does not yet quote. The drop of your grid adds to
+The sign-off run of run 027 passed its drop and power checks on release
+1.1's layout, and its figures are not quoted here. The drop of your grid adds to
 the block's, so the two levels share the specification's 2.5% per rail.
 
 Clocks
@@ -263,12 +268,12 @@ of run 027 (``build/foulard_hdm/7_eco.clocks.txt``, late arrivals with a
 flip-flops, between 310.6 and 350.8 ps (40.2 ps of skew). The latest sinks
 are spare flip-flops, which run 026 found clocked up to 8 ps after the
 latest register. Each fclk reaches its 890 sinks with at most 8.4 ps of
-skew, and ``ring_clk`` its 74 sinks with 1.1 ps. Run 027 wrote no clock
-report at FF. The clock report of run 026, on the same database, gives
-``core_clk`` an insertion of 233.6 ps and a skew of 30.1 ps at FF, and the
-fclk and ``ring_clk`` trees at FF were not read again. The specification
-allows a ``core_clk`` insertion of at most 380 ps and a skew of at most 60
-ps. The clock tree arcs of the Liberty views give the same trees from the
+skew, and ``ring_clk`` its 74 sinks with 1.1 ps. Run 027 did not write the
+clock report, which also covers FF. The clock report of run 026, on the
+same database, gives ``core_clk`` an insertion of 233.6 ps and a skew of
+30.1 ps at FF, and the fclk and ``ring_clk`` trees at FF were not read
+again. The specification allows a ``core_clk`` insertion of at most 380 ps
+and a skew of at most 60 ps. The clock tree arcs of the Liberty views give the same trees from the
 block's pin, without a driver (see Timing views).
 
 Resets
@@ -357,8 +362,7 @@ corner.
      - ``shift``
      - each port's domain
      - 4 ns (40% of 10 ns), hold 0. ``scan_en`` is timed against every
-       clock, its setup against each domain's own delay alone (see Shift
-       timing).
+       clock (see Shift timing).
      - from the registers
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees
@@ -592,10 +596,9 @@ summary from the final database of run 027:
      - -25.1
      - -14.2
 
-The ADC port buffers are delay cells, which hold the lanes' data in
-``shift`` without a cell on the lane's path. Lane 2's maximum is
-``u_lane2.capture_q[92]``, the one capture register whose data input
-carries a shift-mode hold pad.
+Lane 2's maximum at SS is that of ``u_lane2.capture_q[92]``, the one
+capture register whose data input carries a shift-mode hold pad (see the
+specification, section "Scan and clock gating").
 
 Scan
 ----
@@ -912,18 +915,27 @@ The clock tree arcs of the ``shift`` views equal those of the ``func``
 views.
 
 The ``shift`` SDC gives ``scan_en`` an input delay against each of the six
-clocks, and times its setup at each domain's registers against that
-domain's own delay alone. The setup of every pairing of one clock's delay
-with another domain's registers is a false path, 30 in all, and hold keeps
-every pairing. A comment in the constraints gives the reason: no tester
-drives such a pairing, and between the lanes and the core the crossing
-bound (``set_max_delay -ignore_clock_latency``) would take the capturing
-tree out of the required time, which a timing view cannot do. Before this
-change ``make check-view-timing`` found the view 13.5 to 15.2 ps optimistic
-on ``scan_en``'s setup against ``fclk0`` to ``fclk3`` at SS, on the 1.0
-layout in run 022. In run 027 every ``scan_en`` difference is within
-0.81 ps at both corners, and the check passes. The resolved ``shift`` SDC
-files of the hand-off folder hold the same 30 exceptions.
+clocks. The lane and ring crossings are bounded by ``set_max_delay
+-ignore_clock_latency``, which would take the capturing domain's tree out of
+``scan_en``'s setup time, and a timing view cannot leave that tree out. The
+paths of ``scan_en`` between ``core_clk`` and each lane and ring domain,
+both ways, are therefore bounded by a ``set_max_delay`` of one period (10
+ns) that names the port. It takes priority over the crossing bound, so these
+paths keep their clock latency. The other pairings of ``scan_en`` are timed
+as ordinary paths. The bounds are set once the netlist holds scan
+flip-flops.
+
+Run 027's views and hand-off SDC were written with the constraints of commit
+``4b8a8ea``, which made the setup of every pairing of one clock's delay with
+another domain's registers a false path instead. With them ``make
+check-view-timing`` passed, and every ``scan_en`` difference in the table
+above is within 0.81 ps at both corners. Before that commit the check had
+found the view 13.5 to 15.2 ps optimistic on ``scan_en``'s setup against
+``fclk0`` to ``fclk3`` at SS, on the 1.0 layout in run 022. The whole
+sign-off run of run 027 then found paths of ``scan_en`` between domains
+unbounded, since a false path overrides the crossing bound, and the false
+paths were replaced by the bounds above. The views have not been written or
+checked with the bounds yet.
 
 Spare cells
 -----------
@@ -940,12 +952,12 @@ line, with their centre and the box that their cells span, in um from the
 block's south-west corner, their cell count and area, and the unit of the
 design nearest to the centre with its distance. A line below the table
 gives the kit. In run 027 the report lists 30 clusters of 45 cells and
-4.97 um2 each: 10 along the front end on the west side, 18 among the engine
-tiles, one beside the result merger and one beside the ring bridge.
+4.97 um2 each. Ten lie along the front end on the west side, 18 among the
+engine tiles, one beside the result merger and one beside the ring bridge.
 
-A metal-only change takes its cells from the cluster nearest the logic that
-it changes, which the report's last column names. Each cell that it uses is
-taken off its tie net and wired in on the routing layers, and the base
+A metal-only change takes its cells from a cluster beside the logic that
+it changes, and the report's last column names the unit beside each
+cluster. Each cell that the change uses is taken off its tie net and wired in on the routing layers, and the base
 layers stay as they are. A spare flip-flop is already clocked from
 ``core_clk`` and is on no scan chain. The lane and ring domains have no
 spare flip-flops of their own. After such a change you receive a new
