@@ -750,15 +750,36 @@ farthest cell lies 66 um away.
 
 The spare flip-flops are clocked from ``core_clk`` from the start, with
 their data input tied low, so that a change that uses one needs no clock
-wiring. The tree is built and balanced without them, and each is then hung
-on the leaf of the nearest register that no clock gate drives, as the
-macros' clock pins are. In a trial build that sorted them into the taps
-like the other registers, they stretched the tile taps' trees across
-channel W, and the mean core_clk arrival came out 17 ps later. Hung on the leaves, they add one load to a leaf of the tree's
-last level and leave the tree as it was balanced. A spare is clocked up to
-8 ps after the latest register (run 026), which the clock report counts in
-the skew. A flip-flop that a change uses is not on a scan chain. The ring
-and lane domains have no spare flip-flops of their own.
+wiring. The tree is built and balanced without them, and each cluster's
+three spare flip-flops then get a branch of their own at the tree's last
+level. The branch starts with a copy of the nearest driver of a leaf that
+drives registers alone, placed beside that driver and fed from its input,
+so that the spares are clocked at the level of the registers around them
+and the net that feeds the driver gains one pin and no wire. The copy
+drives the wire out to the cluster's flip-flops alone. A cluster 55 um or
+more from such a driver gets one ``BUFx12f_ASAP7_75t_L`` for each further
+55 um, spaced along the way, and its branch starts one level higher, from
+the input of the buffer that drives the leaf driver, so that the added
+buffer takes the place of that level. In channel W most registers sit
+behind clock gates, and a cluster there lies up to 106 um from a free
+leaf's driver. In run 028 the branches take 34 buffers (30 copies and four
+``BUFx12f_ASAP7_75t_L``). The earliest core_clk pin at SS is a spare
+flip-flop's, at 306.9 ps, and the latest is a register's, at 350.1 ps, so
+the skew with the spares counted is 43.2 ps at SS and 43.7 ps at FF.
+
+Four other ways were built and dropped. Sorted into the taps like the
+other registers, the spare flip-flops stretched the tile taps' trees across
+channel W, and the mean core_clk arrival came out 17 ps later. Hung on the
+leaf of their nearest register (run 026), they stretched that leaf's wire
+out to the cluster, and the clock slew at its registers reached 70.1 ps at
+TT in sign-off (run 027), over the limit of 60 ps. In the trial builds of
+run 028, a copy of the leaf driver placed at the cluster stretched the net
+that feeds the driver to 153 ps of slew at SS (placement estimate). A chain
+of buffers from the leaf's register kept every slew under 31 ps, but it
+clocked the farthest spares 98 ps after the mean, for a core_clk skew of
+119 ps.
+A flip-flop that a change uses is not on a scan chain. The ring and lane
+domains have no spare flip-flops of their own.
 
 The flow writes a report of the reserve from the final layout, cluster by
 cluster (place, contents and the nearest unit), into the hand-off folder.

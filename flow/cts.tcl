@@ -322,9 +322,7 @@ foreach item $macro_pins {
 detailed_placement
 puts "cts: hung [llength $macro_pins] macro clock pins on the register tree"
 
-# Hang each spare flip-flop on the leaf of the nearest register that no clock gate drives
-# A leaf here drives registers alone, so that the spare adds one load at the tree's last level and is clocked
-# with its neighbours.
+# The free leaves: nets of the tree's last level that drive registers alone, with no clock gate
 set free_leaves {}
 set nets [lmap tap [dict keys $taps] { set output($tap) }]
 while {[llength $nets]} {
@@ -348,33 +346,122 @@ while {[llength $nets]} {
         lappend free_leaves $net
     }
 }
-set leaf_sinks {}
-foreach leaf $free_leaves {
-    foreach sink [$leaf getITerms] {
-        if {![$sink isOutputSignal]} {
-            lappend leaf_sinks [list {*}[centre_of [list $sink]] $leaf]
-        }
-    }
-}
-foreach iterm $spare_clocks {
-    lassign [centre_of [list $iterm]] x y
-    set best ""
-    foreach sink $leaf_sinks {
-        lassign $sink sink_x sink_y leaf
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-}
-puts "cts: hung [llength $spare_clocks] spare flip-flops on [llength $free_leaves] free leaves"
 
 # Time the built tree, with the constraints read again for port budgets against the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# Clock each spare cluster from a branch of its own
+# The branch starts with a copy of the nearest free leaf driver, beside it and fed from its input, so that the spares
+# are clocked at the level of the registers around them and no leaf wire is stretched. Hung on a register's leaf,
+# the spares of run 027 stretched it out to their cluster, and its clock slew reached 70 ps at the typical corner.
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+set leaf_drivers {}
+foreach leaf $free_leaves {
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_drivers [list {*}[centre_of [list $iterm]] [$iterm getInst]]
+        }
+    }
+}
+set clusters [dict create]
+foreach iterm $spare_clocks {
+    if {![regexp {^spare_([^_]+)_} [[$iterm getInst] getName] -> cluster]} {
+        error "cts: [[$iterm getInst] getName] names no cluster"
+    }
+    dict lappend clusters $cluster $iterm
+}
+set spare_master [$db findMaster $spare_clock_buffer]
+# The net one level above a leaf driver: the input of the buffer that drives it, where both are buffers and that
+# net is not a trunk net, which is kept from every change
+proc upper_feed {driver} {
+    set parent ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]] ||
+        ![string match BUF* [[$driver getMaster] getName]] || [[[$parent findITerm A] getNet] isDoNotTouch]} {
+        return ""
+    }
+    return [[$parent findITerm A] getNet]
+}
+proc nearest_driver {drivers x y} {
+    set best ""
+    foreach entry $drivers {
+        lassign $entry driver_x driver_y driver
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 3]} {
+            set best [list $driver $driver_x $driver_y $distance]
+        }
+    }
+    return $best
+}
+set upper_drivers [lmap entry $leaf_drivers {
+    if {[upper_feed [lindex $entry 2]] eq ""} continue
+    set entry
+}]
+set spare_branches {}
+set farthest 0.0
+dict for {cluster iterms} $clusters {
+    lassign [centre_of $iterms] x y
+    # A branch of two buffers or more starts one level up, where its first buffer takes the place of the leaf driver
+    set nearest [nearest_driver $leaf_drivers $x $y]
+    if {$nearest eq ""} {
+        error "cts: no free leaf driver to copy for spare cluster $cluster"
+    }
+    lassign $nearest best best_x best_y best_distance
+    set feed [[$best findITerm A] getNet]
+    if {$best_distance >= $spare_reach} {
+        set nearest [nearest_driver $upper_drivers $x $y]
+        if {$nearest ne ""} {
+            lassign $nearest best best_x best_y best_distance
+            set feed [upper_feed $best]
+        }
+    }
+    set farthest [expr {max($farthest, $best_distance)}]
+    set stages [expr {1 + int($best_distance / $spare_reach)}]
+    set slew_before [worst_sink_slew $feed]
+    set input $feed
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name [expr {$stage == $stages - 1 ? "clock_spare_$cluster" : "clock_spare_${cluster}_$stage"}]
+        set master [expr {$stage ? $spare_master : [$best getMaster]}]
+        set spare_buffer [odb::dbInst_create $block $master $name]
+        set fraction [expr {double($stage) / $stages}]
+        $spare_buffer setLocation [expr {round(($best_x + $fraction * ($x - $best_x)) * $dbu)}] \
+            [expr {round(($best_y + $fraction * ($y - $best_y)) * $dbu)}]
+        $spare_buffer setPlacementStatus PLACED
+        [$spare_buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block ${name}_out]
+        $input setSigType CLOCK
+        [$spare_buffer findITerm Y] connect $input
+    }
+    foreach iterm $iterms {
+        $iterm connect $input
+    }
+    dict set spare_branches $cluster [list [$best getName] $feed $slew_before $best_distance $stages]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {cluster item} $spare_branches {
+    lassign $item driver feed slew_before distance stages
+    puts [format "cts: spare cluster %-4s beside %s, %.1f um away, %d buffers, feed slew %.1f ps before and %.1f ps\
+        after, %.1f ps at the spares" $cluster $driver $distance $stages $slew_before [worst_sink_slew $feed] \
+        [worst_sink_slew [$block findNet clock_spare_${cluster}_out]]]
+}
+puts [format "cts: clocked %d spare flip-flops from %d buffers of their own, at most %.1f um from a leaf driver" \
+    [llength $spare_clocks] [llength [get_cells clock_spare_*]] $farthest]
+
 
 # Mean late arrival at a leaf's registers at each corner, with their count
 # At most four registers of a leaf are timed, since they lie within a few ps of each other and each arrival at
@@ -532,6 +619,14 @@ dict for {tap sinks} $taps {
     set balanced [tap_latency $output($tap)]
     puts [format "cts: balanced tap %-7s mean latency %.1f ps slow, %.1f ps fast" $tap \
         [dict get $balanced slow] [dict get $balanced fast]]
+}
+
+# Clock arrival at each spare cluster against the registers of its tap, at both corners
+dict for {cluster item} $spare_branches {
+    lassign $item driver feed slew_before distance stages
+    set pin [get_pins "[[[lindex [dict get $clusters $cluster] 0] getInst] getName]/CLK"]
+    puts [format "cts: spare cluster %-4s %d buffers, arrival %.1f ps slow, %.1f ps fast" $cluster $stages \
+        [clock_arrival $pin core_clk slow] [clock_arrival $pin core_clk fast]]
 }
 
 # Repair slew, load, setup and hold behind the tree

@@ -109,6 +109,9 @@ set spare_bins {4 6}
 set spare_dense_factor 1.5
 set spare_units {u_merge {u_ring u_regs u_bridge}}
 set spare_row_width 8.64
+# Spare clock branches, with one buffer for each further spare_reach um out to a cluster
+set spare_clock_buffer BUFx12f_ASAP7_75t_L
+set spare_reach 55.0
 
 # Read the slow corner for setup and the fast one for hold
 proc read_corners {} {
