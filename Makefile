@@ -466,7 +466,8 @@ $(eval $(call top_session,shift_ss,shift,slow,$(top_view_shift_ss)))
 $(eval $(call top_session,shift_ff,shift,fast,$(top_view_shift_ff)))
 
 # Every session that can run, then the comparison of all four with the views, which fails on any that could not
-top-level:
+# The comparison reads the views' sums from the manifest, so the whole hand-off folder is built first.
+top-level: $(HANDOFF)/manifest.rst
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(TOP_RECORDS) || status=1; \
 	python3 scripts/check_top_level.py --groups integration/port_groups.tsv --handoff $(HANDOFF) --work $(TOP) \
@@ -529,7 +530,8 @@ ci:
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef check-views check-view-timing \
-    reset-xcheck reset-xcheck-final scan-shift equiv-final clock-report capture-spread check-spares check-eco-pads
+    reset-xcheck reset-xcheck-final scan-shift equiv-final clock-report capture-spread check-spares check-eco-pads \
+    top-level
 OWN_CHECK_JOBS ?= 3
 OWN_CHECK_LOG := $(BUILD)/own_checks.log
 
