@@ -2,16 +2,16 @@ name,figure,value
 foulard_hdm,bench_soft_symbols_per_cycle,3.7037
 foulard_hdm,bench_window_end_ns,4147.52
 foulard_hdm,bench_window_start_ns,2227.62
-foulard_hdm,cell_area_um2,13892.3
+foulard_hdm,cell_area_um2,14177.5
 foulard_hdm,core_area_um2,61629.7
 foulard_hdm,die_area_um2,63837.5
-foulard_hdm,excepted_endpoints,153578
-foulard_hdm,exceptions,19
-foulard_hdm,hold_slack_ns,0.007838
+foulard_hdm,excepted_endpoints,229447
+foulard_hdm,exceptions,21
+foulard_hdm,hold_slack_ns,0.008314
 foulard_hdm,max_delays_ns,10.7407
 foulard_hdm,period_ns,0.7407
-foulard_hdm,power_mw,194.283
-foulard_hdm,setup_slack_ns,0.010831
+foulard_hdm,power_mw,196.055
+foulard_hdm,setup_slack_ns,0.019739
 foulard_hdm,synth_cells,73596
 foulard_hdm,timed_endpoints,97609
-foulard_hdm,wire_length_um,934823
+foulard_hdm,wire_length_um,933757
