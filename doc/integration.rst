@@ -13,25 +13,31 @@ signoff`` with the release bars from a clean checkout in run 021, with
 SIGNOFF PASS and every project check passing. Release 1.1 is a new base
 layout, with a reserve of spare cells, shift-mode hold pads on scan branches
 only and a spacing rule on the clock trunk. Its hand-off folder adds the
-shift-mode timing views and a report of the spare cells.
+shift-mode timing views and a report of the spare cells. Its layout was
+rebuilt from the RTL in run 028, with a clock branch of its own for each
+spare cluster.
+The whole sign-off run with the record on it (run 028) ended in SIGNOFF
+PASS, and its release run is run 029 (see the README).
 
-Release 1.1 is not signed off yet. The whole sign-off run on its layout, in
-run 027, failed two checks. The clock slew at TT reached 70.1 ps, against 60
-ps, at the clock pin of a spare flip-flop, and some paths of ``scan_en``
-between domains had no bound (see Shift timing). Its release run is ``make
-signoff --release`` from a clean checkout of commit ``RELEASE-1.1-COMMIT``,
-in run 028.
+The whole sign-off run of run 027, on the earlier 1.1 layout, failed the
+``constrained`` check on paths of ``scan_en`` between domains that had no
+bound, and the ``clocks`` check on a clock slew of 70.1 ps at TT, against
+60 ps, at spare flip-flops hung on the leaves of registers. The ``shift``
+constraints (``constraints/shift.sdc``) now bound those paths by one shift
+period (see Shift timing), and the spare clusters have clock branches of
+their own (see Spare cells).
 
 The figures in this guide are those of release 1.1's layout (final database
-sha256 ``4047c920``), from run 027. Runs 026 and 027 each built that
-database from the RTL, and run 027 also wrote its hand-off folder and ran
-the project's own checks on it. Runs 017, 019 and 021 each rebuilt the 1.0
-layout (database ``3a577386``). A figure that run 027's outputs do not hold
-is kept from the run that made it, and the guide names that run with it,
-together with the 1.0 layout where the figure is of that layout. Each figure
-comes from ``build/foulard_hdm/7_final.odb``, ``build/foulard_hdm/handoff/``
-or the report named with it. When the block is laid out again, the figures
-of the views change with it and are read again from the same places.
+sha256 ``e76bb2fe``), from run 028, which built that database from the RTL,
+wrote its hand-off folder and ran the project's own checks on it. Runs 026
+and 027 each built the earlier 1.1 layout (database ``4047c920``), and runs
+017, 019 and 021 each rebuilt the 1.0 layout (database ``3a577386``). A
+figure that run 028's outputs do not hold is kept from the run that made
+it, and the guide names that run with it, together with the layout where
+the figure is of an earlier one. Each figure comes from
+``build/foulard_hdm/7_final.odb``, ``build/foulard_hdm/handoff/`` or the
+report named with it. When the block is laid out again, the figures of the
+views change with it and are read again from the same places.
 
 Hand-off views
 --------------
@@ -65,7 +71,7 @@ the kit's libraries alone, without this repository or the sign-off command.
      - timing views at SS and FF, ``shift`` mode, times in ps and loads in
        fF
    * - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
-     - 100,270 signal nets with their coupling capacitances
+     - 100,752 signal nets with their coupling capacitances
    * - ``foulard_hdm_func_ss.sdc``, ``foulard_hdm_func_ff.sdc``
      - ``func`` mode, port delays resolved at SS and at FF
    * - ``foulard_hdm_shift_ss.sdc``, ``foulard_hdm_shift_ff.sdc``
@@ -189,9 +195,10 @@ The block's own static drop was 1.04% (7.28 mV) on the 1.0 layout in run
 ideal supplies at the block's M9 pins. That power counts 2.0 mW for each of
 the 16 ``fakeram7_64x256`` and 1.2 mW for each of the 4
 ``fakeregfile_128x64``, 36.8 mW in all, as the specification assumes.
-The sign-off run of run 027 passed its drop and power checks on release
-1.1's layout, and its figures are not quoted here. The drop of your grid adds to
-the block's, so the two levels share the specification's 2.5% per rail.
+The whole sign-off run of run 027 passed its drop and power checks on the
+earlier 1.1 layout (database ``4047c920``), and its figures are not quoted
+here. The drop of your grid adds to the block's, so the two levels share
+the specification's 2.5% per rail.
 
 Clocks
 ------
@@ -232,7 +239,7 @@ clock.
 The latencies below are those of the register that the project's
 constraints take as each clock's reference, the one nearest the mean
 latency of its registers. They are read from the comments of the hand-off
-SDC files of run 027, which OpenSTA writes from the hand-off netlist and
+SDC files of run 028, which OpenSTA writes from the hand-off netlist and
 SPEF with the 5% derates and the project's input drivers. The port budgets
 count from them.
 
@@ -244,37 +251,39 @@ count from them.
      - SS early / late (ps)
      - FF early / late (ps)
    * - ``core_clk``
-     - ``g_tile[2].u_tile.u_engine.u_ffe.history[9]`` (SS),
-       ``u_seq.word_decided[195]`` (FF)
-     - 281.37 / 329.15
-     - 188.57 / 217.95
+     - ``g_tile[2].u_tile.u_engine.u_lms.sign_history[5][1]`` (SS),
+       ``g_tile[3].u_tile.u_engine.u_ffe.envelope_q[1]`` (FF)
+     - 286.85 / 334.88
+     - 193.27 / 222.38
    * - ``fclk0``
-     - ``u_lane0.entry[2][13]``
-     - 77.87 / 96.15
-     - 48.35 / 58.26
+     - ``u_lane0.entry[3][79]`` (SS), ``u_lane0.entry[6][37]`` (FF)
+     - 77.40 / 95.63
+     - 48.12 / 57.98
    * - ``fclk1`` .. ``fclk3``
-     - one register of each lane's FIFO
-     - 76.40 to 77.97 / 94.40 to 96.27
-     - 47.47 to 48.17 / 57.24 to 58.00
+     - one register of each lane
+     - 76.41 to 78.18 / 94.47 to 96.31
+     - 47.55 to 48.24 / 57.29 to 58.04
    * - ``ring_clk``
-     - ``u_ring.tag[0]`` (SS), ``u_ring.access_address[2]`` (FF)
-     - 44.83 / 53.04
-     - 28.89 / 33.66
+     - ``u_ring.tag[3]`` (SS), ``u_ring.ring_out_flit[18]`` (FF)
+     - 44.80 / 53.01
+     - 28.87 / 33.65
 
-The tree's spread over all its sinks at SS is in the layout's clock summary
-of run 027 (``build/foulard_hdm/7_eco.clocks.txt``, late arrivals with a
-``BUFx4_ASAP7_75t_L`` driver on each clock pin). ``core_clk`` reaches its
+The clock report of run 028 (``build/foulard_hdm/reports/clock_report.txt``)
+gives the spread of each tree over all its sinks at SS and FF, as late
+arrivals on extracted parasitics with the derates and a
+``BUFx4_ASAP7_75t_L`` driver on each clock pin. ``core_clk`` reaches its
 14,541 sinks, the 14,451 register and macro clock pins and the 90 spare
-flip-flops, between 310.6 and 350.8 ps (40.2 ps of skew). The latest sinks
-are spare flip-flops, which run 026 found clocked up to 8 ps after the
-latest register. Each fclk reaches its 890 sinks with at most 8.4 ps of
-skew, and ``ring_clk`` its 74 sinks with 1.1 ps. Run 027 did not write the
-clock report, which also covers FF. The clock report of run 026, on the
-same database, gives ``core_clk`` an insertion of 233.6 ps and a skew of
-30.1 ps at FF, and the fclk and ``ring_clk`` trees at FF were not read
-again. The specification allows a ``core_clk`` insertion of at most 380 ps
-and a skew of at most 60 ps. The clock tree arcs of the Liberty views give the same trees from the
-block's pin, without a driver (see Timing views).
+flip-flops, between 306.9 and 350.1 ps at SS (43.2 ps of skew) and between
+195.0 and 238.7 ps at FF (43.7 ps). The spare flip-flops are clocked from
+branches of their own (see Spare cells). The earliest pin at both corners
+is that of a spare flip-flop of cluster ``c26``
+(``spare_c26_dffhqnx1_2``), and the latest is a register's at SS and a
+macro's at FF. Each fclk reaches its 890 sinks with at most 8.3 ps of skew
+at SS and 8.7 ps at FF, and ``ring_clk`` its 74 sinks with 1.1 ps at both
+corners. The specification allows a ``core_clk`` insertion of at most
+380 ps and a skew of at most 60 ps. The clock tree arcs of the Liberty
+views give the same trees from the block's pin, without a driver (see
+Timing views).
 
 Resets
 ------
@@ -395,7 +404,7 @@ block's cell out of your own derates, for example::
 ``make check-view-timing`` compares each view with the flat netlist and its
 SPEF, both read from the hand-off folder in OpenSTA with the resolved SDC of
 the same mode and corner and this derate setting. It also times the flat
-netlist with the project's own constraints. In run 027 the two gave the same
+netlist with the project's own constraints. In run 028 the two gave the same
 port slacks within 0.01 ps at both corners in both modes. In an earlier
 attempt of run 017 the layout tool's timer resolved the port delays, and at
 SS it read ``core_clk``'s arrivals 0.6 ps later than OpenSTA on the same
@@ -407,7 +416,7 @@ netlist, over each group of the ``func`` views. A positive difference means
 that the view is optimistic. The ``shift`` views are compared under Scan.
 
 The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of
-run 027, with each input pin searched alone, in ps.
+run 028, with each input pin searched alone, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -420,45 +429,45 @@ run 027, with each input pin searched alone, in ps.
      - Hold FF
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
-     - -0.2 to +0.1
+     - -0.1 to +0.2
      - -0.3 to +0.1
      - -0.1 to +0.2
      - -0.4 to -0.1
    * - ``core_rst_n``
      - ``core_clk``
-     - -1.4
-     - +0.9
-     - -1.7
-     - +0.9
+     - -1.8
+     - +1.0
+     - -1.9
+     - +1.0
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
-     - -1.3 to -0.8
-     - +0.1 to +0.5
+     - -1.3 to -0.9
+     - +0.2 to +0.5
      - -1.1 to -0.8
      - +0.2 to +0.5
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
      - -1.3 to -0.8
-     - +0.2 to +0.6
-     - -0.9 to -0.6
+     - 0.0 to +0.6
+     - -1.0 to -0.6
      - 0.0 to +0.5
    * - ``ring_rst_n``
      - ``ring_clk``
      - +0.1
-     - -2.8
+     - -2.7
      - +0.1
      - -1.4
    * - ``ring_in_valid``
      - ``ring_clk``
      - -0.3
-     - -3.7
-     - -0.2
+     - -5.0
+     - -0.1
      - -0.1
    * - ``ring_in_flit``
      - ``ring_clk``
-     - -4.0 to +0.1
+     - -3.9 to +0.1
      - -11.2 to -0.1
-     - -2.1 to 0.0
+     - -2.0 to +0.1
      - -6.2 to -0.1
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
@@ -468,15 +477,15 @@ run 027, with each input pin searched alone, in ps.
      - 0.0 to +0.1
    * - ``scan_in``
      - the chain's clock
-     - -2.9 to +0.5
-     - -0.7 to +2.7
-     - -2.9 to +0.5
-     - -0.7 to +2.3
+     - -2.8 to +0.5
+     - -0.7 to +2.1
+     - -2.7 to +0.5
+     - -0.8 to +2.1
    * - ``scan_out``
      - the chain's clock
-     - -1.4 to 0.0
-     - -0.1 to +0.5
-     - -1.1 to -0.2
+     - -1.3 to -0.1
+     - -0.2 to +0.6
+     - -1.2 to -0.2
      - -0.1 to +0.6
 
 The differences within a few picoseconds are those of the tables: each arc
@@ -500,7 +509,7 @@ flat check's timer does not. Two ports were traced at SS on the 1.0 layout
   delay (4.83 ps off its rising one), against the port's difference of
   6.6 ps.
 
-In run 027 the same two ports read 11.1 ps and 3.7 ps at SS. Their paths
+In run 028 the same two ports read 11.2 ps and 5.0 ps at SS. Their paths
 were not traced again, and the other bits were not traced one by one. The
 views are on the safe side there and are not changed.
 
@@ -512,7 +521,7 @@ worst setup paths. The check now searches each input pin alone.
 
 The clock tree arcs, read at the slew that the clock pin sees, against the
 earliest and latest arrival at the registers on the netlist from the same
-pin, in run 027:
+pin, in run 028:
 
 .. list-table::
    :header-rows: 1
@@ -523,14 +532,14 @@ pin, in run 027:
      - FF netlist (ps)
      - FF view (ps)
    * - ``core_clk``
-     - 262.5 to 340.7
-     - 264.6 to 343.0
-     - 170.1 to 227.5
-     - 171.9 to 229.8
+     - 257.3 to 339.9
+     - 259.4 to 342.1
+     - 163.9 to 232.5
+     - 165.9 to 234.8
    * - ``fclk0`` .. ``fclk3``
-     - 67.7 to 92.4
-     - 68.8 to 93.3
-     - 40.3 to 57.2
+     - 67.8 to 92.4
+     - 68.9 to 93.2
+     - 40.3 to 57.1
      - 41.2 to 58.2
    * - ``ring_clk``
      - 40.4 to 48.6
@@ -538,8 +547,8 @@ pin, in run 027:
      - 26.1 to 31.3
      - 26.6 to 31.9
 
-The minimum ``core_clk`` period in the ``func`` views of run 027 is
-731.6 ps at SS, against the 740.7 ps of the specification.
+The minimum ``core_clk`` period in the ``func`` views of run 028 is
+726.9 ps at SS, against the 740.7 ps of the specification.
 
 Pins without arcs in ``func``:
 
@@ -565,7 +574,7 @@ For each ADC lane, the capture spread is the data delay from the pin minus
 the clock delay from the fclk pin, over the lane's 96 capture registers, on
 extracted parasitics with the derates. The specification allows -110 to
 +80 ps. ``foulard_hdm_capture_spread.txt`` lists every register. The
-summary from the final database of run 027:
+summary from the final database of run 028:
 
 .. list-table::
    :header-rows: 1
@@ -576,25 +585,25 @@ summary from the final database of run 027:
      - FF min (ps)
      - FF max (ps)
    * - 0
-     - -19.3
-     - -10.5
-     - -19.8
-     - -12.7
+     - -17.8
+     - -12.3
+     - -18.9
+     - -13.5
    * - 1
-     - -17.0
-     - -9.8
-     - -24.4
-     - -12.4
+     - -17.2
+     - -9.9
+     - -24.6
+     - -12.3
    * - 2
-     - -18.3
-     - +9.3
-     - -25.1
-     - -5.9
+     - -18.0
+     - +11.2
+     - -24.8
+     - -4.8
    * - 3
-     - -18.8
-     - -12.5
-     - -25.1
-     - -14.2
+     - -18.9
+     - -13.0
+     - -25.0
+     - -14.5
 
 Lane 2's maximum at SS is that of ``u_lane2.capture_q[92]``, the one
 capture register whose data input carries a shift-mode hold pad (see the
@@ -609,7 +618,7 @@ no lockup latch or test clock mux. The spare flip-flops are on no chain.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and its clock is
 the clock of that domain. The chain lengths below are those of the chain
 table that the scan stage writes (``build/foulard_hdm/scan_chains.tsv``),
-in run 027.
+in run 028.
 
 .. list-table::
    :header-rows: 1
@@ -669,11 +678,13 @@ of the ``func`` views, with the same derate setting (see Timing views).
 setup and a hold arc against each of the six clocks. ``scan_mode`` has
 none.
 
-The scan arcs below are read from the views of run 027 at 20 ps of
+The scan arcs below are read from the views of run 028 at 20 ps of
 transition on the clock and data pins and 10 fF on the outputs, over the
-chains of each clock, in ps. They count from the edge at the block's clock
-pin, so they include the clock tree. A negative setup allows the data to
-arrive after that edge, and a negative hold allows it to change before it.
+chains of each clock, in ps, as ``make check-view-timing`` lists them in
+``build/foulard_hdm/views/timing/compare.txt``. They count from the edge at
+the block's clock pin, so they include the clock tree. A negative setup
+allows the data to arrive after that edge, and a negative hold allows it to
+change before it.
 The clock-to-output is the late arc (maximum) and the early arc (minimum).
 
 .. list-table::
@@ -689,93 +700,93 @@ The clock-to-output is the late arc (maximum) and the early arc (minimum).
    * - ``fclk0``
      - 0
      - SS
-     - 27.1
-     - 22.2
-     - 235.0
-     - 196.5
+     - 26.8
+     - 22.3
+     - 233.9
+     - 195.6
    * - ``fclk0``
      - 0
      - FF
-     - 8.3
+     - 8.2
      - 22.3
-     - 132.0
-     - 112.6
+     - 131.4
+     - 112.0
    * - ``fclk1``
      - 1
      - SS
-     - 41.2
-     - 10.0
-     - 297.1
-     - 248.0
+     - 23.1
+     - 30.7
+     - 289.8
+     - 242.9
    * - ``fclk1``
      - 1
      - FF
-     - 18.4
-     - 12.4
-     - 164.6
-     - 141.0
+     - 6.2
+     - 24.2
+     - 161.4
+     - 137.7
    * - ``fclk2``
      - 2
      - SS
-     - 34.4
-     - 29.3
-     - 246.6
-     - 204.4
+     - 22.3
+     - 30.6
+     - 249.2
+     - 206.9
    * - ``fclk2``
      - 2
      - FF
-     - 10.9
-     - 22.1
-     - 148.7
-     - 126.6
+     - 9.7
+     - 21.2
+     - 150.5
+     - 127.9
    * - ``fclk3``
      - 3
      - SS
-     - 22.8
-     - 31.2
-     - 257.4
-     - 215.3
+     - 21.7
+     - 33.0
+     - 238.8
+     - 200.1
    * - ``fclk3``
      - 3
      - FF
-     - 19.9
-     - 13.5
-     - 169.6
-     - 138.7
+     - 17.9
+     - 15.3
+     - 154.5
+     - 127.4
    * - ``ring_clk``
      - 4
      - SS
-     - 197.8
-     - -139.5
-     - 408.7
-     - 354.7
+     - 197.0
+     - -138.6
+     - 407.3
+     - 354.3
    * - ``ring_clk``
      - 4
      - FF
-     - 123.1
-     - -85.7
-     - 245.7
-     - 214.4
+     - 123.0
+     - -85.5
+     - 244.7
+     - 213.7
    * - ``core_clk``
      - 5 to 31
      - SS
-     - -156.5 to -68.4
-     - 162.2 to 234.8
-     - 426.4 to 609.1
-     - 363.2 to 507.1
+     - -139.9 to -94.8
+     - 184.0 to 222.3
+     - 434.8 to 581.3
+     - 370.5 to 494.4
    * - ``core_clk``
      - 5 to 31
      - FF
-     - -114.3 to -81.4
-     - 137.8 to 165.7
-     - 274.2 to 368.7
-     - 234.5 to 317.8
+     - -114.5 to -93.4
+     - 149.9 to 166.9
+     - 281.4 to 360.3
+     - 240.9 to 311.5
 
 ``make check-view-timing`` compares the ``shift`` views with the flat
 netlist and its SPEF under the resolved ``shift`` SDC, as it does the
 ``func`` views, with ``scan_in``, ``scan_out`` and ``scan_en`` grouped by
 the clock of the registers at the other end. The figures are from
-``build/foulard_hdm/views/timing/compare.txt`` of run 027. The differences
+``build/foulard_hdm/views/timing/compare.txt`` of run 028. The differences
 are view minus netlist over each group, in ps, and a positive difference is
 optimistic.
 
@@ -790,112 +801,112 @@ optimistic.
      - Hold FF
    * - ``scan_in``
      - ``core_clk``
-     - -2.9 to +0.5
-     - -0.7 to +2.2
      - -2.8 to +0.5
-     - -0.7 to +2.3
+     - -0.7 to +2.1
+     - -2.7 to +0.5
+     - -0.8 to +2.1
    * - ``scan_in``
      - ``fclk0``
      - +0.2
-     - -0.3
+     - -0.4
      - +0.2
      - -0.3
    * - ``scan_in``
      - ``fclk1``
-     - -1.3
-     - +0.9
-     - -0.8
+     - -0.9
      - +0.7
+     - -0.6
+     - +0.6
    * - ``scan_in``
      - ``fclk2``
-     - -0.8
-     - +0.8
-     - -0.8
+     - -0.5
+     - +0.7
+     - -1.0
      - +0.9
    * - ``scan_in``
      - ``fclk3``
-     - -2.6
-     - +2.7
-     - -2.9
-     - +2.3
+     - -2.0
+     - +2.1
+     - -2.4
+     - +2.0
    * - ``scan_in``
      - ``ring_clk``
-     - -0.4
+     - -0.3
      - +0.4
      - -0.6
-     - +0.4
+     - +0.5
    * - ``scan_out``
      - ``core_clk``
-     - -1.4 to -0.6
-     - 0.0 to +0.5
-     - -1.1 to -0.7
-     - 0.0 to +0.6
+     - -1.3 to -0.7
+     - +0.1 to +0.6
+     - -1.2 to -0.8
+     - +0.1 to +0.6
    * - ``scan_out``
      - ``fclk0``
-     - -0.5
+     - -0.6
      - +0.2
      - -0.5
      - +0.3
    * - ``scan_out``
      - ``fclk1``
-     - -0.4
+     - -0.3
      - +0.2
-     - -0.4
-     - +0.2
-   * - ``scan_out``
-     - ``fclk2``
-     - -0.6
-     - +0.3
      - -0.5
      - +0.3
    * - ``scan_out``
+     - ``fclk2``
+     - -0.5
+     - +0.2
+     - -0.4
+     - +0.2
+   * - ``scan_out``
      - ``fclk3``
+     - -0.2
+     - -0.2
+     - -0.2
+     - -0.1
+   * - ``scan_out``
+     - ``ring_clk``
+     - -0.1
+     - +0.1
+     - -0.2
+     - 0.0
+   * - ``scan_en``
+     - ``core_clk``
+     - +0.5
+     - -0.7
+     - +0.2
+     - -0.7
+   * - ``scan_en``
+     - ``fclk0``
+     - -0.1
+     - -0.3
+     - +0.6
+     - -0.4
+   * - ``scan_en``
+     - ``fclk1``
+     - -0.5
+     - -0.4
+     - +0.5
+     - -0.3
+   * - ``scan_en``
+     - ``fclk2``
+     - 0.0
+     - -0.4
+     - -0.3
+     - -0.3
+   * - ``scan_en``
+     - ``fclk3``
+     - -0.3
+     - -0.2
+     - +0.6
+     - -0.3
+   * - ``scan_en``
+     - ``ring_clk``
      - 0.0
      - -0.1
-     - -0.2
-     - -0.1
-   * - ``scan_out``
-     - ``ring_clk``
-     - -0.1
-     - +0.2
-     - -0.2
-     - +0.1
-   * - ``scan_en``
-     - ``core_clk``
-     - +0.8
-     - -0.7
-     - -0.2
-     - -0.6
-   * - ``scan_en``
-     - ``fclk0``
      - -0.4
-     - -0.3
-     - +0.5
-     - -0.4
-   * - ``scan_en``
-     - ``fclk1``
      - +0.2
-     - -0.3
-     - +0.2
-     - -0.3
-   * - ``scan_en``
-     - ``fclk2``
-     - +0.1
-     - -0.3
-     - -0.2
-     - -0.4
-   * - ``scan_en``
-     - ``fclk3``
-     - -0.7
-     - -0.2
-     - +0.5
-     - -0.2
-   * - ``scan_en``
-     - ``ring_clk``
-     - +0.2
-     - -0.2
-     - -0.3
-     - +0.1
    * - ``scan_mode``
      - 
      - untimed
@@ -904,12 +915,12 @@ optimistic.
      - untimed
    * - other ports
      - their domain's
-     - -4.0 to +0.1
-     - -11.2 to +0.9
-     - -2.1 to +0.2
-     - -6.2 to +0.9
+     - -3.9 to +0.2
+     - -11.2 to +1.0
+     - -2.0 to +0.2
+     - -6.2 to +1.0
 
-The other ports keep their ``func`` differences in ``shift``, within 0.01 ps
+The other ports keep their ``func`` differences in ``shift``, within 0.02 ps
 (``ring_in_flit``'s hold up to 11.2 ps pessimistic at SS, see Timing views).
 The clock tree arcs of the ``shift`` views equal those of the ``func``
 views.
@@ -925,17 +936,17 @@ paths keep their clock latency. The other pairings of ``scan_en`` are timed
 as ordinary paths. The bounds are set once the netlist holds scan
 flip-flops.
 
-Run 027's views and hand-off SDC were written with the constraints of commit
-``4b8a8ea``, which made the setup of every pairing of one clock's delay with
-another domain's registers a false path instead. With them ``make
-check-view-timing`` passed, and every ``scan_en`` difference in the table
-above is within 0.81 ps at both corners. Before that commit the check had
-found the view 13.5 to 15.2 ps optimistic on ``scan_en``'s setup against
-``fclk0`` to ``fclk3`` at SS, on the 1.0 layout in run 022. The whole
-sign-off run of run 027 then found paths of ``scan_en`` between domains
-unbounded, since a false path overrides the crossing bound, and the false
-paths were replaced by the bounds above. The views have not been written or
-checked with the bounds yet.
+The views and hand-off SDC of run 028 were written with these bounds. With
+them ``make check-view-timing`` passed, and every ``scan_en`` difference in
+the table above is within 0.71 ps at both corners. Run 027's views had been
+written with the constraints of commit ``4b8a8ea``, which made the setup of
+every pairing of one clock's delay with another domain's registers a false
+path instead. Before that commit the check had found the view 13.5 to
+15.2 ps optimistic on ``scan_en``'s setup against ``fclk0`` to ``fclk3`` at
+SS, on the 1.0 layout in run 022. The whole sign-off run of run 027 found
+the paths of ``scan_en`` between domains unbounded, since a false path
+overrides the crossing bound, and the false paths were replaced by the
+bounds above.
 
 Spare cells
 -----------
@@ -951,19 +962,36 @@ specification, section "Spare cells".
 line, with their centre and the box that their cells span, in um from the
 block's south-west corner, their cell count and area, and the unit of the
 design nearest to the centre with its distance. A line below the table
-gives the kit. In run 027 the report lists 30 clusters of 45 cells and
+gives the kit. In run 028 the report lists 30 clusters of 45 cells and
 4.97 um2 each. Ten lie along the front end on the west side, 18 among the
 engine tiles, one beside the result merger and one beside the ring bridge.
 
+The three spare flip-flops of each cluster are already clocked from
+``core_clk`` and are on no scan chain, so you need no clock wiring for a
+change that uses one. The lane and ring domains have no spare flip-flops
+of their own. The clock tree is built and balanced without the spares, and
+each cluster then gets a clock branch of its own. The branch starts with a
+copy of the nearest leaf driver that drives registers alone, placed beside
+that driver and fed from its input. The copy drives the wire out to the
+cluster's flip-flops alone, so no leaf net of the registers is stretched
+out to a cluster. A cluster 55 um or more from such a driver gets one
+``BUFx12f_ASAP7_75t_L`` for each further 55 um, spaced along the way, and
+its branch starts one level higher, from the input of the buffer that
+drives the leaf driver. The last buffer of each branch is named after its
+cluster (``clock_spare_c26`` for cluster ``c26``). In run 028 the branches
+take 34 buffers, 30 copies and four ``BUFx12f_ASAP7_75t_L``. A spare
+flip-flop therefore has a clock arrival of its own, which can differ from
+that of the registers beside it, and the earliest ``core_clk`` pin of the
+block is a spare's (see Clocks). When you time a change that uses a spare
+flip-flop, take its clock arrival from the hand-off netlist and SPEF.
+
 A metal-only change takes its cells from a cluster beside the logic that
 it changes, and the report's last column names the unit beside each
-cluster. Each cell that the change uses is taken off its tie net and wired in on the routing layers, and the base
-layers stay as they are. A spare flip-flop is already clocked from
-``core_clk`` and is on no scan chain. The lane and ring domains have no
-spare flip-flops of their own. After such a change you receive a new
-hand-off folder, whose manifest names the new database. Its GDS keeps the
-base layers, and its netlist, SPEF and timing views change with the fix,
-so you time the block again with them.
+cluster. Each cell that the change uses is taken off its tie net and wired
+in on the routing layers, and the base layers stay as they are. After such
+a change you receive a new hand-off folder, whose manifest names the new
+database. Its GDS keeps the base layers, and its netlist, SPEF and timing
+views change with the fix, so you time the block again with them.
 
 Estimates
 ---------
@@ -1089,7 +1117,7 @@ the SS view, the FF view missing, a line inserted into a report and the ring
 outputs cut out of the reports, and passes only if the check names all four
 faults.
 
-In run 027 the top had 608 registers and 137 clock buffers, and the global
+In run 028 the top had 608 registers and 131 clock buffers, and the global
 route closed without overflow. The check compared 2,424 figures in ``func``
 and 2,448 in ``shift`` at each corner, and every one was within 0.002 ps of
 the view. Each of the four views that it read has the sha256 that the
@@ -1107,52 +1135,52 @@ manifest lists. Both modes give the same arcs on every port except
      - Hold FF
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
-     - 15.6 to 54.3
-     - -1.7 to 21.4
-     - 3.6 to 18.4
-     - 6.4 to 23.4
+     - 15.5 to 56.0
+     - -3.4 to 21.6
+     - 3.6 to 19.3
+     - 5.4 to 23.0
    * - ``core_rst_n``
      - ``core_clk``
-     - -103.5 to -100.6
-     - 172.4 to 184.1
-     - -92.1 to -86.2
-     - 131.0 to 143.4
+     - -124.7 to -119.7
+     - 189.7 to 203.6
+     - -103.3 to -96.7
+     - 140.8 to 153.7
    * - ``ring_in_valid``, ``ring_in_flit``
      - ``ring_clk``
-     - 65.2 to 426.2
-     - -45.3 to -13.2
-     - 29.7 to 216.2
-     - -17.7 to 3.1
+     - 65.7 to 424.1
+     - -44.1 to -13.6
+     - 29.7 to 215.1
+     - -17.0 to 3.0
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 87.2 to 90.0
-     - -11.5 to -10.0
-     - 38.1 to 39.8
-     - 1.9 to 3.7
+     - 87.6 to 90.0
+     - -11.9 to -10.5
+     - 38.2 to 39.9
+     - 1.8 to 3.6
    * - ``scan_in[0]`` .. ``scan_in[3]``
      - ``fclkK``
-     - 30.2 to 59.3
-     - -11.7 to 18.6
-     - 9.8 to 26.4
-     - -0.8 to 20.4
+     - 29.5 to 35.6
+     - 6.9 to 19.2
+     - 9.7 to 24.7
+     - 5.2 to 20.6
    * - ``scan_in[4]``
      - ``ring_clk``
-     - 210.8 to 211.4
-     - -162.1 to -153.1
-     - 119.6 to 128.6
-     - -91.1
+     - 210.5 to 211.4
+     - -161.7 to -152.9
+     - 119.8 to 128.8
+     - -91.2 to -91.1
    * - ``scan_in[5]`` .. ``scan_in[31]``
      - ``core_clk``
-     - -145.5 to -57.8
-     - 148.0 to 217.4
-     - -110.8 to -78.4
-     - 129.7 to 159.9
+     - -139.4 to -85.6
+     - 173.1 to 214.3
+     - -113.3 to -92.1
+     - 142.4 to 165.2
    * - ``scan_en`` (``shift``)
      - every clock
-     - 463.7 to 1001.1
-     - -663.3 to 227.7
-     - 255.1 to 602.6
-     - -410.8 to 162.1
+     - 455.0 to 985.1
+     - -659.7 to 235.5
+     - 247.4 to 588.8
+     - -407.5 to 168.2
 
 .. list-table::
    :header-rows: 1
@@ -1163,41 +1191,42 @@ manifest lists. Both modes give the same arcs on every port except
      - Clock-to-output FF
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
-     - 376.5 to 455.1
-     - 234.3 to 277.3
+     - 382.1 to 460.2
+     - 238.7 to 281.9
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
-     - 391.0 to 543.8
-     - 243.0 to 325.3
+     - 394.6 to 572.6
+     - 244.6 to 339.6
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
-     - 135.5 to 173.0
-     - 76.4 to 95.9
+     - 135.7 to 172.0
+     - 76.5 to 95.4
    * - ``scan_out[0]`` .. ``scan_out[3]``
      - ``fclkK``
-     - 184.3 to 292.5
-     - 105.7 to 182.5
+     - 183.7 to 286.6
+     - 105.3 to 166.6
    * - ``scan_out[4]``
      - ``ring_clk``
-     - 364.2 to 420.6
-     - 222.8 to 255.0
+     - 363.9 to 419.4
+     - 222.2 to 254.1
    * - ``scan_out[5]`` .. ``scan_out[31]``
      - ``core_clk``
-     - 350.7 to 601.1
-     - 226.6 to 362.4
+     - 359.2 to 572.7
+     - 233.5 to 353.3
 
 Each clock-to-output range runs from the earliest early arc to the latest
 late arc. Every clock of the top ran above the view's minimum period, the
-nearest being ``core_clk`` in ``func`` at SS (740.7 ps against 731.6 ps).
+nearest being ``core_clk`` in ``func`` at SS (740.7 ps against 726.9 ps).
 The figures come from ``build/foulard_hdm/top/compare.txt``.
 
 The check holds the top's reading of the views, not the top's own timing.
 The top's trees were built without timing repair. In the same sessions its
-worst setup slack on these paths was 356.2 ps in ``func`` at SS, and its
-worst hold slack was -14.5 ps at SS in both modes, on the registers behind
-``scan_out[5]`` to ``scan_out[31]``. The clock tree arcs and the minimum
-pulse widths of the views are not compared, and the top was not run through
-sign-off, detailed routing, DRC or LVS.
+worst setup slack on these paths was 385.4 ps in ``func`` at SS, and its
+worst hold slack was -9.4 ps at FF in ``shift``, on the paths of
+``scan_en``. Every other hold slack of the top on these paths was
+positive. The clock tree arcs and the minimum pulse widths of the views are
+not compared, and the top was not run through sign-off, detailed routing,
+DRC or LVS.
 
 Checks on the views
 -------------------

@@ -760,9 +760,9 @@ drives the wire out to the cluster's flip-flops alone. A cluster 55 um or
 more from such a driver gets one ``BUFx12f_ASAP7_75t_L`` for each further
 55 um, spaced along the way, and its branch starts one level higher, from
 the input of the buffer that drives the leaf driver, so that the added
-buffer takes the place of that level. In channel W most registers sit
-behind clock gates, and a cluster there lies up to 106 um from a free
-leaf's driver. In run 028 the branches take 34 buffers (30 copies and four
+buffer takes the place of that level. Most registers of the engine tiles
+sit behind clock gates, so a cluster beside a tile can lie far from a free
+leaf's driver (106 um for the cluster beside tile 3). In run 028 the branches take 34 buffers (30 copies and four
 ``BUFx12f_ASAP7_75t_L``). The earliest core_clk pin at SS is a spare
 flip-flop's, at 306.9 ps, and the latest is a register's, at 350.1 ps, so
 the skew with the spares counted is 43.2 ps at SS and 43.7 ps at FF.

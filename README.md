@@ -16,14 +16,14 @@ frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 The routed layout after the hold ECO (ADC lanes on the west edge, FEC bus
 on the east edge, macro columns A, B and C under the three M7 bands), drawn
 by `flow/picture.tcl` from the final layout of release 1.1, the database
-(sha256 `4047c920...`) that runs 026, 027 and 028 each rebuilt from the RTL.
+(sha256 `e76bb2fe...`) that runs 028 and 029 each built from the RTL.
 
 The placement picture shows the cells of the same layout without wires,
 coloured by unit, with the SRAM macros named by engine and bank, the three
 M7 bands and the 30 spare-cell clusters. A cell's unit is taken from its
 instance name, and an unnamed gate takes the unit of most of the cells that
 it connects to. Fillers and taps are left out. It was drawn from the final
-DEF of run 027 by `scripts/placement_picture.py` (`make placement-picture`).
+DEF of run 028 by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
@@ -60,28 +60,17 @@ estimates (see `doc/integration.rst`).
 
 ## Status
 
-Release 1.0 (commit `308a466`, run 021) is signed off. Release 1.1 is
-built but **not signed off**. Its layout (database `4047c920...`, with the
-spare-cell reserve and the shift-mode hold pads on scan branches only)
-rebuilt bit for bit in runs 026 and 027, and its own checks passed in run
-027 (the shift views' timing, the top level, the spares and the pad
-checks). The whole sign-off run with `--record` on it (run 027, commit
-`10eb936`) ended in SIGNOFF FAIL with 26 checks passed and two failed:
-
-- `constrained`: the shift constraints' setup false paths on `scan_en`
-  (commit `4b8a8ea`) left the scan enable's paths between the lanes and
-  the core unbounded. They are replaced by a bound of one period that
-  names the port, set once scan is inserted; with it the early run on the
-  synthesized netlist passes `constrained` and `exceptions`. The layout and
-  views were not rebuilt and signed off with it in this round.
-- `clocks`: the clock slew at TT is 70.1 ps on the clock pin of the spare
-  flip-flop `spare_c22_dffhqnx1_1` against 60 ps (12 of 18,155 pins over),
-  since the spare flip-flops are hung on register leaves after the tree is
-  balanced. Not fixed yet.
-
-The release run of 1.1 (`make signoff` with `--release` from a clean
-checkout) is still to be made once both are fixed; the table of targets
-above is that of release 1.0.
+Release 1.0 (commit `308a466`, run 021) is signed off. Release 1.1 is a
+new layout (database `e76bb2fe...`) with the spare-cell reserve, shift-mode
+hold pads on scan branches only and a clock branch of its own for each
+spare cluster. The whole sign-off run with `--record` on it (run 028)
+ended in SIGNOFF PASS with 28 checks, and every own check passed on it.
+Run 027, on the earlier 1.1 layout, had failed `constrained` (unbounded
+`scan_en` paths between domains, now bounded by one shift period) and
+`clocks` (70.1 ps of clock slew at TT on spare flip-flops hung on register
+leaves, now 35.0 ps). The release run of 1.1 (`make signoff` with
+`--release` from a clean checkout) is run 029; until its result is given
+here, the table of targets above is that of release 1.0.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists the two changes since, each with
