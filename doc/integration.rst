@@ -16,8 +16,10 @@ only and a spacing rule on the clock trunk. Its hand-off folder adds the
 shift-mode timing views and a report of the spare cells. Its layout was
 rebuilt from the RTL in run 028, with a clock branch of its own for each
 spare cluster.
-The whole sign-off run with the record on it (run 028) ended in SIGNOFF
-PASS, and its release run is run 029 (see the README).
+Release 1.1 is commit ``6182b17``, which passed ``make signoff`` with the
+release bars from a clean checkout in run 029, with SIGNOFF PASS and every
+project check passing, after the whole sign-off run with the record on the
+same database (run 028) had passed.
 
 The whole sign-off run of run 027, on the earlier 1.1 layout, failed the
 ``constrained`` check on paths of ``scan_en`` between domains that had no

@@ -52,7 +52,7 @@ Results
 -------
 
 The final database has sha256 ``e76bb2fe86f4b876...``. A second build of
-commit ``c5d0a93`` in another empty folder (``/work/rel2``, the flow and
+commit ``c5d0a93`` in another clone with an empty build folder (the flow and
 the hand-off only) gave the same database. Figures from the flow's reports
 of ``7_eco`` and the project's checks:
 
@@ -98,7 +98,7 @@ Whole sign-off with the record
 ------------------------------
 
 ``signoff run signoff/foulard_hdm.toml -j 6 --record`` ran on this layout
-from a checkout of commit ``c5d0a93``, from 19:55 to 21:22 UTC (87 min). It
+from a checkout of commit ``c5d0a93``, from 19:55 to 21:19 UTC (84 min). It
 ended in **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge. The 16 recorded figures
 were written to ``runs/signoff.csv``. An excerpt is in

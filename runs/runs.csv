@@ -40,3 +40,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 026,spare-cells-and-scan-pads,4,layout with the spare-cell reserve and scan-branch hold pads: 36 pads and none on functional logic,9.1 (SS),0.0,8.7 (FF shift),0,0,65.6%
 027,signoff-record,4,whole sign-off with the record on the 1.1 layout: FAIL (constrained and clock slew at TT 70.1 ps),15.6 (SS),0.0,8.07,0,0,
 028,spare-clock-branches,4,spare clock branches; 1.1 layout rebuilt (e76bb2fe); whole sign-off with the record: SIGNOFF PASS (28 checks),19.7 (SS),0.0,8.3 (FF),0,0,65.7%
+029,release-1.1,4,make signoff --release from a clean checkout of 6182b17: SIGNOFF PASS (29 checks) and every own check,19.7 (SS),0.0,8.3 (FF),0,0,65.7%

@@ -27,50 +27,54 @@ DEF of run 028 by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
-Measured by run 021: `make signoff` with `signoff run --release` from a
-clean checkout of commit `308a466` (release 1.0) with an empty build folder.
+Measured by run 029: `make signoff` with `signoff run --release` from a
+clean checkout of commit `6182b17` (release 1.1) with an empty build folder.
 It rebuilt the layout from the RTL, built the hand-off views, ran the whole
 sign-off command (SIGNOFF PASS, nothing pending) and ran every own check
-beside it (all pass). SS is 0.63 V and 100 C. Run 018, the whole sign-off
+beside it (all pass). SS is 0.63 V and 100 C. Run 028, the whole sign-off
 run with `--record` on the same database, gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +10.8 ps (`func`), +4.42 ns (`shift`) | 021 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +10.2 ps at FF and +22.3 ps at SS (`func`), +7.8 ps at FF (`shift`) | 021 |
-| core_clk insertion | <= 380 ps | 344.6 ps latest at SS, 234.7 ps at FF | 021 (clock report) |
-| core_clk skew | <= 60 ps | 30.1 ps at SS, 30.2 ps at FF (late arrivals, derated, no common-path credit) | 021 (clock report) |
-| fclk skew | <= 60 ps | 8.4 ps at most | 021 (clock report) |
-| lane capture spread | -110 to +80 ps | -38.0 to -5.7 ps at SS, -24.6 to -12.4 ps at FF (`runs/reports/capture_spread.txt`) | 021 |
-| SLVT share | <= 25% of instances | 13.3% of the functional instances (11,964 of 90,264) | 021 |
-| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 021 |
-| utilization | 62% at RTL freeze | 62.1% at the floorplan, 65.2% final | 021 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 021, CI |
-| static IR drop | <= 2.5% | 1.04% (7.28 mV) | 021 |
-| power on the workload | | 194.3 mW (126.8 mW in the macros, an estimate) | 021 |
-| throughput | >= 3.70 a cycle | 3.7037 | 021 |
-| instances | about 84,000 | 73,596 synthesized, 90,264 placed in the final DEF | 021 |
-| router and DRC violations | 0 | 0 and 0 (and none in four further window draws, run 016) | 021, 016 |
-| LVS, equivalence, crossings | pass | pass | 021, CI |
-| coverage | 90% lines and branches | 99.2% and 97.8% | 021 |
-| mutants | 85% and 70% | 96.7% and 100% (further draw, seed 7: 96.7% and 95%) | 021 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 029 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 029 |
+| core_clk insertion | <= 380 ps | 350.1 ps latest at SS, 238.7 ps at FF | 029 (clock report) |
+| core_clk skew | <= 60 ps | 43.2 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 029 (clock report) |
+| clock slew at TT | <= 60 ps | 35.0 ps | 029 |
+| fclk skew | <= 60 ps | 8.7 ps at most | 029 (clock report) |
+| lane capture spread | -110 to +80 ps | -18.9 to +11.2 ps at SS, -25.0 to -4.8 ps at FF (`runs/reports/capture_spread.txt`) | 029 |
+| SLVT share | <= 25% of instances | 14.5% of the functional instances (13,374 of 92,156) | 029 |
+| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 029 |
+| utilization | 62% at RTL freeze | 63.6% placed, 65.7% final (65.5% without the 1,350 spare cells) | 029 |
+| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters, 1.46% | 029 |
+| shift-mode hold cells on functional nets | none | 36 cells: 35 on scan enables, 1 on an ADC capture input (open, see Status), none in the core logic | 029 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 029, CI |
+| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 029 |
+| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 029 |
+| throughput | >= 3.70 a cycle | 3.7037 | 029 |
+| instances | about 84,000 | 73,596 synthesized, 92,156 placed in the final DEF | 029 |
+| router and DRC violations | 0 | 0 and 0 | 029 |
+| LVS, equivalence, crossings | pass | pass | 029, CI |
+| coverage | 90% lines and branches | 99.4% and 99.1% | 029 |
+| mutants | 85% and 70% | 96.7% and 100% | 029 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-Release 1.0 (commit `308a466`, run 021) is signed off. Release 1.1 is a
-new layout (database `e76bb2fe...`) with the spare-cell reserve, shift-mode
-hold pads on scan branches only and a clock branch of its own for each
-spare cluster. The whole sign-off run with `--record` on it (run 028)
-ended in SIGNOFF PASS with 28 checks, and every own check passed on it.
-Run 027, on the earlier 1.1 layout, had failed `constrained` (unbounded
-`scan_en` paths between domains, now bounded by one shift period) and
-`clocks` (70.1 ps of clock slew at TT on spare flip-flops hung on register
-leaves, now 35.0 ps). The release run of 1.1 (`make signoff` with
-`--release` from a clean checkout) is run 029; until its result is given
-here, the table of targets above is that of release 1.0.
+Release 1.1 (commit `6182b17`, run 029) is signed off, and release 1.0
+(commit `308a466`, run 021) before it. Release 1.1 is a new base layout
+(database `e76bb2fe...`) with a reserve of 1,350 spare cells, shift-mode
+hold pads on scan branches only, a clock branch of its own for each spare
+cluster and the trunk's spacing rule drawn. Its hand-off folder adds the
+shift-mode timing views and the report of the spare cells, and a small top
+level reads the views in CI. The whole sign-off run with `--record` on it
+(run 028) and the release run (run 029) both ended in SIGNOFF PASS, with
+every own check passing. Run 027, on an earlier 1.1 layout, had failed
+`constrained` (unbounded `scan_en` paths between domains, now bounded by
+one shift period) and `clocks` (70.1 ps of clock slew at TT on spare
+flip-flops hung on register leaves, now 35.0 ps).
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists the two changes since, each with
@@ -83,17 +87,19 @@ Closed:
   whole block; the self-checking testbench with 12 runs, all passing, with
   the ring access and block latencies checked exactly.
 - Constraints for `func` and `shift`; the flow from synthesis through the
-  fixed floorplan, scan, placement, scripted clock trees balanced at both
-  corners (run 015), routing, the hold ECO and the GDS, run in CI at full
-  size with equivalence of the routed netlist.
-- The hand-off views, built by `make handoff` into one folder with a
-  manifest (see Release below), and the integrator's guide in
-  `doc/integration.rst`.
+  fixed floorplan, scan, placement with the spare-cell reserve, scripted
+  clock trees balanced at both corners, routing with the trunk's spacing
+  rule, the hold ECO and the GDS, run in CI at full size with equivalence
+  of the routed netlist.
+- The hand-off views of both modes, built by `make handoff` into one folder
+  with a manifest (see Release below), a top level that reads them, and
+  the integrator's guide in `doc/integration.rst`.
 - The project's own checks, each seen to fail on a bad input: the
   floorplan, SLVT and routed-layout checks, the LEF check, the views'
-  pins and port timing, the four-state reset simulation of the RTL and of
-  the routed netlist, the scan shift through all 32 chains, equivalence of
-  the routed netlist, the clock and capture-spread reports, and the bank
+  pins and port timing, the top level against the views, the spare cells,
+  the shift-mode hold pads, the four-state reset simulation of the RTL and
+  of the routed netlist, the scan shift through all 32 chains, equivalence
+  of the routed netlist, the clock and capture-spread reports, and the bank
   assertion.
 
 Open (also in `doc/design_review.rst` and the verification plan):
@@ -102,50 +108,56 @@ Open (also in `doc/design_review.rst` and the verification plan):
   its budget (run 024). Mutant 24 of a further draw (seed 7), in the lane
   reset handshake, survives because lane align absorbs it. Mutant 99 of
   that draw is caught since run 024.
-- The trunk's rule of double width and spacing is not drawn by the router,
-  and the SS setup margin rests on a net that the shift-mode hold ECO
-  buffered.
+- One shift-mode hold pad sits on an ADC capture input
+  (`u_lane2.capture_q[92]`), a path that the lane's own data takes in
+  `func` too. The other 35 pads are on scan enables.
 - The two SPEF files are identical (one set of extraction rules in the
   kit).
-- The `shift` views' setup arcs of `scan_en` against `fclk0` to `fclk3`
-  are 13.5 to 15.2 ps optimistic at SS, so `make check-view-timing` fails
-  there (run 022). The lane crossings' `set_max_delay -ignore_clock_latency`
-  cannot take the fclk tree out of a view's arc. These paths keep more than
-  4.8 ns of slack.
-- The views' hold arcs of the ring inputs are up to 11.2 ps pessimistic
-  against OpenSTA's flat timing, because the layout tool's timer, which
-  writes them, speeds up a gate whose inputs switch together. Two ports were
+- The views' hold arcs of the ring inputs are pessimistic against
+  OpenSTA's flat timing, because the layout tool's timer, which writes
+  them, speeds up a gate whose inputs switch together. Two ports were
   traced to their gates, the other bits were not (run 020).
+- The top level is placed and timed but has no repair or sign-off of its
+  own. Its worst hold slack is -9.4 ps at FF in `shift` on `scan_en`
+  (run 028), a path of the top's own register, which the comparison with
+  the views does not judge.
+- The spare flip-flops are clocked up to 27 ps before the mean core_clk
+  arrival at SS (run 028), so a change that uses one must be timed with
+  its own arrival (integration guide, Spare cells).
 - `duplicates` over the tree lists the four lane instances of the top and
-  other port maps of the RTL, which the RTL freeze keeps as they are, and
-  same-shape preambles of the flow and report scripts; real repetition
-  found in this round (the patched-RTL copy of two check runners) was
-  folded.
+  other port maps of the RTL, which the RTL freeze keeps as they are,
+  same-shape preambles of the flow and report scripts, and the shift and
+  function view rules of the Makefile.
 
 ## Release
 
-Release 1.0 is commit `308a466`, signed off by run 021
-(`runs/021-release-1.0.rst`, with the sign-off excerpt in
-`runs/reports/signoff_021.txt`). `make handoff` builds the hand-off folder
-`build/foulard_hdm/handoff/` from the final database, with a manifest that
-names the commit and the run and gives the size and sha256 of each file.
-`make signoff` builds it too, and runs every check below:
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | `308a466` | 021 (`runs/021-release-1.0.rst`) | the first signed-off layout and hand-off folder |
+| 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads on scan branches only (36, none on functional nets, against 260 in 1.0), spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
+
+Each release is named by its commit. The sign-off excerpts are in
+`runs/reports/signoff_021.txt` and `runs/reports/signoff_029.txt`.
+`make handoff` builds the hand-off folder `build/foulard_hdm/handoff/` from
+the final database, with a manifest that names the commit and the run and
+gives the size and sha256 of each file. `make signoff` builds it too, and
+runs every check below:
 
 | View | Files | Checked by |
 |---|---|---|
 | layout | `foulard_hdm.gds` (merged, with fill) | sign-off `drc`, `lvs`, `grid` |
 | abstract | `foulard_hdm.lef` (pins, obstructions, the three M7 bands open) | `make check-lef`, `make check-views` |
 | netlist | `foulard_hdm.v` (no fillers or taps) | `make check-views`, `make equiv-final` on the routed netlist |
-| timing | `foulard_hdm_ss.lib`, `foulard_hdm_ff.lib` (func mode), `foulard_hdm_shift_ss.lib`, `foulard_hdm_shift_ff.lib` (shift mode), all derated | `make check-views`, `make check-view-timing` (each port group against the flat netlist) |
+| timing | `foulard_hdm_ss.lib`, `foulard_hdm_ff.lib` (func mode), `foulard_hdm_shift_ss.lib`, `foulard_hdm_shift_ff.lib` (shift mode), all derated | `make check-views`, `make check-view-timing` (each port group against the flat netlist), `make top-level` |
 | parasitics | `foulard_hdm_ss.spef`, `foulard_hdm_ff.spef` (equal, one rule set in the kit) | used by `make check-view-timing` |
 | constraints | `foulard_hdm_func_ss.sdc` and `_ff`, `foulard_hdm_shift_ss.sdc` and `_ff`, every port delay resolved | `make check-view-timing` (within 0.01 ps of the project's SDC), read with no file sourced |
 | lanes | `foulard_hdm_capture_spread.txt` (both corners) | `make capture-spread` |
+| spare cells | `foulard_hdm_spares.txt` (clusters, place, contents, nearest unit) | `make check-spares` |
 
-In run 021 the manifest named commit `308a466`, a clean tree, run 021 and
-the database `3a577386...`. Every file in it has the same sha256 as in run
-019 except the GDS, whose library and structure headers carry the date of
-writing. The views were not run through a top level's sign-off, and no
-chip has read them yet.
+In run 029 the manifest named commit `6182b17`, a clean tree, run 029 and
+the database `e76bb2fe...`, the same database as run 028 and as a second
+build of the same flow in another folder. The views were read by the
+project's own small top level, but by no chip's sign-off yet.
 
 ## Running it
 
@@ -158,7 +170,7 @@ and the step each one runs. CI takes 17 to 24 minutes.
 | Target | What it does |
 |---|---|
 | `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check, the views' pin check and the top level that reads the views |
-| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (2 h 1 min in run 021, at `THREADS=8 SIGNOFF_THREADS=4`) |
+| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (1 h 35 min in run 029, at `THREADS=8 SIGNOFF_THREADS=12`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
