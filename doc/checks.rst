@@ -115,8 +115,10 @@ Running the checks
    * - ``check-eco-pads``
      - routed DEF and patched DEF (``7_eco.def``)
      - every cell that the shift-mode hold ECO added drives scan inputs,
-       scan enables or ``scan_out`` alone, or one ADC capture register's
-       data input on a net of its own; writes ``reports/eco_pads.tsv``
+       scan enables or ``scan_out`` alone, and none reaches a functional
+       pin; writes ``reports/eco_pads.tsv``. It failed on the patched DEF
+       of release 1.1 (run 028), whose one pad on an ADC capture input it
+       counts as reaching functional logic
      - 86 s
    * - ``check-eco-pads-bad``
      - spoiled copy of the patched DEF

@@ -23,12 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # Pad each pin that misses hold in the shift mode on its own branch
-# Scan inputs fed by a register clocked early, and the scan enable and ADC inputs, which are timed from the mean
-# clock arrival with no minimum delay, reach registers clocked late too early. A pad goes ahead of the missing pin
-# alone, so that the other loads of its net, the functional logic among them, keep their timing. An ADC input
-# feeds its capture register alone, so its pad lies on the lane's data path, which has setup slack to spare. Any
-# other pin is left to the functional repair. The margin covers the sign-off extraction, which reads a few ps
-# below the flow's.
+# Scan inputs fed by a register clocked early, and the scan enable, which is timed from the mean clock arrival with
+# no minimum delay, reach registers clocked late too early. A pad goes ahead of the missing pin alone, so that the
+# other loads of its net, the functional logic among them, keep their timing. Any other pin, the ADC capture inputs
+# among them, is left to the functional repair and listed, so that no pad lies on a functional path. The margin
+# covers the sign-off extraction, which reads a few ps below the flow's.
 set eco_hold_margin 8
 set eco_pad_cell BUFx2_ASAP7_75t_L
 set eco_rounds 6
@@ -46,7 +45,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {![dict size $ends]} break
 
-    # Pad scan pins and the ADC capture inputs, and note any other pin
+    # Pad scan pins, and note any other pin
     set padded 0
     dict for {name pin} $ends {
         if {[get_property $pin is_port]} {
@@ -56,8 +55,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             }
             set pad [insert_buffer -buffer_cell $eco_pad_cell -net [get_nets -of_objects $pin] \
                 -buffer_name scan_hold -net_name scan_hold]
-        } elseif {[get_property $pin name] in $scan_pins ||
-            [regexp {^u_lane[0-3]\.capture_q\\?\[\d+\\?\]\S*/D$} $name]} {
+        } elseif {[get_property $pin name] in $scan_pins} {
             set pad [insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name scan_hold \
                 -net_name scan_hold]
         } else {

@@ -2,7 +2,6 @@
 """Shift-mode hold pads of foulard_hdm against the functional logic."""
 
 import argparse
-import re
 import sys
 from collections import Counter
 
@@ -11,7 +10,6 @@ from layout_check import Failures
 
 SCAN_PINS = {"SI", "SE"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
-CAPTURE = re.compile(r"u_lane[0-3]\.capture_q\\?\[\d+\\?\]")
 
 
 def main():
@@ -34,15 +32,12 @@ def main():
 
     # Trace each added cell's output to the first pins that are not added cells
     drives = {}
-    inputs = {}
     readers = {}
     for net, connections in after.nets.items():
         for instance, pin in connections:
             if instance in added:
                 if pin in OUTPUT_PINS:
                     drives[instance] = net
-                else:
-                    inputs[instance] = net
             if pin in OUTPUT_PINS or (instance == "PIN" and after.directions.get(pin) == "INPUT"):
                 continue
             readers.setdefault(net, []).append((instance, pin))
@@ -66,22 +61,15 @@ def main():
         ends = reached(instance)
         check(instance in drives and ends, f"{instance} drives nothing")
         scan = all(pin in SCAN_PINS or (reader == "PIN" and pin.startswith("scan_out")) for reader, pin in ends)
-        capture = len(ends) == 1 and ends[0][1] == "D" and CAPTURE.match(ends[0][0])
-        shared = [reader for reader, pin in readers.get(inputs.get(instance), []) if reader != instance]
         if scan:
             kind = "scan"
-        elif capture:
-            kind = "capture"
-            check(all(reader in added for reader in shared),
-                  f"{instance}: the ADC input net ahead of the pad also feeds {shared[:2]}")
         else:
             kind = "functional"
             check(False, f"{instance} ({added[instance]}) reaches functional pins such as {ends[:2]}")
         kinds[kind] += 1
         rows.append((instance, added[instance], kind, len(ends), ends[0][0] + "/" + ends[0][1] if ends else "-"))
 
-    print(f"check_eco_pads: {kinds['scan']} pads on scan branches, {kinds['capture']} on ADC capture inputs, "
-          f"{kinds['functional']} reaching functional logic")
+    print(f"check_eco_pads: {kinds['scan']} pads on scan branches, {kinds['functional']} reaching functional logic")
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(f"# Written by scripts/check_eco_pads.py from {arguments.before} and {arguments.after}\n")
