@@ -69,16 +69,11 @@ foreach clock [dict keys $scan_inputs] {
     set_output_delay {*}[dict get $arrival $clock] -min 0.0 [get_ports [dict get $scan_outputs $clock]]
 }
 
-# ADC lanes, against each lane's fclk at the pin, as in the function mode
-# The lanes have a figure of their own in the specification (valid from 140 ps before to 140 ps after each fclk
-# rise at the pins), which the port table gives for every mode, so the tester budget of the ports with no figure
-# does not apply to them. A capture cycle in this mode reads them with the same window as the function mode.
-foreach lane {0 1 2 3} {
-    set_input_delay -clock fclk$lane -max 660.0 [get_ports adc${lane}_data*]
-    set_input_delay -clock fclk$lane -min 140.0 [get_ports adc${lane}_data*]
-}
-
 # Other ports
+foreach lane {0 1 2 3} {
+    set_input_delay {*}[dict get $arrival fclk$lane] -max $budget [get_ports adc${lane}_data*]
+    set_input_delay {*}[dict get $arrival fclk$lane] -min 0.0 [get_ports adc${lane}_data*]
+}
 set_input_delay {*}[dict get $arrival core_clk] -max $budget [get_ports {core_rst_n scan_mode}]
 set_input_delay {*}[dict get $arrival core_clk] -min 0.0 [get_ports {core_rst_n scan_mode}]
 set_output_delay {*}[dict get $arrival core_clk] -max $budget [get_ports {ter_* fec_*}]

@@ -369,13 +369,7 @@ corner.
      - the chain's clock
      - half the period, hold 0
      - from the registers
-   * - ``adcK_data``
-     - ``shift``
-     - ``fclkK``
-     - as in ``func``: input valid from 140 ps before to 140 ps after the
-       rise (``-max 660``, ``-min 140``)
-     - from the pin
-   * - every other port
+   * - every port
      - ``shift``
      - each port's domain
      - 4 ns (40% of 10 ns), hold 0. ``scan_en`` is timed against every

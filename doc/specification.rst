@@ -650,17 +650,17 @@ that load rarely: each tile's write-data register, the bank read registers,
 the LMS taps, and a gate per engine for an engine that is turned off.
 
 Hold in ``shift`` is mended on the routed layout by pads of
-``BUFx2_ASAP7_75t_L``, each put ahead of the one pin that misses hold, so
-that the other loads of a shared net keep their timing. A pad may drive a
-scan input, a scan enable or ``scan_out``, and no functional input. The
-ADC inputs are timed in ``shift`` as in ``func``, against their fclk at the
-pin with the window of the port table (valid from 140 ps before to 140 ps
-after each rise), since the lanes have a figure of their own and the tester
-budget holds only the ports with none. Their port buffers are delay cells
+``BUFx2_ASAP7_75t_L``, each put ahead of the one scan pin that misses hold,
+so that the other loads of a shared net keep their timing. A pad may drive a
+scan input, a scan enable or ``scan_out``, and no functional input. The ADC
+inputs are timed in ``shift`` from the mean fclk arrival with no minimum
+delay, as the tester drives them, so capture registers clocked late see
+them early. Their port buffers are therefore delay cells
 (``HB4xp67_ASAP7_75t_L``), chosen at placement and kept from the optimizer,
-which move each lane's capture spread towards the middle of its window and
-give the capture registers hold margin with no cell added on the lane's
-path.
+which hold the data without a cell added for ``shift`` on the lane's path.
+A capture register, like any other functional pin, gets no pad: the ECO
+lists one that comes within its margin, and the sign-off's hold check judges
+it.
 
 Spare cells
 -----------

@@ -22,12 +22,13 @@ foreach inst [$block getInsts] {
     set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Pad each pin that misses hold in the shift mode on its own branch
-# Scan inputs fed by a register clocked early, and the scan enable, which is timed from the mean clock arrival with
-# no minimum delay, reach registers clocked late too early. A pad goes ahead of the missing pin alone, so that the
-# other loads of its net, the functional logic among them, keep their timing. Any other pin, the ADC capture inputs
-# among them, is left to the functional repair and listed, so that no pad lies on a functional path. The margin
-# covers the sign-off extraction, which reads a few ps below the flow's.
+# Pad each scan pin that misses hold in the shift mode on its own branch
+# Scan inputs fed by a register clocked early, and the scan enable and ADC inputs, which are timed from the mean
+# clock arrival with no minimum delay, reach registers clocked late too early. A pad goes ahead of the missing scan
+# pin alone, so that the other loads of its net, the functional logic among them, keep their timing. An ADC input
+# feeds a capture register, a functional path, whose hold the slow port buffer of placement provides. It gets no
+# pad, nor does any other functional pin: each is listed instead. The margin covers the sign-off extraction, which
+# reads a few ps below the flow's.
 set eco_hold_margin 8
 set eco_pad_cell BUFx2_ASAP7_75t_L
 set eco_rounds 6
@@ -37,10 +38,13 @@ set pads {}
 set functional {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set ends {}
+    set slacks {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max $eco_hold_margin \
             -group_path_count 100000 -endpoint_path_count 1] {
-            dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+            set name [get_full_name [get_property $path endpoint]]
+            dict set ends $name [get_property $path endpoint]
+            dict set slacks $name $corner [get_property $path slack]
         }
     }
     if {![dict size $ends]} break
@@ -50,7 +54,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict for {name pin} $ends {
         if {[get_property $pin is_port]} {
             if {![string match scan_out* $name]} {
-                dict set functional $name $round
+                dict set functional $name [dict get $slacks $name]
                 continue
             }
             set pad [insert_buffer -buffer_cell $eco_pad_cell -net [get_nets -of_objects $pin] \
@@ -59,7 +63,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             set pad [insert_buffer -buffer_cell $eco_pad_cell -load_pins [list $pin] -buffer_name scan_hold \
                 -net_name scan_hold]
         } else {
-            dict set functional $name $round
+            dict set functional $name [dict get $slacks $name]
             continue
         }
         lappend pads [get_full_name $pad]
@@ -68,9 +72,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco: round $round, [dict size $ends] ends under $eco_hold_margin ps, $padded padded"
     if {!$padded} break
 }
-puts "eco: [llength $pads] pads, [dict size $functional] functional pins left to the functional repair"
-dict for {name round} $functional {
-    puts "eco: functional pin $name under $eco_hold_margin ps in shift"
+puts "eco: [llength $pads] pads, [dict size $functional] functional pins under the margin, not padded"
+dict for {name slack} $functional {
+    puts "eco: functional pin $name under $eco_hold_margin ps in shift, slack $slack"
 }
 
 # Legalize the new and resized cells around the others, which stay where they are

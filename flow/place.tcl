@@ -18,8 +18,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
 
 # Make the ADC inputs' port buffers delay cells
-# A slow port buffer moves the lane's capture spread towards the middle of its window and adds hold margin at the
-# capture registers with no cell on the lane's path. It is kept from the optimizer.
+# In the shift mode the ADC data is timed from the mean clock arrival with no minimum delay, so capture registers
+# clocked late would see it too early. A slow port buffer holds hold there with no added cell on the lane's path,
+# and it moves the lane's capture spread towards the middle of its window. It is kept from the optimizer.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $adc_port_buffer]
 foreach bterm [$block getBTerms] {
