@@ -10,36 +10,34 @@ given in the interface description.
 
 Release 1.0 of the block is commit ``308a466``, which passed ``make
 signoff`` with the release bars from a clean checkout in run 021, with
-SIGNOFF PASS and every project check passing. Release 1.1 is a new base
-layout, with a reserve of spare cells, shift-mode hold pads on scan branches
-only and a spacing rule on the clock trunk. Its hand-off folder adds the
-shift-mode timing views and a report of the spare cells. Its layout was
-rebuilt from the RTL in run 028, with a clock branch of its own for each
-spare cluster.
-Release 1.1 is commit ``6182b17``, which passed ``make signoff`` with the
-release bars from a clean checkout in run 029, with SIGNOFF PASS and every
-project check passing, after the whole sign-off run with the record on the
-same database (run 028) had passed.
+SIGNOFF PASS and every project check passing. Release 1.1 (commit
+``6182b17``, run 029) is a new base layout, with a reserve of spare cells,
+a clock branch of its own for each spare cluster, shift-mode hold pads on
+scan branches and a spacing rule on the clock trunk. Its hand-off folder
+adds the shift-mode timing views and a report of the spare cells.
 
-The whole sign-off run of run 027, on the earlier 1.1 layout, failed the
-``constrained`` check on paths of ``scan_en`` between domains that had no
-bound, and the ``clocks`` check on a clock slew of 70.1 ps at TT, against
-60 ps, at spare flip-flops hung on the leaves of registers. The ``shift``
-constraints (``constraints/shift.sdc``) now bound those paths by one shift
-period (see Shift timing), and the spare clusters have clock branches of
-their own (see Spare cells).
+Release 1.1.1 is the current layout. It differs from release 1.1 in the
+shift-mode hold ECO alone, which now pads scan pins only: release 1.1 had
+one pad on the data input of ``u_lane2.capture_q[92]``, a functional path,
+and release 1.1.1 has none there (35 pads, against 36). The RTL, the
+ports, the constraints and every other cell are as in release 1.1, and the
+views differ on that pad's input, ``adc2_data[92]``. This database is the base for later metal-only changes. The
+whole sign-off run with the record on it (run 031) passed, and the release
+run from a clean checkout is named in the repository's README.
 
-The figures in this guide are those of release 1.1's layout (final database
-sha256 ``e76bb2fe``), from run 028, which built that database from the RTL,
-wrote its hand-off folder and ran the project's own checks on it. Runs 026
-and 027 each built the earlier 1.1 layout (database ``4047c920``), and runs
-017, 019 and 021 each rebuilt the 1.0 layout (database ``3a577386``). A
-figure that run 028's outputs do not hold is kept from the run that made
-it, and the guide names that run with it, together with the layout where
-the figure is of an earlier one. Each figure comes from
-``build/foulard_hdm/7_final.odb``, ``build/foulard_hdm/handoff/`` or the
-report named with it. When the block is laid out again, the figures of the
-views change with it and are read again from the same places.
+The figures in this guide are those of the release 1.1.1 layout (final
+database sha256 ``496c7111``), from run 031, which wrote its hand-off
+folder and ran the project's own checks and the whole sign-off on it. Run
+030 built that database, and the ECO of run 031 gave it again. Run 028 built release 1.1's layout
+(database ``e76bb2fe``), runs 026 and 027 each built an earlier 1.1 layout
+(database ``4047c920``), and runs 017, 019 and 021 each rebuilt the 1.0
+layout (database ``3a577386``). A figure that run 031's outputs do not
+hold is kept from the run that made it, and the guide names that run with
+it, together with the layout where the figure is of an earlier one. Each
+figure comes from ``build/foulard_hdm/7_final.odb``,
+``build/foulard_hdm/handoff/`` or the report named with it. When the block
+is laid out again, the figures of the views change with it and are read
+again from the same places.
 
 Hand-off views
 --------------
@@ -73,7 +71,7 @@ the kit's libraries alone, without this repository or the sign-off command.
      - timing views at SS and FF, ``shift`` mode, times in ps and loads in
        fF
    * - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
-     - 100,752 signal nets with their coupling capacitances
+     - 100,751 signal nets with their coupling capacitances
    * - ``foulard_hdm_func_ss.sdc``, ``foulard_hdm_func_ff.sdc``
      - ``func`` mode, port delays resolved at SS and at FF
    * - ``foulard_hdm_shift_ss.sdc``, ``foulard_hdm_shift_ff.sdc``
@@ -241,7 +239,7 @@ clock.
 The latencies below are those of the register that the project's
 constraints take as each clock's reference, the one nearest the mean
 latency of its registers. They are read from the comments of the hand-off
-SDC files of run 028, which OpenSTA writes from the hand-off netlist and
+SDC files of run 031, which OpenSTA writes from the hand-off netlist and
 SPEF with the 5% derates and the project's input drivers. The port budgets
 count from them.
 
@@ -270,7 +268,7 @@ count from them.
      - 44.80 / 53.01
      - 28.87 / 33.65
 
-The clock report of run 028 (``build/foulard_hdm/reports/clock_report.txt``)
+The clock report of run 031 (``build/foulard_hdm/reports/clock_report.txt``)
 gives the spread of each tree over all its sinks at SS and FF, as late
 arrivals on extracted parasitics with the derates and a
 ``BUFx4_ASAP7_75t_L`` driver on each clock pin. ``core_clk`` reaches its
@@ -406,7 +404,7 @@ block's cell out of your own derates, for example::
 ``make check-view-timing`` compares each view with the flat netlist and its
 SPEF, both read from the hand-off folder in OpenSTA with the resolved SDC of
 the same mode and corner and this derate setting. It also times the flat
-netlist with the project's own constraints. In run 028 the two gave the same
+netlist with the project's own constraints. In run 031 the two gave the same
 port slacks within 0.01 ps at both corners in both modes. In an earlier
 attempt of run 017 the layout tool's timer resolved the port delays, and at
 SS it read ``core_clk``'s arrivals 0.6 ps later than OpenSTA on the same
@@ -418,7 +416,7 @@ netlist, over each group of the ``func`` views. A positive difference means
 that the view is optimistic. The ``shift`` views are compared under Scan.
 
 The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of
-run 028, with each input pin searched alone, in ps.
+run 031, with each input pin searched alone, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +509,7 @@ flat check's timer does not. Two ports were traced at SS on the 1.0 layout
   delay (4.83 ps off its rising one), against the port's difference of
   6.6 ps.
 
-In run 028 the same two ports read 11.2 ps and 5.0 ps at SS. Their paths
+In run 031 the same two ports read 11.2 ps and 5.0 ps at SS. Their paths
 were not traced again, and the other bits were not traced one by one. The
 views are on the safe side there and are not changed.
 
@@ -523,7 +521,7 @@ worst setup paths. The check now searches each input pin alone.
 
 The clock tree arcs, read at the slew that the clock pin sees, against the
 earliest and latest arrival at the registers on the netlist from the same
-pin, in run 028:
+pin, in run 031:
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +547,7 @@ pin, in run 028:
      - 26.1 to 31.3
      - 26.6 to 31.9
 
-The minimum ``core_clk`` period in the ``func`` views of run 028 is
+The minimum ``core_clk`` period in the ``func`` views of run 031 is
 726.9 ps at SS, against the 740.7 ps of the specification.
 
 Pins without arcs in ``func``:
@@ -576,7 +574,7 @@ For each ADC lane, the capture spread is the data delay from the pin minus
 the clock delay from the fclk pin, over the lane's 96 capture registers, on
 extracted parasitics with the derates. The specification allows -110 to
 +80 ps. ``foulard_hdm_capture_spread.txt`` lists every register. The
-summary from the final database of run 028:
+summary from the final database of run 031:
 
 .. list-table::
    :header-rows: 1
@@ -598,18 +596,14 @@ summary from the final database of run 028:
      - -12.3
    * - 2
      - -18.0
-     - +11.2
+     - -11.4
      - -24.8
-     - -4.8
+     - -14.6
    * - 3
      - -18.9
      - -13.0
      - -25.0
      - -14.5
-
-Lane 2's maximum at SS is that of ``u_lane2.capture_q[92]``, the one
-capture register whose data input carries a shift-mode hold pad (see the
-specification, section "Scan and clock gating").
 
 Scan
 ----
@@ -620,7 +614,7 @@ no lockup latch or test clock mux. The spare flip-flops are on no chain.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and its clock is
 the clock of that domain. The chain lengths below are those of the chain
 table that the scan stage writes (``build/foulard_hdm/scan_chains.tsv``),
-in run 028.
+in run 031.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +674,7 @@ of the ``func`` views, with the same derate setting (see Timing views).
 setup and a hold arc against each of the six clocks. ``scan_mode`` has
 none.
 
-The scan arcs below are read from the views of run 028 at 20 ps of
+The scan arcs below are read from the views of run 031 at 20 ps of
 transition on the clock and data pins and 10 fF on the outputs, over the
 chains of each clock, in ps, as ``make check-view-timing`` lists them in
 ``build/foulard_hdm/views/timing/compare.txt``. They count from the edge at
@@ -788,7 +782,7 @@ The clock-to-output is the late arc (maximum) and the early arc (minimum).
 netlist and its SPEF under the resolved ``shift`` SDC, as it does the
 ``func`` views, with ``scan_in``, ``scan_out`` and ``scan_en`` grouped by
 the clock of the registers at the other end. The figures are from
-``build/foulard_hdm/views/timing/compare.txt`` of run 028. The differences
+``build/foulard_hdm/views/timing/compare.txt`` of run 031. The differences
 are view minus netlist over each group, in ps, and a positive difference is
 optimistic.
 
@@ -938,7 +932,7 @@ paths keep their clock latency. The other pairings of ``scan_en`` are timed
 as ordinary paths. The bounds are set once the netlist holds scan
 flip-flops.
 
-The views and hand-off SDC of run 028 were written with these bounds. With
+The views and hand-off SDC of run 031 were written with these bounds. With
 them ``make check-view-timing`` passed, and every ``scan_en`` difference in
 the table above is within 0.71 ps at both corners. Run 027's views had been
 written with the constraints of commit ``4b8a8ea``, which made the setup of
@@ -964,7 +958,7 @@ specification, section "Spare cells".
 line, with their centre and the box that their cells span, in um from the
 block's south-west corner, their cell count and area, and the unit of the
 design nearest to the centre with its distance. A line below the table
-gives the kit. In run 028 the report lists 30 clusters of 45 cells and
+gives the kit. In run 031 the report lists 30 clusters of 45 cells and
 4.97 um2 each. Ten lie along the front end on the west side, 18 among the
 engine tiles, one beside the result merger and one beside the ring bridge.
 
@@ -980,7 +974,7 @@ out to a cluster. A cluster 55 um or more from such a driver gets one
 ``BUFx12f_ASAP7_75t_L`` for each further 55 um, spaced along the way, and
 its branch starts one level higher, from the input of the buffer that
 drives the leaf driver. The last buffer of each branch is named after its
-cluster (``clock_spare_c26`` for cluster ``c26``). In run 028 the branches
+cluster (``clock_spare_c26`` for cluster ``c26``). In run 031 the branches
 take 34 buffers, 30 copies and four ``BUFx12f_ASAP7_75t_L``. A spare
 flip-flop therefore has a clock arrival of its own, which can differ from
 that of the registers beside it, and the earliest ``core_clk`` pin of the
@@ -1119,7 +1113,7 @@ the SS view, the FF view missing, a line inserted into a report and the ring
 outputs cut out of the reports, and passes only if the check names all four
 faults.
 
-In run 028 the top had 608 registers and 131 clock buffers, and the global
+In run 031 the top had 608 registers and 131 clock buffers, and the global
 route closed without overflow. The check compared 2,424 figures in ``func``
 and 2,448 in ``shift`` at each corner, and every one was within 0.002 ps of
 the view. Each of the four views that it read has the sha256 that the
@@ -1137,10 +1131,10 @@ manifest lists. Both modes give the same arcs on every port except
      - Hold FF
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
-     - 15.5 to 56.0
-     - -3.4 to 21.6
-     - 3.6 to 19.3
-     - 5.4 to 23.0
+     - 15.5 to 36.4
+     - 11.6 to 21.6
+     - 3.4 to 11.4
+     - 10.5 to 23.4
    * - ``core_rst_n``
      - ``core_clk``
      - -124.7 to -119.7

@@ -10,8 +10,8 @@ foulard_hdm,exceptions,21
 foulard_hdm,hold_slack_ns,0.008314
 foulard_hdm,max_delays_ns,10.7407
 foulard_hdm,period_ns,0.7407
-foulard_hdm,power_mw,196.055
+foulard_hdm,power_mw,196.054
 foulard_hdm,setup_slack_ns,0.019739
 foulard_hdm,synth_cells,73596
 foulard_hdm,timed_endpoints,97609
-foulard_hdm,wire_length_um,933757
+foulard_hdm,wire_length_um,933756

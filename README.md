@@ -15,66 +15,72 @@ frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 
 The routed layout after the hold ECO (ADC lanes on the west edge, FEC bus
 on the east edge, macro columns A, B and C under the three M7 bands), drawn
-by `flow/picture.tcl` from the final layout of release 1.1, the database
-(sha256 `e76bb2fe...`) that runs 028 and 029 each built from the RTL.
+by `flow/picture.tcl` from the final layout of release 1.1.1, the database
+(sha256 `496c7111...`) of runs 030 and 031.
 
 The placement picture shows the cells of the same layout without wires,
 coloured by unit, with the SRAM macros named by engine and bank, the three
 M7 bands and the 30 spare-cell clusters. A cell's unit is taken from its
 instance name, and an unnamed gate takes the unit of most of the cells that
 it connects to. Fillers and taps are left out. It was drawn from the final
-DEF of run 028 by `scripts/placement_picture.py` (`make placement-picture`).
+DEF of run 030 by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
-Measured by run 029: `make signoff` with `signoff run --release` from a
-clean checkout of commit `6182b17` (release 1.1) with an empty build folder.
-It rebuilt the layout from the RTL, built the hand-off views, ran the whole
-sign-off command (SIGNOFF PASS, nothing pending) and ran every own check
-beside it (all pass). SS is 0.63 V and 100 C. Run 028, the whole sign-off
-run with `--record` on the same database, gave the same figures.
+Measured by run 031: the whole sign-off command with `--record` on the
+release 1.1.1 layout (database `496c7111...`), run by `make signoff` beside
+every own check (SIGNOFF PASS, nothing pending, all own checks pass). SS is
+0.63 V and 100 C. Release 1.1's runs 028 and 029 gave the same figures
+except the capture spread of lane 2 and the count of hold pads.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 029 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 029 |
-| core_clk insertion | <= 380 ps | 350.1 ps latest at SS, 238.7 ps at FF | 029 (clock report) |
-| core_clk skew | <= 60 ps | 43.2 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 029 (clock report) |
-| clock slew at TT | <= 60 ps | 35.0 ps | 029 |
-| fclk skew | <= 60 ps | 8.7 ps at most | 029 (clock report) |
-| lane capture spread | -110 to +80 ps | -18.9 to +11.2 ps at SS, -25.0 to -4.8 ps at FF (`runs/reports/capture_spread.txt`) | 029 |
-| SLVT share | <= 25% of instances | 14.5% of the functional instances (13,374 of 92,156) | 029 |
-| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 029 |
-| utilization | 62% at RTL freeze | 63.6% placed, 65.7% final (65.5% without the 1,350 spare cells) | 029 |
-| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters, 1.46% | 029 |
-| shift-mode hold cells on functional nets | none | 36 cells: 35 on scan enables, 1 on an ADC capture input (open, see Status), none in the core logic | 029 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 029, CI |
-| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 029 |
-| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 029 |
-| throughput | >= 3.70 a cycle | 3.7037 | 029 |
-| instances | about 84,000 | 73,596 synthesized, 92,156 placed in the final DEF | 029 |
-| router and DRC violations | 0 | 0 and 0 | 029 |
-| LVS, equivalence, crossings | pass | pass | 029, CI |
-| coverage | 90% lines and branches | 99.4% and 99.1% | 029 |
-| mutants | 85% and 70% | 96.7% and 100% | 029 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 031 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 031 |
+| core_clk insertion | <= 380 ps | 350.1 ps latest at SS, 238.7 ps at FF | 031 (clock report) |
+| core_clk skew | <= 60 ps | 43.2 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 031 (clock report) |
+| clock slew at TT | <= 60 ps | 35.0 ps | 031 |
+| fclk skew | <= 60 ps | 8.7 ps at most | 031 (clock report) |
+| lane capture spread | -110 to +80 ps | -18.9 to -9.9 ps at SS, -25.0 to -12.3 ps at FF (`runs/reports/capture_spread.txt`) | 031 |
+| SLVT share | <= 25% of instances | 14.5% of the functional instances (13,374 of 92,156) | 031 |
+| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 031 |
+| utilization | 62% at RTL freeze | 63.6% placed, 65.7% final (65.5% without the 1,350 spare cells) | 031 |
+| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters, 1.46% | 031 |
+| shift-mode hold cells on functional nets | none | none: 35 pads, 34 on scan enables and one on a scan input (260 on shared nets in 1.0, one in 1.1) | 031 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 031, CI |
+| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 031 |
+| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 031 |
+| throughput | >= 3.70 a cycle | 3.7037 | 031 |
+| instances | about 84,000 | 73,596 synthesized, 92,156 placed in the final DEF | 031 |
+| router and DRC violations | 0 | 0 and 0 | 031 |
+| LVS, equivalence, crossings | pass | pass | 031, CI |
+| coverage | 90% lines and branches | 99.4% and 99.1% | 031 |
+| mutants | 85% and 70% | 96.7% and 100% | 031 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-Release 1.1 (commit `6182b17`, run 029) is signed off, and release 1.0
-(commit `308a466`, run 021) before it. Release 1.1 is a new base layout
-(database `e76bb2fe...`) with a reserve of 1,350 spare cells, shift-mode
-hold pads on scan branches only, a clock branch of its own for each spare
-cluster and the trunk's spacing rule drawn. Its hand-off folder adds the
-shift-mode timing views and the report of the spare cells, and a small top
-level reads the views in CI. The whole sign-off run with `--record` on it
-(run 028) and the release run (run 029) both ended in SIGNOFF PASS, with
-every own check passing. Run 027, on an earlier 1.1 layout, had failed
-`constrained` (unbounded `scan_en` paths between domains, now bounded by
-one shift period) and `clocks` (70.1 ps of clock slew at TT on spare
-flip-flops hung on register leaves, now 35.0 ps).
+Release 1.1.1 is the current layout (database `496c7111...`). The whole
+sign-off run with `--record` on it (run 031) ended in SIGNOFF PASS with
+every own check passing, and its release run from a clean checkout is
+listed under Release below once it has passed. It is release 1.1 with one
+change in the shift-mode hold ECO, which now pads scan pins only: release
+1.1 had one pad on the data input of an ADC capture register
+(`u_lane2.capture_q[92]`, a functional path), and 1.1.1 has none on a
+functional net. That register holds +10.9 ps at FF in `shift` without it
+(sign-off, run 031). Run 030 had first tried to time the ADC lanes in
+`shift` with their `func` window, which the specification's limits do not
+allow (they give every port in `shift` the tester's budget), and failed
+the `sdc` check.
+
+Release 1.1 (commit `6182b17`, run 029) and release 1.0 (commit `308a466`,
+run 021) are signed off before it. Release 1.1 is a new base layout with a
+reserve of 1,350 spare cells, a clock branch of its own for each spare
+cluster, shift-mode hold pads on scan branches and the trunk's spacing rule
+drawn. Its hand-off folder adds the shift-mode timing views and the report
+of the spare cells, and a small top level reads the views in CI.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists the two changes since, each with
@@ -108,9 +114,10 @@ Open (also in `doc/design_review.rst` and the verification plan):
   its budget (run 024). Mutant 24 of a further draw (seed 7), in the lane
   reset handshake, survives because lane align absorbs it. Mutant 99 of
   that draw is caught since run 024.
-- One shift-mode hold pad sits on an ADC capture input
-  (`u_lane2.capture_q[92]`), a path that the lane's own data takes in
-  `func` too. The other 35 pads are on scan enables.
+- The ADC capture registers have no pad by rule, so their `shift` hold
+  rests on the delay cells of the ADC port buffers. The flow reads the
+  tightest at +7.8 ps at FF, under the hold ECO's 8 ps margin, and
+  sign-off at +10.9 ps (run 031).
 - The two SPEF files are identical (one set of extraction rules in the
   kit).
 - The views' hold arcs of the ring inputs are pessimistic against
@@ -134,7 +141,7 @@ Open (also in `doc/design_review.rst` and the verification plan):
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | `308a466` | 021 (`runs/021-release-1.0.rst`) | the first signed-off layout and hand-off folder |
-| 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads on scan branches only (36, none on functional nets, against 260 in 1.0), spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
+| 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads mostly on scan branches (36, one of them on an ADC capture input, against 260 on shared nets in 1.0), spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
 
 Each release is named by its commit. The sign-off excerpts are in
 `runs/reports/signoff_021.txt` and `runs/reports/signoff_029.txt`.
