@@ -21,20 +21,23 @@ shift-mode hold ECO alone, which now pads scan pins only: release 1.1 had
 one pad on the data input of ``u_lane2.capture_q[92]``, a functional path,
 and release 1.1.1 has none there (35 pads, against 36). The RTL, the
 ports, the constraints and every other cell are as in release 1.1, and the
-views differ on that pad's input, ``adc2_data[92]``. This database is the base for later metal-only changes. The
-whole sign-off run with the record on it (run 031) passed, and the release
-run from a clean checkout is named in the repository's README.
+views differ on that pad's input, ``adc2_data[92]``. This database is the
+base for later metal-only changes. Release 1.1.1 is commit ``9896ba7``,
+which passed ``make signoff`` with the release bars from a clean checkout
+in run 032, with SIGNOFF PASS and every project check passing, after the
+whole sign-off run with the record on the same database (run 031) had
+passed.
 
 The figures in this guide are those of the release 1.1.1 layout (final
 database sha256 ``496c7111``), from run 031, which wrote its hand-off
 folder and ran the project's own checks and the whole sign-off on it. Run
-030 built that database, and the ECO of run 031 gave it again. Run 028 built release 1.1's layout
-(database ``e76bb2fe``), runs 026 and 027 each built an earlier 1.1 layout
-(database ``4047c920``), and runs 017, 019 and 021 each rebuilt the 1.0
-layout (database ``3a577386``). A figure that run 031's outputs do not
-hold is kept from the run that made it, and the guide names that run with
-it, together with the layout where the figure is of an earlier one. Each
-figure comes from ``build/foulard_hdm/7_final.odb``,
+030 built that database, and the ECO of run 031 gave it again. Run 028
+built release 1.1's layout (database ``e76bb2fe``), runs 026 and 027 each
+built an earlier 1.1 layout (database ``4047c920``), and runs 017, 019 and
+021 each rebuilt the 1.0 layout (database ``3a577386``). A figure that run
+031's outputs do not hold is kept from the run that made it, and the guide
+names that run with it, together with the layout where the figure is of an
+earlier one. Each figure comes from ``build/foulard_hdm/7_final.odb``,
 ``build/foulard_hdm/handoff/`` or the report named with it. When the block
 is laid out again, the figures of the views change with it and are read
 again from the same places.

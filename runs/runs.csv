@@ -43,3 +43,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 029,release-1.1,4,make signoff --release from a clean checkout of 6182b17: SIGNOFF PASS (29 checks) and every own check,19.7 (SS),0.0,8.3 (FF),0,0,65.7%
 030,adc-window-in-shift,4,ADC lanes timed in shift with the pin window; 35 ECO pads on scan pins (496c7111); whole sign-off with the record: FAIL (sdc: shift input delays of the ADC lanes),19.7 (SS),0.0,8.3 (FF),0,0,65.7%
 031,signoff-record-1.1.1,4,shift constraints of 1.1 restored; ECO pads scan pins only (496c7111); whole sign-off with the record: SIGNOFF PASS (28 checks),19.7 (SS),0.0,8.3 (FF),0,0,65.7%
+032,release-1.1.1,4,make signoff --release from a clean checkout of 9896ba7: SIGNOFF PASS (29 checks) and every own check,19.7 (SS),0.0,8.3 (FF),0,0,65.7%

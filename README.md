@@ -27,45 +27,48 @@ DEF of run 030 by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
-Measured by run 031: the whole sign-off command with `--record` on the
-release 1.1.1 layout (database `496c7111...`), run by `make signoff` beside
-every own check (SIGNOFF PASS, nothing pending, all own checks pass). SS is
-0.63 V and 100 C. Release 1.1's runs 028 and 029 gave the same figures
-except the capture spread of lane 2 and the count of hold pads.
+Measured by run 032: `make signoff` with `signoff run --release` from a
+clean checkout of commit `9896ba7` (release 1.1.1) with an empty build
+folder. It rebuilt the layout from the RTL (database `496c7111...`), built
+the hand-off views, ran the whole sign-off command (SIGNOFF PASS, nothing
+pending) and ran every own check beside it (all pass). SS is 0.63 V and
+100 C. Run 031, the whole sign-off run with `--record` on the same
+database, gave the same figures. Release 1.1's runs 028 and 029 gave them
+too, except the capture spread of lane 2 and the count of hold pads.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 031 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 031 |
-| core_clk insertion | <= 380 ps | 350.1 ps latest at SS, 238.7 ps at FF | 031 (clock report) |
-| core_clk skew | <= 60 ps | 43.2 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 031 (clock report) |
-| clock slew at TT | <= 60 ps | 35.0 ps | 031 |
-| fclk skew | <= 60 ps | 8.7 ps at most | 031 (clock report) |
-| lane capture spread | -110 to +80 ps | -18.9 to -9.9 ps at SS, -25.0 to -12.3 ps at FF (`runs/reports/capture_spread.txt`) | 031 |
-| SLVT share | <= 25% of instances | 14.5% of the functional instances (13,374 of 92,156) | 031 |
-| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 031 |
-| utilization | 62% at RTL freeze | 63.6% placed, 65.7% final (65.5% without the 1,350 spare cells) | 031 |
-| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters, 1.46% | 031 |
-| shift-mode hold cells on functional nets | none | none: 35 pads, 34 on scan enables and one on a scan input (260 on shared nets in 1.0, one in 1.1) | 031 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 031, CI |
-| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 031 |
-| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 031 |
-| throughput | >= 3.70 a cycle | 3.7037 | 031 |
-| instances | about 84,000 | 73,596 synthesized, 92,156 placed in the final DEF | 031 |
-| router and DRC violations | 0 | 0 and 0 | 031 |
-| LVS, equivalence, crossings | pass | pass | 031, CI |
-| coverage | 90% lines and branches | 99.4% and 99.1% | 031 |
-| mutants | 85% and 70% | 96.7% and 100% | 031 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 032 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 032 |
+| core_clk insertion | <= 380 ps | 350.1 ps latest at SS, 238.7 ps at FF | 032 (clock report) |
+| core_clk skew | <= 60 ps | 43.2 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 032 (clock report) |
+| clock slew at TT | <= 60 ps | 35.0 ps | 032 |
+| fclk skew | <= 60 ps | 8.7 ps at most | 032 (clock report) |
+| lane capture spread | -110 to +80 ps | -18.9 to -9.9 ps at SS, -25.0 to -12.3 ps at FF (`runs/reports/capture_spread.txt`) | 032 |
+| SLVT share | <= 25% of instances | 14.5% of the functional instances (13,374 of 92,156) | 032 |
+| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 032 |
+| utilization | 62% at RTL freeze | 63.6% placed, 65.7% final (65.5% without the 1,350 spare cells) | 032 |
+| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters, 1.46% | 032 |
+| shift-mode hold cells on functional nets | none | none: 35 pads, 34 on scan enables and one on a scan input (260 on shared nets in 1.0, one in 1.1) | 032 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 032, CI |
+| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 032 |
+| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 032 |
+| throughput | >= 3.70 a cycle | 3.7037 | 032 |
+| instances | about 84,000 | 73,596 synthesized, 92,156 placed in the final DEF | 032 |
+| router and DRC violations | 0 | 0 and 0 | 032 |
+| LVS, equivalence, crossings | pass | pass | 032, CI |
+| coverage | 90% lines and branches | 99.4% and 99.1% | 032 |
+| mutants | 85% and 70% | 96.7% and 100% | 032 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-Release 1.1.1 is the current layout (database `496c7111...`). The whole
-sign-off run with `--record` on it (run 031) ended in SIGNOFF PASS with
-every own check passing, and its release run from a clean checkout is
-listed under Release below once it has passed. It is release 1.1 with one
+Release 1.1.1 (commit `9896ba7`, run 032) is signed off and is the current
+layout (database `496c7111...`). The whole sign-off run with `--record` on
+it (run 031) and the release run from a clean checkout (run 032) both ended
+in SIGNOFF PASS with every own check passing. It is release 1.1 with one
 change in the shift-mode hold ECO, which now pads scan pins only: release
 1.1 had one pad on the data input of an ADC capture register
 (`u_lane2.capture_q[92]`, a functional path), and 1.1.1 has none on a
@@ -142,9 +145,11 @@ Open (also in `doc/design_review.rst` and the verification plan):
 |---|---|---|---|
 | 1.0 | `308a466` | 021 (`runs/021-release-1.0.rst`) | the first signed-off layout and hand-off folder |
 | 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads mostly on scan branches (36, one of them on an ADC capture input, against 260 on shared nets in 1.0), spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
+| 1.1.1 | `9896ba7` | 032 (`runs/032-release-1.1.1.rst`) | the shift-mode hold ECO pads scan pins only: 35 pads and none on a functional net (the pad on `u_lane2.capture_q[92]` of 1.1 is gone), and the base for later metal-only changes |
 
 Each release is named by its commit. The sign-off excerpts are in
-`runs/reports/signoff_021.txt` and `runs/reports/signoff_029.txt`.
+`runs/reports/signoff_021.txt`, `runs/reports/signoff_029.txt` and
+`runs/reports/signoff_032.txt`.
 `make handoff` builds the hand-off folder `build/foulard_hdm/handoff/` from
 the final database, with a manifest that names the commit and the run and
 gives the size and sha256 of each file. `make signoff` builds it too, and
@@ -161,10 +166,10 @@ runs every check below:
 | lanes | `foulard_hdm_capture_spread.txt` (both corners) | `make capture-spread` |
 | spare cells | `foulard_hdm_spares.txt` (clusters, place, contents, nearest unit) | `make check-spares` |
 
-In run 029 the manifest named commit `6182b17`, a clean tree, run 029 and
-the database `e76bb2fe...`, the same database as run 028 and as a second
-build of the same flow in another folder. The views were read by the
-project's own small top level, but by no chip's sign-off yet.
+In run 032 the manifest named commit `9896ba7`, a clean tree, run 032 and
+the database `496c7111...`, the same database as runs 030 and 031. The
+views were read by the project's own small top level, but by no chip's
+sign-off yet.
 
 ## Running it
 
@@ -177,7 +182,7 @@ and the step each one runs. CI takes 17 to 24 minutes.
 | Target | What it does |
 |---|---|
 | `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check, the views' pin check and the top level that reads the views |
-| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (1 h 35 min in run 029, at `THREADS=8 SIGNOFF_THREADS=12`) |
+| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (1 h 32 min in run 032, at `THREADS=8 SIGNOFF_THREADS=12`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
