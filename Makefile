@@ -427,8 +427,8 @@ check-view-timing-bad: $(VIEW_TABLES) $(BUILD)/scan_chains.tsv
 	python3 tests/cases/check_view_timing_bad.py --tolerance $(VIEW_TOLERANCE) --pessimism $(VIEW_PESSIMISM) \
 	    --budget-tolerance $(BUDGET_TOLERANCE)
 
-# Top level that reads the hand-off views: a register on every data port of the block, placed around its abstract
-# and timed in each mode at each corner, one session a corner
+# Top level that reads the hand-off views: a register on every data port of the block, placed around its abstract,
+# repaired for hold in each mode and timed in each mode at each corner, one session a corner
 TOP := $(BUILD)/top
 TOP_TOLERANCE ?= 0.05
 TOP_SESSIONS := func_ss func_ff shift_ss shift_ff
@@ -443,22 +443,36 @@ $(TOP)/foulard_top.v: $(HANDOFF)/$(DESIGN).lef integration/port_groups.tsv scrip
 	@mkdir -p $(@D)
 	python3 scripts/top_netlist.py --lef $< --groups integration/port_groups.tsv --out $@
 
-$(TOP)/foulard_top_placed.v $(TOP)/foulard_top_placed.spef &: $(TOP)/foulard_top.v $(HANDOFF)/$(DESIGN)_ss.lib \
-    integration/settings.tcl integration/layout.tcl integration/func.sdc
+$(TOP)/foulard_top_routed.odb: $(TOP)/foulard_top.v $(HANDOFF)/$(DESIGN)_ss.lib integration/settings.tcl \
+    integration/layout.tcl integration/func.sdc
 	HANDOFF=$(HANDOFF) NETLIST=$< SDC=integration/func.sdc OUT_DIR=$(TOP) $(layout) integration/layout.tcl \
 	    > $(TOP)/layout.log 2>&1 || { tail -20 $(TOP)/layout.log; exit 1; }
 	@grep "^top_layout:" $(TOP)/layout.log
 
+# Hold repair at both corners, one mode a session, since the block's views differ by mode: func on the routed
+# layout, then shift on the result
+$(TOP)/foulard_top_func.odb: $(TOP)/foulard_top_routed.odb $(top_view_func_ss) $(top_view_func_ff) \
+    integration/settings.tcl integration/hold.tcl integration/func.sdc
+	HANDOFF=$(HANDOFF) MODE=func DB=$< SDC=integration/func.sdc OUT=$(TOP)/foulard_top_func $(layout) \
+	    integration/hold.tcl > $(TOP)/hold_func.log 2>&1 || { tail -20 $(TOP)/hold_func.log; exit 1; }
+	@grep "^top_hold:" $(TOP)/hold_func.log | grep -v ": added "
+
+TOP_PLACED := $(TOP)/foulard_top_placed.v $(TOP)/foulard_top_placed_slow.spef $(TOP)/foulard_top_placed_fast.spef
+$(TOP_PLACED) &: $(TOP)/foulard_top_func.odb $(top_view_shift_ss) $(top_view_shift_ff) integration/settings.tcl \
+    integration/hold.tcl integration/shift.sdc
+	HANDOFF=$(HANDOFF) MODE=shift DB=$< SDC=integration/shift.sdc OUT=$(TOP)/foulard_top_placed $(layout) \
+	    integration/hold.tcl > $(TOP)/hold_shift.log 2>&1 || { tail -20 $(TOP)/hold_shift.log; exit 1; }
+	@grep "^top_hold:" $(TOP)/hold_shift.log | grep -v ": added "
+
 # Timing of one mode at one corner, with the view of that mode built when it is out of date
 define top_session
-$(TOP)/$(1)/session.txt: $(TOP)/foulard_top_placed.v $(TOP)/foulard_top_placed.spef $(4) \
-    integration/settings.tcl integration/timing.tcl integration/$(2).sdc
+$(TOP)/$(1)/session.txt: $(TOP_PLACED) $(4) integration/settings.tcl integration/timing.tcl integration/$(2).sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@test -f $(top_view_$(1)) || { echo "top-level: $(1): the view $(top_view_$(1)) is missing"; exit 1; }
-	HANDOFF=$(HANDOFF) MODE=$(2) CORNER=$(3) NETLIST=$(TOP)/foulard_top_placed.v SPEF=$(TOP)/foulard_top_placed.spef \
-	    SDC=integration/$(2).sdc OUT_DIR=$$(@D) $(timer) integration/timing.tcl > $$(@D)/timing.log 2>&1 \
-	    || { tail -20 $$(@D)/timing.log; exit 1; }
+	HANDOFF=$(HANDOFF) MODE=$(2) CORNER=$(3) NETLIST=$(TOP)/foulard_top_placed.v \
+	    SPEF=$(TOP)/foulard_top_placed_$(3).spef SDC=integration/$(2).sdc OUT_DIR=$$(@D) $(timer) integration/timing.tcl \
+	    > $$(@D)/timing.log 2>&1 || { tail -20 $$(@D)/timing.log; exit 1; }
 endef
 $(eval $(call top_session,func_ss,func,slow,$(top_view_func_ss)))
 $(eval $(call top_session,func_ff,func,fast,$(top_view_func_ff)))
@@ -475,7 +489,7 @@ top-level: $(HANDOFF)/manifest.rst
 	exit $$status
 
 # The same comparison with a shifted arc in a copy of the slow view, a missing fast view, a line that the reader
-# cannot parse and a group cut out of the reports, which must fail
+# cannot parse, a group cut out of the reports and a negative slack of the top, which must fail
 top-level-bad: $(TOP)/func_ss/session.txt
 	python3 tests/cases/top_level_bad.py --tolerance $(TOP_TOLERANCE)
 

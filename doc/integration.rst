@@ -947,6 +947,65 @@ the paths of ``scan_en`` between domains unbounded, since a false path
 overrides the crossing bound, and the false paths were replaced by the
 bounds above.
 
+Scan enable window
+~~~~~~~~~~~~~~~~~~
+
+In ``shift`` your ``scan_en`` driver must keep the block's ``scan_en`` pin
+stable from the setup time before to the hold time after every rising edge
+of each clock, as that edge arrives at the block's pin of that clock. The
+window below is read from the ``scan_en`` arcs of the ``shift`` views at
+20 ps of transition on the clock and data pins, as the larger figure of a
+rising and a falling ``scan_en``, in ps. A negative hold allows ``scan_en``
+to change that long before the edge. Between 10 and 40 ps of transition the
+figures move by up to 4.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``core_clk``
+     - 871.7
+     - 241.0
+     - 510.0
+     - 169.1
+   * - ``fclk0``
+     - 456.4
+     - -16.4
+     - 267.0
+     - -13.6
+   * - ``fclk1``
+     - 637.9
+     - -132.4
+     - 377.0
+     - -78.8
+   * - ``fclk2``
+     - 801.7
+     - -226.2
+     - 470.0
+     - -150.2
+   * - ``fclk3``
+     - 978.7
+     - -224.2
+     - 583.8
+     - -150.4
+   * - ``ring_clk``
+     - 928.3
+     - -620.7
+     - 587.2
+     - -399.3
+
+With the six edges together at the pins, the window runs from 978.7 ps
+before the edge (``fclk3`` at SS) to 241.0 ps after it (``core_clk`` at SS),
+and ``scan_en`` may change in the rest of the 10 ns shift period. The hold
+against ``core_clk`` is the one that a driver clocked by ``core_clk`` can
+miss, because the block's ``scan_en`` tree reaches registers clocked later
+than its ``core_clk`` pin. The top level under Reading the views from a top
+level meets it with 12.7 ps to spare at FF after its hold repair.
+
 Spare cells
 -----------
 
@@ -1075,13 +1134,29 @@ The layout tool places the block at (21.6, 21.6) um in a die of
 250.236 x 351.540 um. The margin is a whole number of rows, sites and M4 and
 M5 tracks, so that the block's pins stay on the top's tracks. It cuts the
 rows under the block, places and legalizes the 608 registers and the top's
-pins, builds the clock trees and routes globally on M2 to M7. The
-parasitics are estimated from the global routes. The top has no power grid
-and is not routed in detail.
+pins, builds the clock trees and routes globally on M2 to M7. The top has no
+power grid and is not routed in detail.
 
-OpenSTA then times the top in each mode at each corner, one session each,
-with the kit's LVT libraries of that corner, the block's view of that mode
-and corner, and ``integration/func.sdc`` or ``integration/shift.sdc``. These
+The top is then repaired for hold by the block flow's repair, in one layout
+session for each mode: ``func`` on the routed layout, then ``shift`` on its
+result. A session links the block to one of its views, and the ``func``
+views have no ``scan_en`` arcs, so the two modes cannot share a session.
+Each session reads the kit's libraries and the block's views of its mode at
+both corners, keeps the block's list of cells from use, and pads only the
+ends under a margin of 5 ps. It repairs twice, on the estimates with their
+wire resistance and on the same estimates without it, because the timing
+sessions below read the top without wire delay. On the long clock wires of
+the top the two readings differ by tens of ps, and before the repair each
+found hold misses that the other passed. The new buffers are legalized
+around the other cells and their nets are routed again. The block is a
+fixed macro, so only the top's own nets get buffers. The parasitics are
+estimated from the global routes of the repaired layout, in one SPEF file a
+corner.
+
+OpenSTA then times the repaired top in each mode at each corner, one
+session each, with the kit's LVT libraries of that corner, the block's view
+of that mode and corner, the SPEF file of that corner, and
+``integration/func.sdc`` or ``integration/shift.sdc``. These
 take the block's clock periods and uncertainties and the 5% derates, with the
 block's cell taken out of the derates as described under Timing views. The
 top's own ports get no delay, since only the paths between the registers and
@@ -1109,19 +1184,26 @@ The check fails on a difference of more than 0.05 ps, on an arc of the view
 that the top does not report, on a reported path that no arc of the view
 explains, on a group with no arc where the table above expects arcs (or with
 arcs where it expects none), on a missing view or report, and on a report
-line that its reader cannot parse. It prints the sha256 of each view that it
-reads, and whether the manifest lists the same sum. ``make top-level-bad``
-runs it with a setup table of ``adc2_data[17]`` raised by 2 ps in a copy of
-the SS view, the FF view missing, a line inserted into a report and the ring
-outputs cut out of the reports, and passes only if the check names all four
-faults.
+line that its reader cannot parse. It also fails when the worst setup or
+hold slack of any path of the top is negative in any of the four sessions.
+Each session writes these two figures with the timer's own worst-slack
+report (``worst_max.rpt`` and ``worst_min.rpt``), and a missing report or a
+figure that cannot be read fails as well. The check prints the sha256 of
+each view that it reads, and whether the manifest lists the same sum, and
+lists the worst setup and hold slack of each session in its table.
+``make top-level-bad`` runs it with a setup table of ``adc2_data[17]``
+raised by 2 ps in a copy of the SS view, the FF view missing, a line
+inserted into a report, the ring outputs cut out of the reports and the
+worst hold slack of ``func`` at SS set to -3 ps, and passes only if the
+check names all five faults.
 
-In run 031 the top had 608 registers and 131 clock buffers, and the global
-route closed without overflow. The check compared 2,424 figures in ``func``
-and 2,448 in ``shift`` at each corner, and every one was within 0.002 ps of
-the view. Each of the four views that it read has the sha256 that the
-manifest lists. Both modes give the same arcs on every port except
-``scan_en``. The arcs as the top read them, in ps:
+On the views of release 1.1.1 the repaired top had 608 registers, 131 clock
+buffers and 54 hold buffers, and the global route closed without overflow.
+The check compared 2,424 figures in ``func`` and 2,448 in ``shift`` at each
+corner, and every one was within 0.002 ps of the view. Each of the four
+views that it read has the sha256 that the manifest lists. Both modes give
+the same arcs on every port except ``scan_en``. The arcs as the top read
+them, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1170,16 +1252,16 @@ manifest lists. Both modes give the same arcs on every port except
      - -91.2 to -91.1
    * - ``scan_in[5]`` .. ``scan_in[31]``
      - ``core_clk``
-     - -139.4 to -85.6
-     - 173.1 to 214.3
-     - -113.3 to -92.1
-     - 142.4 to 165.2
+     - -143.4 to -85.6
+     - 173.1 to 220.5
+     - -115.9 to -92.1
+     - 142.4 to 167.7
    * - ``scan_en`` (``shift``)
      - every clock
-     - 455.0 to 985.1
-     - -659.7 to 235.5
-     - 247.4 to 588.8
-     - -407.5 to 168.2
+     - 447.6 to 979.0
+     - -654.3 to 242.0
+     - 245.0 to 585.8
+     - -404.9 to 170.8
 
 .. list-table::
    :header-rows: 1
@@ -1190,8 +1272,8 @@ manifest lists. Both modes give the same arcs on every port except
      - Clock-to-output FF
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
-     - 382.1 to 460.2
-     - 238.7 to 281.9
+     - 382.1 to 460.0
+     - 238.6 to 281.7
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
      - 394.6 to 572.6
@@ -1210,22 +1292,81 @@ manifest lists. Both modes give the same arcs on every port except
      - 222.2 to 254.1
    * - ``scan_out[5]`` .. ``scan_out[31]``
      - ``core_clk``
-     - 359.2 to 572.7
-     - 233.5 to 353.3
+     - 359.0 to 572.7
+     - 233.3 to 353.3
 
 Each clock-to-output range runs from the earliest early arc to the latest
 late arc. Every clock of the top ran above the view's minimum period, the
 nearest being ``core_clk`` in ``func`` at SS (740.7 ps against 726.9 ps).
 The figures come from ``build/foulard_hdm/top/compare.txt``.
 
-The check holds the top's reading of the views, not the top's own timing.
-The top's trees were built without timing repair. In the same sessions its
-worst setup slack on these paths was 385.4 ps in ``func`` at SS, and its
-worst hold slack was -9.4 ps at FF in ``shift``, on the paths of
-``scan_en``. Every other hold slack of the top on these paths was
-positive. The clock tree arcs and the minimum pulse widths of the views are
-not compared, and the top was not run through sign-off, detailed routing,
-DRC or LVS.
+The arcs that the top reads move with the slews at the block's pins, so
+the ranges of the padded pins differ from those of the unrepaired top by up
+to 7.4 ps. Every figure stays within 0.002 ps of the view's table at the
+slews of the repaired top.
+
+Besides the top's reading of the views, the check holds the top's own
+worst slack in each session to zero. The repair added two buffers in
+front of ``scan_en``, one in front of each of ``scan_in[5]`` and
+``scan_in[26]``, and two in front of each of the top's registers on
+``ter_word``, ``ter_valid``, ``scan_out[6]``, ``scan_out[16]`` to
+``scan_out[20]``, ``scan_out[28]`` and ``scan_out[30]``: 46
+``BUFx2_ASAP7_75t_L`` and 8 ``BUFx4_ASAP7_75t_L`` in all. The worst
+slacks of the top on the paths into and out of the block, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+     - Hold with wire delay, after
+   * - ``func``
+     - SS
+     - 385.4
+     - 385.4
+     - 21.9
+     - 21.9
+     - 7.6
+   * - ``func``
+     - FF
+     - 501.1
+     - 501.1
+     - 1.5
+     - 6.1
+     - 9.5
+   * - ``shift``
+     - SS
+     - 8321.6
+     - 8280.0
+     - 21.9
+     - 21.9
+     - 7.6
+   * - ``shift``
+     - FF
+     - 8896.7
+     - 8871.8
+     - -9.4
+     - 6.1
+     - 9.5
+
+Before the repair the worst hold was -9.4 ps at FF in ``shift``, on
+``scan_en``, and with wire delay, as the ``func`` session read the routed
+layout, it was -15.4 ps at SS and -4.4 ps at FF, on the registers of
+``scan_out[20]`` and ``ter_word[13]``. After it the worst hold in the
+sessions is on ``scan_in[27]`` at FF, which needed no pad. The worst-slack
+reports over all paths of the top give the same setup and hold figures
+after the repair as the table. The setup, hold
+and clock-to-output figures come from ``build/foulard_hdm/top/compare.txt``,
+and those with wire delay from the layout tool's estimates in
+``hold_func.log`` and ``hold_shift.log`` beside it. The layout, the two hold
+sessions and the four timing sessions take about 10 s on 4 threads, and the
+check 11 s. The clock tree arcs and the minimum pulse widths of the views
+are not compared, and the top was not run through sign-off, detailed
+routing, DRC or LVS.
 
 Checks on the views
 -------------------
@@ -1251,7 +1392,8 @@ Checks on the views
        or clock timed on one side only, and an unparsed table line fail
    * - ``make top-level``
      - the top level above reads every arc of the four views within 0.05 ps
-       of their tables, in both modes at both corners
+       of their tables, in both modes at both corners, and no path of the
+       top has a negative setup or hold slack
    * - ``make check-lef-bad``, ``check-views-bad``,
        ``check-view-timing-bad``, ``top-level-bad``
      - each check on spoiled copies, which must fail and name every fault

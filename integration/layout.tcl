@@ -42,13 +42,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 detailed_placement
 check_placement -verbose
 
-# Route globally and write the estimated parasitics
+# Route globally and save the layout for the hold repair
 # The router stops with an error on overflow, so a route that returns has none.
 global_route -verbose
 puts "top_layout: routed globally without overflow"
-estimate_parasitics -global_routing -spef_file $out/foulard_top_placed.spef
-write_verilog $out/foulard_top_placed.v
-write_def $out/foulard_top_placed.def
+write_db $out/foulard_top_routed.odb
 
 # Report the die, the cells and the longest wire between a register and the block
 set registers 0

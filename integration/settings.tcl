@@ -30,3 +30,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 
 # Routing
 set signal_layers M2-M7
+
+# Hold repair
+# The repair reads the same global-route estimates as the timing sessions, so the margin covers only the wires of
+# its own cells once they are legalized and routed again. The cells kept from it are those of the block's list that
+# these libraries hold.
+set hold_margin 5
+set dont_use {*xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}

@@ -34,6 +34,11 @@ foreach delay {max min} {
     report_checks -path_delay $delay -through $block_outputs {*}$options > $out/outputs_$delay.rpt
 }
 
+# Report the worst setup and hold slack of all paths of the top
+foreach delay {max min} {
+    report_worst_slack -$delay -digits 3 > $out/worst_$delay.rpt
+}
+
 # Record what the session read
 set file [open $out/session.txt w]
 puts $file "mode $mode"

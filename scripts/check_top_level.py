@@ -32,6 +32,7 @@ VALUE = re.compile(rf"^\s*((?:{NUMBER}\s+){{1,2}})(clock \S+ \((?:rise|fall) edg
                    r"clock network delay \((?:propagated|ideal)\)|clock uncertainty|clock reconvergence pessimism|"
                    r"library (?:setup|hold) time|data arrival time|data required time|slack \((?:MET|VIOLATED)\))$")
 HEADER = re.compile(r"^\s*Cap\s+Slew\s+Delay\s+Time\s+Description$")
+WORST = re.compile(rf"^worst slack (max|min) ({NUMBER})$")
 ENDPOINT = re.compile(r"^Endpoint: \S+(?: \([^()]*\))?$")
 CLOCKED = re.compile(r"^\s+\((?:rising|falling) edge-triggered flip-flop clocked by \S+\)$")
 
@@ -93,6 +94,28 @@ def read_report(path):
             unparsed += 1
             check(False, f"{path} line {number} not understood: {text[:100]}")
     return paths, unparsed
+
+
+def read_worst(name, work, kind):
+    """The worst slack of all paths of the top, from a session's own report, or None where it cannot be read."""
+    check_name = "setup" if kind == "max" else "hold"
+    path = work / name / f"worst_{kind}.rpt"
+    if not check(path.is_file(), f"{name}: the report {path} of the worst {check_name} slack is missing"):
+        return None
+    figures = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
+                continue
+            match = WORST.match(text)
+            if check(match and match.group(1) == kind, f"{path} line {number} not understood: {text[:100]}"):
+                figures.append(float(match.group(2)))
+    if not check(len(figures) == 1, f"{name}: {path} holds {len(figures)} worst {check_name} slacks, not 1"):
+        return None
+    slack = figures[0]
+    check(slack >= 0, f"{name}: the worst {check_name} slack of the top is {slack:.3f} ps, below zero ({path})")
+    return slack
 
 
 @dataclass
@@ -343,6 +366,10 @@ def manifest_sums(path):
     return sums
 
 
+def figure(value):
+    return "unread" if value is None else f"{value:.3f}"
+
+
 def span(values):
     if not values:
         return "-"
@@ -384,6 +411,7 @@ def main():
     results = []
     clocks = []
     read_files = []
+    worst_slacks = []
     for name in sessions:
         mode, view_name = SESSIONS[name]
         view_path = Path(replaced.get(name, arguments.handoff / view_name))
@@ -398,6 +426,11 @@ def main():
                            ("matches the manifest" if listed == digest else "differs from the manifest")))
         compare_session(name, mode, view_path, arguments.work, groups, owner, arguments.tolerance, results, clocks)
 
+        # Fail on a negative worst slack of the top
+        setup, hold = (read_worst(name, arguments.work, kind) for kind in ("max", "min"))
+        worst_slacks.append((name, setup, hold))
+        print(f"check_top_level: {name}: worst setup slack {figure(setup)} ps, worst hold slack {figure(hold)} ps")
+
     # Table of the groups
     lines = [f"Top level port timing against the views, tolerance {arguments.tolerance} ps", ""]
     for name, path, digest, listed in read_files:
@@ -407,6 +440,12 @@ def main():
     lines.append("\t".join(["session", "clock", "period", "minimum"]))
     for name, pin, period, minimum in clocks:
         lines.append(f"{name}\t{pin}\t{period:.1f}\t{minimum:.1f}")
+    lines.append("")
+    lines.append("Worst slack of all paths of the top, in ps")
+    lines.append("\t".join(["session", "setup_slack", "hold_slack", "status"]))
+    for name, setup, hold in worst_slacks:
+        status = "pass" if setup is not None and hold is not None and min(setup, hold) >= 0 else "FAIL"
+        lines.append(f"{name}\t{figure(setup)}\t{figure(hold)}\t{status}")
     lines.append("")
     lines.append("All figures in ps. setup and hold are the view's constraints at the block's pins, late and early its "
                  "clock-to-output delays, as the top reads them. The slacks are the top's worst on these paths. "

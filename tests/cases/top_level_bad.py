@@ -15,6 +15,7 @@ TOP = BUILD / "top"
 BAD = TOP / "bad"
 RECORD = BAD / "top_level_bad.txt"
 SHIFT = 2.0
+NEGATIVE = -3.0
 
 
 def shift_table(text, pin, timing_type, table):
@@ -67,12 +68,22 @@ def main():
         report.write_text("".join(kept))
         print(f"top_level_bad: {name}: {len(paths) - len(kept)} paths of the ring outputs cut out")
 
+    # Give the top a negative worst hold slack
+    report = BAD / "func_ss" / "worst_min.rpt"
+    text, count = re.subn(r"^(worst slack min) -?\d+(?:\.\d+)?$", rf"\1 {NEGATIVE:.3f}", report.read_text(),
+                          flags=re.M)
+    if count != 1:
+        raise SystemExit(f"top_level_bad: {report} holds {count} worst hold slacks, not 1")
+    report.write_text(text)
+    print(f"top_level_bad: worst_min.rpt: worst hold slack set to {NEGATIVE:.3f} ps")
+
     print("top_level_bad: running the check on them, with the fast view missing")
     expected = [
         "adc2_data[17] setup rise (max) against fclk2",
         "func_ss/inputs_min.rpt line 41 not understood: Warning: path cut short here",
         "func_ss: group ring_out has no path in the top's report",
         "func_ff: the view build/foulard_hdm/top/bad/foulard_hdm_ff.lib is missing",
+        f"func_ss: the worst hold slack of the top is {NEGATIVE:.3f} ps, below zero",
     ]
     command = ["scripts/check_top_level.py", "--groups", "integration/port_groups.tsv", "--handoff", str(HANDOFF),
                "--work", str(BAD), "--tolerance", arguments.tolerance, "--session", "func_ss", "--session",
