@@ -252,7 +252,7 @@ Unused bits read 0 and ignore writes.
      - r
      - see below
      - bits 3:0 ``LANE_RESET``, bit 4 ``ALIGNED``, bit 5 ``STARTED``, bit 6
-       ``DROPPED``
+       ``DROPPED``, bit 7 ``OFS_RANGE`` (release 1.2 on)
    * - 0x07
      - ``DROP_COUNT``
      - r, write clears
@@ -280,6 +280,17 @@ and the four read sides stay held until every lane has answered, so that
 the lanes start within a word of each other. ``ALIGNED`` is set when the four lanes have met on a
 marker, and ``STARTED`` when data word 0 has passed. Both clear on a core
 reset.
+
+``STATUS.OFS_RANGE`` records that ``OFS`` has held an estimate beyond
++-0.12 of the symbol rate, the range in which the estimator acquires from
+an estimate of zero. The bit samples ``OFS`` at every ``core_clk`` cycle,
+reading it as a signed 16-bit number, and is set at the end of a cycle in
+which ``OFS`` lies outside -7864 to 7864 (7865 to 32767 or -32768 to -7865).
+It stays set, so an excursion between two polls of ``OFS`` is not lost. A
+core reset clears it, and so does a ring write to ``OFS``. A written value
+is judged like an estimate, from the cycle after the write. When you
+read the bit set, read ``OFS``, preset it after the next core reset and
+report the laser's offset. Release 1.1.1 reads 0 in bit 7.
 
 Requests on one resource
 ------------------------
@@ -309,6 +320,13 @@ in the same cycle ends as the table shows.
    * - ``STATUS`` bits 5:0
      - lane reset and lane align
      - The write is ignored, as at any other time.
+   * - ``STATUS.OFS_RANGE``
+     - an ``OFS`` value outside -7864 to 7864, sampled at every cycle
+     - A write to ``OFS`` wins: the bit is 0 after the write, even where
+       the estimate that it replaces lay outside the range in that cycle.
+       The written value is judged from the next cycle on, so a written
+       value outside the range sets the bit again one cycle later. A write
+       to ``STATUS`` is ignored.
    * - ``ENGINE_IDLE``
      - the engines
      - The write is ignored, as at any other time.

@@ -126,6 +126,12 @@ next edge. The FIFO has a Gray-coded write pointer, which crosses to the core
 through a two-stage synchronizer. The write side never stalls: the ADC sends
 a word every fclk cycle, and the core reads faster than the lanes write.
 
+A core reset reaches each write side through a request and acknowledge
+handshake. A lane whose acknowledge has come back waits in ``HOLD`` until all
+four lanes have acknowledged, and the four leave ``HOLD`` in the same
+``core_clk`` cycle, so that their write sides start within a word of each
+other.
+
 Each lane word holds 16 consecutive 6-bit samples, the earliest in bits 5:0.
 Lanes 0 and 1 carry polarization X and lanes 2 and 3 polarization Y. Lane 0
 (or 2) holds the earlier 16 of each 32 samples.
@@ -370,7 +376,9 @@ At the planned +-0.12 of the symbol rate the residual at acquisition is 43
 degrees, inside the decision range of 45. Acquisition from an estimate of
 zero therefore works only within 1/8 of the symbol rate, with 1.8 degrees of
 margin at 0.12. For a larger offset the host presets ``OFS``, and the loop
-then tracks up to half the symbol rate.
+then tracks up to half the symbol rate. From release 1.2 on,
+``STATUS.OFS_RANGE`` records an estimate beyond +-0.12 (a magnitude above
+7864), so that the host learns of an excursion that it did not poll.
 
 For each reference block m, its engine sums the residuals ``R_m = r[31] +
 ... + r[510]`` (17-bit signed) and hands ``(m, R_m)`` to the estimator.
@@ -451,7 +459,10 @@ Memories
      - 8 soft symbols a word; slot 0 at addresses 0 to 59, slot 1 at 64 to 123
 
 Both read in the cycle after the clock edge, and the read data is registered
-at once. The kit gives only a typical timing view, so paths to and from the
+at once. An engine reads a bank word in two halves, the low macro's 192 bits
+and then the high macro's. Each read enables only the macro of its half, and
+the bank is done with its block at the read of the high half of word 63. The
+kit gives only a typical timing view, so paths to and from the
 macros carry a 10% derate, and every figure that rests on them is an
 estimate. The project's own behavioural models stand for both macros.
 
@@ -829,3 +840,24 @@ the freeze on.
        is never asked for a read and a write in one cycle
      - finding T4 of the implementation review (review row R2 had no
        assertion). The netlist is unchanged, since synthesis skips it.
+
+Release 1.2 makes the first functional change after release, as a change
+in metal only on the layout of release 1.1.1 (see Spare cells). Its RTL is
+the patch ``eco/01_ofs_range_rtl.patch``, which the build applies to a copy
+of ``rtl/``, so that ``rtl/`` still builds the 1.1.1 database.
+
+.. list-table:: Functional changes after release
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.2
+     - ``config_regs``: ``STATUS`` bit 7 ``OFS_RANGE``, set when ``OFS``
+       lies outside -7864 to 7864, sticky, cleared by a core reset and by a
+       ring write to ``OFS``
+     - The host reads ``OFS`` only when it polls, so an excursion beyond the
+       acquisition range between two reads was lost. The next core reset
+       then started from a zero estimate, which acquires only within 1/8 of
+       the symbol rate, and nothing in ``STATUS`` said why the link did not
+       come up.

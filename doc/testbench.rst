@@ -16,6 +16,14 @@ default size of four engines. The bench states that count once
 (``ENGINES``), and the lane rate, the implemented bits of ``ENGINE_EN`` and
 ``ENGINE_IDLE`` and the loop gain of the offset estimate follow from it.
 
+Two benches are kept, each with twelve runs. The 1.1.1 bench is ``tb/`` as
+committed, in which ``registers`` is a run of its own. The 1.2 bench is the
+copy of ``tb/`` that ``make eco-sources`` patches with
+``eco/02_ofs_range_bench.patch`` (``build/foulard_hdm/eco/src/tb/``). It
+checks ``STATUS.OFS_RANGE`` in the offset runs, replaces ``registers`` with
+``ofs_range`` and runs the steps of ``registers`` at the start of
+``ring_reset``. Everything else below holds for both.
+
 Stimulus
 --------
 
@@ -61,7 +69,8 @@ take. When the host releases it, the stream continues with the rest of the
 training and the data. After the last entry of the file the lanes carry
 fillers. In the reset runs the ADC keeps sending segment 0 through the
 reset, and the stream switches to segment 1, training first, once
-``LANE_RESET`` reads 0 again. In the runs with drops the fclks stop three
+``LANE_RESET`` reads 0 again. ``ofs_range`` switches to segment 1 in the
+same way at its core reset. In the runs with drops the fclks stop three
 words after the last data word of the case's last block, so that no later
 block can be counted.
 
@@ -99,6 +108,11 @@ with random values.
    * - lanes after a core reset
      - ``STATUS`` reads exactly 0 once ``LANE_RESET`` has cleared and before
        training, then ``ALIGNED`` alone during training
+   * - ``STATUS.OFS_RANGE``, 1.2 bench
+     - in the offset runs and ``ofs_range``, ``STATUS`` read continuously
+       while the case plays, bit 7 held to the published estimates (see
+       Offset range flag), and at the end of each segment set exactly when
+       the segment's estimates leave the range
    * - ring reset
      - with ``ring_rst_n`` sampled low at a ``ring_clk`` rise,
        ``ring_out_valid`` is low at the next rise
@@ -199,20 +213,30 @@ Runs
        the core half holds a write (1 cycle long); then a one-cycle ring
        reset placed 1 to 6 cycles after a write; each followed by an access
        in the first ring cycle after, and no cancelled access may answer
-       after the reset; the whole output is checked
+       after the reset; the whole output is checked. The 1.2 bench runs the
+       steps of ``registers`` before all of this, without the workload that
+       closes that run
    * - ``offset_pos``
      - ``offset_pos``
      - first engine 3 alone as the reference engine (see below), then a
        core reset and the case from its training; offset +0.12 of the symbol
        rate over 120 blocks; every soft symbol; ``OFS`` read every 20 blocks
        and judged at block 116. In the first phase ``OFS`` is also written
-       while an update is pending, which must still be added
+       while an update is pending, which must still be added. In the 1.2
+       bench that write (0x2000) lies beyond the range and must set
+       ``STATUS.OFS_RANGE``, the core reset after the phase must clear it,
+       and ``STATUS`` is polled between the reads of ``OFS``. The estimate
+       leaves the range at block 65, peaks at +8511 and comes back inside
+       before the end, and the bit must stay set
    * - ``offset_neg``
      - ``offset_neg``
-     - the same at -0.12
+     - the same at -0.12; the estimate leaves the range at block 64 and
+       peaks at -8486
    * - ``offset_drift``
      - ``offset_drift``
-     - the offset moving linearly from +0.12 to -0.12 over the data
+     - the offset moving linearly from +0.12 to -0.12 over the data; in the
+       1.2 bench ``STATUS`` is polled as in ``offset_pos``, and the bit must
+       stay clear, since the estimate stays between -5332 and +5065
    * - ``engine_off``
      - ``engine_off``
      - ``LMS_STEP`` 0 and ``EST_HOLD`` 1 first; engine 3 turned off after 3
@@ -250,23 +274,36 @@ Runs
        like the others, its taps included
    * - ``registers``
      - ``workload``
-     - after training: the ADC back to random words and a core reset with
-       the fclks of lanes 1 and 2 held low (``STATUS`` reads 0x0006, then
-       0x0004 once fclk1 runs, then 0 once fclk2 runs, and 0x0010 after
-       training); every reset value; every
-       writable bit with 0xFFFF, 0xA5A5 and 0, reading back only the
-       implemented bits; ``ENGINE_IDLE`` against every ``ENGINE_EN`` value;
-       writes to the read-only registers ignored; reads and writes of four
-       unknown addresses (status 10) that alias no register; a busy answer
-       in the slot of the second request, and a write refused as busy that
-       changes nothing; passing flits (requests for other
-       nodes, and a response naming this node); a response that waits for a
-       free slot in a train of eleven passing flits, while a request sent in
-       the train is refused in its own slot; a ring reset that keeps the
-       registers, with a read in the first cycle after it; two writes sent
-       during a ring reset, which must get no response and change nothing.
-       Then the whole workload, which shows that the register traffic left
-       no trace
+     - 1.1.1 bench only. After training: the ADC back to random words and a
+       core reset with the fclks of lanes 1 and 2 held low (``STATUS`` reads
+       0x0006, then 0x0004 once fclk1 runs, then 0 once fclk2 runs, and
+       0x0010 after training); every reset value; every writable bit with
+       0xFFFF, 0xA5A5 and 0, reading back only the implemented bits;
+       ``ENGINE_IDLE`` against every ``ENGINE_EN`` value; writes to the
+       read-only registers ignored; reads and writes of four unknown
+       addresses (status 10) that alias no register; a busy answer in the
+       slot of the second request, and a write refused as busy that changes
+       nothing; passing flits (requests for other nodes, and a response
+       naming this node); a response that waits for a free slot in a train
+       of eleven passing flits, while a request sent in the train is refused
+       in its own slot; a ring reset that keeps the registers, with a read
+       in the first cycle after it; two writes sent during a ring reset,
+       which must get no response and change nothing. Then the whole
+       workload, which shows that the register traffic left no trace
+   * - ``ofs_range``
+     - ``ofs_range``
+     - 1.2 bench only. Segment 0, the offset ramping from +0.10 to +0.145 of
+       the symbol rate over 64 blocks, with ``STATUS`` polled throughout;
+       the estimate leaves the range at block 48. Then ``EST_HOLD`` set,
+       ``OFS`` beyond the range and ``STATUS`` 0x00B0; a write of 0x1000,
+       which must read back and leave the bit clear (see below); writes of
+       7865, 7864, -7865, -7864, -32768, 32767, -1 and 32767, each read
+       back, with the bit set exactly for the values beyond the range, so
+       that both limits, the clear by a write and the setting again are
+       shown. Then a core reset with the bit set, after which ``STATUS``
+       reads 0, ``OFS`` 0 and ``EST_CTRL`` its reset value. Segment 1 holds
+       -0.105 over 56 blocks, the estimate bottoms out at -7508, and
+       ``STATUS`` is polled with the bit clear throughout
 
 Throughput
 ----------
@@ -309,6 +346,22 @@ its slope over the gain: the drift case moves by 0.002 a block, so the
 estimate stays 0.034 above the true offset. The tolerance there is 0.015,
 since the two updates of every four blocks move the estimate in steps of
 about 0.008, and the read can fall a block either way.
+
+Offset range flag
+-----------------
+
+In the 1.2 bench the offset runs and ``ofs_range`` read ``STATUS`` back to
+back while the case plays, and hold bit 7 to ``segS_ofs.hex``. The bench
+finds the first block of each segment whose published estimate lies outside
+-7864 to 7864 and prints it. Each read is placed at the core rise that takes
+it, as in the ring status check. The bit must read 0 before the first word
+of that block reaches the core, and 1 once more than 20 core cycles have
+passed since. Reads in between are not judged, because the specification
+does not fix the cycle in which a block publishes its offset, and the 20
+cycles are a bound of the bench's own. In a segment that stays inside the
+range, reads from the first word after the segment's last block on are not
+judged either, since the file holds no later estimate. The run prints how
+many reads it judged and how many it did not.
 
 Checks without the model
 ------------------------
@@ -368,13 +421,21 @@ must meet the drop, since the collision spans one core cycle and the phase
 of the last word varies by up to 60 ps. The run prints the outcome of every
 trial.
 
+In the 1.2 bench, ``ofs_range`` meets the same-cycle rule of
+``STATUS.OFS_RANGE`` where the bit is already set. With ``EST_HOLD`` set and
+the estimate beyond the range, every cycle samples an estimate outside it,
+so the cycle that takes the write of 0x1000 samples one as well, and the bit
+must read 0 after the write.
+
 The other same-cycle rules of the interface description are not provoked,
 because nothing at the ports shows their cycle: a write of ``OFS`` in the
 cycle of a block's first word, a write of ``ENGINE_EN`` or ``EST_CTRL``
-within two cycles of one, a bank or slot freed in the cycle before a first
-word, two reference sums in one cycle, and a sum that meets a full
-estimator queue. The soft symbols of every run check the published offsets,
-and ``offset_pos`` checks that a write of ``OFS`` keeps the pending updates.
+within two cycles of one, a write of ``OFS`` in the cycle in which an update
+first takes the estimate beyond the range while ``OFS_RANGE`` is still
+clear, a bank or slot freed in the cycle before a first word, two reference
+sums in one cycle, and a sum that meets a full estimator queue. The soft
+symbols of every run check the published offsets, and ``offset_pos`` checks
+that a write of ``OFS`` keeps the pending updates.
 
 Drops
 -----
@@ -475,6 +536,9 @@ Some rules are checked more loosely than the documents state them:
 - Where a core rise falls within 5 ps of a lane's FIFO write or of the ring
   rise that hands a request to the core, either order of the two edges is
   accepted.
+- ``STATUS.OFS_RANGE`` is not judged for a short window after the first
+  block beyond the range reaches the core, nor past the last block of a
+  segment that stays inside (see Offset range flag).
 
 Running one run by hand
 -----------------------
@@ -490,8 +554,21 @@ repository:
        -Mdir build/tb/obj tb/foulard_hdm_tb.sv rtl/*.sv rtl/macros/*.sv tb/cells/*.sv
    build/tb/obj/Vfoulard_hdm_tb +test=core_reset_short +period_ns=0.7407
 
+For the 1.2 bench, write the patched copy with ``make eco-sources`` and
+build from it in the same way, still from the top of the repository:
+
+.. code-block:: sh
+
+   make eco-sources
+   src=build/foulard_hdm/eco/src
+   verilator --binary --timing -Wno-fatal -j 3 --top-module foulard_hdm_tb \
+       -Mdir build/tb_1v2/obj $src/tb/foulard_hdm_tb.sv $src/rtl/*.sv $src/rtl/macros/*.sv $src/tb/cells/*.sv
+   build/tb_1v2/obj/Vfoulard_hdm_tb +test=ofs_range +period_ns=0.7407
+
 Add ``+seed=N`` to place the clocks differently. The sign-off command runs
-the twelve runs above with ``+period_ns`` added, and ``signoff run
-signoff/foulard_hdm.toml --only design,bench`` repeats them all. The build
-takes about five minutes. Every run takes well under a second of wall time
-except ``overrun``, which takes about 10 s, so the twelve take about 15 s.
+the twelve runs of a bench with ``+period_ns`` added. ``signoff run
+signoff/foulard_hdm.toml --only design,bench`` repeats those of the 1.1.1
+bench, and ``make bench-eco`` those of the 1.2 bench with
+``signoff/foulard_hdm_1v2.toml``. The build takes about five minutes. On the
+1.1.1 bench every run takes well under a second of wall time except
+``overrun``, which takes about 10 s, so the twelve take about 15 s.

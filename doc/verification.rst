@@ -8,6 +8,14 @@ writes the stimulus and the expected outputs of every testbench run into
 that stimulus and compares every soft symbol and every timing-error word.
 It is written from the specification and this plan, not from the RTL.
 
+Release 1.2 adds ``STATUS.OFS_RANGE`` as a change in metal only on the
+layout of release 1.1.1, so the sources of 1.1.1 stay as they are.
+``tb/`` as committed is the 1.1.1 bench. The 1.2 bench is the copy that
+``make eco-sources`` writes to ``build/foulard_hdm/eco/src/``, where
+``eco/02_ofs_range_bench.patch`` is applied to copies of ``tb/`` and
+``design.json`` beside the patched RTL. ``make bench-eco`` runs the sign-off
+function checks on that copy.
+
 Signal that the model generates
 -------------------------------
 
@@ -43,7 +51,7 @@ seeded by the case, so every case is repeatable.
      - 0.04 exp(-0.8j)
      - 0.08 exp(+0.4j)
      - 1.0
-     - ``offset_pos``, ``offset_neg``, ``offset_drift``
+     - ``offset_pos``, ``offset_neg``, ``offset_drift``, ``ofs_range``
 
 The strong channel is chosen so that the equalizer changes the result. In
 the ``workload`` case a quarter of the soft symbols differ between
@@ -53,10 +61,15 @@ taps or the taps carried from the previous block are replaced. The ring
 decisions stay mostly right (about 3% wrong after adaptation). The offset
 cases take the mild channel, because acquisition from zero at 0.12 of the
 symbol rate has under 2 degrees of margin and the strong channel's phase
-noise stalls it. The runs with drops hold the reset taps (``LMS_STEP`` 0),
-so there the channel spreads the equalizer output across the LLR thresholds
-while ``b1`` and ``b2`` stay 0. The model description (doc/model.rst) gives
-the figures for every case.
+noise stalls it. ``ofs_range`` takes the mild channel for the same reason.
+Its segment 0 ramps the offset from +0.10 to +0.145 of the symbol rate over
+64 blocks, so that the estimate leaves +-0.12 by itself while the loop
+tracks. Its segment 1 holds -0.105 over 56 blocks, where the estimate,
+overshoot included, bottoms out at -7508 and stays inside the range. The
+runs with drops hold the reset taps (``LMS_STEP`` 0), so there the channel
+spreads the equalizer output across the LLR thresholds while ``b1`` and
+``b2`` stay 0. The model description (doc/model.rst) gives the figures for
+every case.
 
 Before the data, every case starts with at least 8 periods of the training
 pattern (one marker and seven fillers on every lane).
@@ -81,27 +94,35 @@ and each further line one entry.
      - one expected ``fec_data`` word, 16 hex digits, in order
    * - ``segS_ter.hex``
      - one expected ``ter_word``, 4 hex digits, in order
+   * - ``segS_ofs.hex``
+     - for the offset cases and ``ofs_range``: the ``OFS`` estimate that
+       block n publishes at its first word, 4 hex digits, at entry n, from
+       an estimate of 0 after reset
    * - ``segS_blocks.hex``
      - for runs with drops: the 60 result words of every block n in turn,
        as block n would give them if accepted (block n at entries 60n to
        60n + 59)
 
 S is 0 for the stream after the first training, and 1 for the stream that
-follows a core reset in the reset runs. Every expected output is computed
-for the 4 engines built. After the last entry of ``adc`` the
-bench drives fillers. Once the stream has started these are data words, so
-the block produces more results than the files list, and the bench compares
-only as far as each file goes.
+follows a core reset in the reset runs and in ``ofs_range``. Every expected
+output is computed for the 4 engines built. After the last entry of ``adc``
+the bench drives fillers. Once the stream has started these are data words,
+so the block produces more results than the files list, and the bench
+compares only as far as each file goes.
 
 Testbench runs
 --------------
 
-The bench has these runs, each selected by ``+test=NAME`` and ending in
-``BENCH PASS``. The core clock comes from ``+period_ns``. The block is built
-with four engines, so the fclks run at their line rate of 625 MHz, each with
-its own phase, and the lanes carry their own skew. Only the ``overrun`` run
-drives them faster. The case files count fclk cycles, so the lane rate
-changes no expected output.
+Each bench has twelve runs, the most that sign-off allows, each selected by
+``+test=NAME`` and ending in ``BENCH PASS``. The 1.1.1 bench keeps
+``registers`` as a run of its own. In the 1.2 bench ``ofs_range`` takes its
+place, and the steps of ``registers`` run at the start of ``ring_reset``.
+They are not placed in ``workload``, because sign-off takes the activity for
+power from the whole ``workload`` run. The core clock comes from
+``+period_ns``. The block is built with four engines, so the fclks run at
+their line rate of 625 MHz, each with its own phase, and the lanes carry
+their own skew. Only the ``overrun`` run drives them faster. The case files
+count fclk cycles, so the lane rate changes no expected output.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +149,26 @@ changes no expected output.
      - ``ring_rst_n`` in mid-access, a ring access in the first cycle after,
        datapath output unchanged; before that, every engine on one repeated
        block and on an unmodulated carrier, whose second block on each
-       engine must start from inner-ring decisions
+       engine must start from inner-ring decisions. The 1.2 bench runs the
+       steps of ``registers`` first
    * - ``ring_in_core_reset``
      - ``core_reset``
      - ring accesses during the core reset are answered with status 01 and
        change nothing
    * - ``offset_pos``
      - ``offset_pos``
-     - offset +0.12 of the symbol rate, acquisition and every soft symbol
+     - offset +0.12 of the symbol rate, acquisition and every soft symbol.
+       The 1.2 bench also holds ``STATUS.OFS_RANGE`` to the published
+       estimates: the estimate leaves the range at block 65, peaks at +8511
+       and comes back inside, and the bit must stay set
    * - ``offset_neg``
      - ``offset_neg``
-     - offset -0.12
+     - offset -0.12; the estimate leaves the range at block 64 and peaks at
+       -8486
    * - ``offset_drift``
      - ``offset_drift``
-     - offset drifting from +0.12 to -0.12
+     - offset drifting from +0.12 to -0.12; the estimate stays between -5332
+       and +5065, and ``STATUS.OFS_RANGE`` must stay clear
    * - ``engine_off``
      - ``engine_off``
      - engine 3 of four turned off while a block is written into its bank,
@@ -167,8 +194,33 @@ changes no expected output.
        others (design review row S3)
    * - ``registers``
      - ``workload``
-     - every register read and written, an unknown address, a busy answer
-       that changes nothing, requests during a ring reset
+     - 1.1.1 bench only: every register read and written, an unknown
+       address, a busy answer that changes nothing, requests during a ring
+       reset
+   * - ``ofs_range``
+     - ``ofs_range``
+     - 1.2 bench only: ``STATUS.OFS_RANGE`` set once the estimate leaves the
+       range at block 48 of the ramp; writes of ``OFS`` that clear it and
+       set it again at both limits; a write inside the range while the
+       estimate is beyond it; a core reset with the bit set; segment 1 just
+       inside the range with the bit clear
+
+The new checks were seen to fail on four faulty copies of ``config_regs``
+in the 1.2 bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing runs
+   * - the bit follows the estimate instead of holding
+     - ``offset_pos``
+   * - the estimate wins over a write of ``OFS`` in the same cycle
+     - ``ofs_range``
+   * - the limit tested with ``>=``
+     - ``ofs_range``
+   * - a core reset does not clear the bit
+     - ``offset_pos`` and ``ofs_range``
 
 The runs with drops (``engine_off`` and ``overrun``) set ``LMS_STEP`` to 0
 and ``EST_HOLD`` to 1 before traffic, so that every block's result depends
@@ -196,10 +248,11 @@ Mutants
 -------
 
 The sign-off mutants check catches 29 of 30 mutants drawn over all modules
-and 20 of 20 in control logic at its default draw, and 29 of 30 and 19 of
-20 at ``--seed 7``. The ``ring_reset`` run's carrier phase catches the DFE
-mutant that lets a block's first symbol see the decisions left from the
-engine's previous block. Several mutants needed a test of their own:
+and 20 of 20 in control logic at its default draw, and 29 of 30 and 19 of 20
+at ``--seed 7``, all on the 1.1.1 bench. The ``ring_reset`` run's carrier
+phase catches the DFE mutant that lets a block's first symbol see the
+decisions left from the engine's previous block. Several mutants needed a
+test of their own:
 
 - ``waiting`` of the ring bridge inverted. When no access is in progress,
   the inverted register toggles every core cycle, so a request is taken one
@@ -235,7 +288,7 @@ instance sets.
 
    * - Mutant
      - Change
-     - Outcome in run 024
+     - Outcome
    * - 99, seed 7
      - the acknowledge of lane 2 inverted as the condition that ends
        ``DRAIN`` (``mutant_seed7_99.patch``)
@@ -243,13 +296,14 @@ instance sets.
    * - 5, default draw
      - ``bank_high`` of bank 1 of tile 2 set on every read of the bank, not
        only on reads of its high half (``mutant_default_5.patch``)
-     - open: no test can show it, and the equivalence checker gave no
-       answer within its budget (``make mutant-proofs``)
+     - survivor: no output changes, the equivalence checker gave no
+       answer within its budget (``make mutant-proofs``), and the RTL
+       assertion that catches it is not adopted
    * - 24, seed 7
      - ``release_write`` stuck at 1, so that every lane leaves ``HOLD``
        without waiting for the others (``mutant_seed7_24.patch``)
-     - open: survives every run, ``core_reset_short`` with its reset pairs
-       included
+     - survivor: survives every run, ``core_reset_short`` with its reset
+       pairs included, and the RTL assertion that catches it is not adopted
 
 Mutant 99 takes a lane that a core reset meets in ``RELEASE``, while its
 stale acknowledge is still high, into ``DRAIN``. When the acknowledge
@@ -301,3 +355,21 @@ rules out, or a read and a write meeting on one FIFO entry, which a
 simulation without delays does not show, would differ. No test within
 the interface rules can catch it, and it is no proof candidate, since
 inputs outside those rules do tell it apart.
+
+The specification states the two rules that these mutants break. Under
+Lane capture, a lane whose acknowledge has come back waits in ``HOLD``
+until all four lanes have acknowledged, and the four leave ``HOLD``
+together. Under Memories, each read of a bank enables only the macro of its
+half, and the bank is done at the read of the high half of word 63. An
+assertion of each rule in the RTL catches its mutant. On a copy of the RTL
+with both assertions, mutant 5 failed ``workload`` with ``engine tile bank
+1: a read enables both macros`` and mutant 24 failed ``registers`` with
+``lane reset handshake: lanes 1001 run while lanes 0010 wait in HOLD``.
+
+The assertions are not adopted. ``rtl/`` must rebuild the 1.1.1 database
+unchanged, and the sign-off mutants check reads the RTL without its
+assertions, so they would catch neither mutant there. The bench cannot
+check the rules either, because the sign-off rules for a bench forbid it to
+reach inside the design, and under the interface rules neither mutant
+changes what is seen at a port. Mutants 5 and 24 therefore stay listed as
+survivors for this reason.

@@ -27,6 +27,7 @@ class Segment:
 class Case:
     name: str
     segments: list
+    offsets: bool = False
 
 
 # The engine_off_reset run replays the engine_off stream before its reset, with
@@ -34,15 +35,22 @@ class Case:
 ENGINE_OFF = Segment(4001, 40, with_drops=True)
 ENGINE_OFF_ADAPTING = Segment(4001, 40, registers=foulard.Registers(lms_step=15, est_hold=True))
 
+# The ofs_range run ramps the offset until the estimate leaves +-0.12 of the
+# symbol rate by itself, and after a core reset holds it where the estimate,
+# overshoot included, stays about 5% inside.
+OFS_RAMP = Segment(5101, 64, 0.10, 0.145, channel=signal.MILD)
+OFS_INSIDE = Segment(5102, 56, -0.105, channel=signal.MILD)
+
 CASES = [
     Case("workload", [Segment(1001, 36)]),
     Case("core_reset", [Segment(2001, 12), Segment(2002, 8)]),
-    Case("offset_pos", [Segment(3001, 120, 0.12, channel=signal.MILD)]),
-    Case("offset_neg", [Segment(3002, 120, -0.12, channel=signal.MILD)]),
-    Case("offset_drift", [Segment(3003, 120, 0.12, -0.12, channel=signal.MILD)]),
+    Case("offset_pos", [Segment(3001, 120, 0.12, channel=signal.MILD)], offsets=True),
+    Case("offset_neg", [Segment(3002, 120, -0.12, channel=signal.MILD)], offsets=True),
+    Case("offset_drift", [Segment(3003, 120, 0.12, -0.12, channel=signal.MILD)], offsets=True),
     Case("engine_off", [ENGINE_OFF]),
     Case("overrun", [Segment(4002, 40, with_drops=True)]),
     Case("engine_off_reset", [ENGINE_OFF_ADAPTING, Segment(4003, 8)]),
+    Case("ofs_range", [OFS_RAMP, OFS_INSIDE], offsets=True),
 ]
 
 
@@ -57,7 +65,7 @@ def data_word_count(blocks):
     return foulard.BLOCK_STRIDE * blocks + foulard.BLOCK_WORDS - foulard.BLOCK_STRIDE
 
 
-def write_segment(folder, index, segment):
+def write_segment(folder, index, segment, offsets=False):
     offset_end = segment.offset_start if segment.offset_end is None else segment.offset_end
     words = signal.data_words(data_word_count(segment.blocks), segment.seed, segment.offset_start, offset_end,
                               segment.channel)
@@ -77,14 +85,21 @@ def write_segment(folder, index, segment):
         result = foulard.run_stream(words, segment.registers or foulard.Registers(), foulard.ENGINES)
         assert not any(block.dropped for block in result.blocks)
         counts["fec"] = write_hex(folder / f"seg{index}_fec.hex", result.fec, 16)
+        if offsets:
+            counts["ofs"] = write_hex(folder / f"seg{index}_ofs.hex", [block.ofs for block in result.blocks], 4)
     counts["ter"] = write_hex(folder / f"seg{index}_ter.hex", result.ter, 4)
     return counts
 
 
+def rate_text(value):
+    text = f"{value:+.3f}"
+    return text[:-1] if text.endswith("0") else text
+
+
 def offset_text(segment):
     if segment.offset_end is None or segment.offset_end == segment.offset_start:
-        return f"{segment.offset_start:+.2f}"
-    return f"{segment.offset_start:+.2f} to {segment.offset_end:+.2f}"
+        return rate_text(segment.offset_start)
+    return f"{rate_text(segment.offset_start)} to {rate_text(segment.offset_end)}"
 
 
 def channel_name(channel):
@@ -129,6 +144,8 @@ def write_readme(folder, rows):
         f"words complete, computed with the register defaults and {foulard.ENGINES} engines,",
         "except in segment 0 of ``engine_off_reset``, which has ``LMS_STEP`` 15 and",
         "``EST_HOLD`` 1.",
+        "The ``ofs`` files hold the offset estimate published for each block,",
+        "from an estimate of 0 after reset.",
         "The ``blocks`` files hold every block as if it were accepted, with",
         "``LMS_STEP`` 0, ``EST_HOLD`` 1 and ``OFS`` 0, which no engine count",
         "changes.",
@@ -153,7 +170,7 @@ def main():
         folder = arguments.out / case.name
         folder.mkdir(parents=True, exist_ok=True)
         for index, segment in enumerate(case.segments):
-            counts = write_segment(folder, index, segment)
+            counts = write_segment(folder, index, segment, case.offsets)
             rows.append((case, index, segment, counts))
             print(f"{case.name} seg{index}: {segment.blocks} blocks, "
                   + ", ".join(f"{kind} {count}" for kind, count in counts.items()), flush=True)

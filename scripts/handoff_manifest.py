@@ -23,6 +23,7 @@ CONTENTS = {
     "_shift_ff.sdc": "shift mode, port delays resolved at FF",
     "_capture_spread.txt": "capture spread of each lane at SS and FF",
     "_spares.txt": "spare-cell clusters: place, contents and nearest unit",
+    "_eco.rst": "metal-only ECO of release 1.2: spares used, changed nets and masks, new paths' timing",
 }
 
 

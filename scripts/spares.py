@@ -142,7 +142,25 @@ def design_sizes(design):
     return getattr(design, "sizes", {})
 
 
-def check(reserve, kit, failures):
+def read_used(path):
+    """Spares that an ECO's edit list puts to use, from its use lines."""
+    used = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"spares: cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if not line.strip() or line.startswith("#") or fields[0] != "use":
+            continue
+        if len(fields) != 4 or not SPARE.match(fields[1]):
+            raise SystemExit(f"spares: {path} line {number} names no spare: {line}")
+        used.add(fields[1])
+    print(f"spares: {len(used)} spares in use from {path}")
+    return used
+
+
+def check(reserve, kit, failures, used=None):
     design = reserve.design
     test = failures.check
     clusters = reserve.clusters
@@ -169,19 +187,33 @@ def check(reserve, kit, failures):
             master = design.components[name][0]
             place = design.components[name][1]
             test(place is not None, f"{name} is not placed")
-            for pin, net in reserve.pins_of[name].items():
+            pins = reserve.pins_of[name]
+            if used is not None and name in used:
+                check_used(reserve, name, tie_nets, test)
+                inputs += sum(1 for pin in pins if pin not in OUTPUT_PINS and pin != "CLK")
+                continue
+            for pin, net in pins.items():
                 if pin in OUTPUT_PINS:
                     others = [load for load in reserve.loads.get(net, []) if load[0] != name]
-                    test(master == TIE_LOW or not others, f"{name}/{pin} drives {others[:2]}")
+                    if used is None:
+                        test(master == TIE_LOW or not others, f"{name}/{pin} drives {others[:2]}")
+                    else:
+                        test(master == TIE_LOW or not others,
+                             f"{name} is neither tied nor listed as used: {pin} drives {others[:2]}")
                 elif pin == "CLK":
                     root = reserve.clock_root(name)
                     test(root == "core_clk", f"{name}/CLK is clocked from {root}, not core_clk")
                 else:
                     inputs += 1
-                    test(net in tie_nets, f"{name}/{pin} is not tied low in {cluster}")
+                    if used is None:
+                        test(net in tie_nets, f"{name}/{pin} is not tied low in {cluster}")
+                    else:
+                        test(net in tie_nets, f"{name} is neither tied nor listed as used: {pin} is on {net}")
         for tie in ties:
             loads = reserve.loads.get(reserve.pins_of[tie].get("L"), [])
-            test(0 < len(loads) <= TIE_LOADS, f"{tie} ties {len(loads)} inputs")
+            # A tie whose inputs all went to used spares keeps no load
+            freed = used is not None and any(name in used for name in members)
+            test((0 if freed else 1) <= len(loads) <= TIE_LOADS, f"{tie} ties {len(loads)} inputs")
             test(all(SPARE.match(load[0]) and load[0] in members for load in loads),
                  f"{tie} ties inputs outside {cluster}")
         test(len(ties) == kit.get(TIE_LOW, 0), f"{cluster} has {len(ties)} tie cells, not {kit.get(TIE_LOW, 0)}")
@@ -213,6 +245,20 @@ def check(reserve, kit, failures):
         test(distance <= STRIP_RADIUS, f"the nearest cluster lies {distance:.1f} um from the {label}")
 
 
+def check_used(reserve, name, tie_nets, test):
+    """A used spare has every input on a net, its output on a load, and a flip-flop its clock."""
+    pins = reserve.pins_of[name]
+    inputs = [pin for pin in pins if pin not in OUTPUT_PINS and pin != "CLK"]
+    test(inputs, f"{name} is listed as used but has no input on a net")
+    test(any(pins[pin] not in tie_nets for pin in inputs), f"{name} is listed as used but every input is tied low")
+    outputs = [pin for pin in pins if pin in OUTPUT_PINS]
+    loads = [load for pin in outputs for load in reserve.loads.get(pins[pin], []) if load[0] != name]
+    test(loads, f"{name} is listed as used but drives nothing")
+    if "CLK" in pins:
+        root = reserve.clock_root(name)
+        test(root == "core_clk", f"{name}/CLK is clocked from {root}, not core_clk")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["report", "check"])
@@ -220,6 +266,7 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--settings", help="flow settings, whose cell LEFs give the areas in the report")
     parser.add_argument("--out")
+    parser.add_argument("--edits", help="edit list of a metal-only ECO, whose use lines name the spares in use")
     arguments = parser.parse_args()
 
     print(f"spares: reading {arguments.def_path}")
@@ -236,8 +283,14 @@ def main():
         return 0
     kit = read_kit(arguments.spec)
     print(f"spares: kit of {sum(kit.values())} cells from {arguments.spec}")
+    used = read_used(arguments.edits) if arguments.edits else None
+    if used:
+        unknown = sorted(name for name in used if name not in design.components)
+        if unknown:
+            print(f"spares: FAIL the edit list uses {', '.join(unknown[:3])}, not in the layout")
+            return 1
     failures = Failures()
-    check(reserve, kit, failures)
+    check(reserve, kit, failures, used)
     return failures.verdict("spares")
 
 

@@ -12,8 +12,11 @@ BUILD = Path(os.environ.get("BAD_CASE_BUILD", "build/foulard_hdm"))
 GOOD = BUILD / "final" / "foulard_hdm.def"
 BAD = BUILD / "reports_bad" / "check_spares_bad.def"
 RECORD = BUILD / "reports_bad" / "check_spares_bad.txt"
+EDITS = BUILD / "reports_bad" / "check_spares_bad_edits.tsv"
+RECORD_EDITS = BUILD / "reports_bad" / "check_spares_bad_edits.txt"
 DROPPED = "spare_c03_nand2x1_1"
 OPENED = "spare_c05_invx2_0"
+UNLISTED = "spare_c07_nand2x1_0"
 
 
 def spoil(text):
@@ -34,6 +37,14 @@ def spoil(text):
         raise SystemExit("check_spares_bad: no capture register's data input found")
     text = text[:load.end()] + f" ( {OPENED} Y )" + text[load.end():]
     print(f"check_spares_bad: {OPENED}/Y joined to the data input of {load.group(1)}")
+
+    # Move a spare input that no edit list names from its tie net onto the same functional net
+    text, moved = re.subn(rf" \( {UNLISTED} A \)", "", text, count=1)
+    if moved != 1:
+        raise SystemExit(f"check_spares_bad: {UNLISTED}/A not found")
+    load = re.compile(r"\( (u_lane\d\.capture_q\S*) D \)").search(text, text.index("\nNETS "))
+    text = text[:load.end()] + f" ( {UNLISTED} A )" + text[load.end():]
+    print(f"check_spares_bad: {UNLISTED}/A moved from its tie net to the net of {load.group(1)}")
     return text
 
 
@@ -44,9 +55,16 @@ def main():
     BAD.write_text(text)
 
     print("check_spares_bad: running the spare-cell check on it")
-    expected = ["c03 holds", f"{OPENED}/Y drives"]
+    expected = ["c03 holds", f"{OPENED}/Y drives", f"{UNLISTED}/A is not tied low"]
     arguments = ["scripts/spares.py", "check", "--def", str(BAD)]
-    return expect_failure("check_spares_bad", arguments, RECORD, expected)
+    status = expect_failure("check_spares_bad", arguments, RECORD, expected)
+
+    # Check it again with an edit list that names the joined inverter alone as used
+    EDITS.write_text(f"use\t{OPENED}\tc05\tdrives a capture register in this test\n")
+    print(f"check_spares_bad: running the check with {EDITS}, which names {OPENED} alone")
+    expected = [f"{UNLISTED} is neither tied nor listed as used"]
+    arguments += ["--edits", str(EDITS)]
+    return expect_failure("check_spares_bad", arguments, RECORD_EDITS, expected) or status
 
 
 if __name__ == "__main__":

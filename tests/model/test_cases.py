@@ -7,7 +7,7 @@ import pytest
 from model import foulard, gen_cases, signal
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-DIGITS = {"adc": 96, "fec": 16, "ter": 4, "blocks": 16}
+DIGITS = {"adc": 96, "fec": 16, "ter": 4, "blocks": 16, "ofs": 4}
 
 
 def read_hex(path):
@@ -25,6 +25,8 @@ def test_case_files(case):
             "ter": data_words // foulard.TER_WORDS,
             "blocks" if segment.with_drops else "fec": foulard.RESULT_WORDS * segment.blocks,
         }
+        if case.offsets:
+            expected["ofs"] = segment.blocks
         for kind, count in expected.items():
             path = folder / f"seg{index}_{kind}.hex"
             print(f"checking {path.relative_to(CASES)}")
@@ -41,7 +43,7 @@ def test_cases_are_current(tmp_path, name):
     case = next(case for case in gen_cases.CASES if case.name == name)
     for index, segment in enumerate(case.segments):
         print(f"regenerating {name} segment {index}")
-        gen_cases.write_segment(tmp_path, index, segment)
+        gen_cases.write_segment(tmp_path, index, segment, case.offsets)
     for path in sorted(tmp_path.iterdir()):
         print(f"comparing {name}/{path.name}")
         assert path.read_bytes() == (CASES / name / path.name).read_bytes()
@@ -60,5 +62,5 @@ def test_readme_names_the_command():
 
 def test_only_the_offset_cases_take_the_mild_channel():
     for case in gen_cases.CASES:
-        expected = signal.MILD if case.name.startswith("offset_") else signal.STRONG
+        expected = signal.MILD if case.offsets else signal.STRONG
         assert all(segment.channel == expected for segment in case.segments), case.name
