@@ -140,6 +140,10 @@ RELEASE := $(BUILD)/release
 METAL_DB := $(RELEASE)/8_metal.odb
 check_base = sha256sum --check --strict eco/base.sha256
 
+# The five layout checks of the patched layout, each of which must read 0
+metal_checks = test $$(grep -cE "^(illegal_macros|open_supplies|unrouted_nets|router_markers|antenna_violations) 0$$" \
+    $(1)) -eq 5 || { echo "metal ECO: a layout check of $(1) is not 0"; exit 1; }
+
 .PHONY: base eco-sources eco-synth eco-edits metal release
 base: $(FINAL)/$(DESIGN).gds
 	$(check_base)
@@ -196,7 +200,7 @@ $(METAL_DB) $(RELEASE)/$(DESIGN).def $(RELEASE)/$(DESIGN).v &: $(STAMPS)/metal
 	OUT_DIR=$(BUILD) RELEASE_DIR=$(RELEASE) EDITS=$(ECO)/edits.tsv SDC=$(FUNC_SDC) \
 	    $(layout) flow/eco_metal.tcl > $(BUILD)/8_metal.log 2>&1 || { tail -20 $(BUILD)/8_metal.log; exit 1; }
 	@cat $(BUILD)/8_metal.checks.txt
-	@test $$(grep -c " 0$$" $(BUILD)/8_metal.checks.txt) -eq 5 || { echo "metal ECO: a layout check is not 0"; exit 1; }
+	@$(call metal_checks,$(BUILD)/8_metal.checks.txt)
 	OUT_DIR=$(BUILD) RELEASE_DIR=$(RELEASE) EDITS=$(ECO)/edits.tsv MODE=func SDC=$(FUNC_SDC) \
 	    $(layout) flow/eco_metal_timing.tcl > $(BUILD)/8_metal.func.log 2>&1 || { tail -20 $(BUILD)/8_metal.func.log; exit 1; }
 	OUT_DIR=$(BUILD) RELEASE_DIR=$(RELEASE) EDITS=$(ECO)/edits.tsv MODE=shift SDC=$(SHIFT_SDC) \
@@ -205,6 +209,15 @@ $(METAL_DB) $(RELEASE)/$(DESIGN).def $(RELEASE)/$(DESIGN).v &: $(STAMPS)/metal
 $(RELEASE)/$(DESIGN).gds: $(RELEASE)/$(DESIGN).def scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	    > $(BUILD)/8_gds.log 2>&1 || { tail -20 $(BUILD)/8_gds.log; exit 1; }
+
+# The metal stage's layout checks on a copy with one router marker, which must fail
+.PHONY: check-metal-bad
+check-metal-bad: $(METAL_DB)
+	@mkdir -p $(ECO)/bad
+	sed 's/^router_markers 0$$/router_markers 1/' $(BUILD)/8_metal.checks.txt > $(ECO)/bad/8_metal.checks.txt
+	@if ( $(call metal_checks,$(ECO)/bad/8_metal.checks.txt) ); then echo "check-metal-bad: the checks passed"; \
+	    exit 1; fi
+	@echo "check-metal-bad: PASS, the checks failed on the router marker"
 
 # The ECO's netlist work on spoiled inputs, and its report on a spoiled patched DEF, which must fail
 .PHONY: check-eco-netlist-bad check-eco-report-bad
@@ -640,7 +653,7 @@ ci-layout:
 	$(MAKE) --no-print-directory equiv-final reset-xcheck-final scan-shift scan-shift-bad equiv-release scan-shift-release
 	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
 	    check-lef check-lef-bad check-views check-views-bad check-spares check-spares-bad check-eco-pads check-eco-pads-bad \
-	    check-eco-netlist-bad check-eco-report-bad top-level top-level-bad
+	    check-eco-netlist-bad check-eco-report-bad check-metal-bad top-level top-level-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout

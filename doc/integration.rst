@@ -16,10 +16,10 @@ a clock branch of its own for each spare cluster, shift-mode hold pads on
 scan branches and a spacing rule on the clock trunk. Its hand-off folder
 adds the shift-mode timing views and a report of the spare cells.
 
-Release 1.1.1 is the current layout. It differs from release 1.1 in the
-shift-mode hold ECO alone, which now pads scan pins only: release 1.1 had
-one pad on the data input of ``u_lane2.capture_q[92]``, a functional path,
-and release 1.1.1 has none there (35 pads, against 36). The RTL, the
+Release 1.1.1 differs from release 1.1 in the shift-mode hold ECO alone,
+which now pads scan pins only: release 1.1 had one pad on the data input
+of ``u_lane2.capture_q[92]``, a functional path, and release 1.1.1 has
+none there (35 pads, against 36). The RTL, the
 ports, the constraints and every other cell are as in release 1.1, and the
 views differ on that pad's input, ``adc2_data[92]``. This database is the
 base for later metal-only changes. Release 1.1.1 is commit ``9896ba7``,
@@ -28,24 +28,34 @@ in run 032, with SIGNOFF PASS and every project check passing, after the
 whole sign-off run with the record on the same database (run 031) had
 passed.
 
-The figures in this guide are those of the release 1.1.1 layout (final
-database sha256 ``496c7111``), from run 031, which wrote its hand-off
-folder and ran the project's own checks and the whole sign-off on it. Run
+Release 1.2 is the current layout. It adds ``STATUS.OFS_RANGE`` by a
+change in metal and vias alone on the release 1.1.1 database, and keeps its
+cells, pins, outline and clock tree (see Release 1.2).
+
+The figures of the section Release 1.2 are those of the patched layout
+that the ECO stage built from commit ``3cf05f6`` (run 033, last trial).
+The other figures in this guide were not read again from it. They are
+those of the release 1.1.1 layout (final database sha256 ``496c7111``),
+from run 031, which wrote its hand-off folder and ran the project's own
+checks and the whole sign-off on it. Run
 030 built that database, and the ECO of run 031 gave it again. Run 028
 built release 1.1's layout (database ``e76bb2fe``), runs 026 and 027 each
 built an earlier 1.1 layout (database ``4047c920``), and runs 017, 019 and
 021 each rebuilt the 1.0 layout (database ``3a577386``). A figure that run
 031's outputs do not hold is kept from the run that made it, and the guide
 names that run with it, together with the layout where the figure is of an
-earlier one. Each figure comes from ``build/foulard_hdm/7_final.odb``,
-``build/foulard_hdm/handoff/`` or the report named with it. When the block
+earlier one. Each figure of release 1.1.1 comes from
+``build/foulard_hdm/7_final.odb``, ``build/foulard_hdm/handoff/`` or the
+report named with it, and each of release 1.2 from the ECO report in the
+hand-off folder or the metal stage's reports beside it. When the block
 is laid out again, the figures of the views change with it and are read
 again from the same places.
 
 Hand-off views
 --------------
 
-You build the views from the final database with::
+You build the views from the patched database of release 1.2
+(``build/foulard_hdm/release/8_metal.odb``) with::
 
    make handoff HANDOFF_RUN=NNN THREADS=4
 
@@ -84,6 +94,9 @@ the kit's libraries alone, without this repository or the sign-off command.
    * - ``foulard_hdm_spares.txt``
      - the spare-cell clusters, with place, contents and nearest unit (see
        Spare cells)
+   * - ``foulard_hdm_eco.rst``
+     - the metal-only change of release 1.2: spares used, changed nets and
+       masks, timing of the new paths, spares left (see Release 1.2)
    * - ``manifest.rst``
      - commit and state of the tree, run, database, and the size and
        sha256 of every file
@@ -1050,6 +1063,147 @@ in on the routing layers, and the base layers stay as they are. After such
 a change you receive a new hand-off folder, whose manifest names the new
 database. Its GDS keeps the base layers, and its netlist, SPEF and timing
 views change with the fix, so you time the block again with them.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS`` bit 7, ``OFS_RANGE``, which records that the
+offset estimate in ``OFS`` has left +-0.12 of the symbol rate. Its rule,
+and the outcome of a ring write that meets a setting in the same cycle, are
+given in the interface description, sections "Registers" and "Requests on
+one resource". Release 1.1.1 reads 0 in bit 7. No port, constraint or
+budget changes.
+
+The change is made in metal and vias alone on the release 1.1.1 database.
+Every one of its 682,374 components keeps the master, place and
+orientation that it has in release 1.1.1, so the base layers, the pins,
+the outline and the clock tree are those of release 1.1.1, and your
+floorplan, pin and clock plans stay as they are. The change rewires 42
+spare cells of nine clusters (see the specification, section "Spare
+cells"). The ECO report ``foulard_hdm_eco.rst`` in the hand-off folder
+lists them, with every changed net and its length.
+
+The masks below change, with these shapes added and removed on each layer,
+signal and supply nets counted. V0, M1, V7, M8, V8, M9 and V9 are
+unchanged, and so is the supply mesh on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Added
+     - Removed
+   * - V1
+     - 216
+     - 177
+   * - M2
+     - 753
+     - 411
+   * - V2
+     - 943
+     - 291
+   * - M3
+     - 916
+     - 298
+   * - V3
+     - 618
+     - 102
+   * - M4
+     - 380
+     - 95
+   * - V4
+     - 48
+     - 26
+   * - M5
+     - 59
+     - 32
+   * - V5
+     - 17
+     - 6
+   * - M6
+     - 31
+     - 10
+   * - V6
+     - 32
+     - 8
+   * - M7
+     - 20
+     - 8
+
+The new and rewired nets are routed on M2 to M4. Above M4, 28 nets change.
+Four of them carry bits 7, 11, 12 and 13 of the offset estimate
+(``_002227_``, ``_002231_``, ``_002232_`` and ``_002233_``, driven by
+``u_est.offset_q[7]``, ``[11]``, ``[12]`` and ``[13]``). No net on M1 to M4
+carries these bits, so the change taps the register's own output net,
+which keeps its wire up to M5, M6 or M7 and gains a branch. To make way for
+the new wires, the router moved the other 24, whose pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Highest layer changed
+     - Moved nets
+   * - M5
+     - ``_005850_``, ``_022183_``, ``_022195_``, ``_022333_``, ``_023011_``,
+       ``_028756_``, ``_030771_``, ``_032228_``, ``_032260_``,
+       ``_032398_``, ``_032434_``, ``_052202_``, ``net11865``, ``net6539``
+   * - M6
+     - ``_023275_``, ``_029404_``, ``net6340``
+   * - M7
+     - ``_023266_``, ``_032220_``, ``_032414_``, ``_032532_``,
+       ``_033813_``, ``clknet_0__022429_``, ``net13834``
+
+``clknet_0__022429_`` is the first net of the clock tree behind tile 3's
+bank-read clock gate (``g_tile[3].u_tile.u_gate_read``). Its wire was routed again from V1 to
+M7, while its buffers and loads are those of release 1.1.1. The clock
+figures under Clocks were not read again on the patched layout.
+
+Every path through the changed nets was timed on extracted parasitics in
+both modes at both corners. The table gives the worst slack of those paths
+and the clock arrival at the spare flip-flop that holds the flag
+(``spare_c18_dffhqnx1_2``), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+     - Flag clock arrival
+   * - ``func``
+     - SS
+     - 81.2
+     - 37.1
+     - 341.0
+   * - ``func``
+     - FF
+     - 376.1
+     - 15.5
+     - 217.1
+   * - ``shift``
+     - SS
+     - 9062.8
+     - 37.1
+     - 341.0
+   * - ``shift``
+     - FF
+     - 9357.6
+     - 15.5
+     - 217.1
+
+The worst setup runs from ``u_est.offset_q[9]`` through its tapped net to
+``u_regs.reply_data[9]``, a path of release 1.1.1 whose net gained a load.
+The worst hold runs from ``u_est.offset_q[0]`` to the scan input of
+``u_est.offset_q[1]``. In ``func`` the flag's own paths have at least
+142.4 ps of setup slack into the flag and 91.1 ps out of it to
+``u_regs.reply_data[7]`` at SS, and 80.3 ps of hold slack at FF. The flag
+flip-flop is clocked from its cluster's branch of the ``core_clk`` tree,
+and its arrival lies within the spread of release 1.1.1's ``core_clk``
+pins given under Clocks. It is on no scan
+chain. The figures come from the section "Timing of the new paths" of the
+ECO report, written from ``build/foulard_hdm/8_metal.func.paths.tsv`` and
+``8_metal.shift.paths.tsv``.
 
 Estimates
 ---------
