@@ -15,3 +15,19 @@ foulard_hdm,setup_slack_ns,0.019739
 foulard_hdm,synth_cells,73596
 foulard_hdm,timed_endpoints,97609
 foulard_hdm,wire_length_um,933756
+foulard_hdm_1v2,bench_soft_symbols_per_cycle,3.7037
+foulard_hdm_1v2,bench_window_end_ns,4147.52
+foulard_hdm_1v2,bench_window_start_ns,2227.62
+foulard_hdm_1v2,cell_area_um2,14177.5
+foulard_hdm_1v2,core_area_um2,61629.7
+foulard_hdm_1v2,die_area_um2,63837.5
+foulard_hdm_1v2,excepted_endpoints,229447
+foulard_hdm_1v2,exceptions,21
+foulard_hdm_1v2,hold_slack_ns,0.008326
+foulard_hdm_1v2,max_delays_ns,10.7407
+foulard_hdm_1v2,period_ns,0.7407
+foulard_hdm_1v2,power_mw,196.059
+foulard_hdm_1v2,setup_slack_ns,0.019739
+foulard_hdm_1v2,synth_cells,73590
+foulard_hdm_1v2,timed_endpoints,97611
+foulard_hdm_1v2,wire_length_um,936170

@@ -595,16 +595,15 @@ class Model:
         state = eval(expression.python({name: f"w[{name!r}]" for name in expression.names}), {"M": MASK, "w": words})
         return state if state_sense(cell) else state ^ MASK
 
-    def clock_nets(self, clocks):
-        """Nets reached from the clock ports through buffers, inverters and clock gates."""
-        found = set(clock for clock in clocks if clock in self.driver)
+    def reach(self, starts, follows):
+        """Nets reached from the start nets through the cells whose pin the follows function accepts."""
+        found = set(starts)
         queue = list(found)
         while queue:
             net = queue.pop()
             for name, pin in self.loads.get(net, ()):
                 instance = self.netlist.instances[name]
-                kind = instance.cell.kind()
-                if (kind == "logic" and len(instance.cell.inputs) == 1) or (kind == "gate" and pin == "CLK"):
+                if follows(instance.cell, pin):
                     for output in instance.cell.outputs:
                         target = instance.pins.get(output)
                         if target and target not in found:
@@ -612,21 +611,15 @@ class Model:
                             queue.append(target)
         return found
 
+    def clock_nets(self, clocks):
+        """Nets reached from the clock ports through buffers, inverters and clock gates."""
+        return self.reach([clock for clock in clocks if clock in self.driver],
+                          lambda cell, pin: (cell.kind() == "logic" and len(cell.inputs) == 1)
+                          or (cell.kind() == "gate" and pin == "CLK"))
+
     def fanout(self, start):
         """Nets reached from a port through logic."""
-        found = {start}
-        queue = [start]
-        while queue:
-            net = queue.pop()
-            for name, pin in self.loads.get(net, ()):
-                instance = self.netlist.instances[name]
-                if instance.cell.kind() == "logic":
-                    for output in instance.cell.outputs:
-                        target = instance.pins.get(output)
-                        if target and target not in found:
-                            found.add(target)
-                            queue.append(target)
-        return found
+        return self.reach([start], lambda cell, pin: cell.kind() == "logic")
 
     def clock_root(self, instance):
         """The port behind a register's clock pin through buffers and inverters, or the reason there is none."""

@@ -78,5 +78,6 @@ reason = "the port is kept for the chip's test controller; no cell needs it, sin
 # Register pairing against the RTL
 
 [[retimed]]
-registers = ["g_tile[*].u_tile.u_engine.u_dfe.outcome_q", "g_tile[*].u_tile.u_engine.u_ffe.product_high_q"]
+registers = ["g_tile[*].u_tile.u_engine.u_dfe.outcome_q", "g_tile[*].u_tile.u_engine.u_ffe.product_high_q",
+    "g_tile[*].u_tile.u_engine.u_ffe.product_low_q"]
 reason = "the scan swap rebuilds a few bits of these multi-dimensional registers under names that the pairing does not match; the equivalence checker proves the routed netlist equal to the RTL (make equiv-final)"
