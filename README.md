@@ -13,110 +13,145 @@ frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 |---|---|
 | ![Routed layout](doc/images/layout.png) | ![Placement by unit](doc/images/placement.png) |
 
-The routed layout after the hold ECO (ADC lanes on the west edge, FEC bus
-on the east edge, macro columns A, B and C under the three M7 bands), drawn
-by `flow/picture.tcl` from the final layout of release 1.1.1, the database
-(sha256 `496c7111...`) of runs 030 and 031.
+The routed layout of release 1.2 (ADC lanes on the west edge, FEC bus on
+the east edge, macro columns A, B and C under the three M7 bands), drawn by
+`flow/picture.tcl` from the patched layout that `make release` built at
+commit `3cf05f6`: the release 1.1.1 layout (database `496c7111...`) with
+42 spare cells rewired in metal for `STATUS.OFS_RANGE`.
 
 The placement picture shows the cells of the same layout without wires,
 coloured by unit, with the SRAM macros named by engine and bank, the three
 M7 bands and the 30 spare-cell clusters. A cell's unit is taken from its
 instance name, and an unnamed gate takes the unit of most of the cells that
-it connects to. Fillers and taps are left out. It was drawn from the final
-DEF of run 030 by `scripts/placement_picture.py` (`make placement-picture`).
+it connects to. Fillers and taps are left out. It was drawn from the same
+DEF by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
-Measured by run 032: `make signoff` with `signoff run --release` from a
-clean checkout of commit `9896ba7` (release 1.1.1) with an empty build
-folder. It rebuilt the layout from the RTL (database `496c7111...`), built
-the hand-off views, ran the whole sign-off command (SIGNOFF PASS, nothing
-pending) and ran every own check beside it (all pass). SS is 0.63 V and
-100 C. Run 031, the whole sign-off run with `--record` on the same
-database, gave the same figures. Release 1.1's runs 028 and 029 gave them
-too, except the capture spread of lane 2 and the count of hold pads.
+Measured by run 034: `make signoff` with `signoff run --record` on the
+patched layout of release 1.2 (database `88183e30...`), built in the main
+build folder at commit `3cf05f6` from the release 1.1.1 database
+(`496c7111...`). The sign-off command passed 28 checks, `frozen` among
+them, and failed `rtl` on seven registers that the scan swap renames (see
+Status); every own check passed. SS is 0.63 V and 100 C. The release run
+from a clean checkout is run 035 (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 032 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 032 |
-| core_clk insertion | <= 380 ps | 350.1 ps latest at SS, 238.7 ps at FF | 032 (clock report) |
-| core_clk skew | <= 60 ps | 43.2 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 032 (clock report) |
-| clock slew at TT | <= 60 ps | 35.0 ps | 032 |
-| fclk skew | <= 60 ps | 8.7 ps at most | 032 (clock report) |
-| lane capture spread | -110 to +80 ps | -18.9 to -9.9 ps at SS, -25.0 to -12.3 ps at FF (`runs/reports/capture_spread.txt`) | 032 |
-| SLVT share | <= 25% of instances | 14.5% of the functional instances (13,374 of 92,156) | 032 |
-| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 032 |
-| utilization | 62% at RTL freeze | 63.6% placed, 65.7% final (65.5% without the 1,350 spare cells) | 032 |
-| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters, 1.46% | 032 |
-| shift-mode hold cells on functional nets | none | none: 35 pads, 34 on scan enables and one on a scan input (260 on shared nets in 1.0, one in 1.1) | 032 |
-| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 032, CI |
-| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 032 |
-| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 032 |
-| throughput | >= 3.70 a cycle | 3.7037 | 032 |
-| instances | about 84,000 | 73,596 synthesized, 92,156 placed in the final DEF | 032 |
-| router and DRC violations | 0 | 0 and 0 | 032 |
-| LVS, equivalence, crossings | pass | pass | 032, CI |
-| coverage | 90% lines and branches | 99.4% and 99.1% | 032 |
-| mutants | 85% and 70% | 96.7% and 100% | 032 |
+| setup at SS, 5% OCV, 3% uncertainty | >= 0 | +19.7 ps (`func`), +4.40 ns (`shift`) | 034 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.3 ps at FF and +15.1 ps at SS (`func`), +8.3 ps at FF (`shift`) | 034 |
+| new paths of the metal ECO, both modes and corners | >= 0 | worst setup +81.2 ps at SS, worst hold +15.5 ps at FF (flow, extracted) | 034 (ECO report) |
+| core_clk insertion | <= 380 ps | 350.2 ps latest at SS, 238.7 ps at FF | 034 (clock report) |
+| core_clk skew | <= 60 ps | 43.3 ps at SS, 43.7 ps at FF, spare flip-flops counted (late arrivals, derated, no common-path credit) | 034 (clock report) |
+| clock slew at TT | <= 60 ps | 35.0 ps | 034 |
+| fclk skew | <= 60 ps | 8.7 ps at most | 034 (clock report) |
+| lane capture spread | -110 to +80 ps | -18.9 to -9.9 ps at SS, -25.0 to -12.3 ps at FF | 034 |
+| die area | <= 63,840 um2 | 63,837.5 um2 (207.036 x 308.34 um, fixed at RTL freeze) | 034 |
+| utilization | 62% at RTL freeze | 65.7% final | 034 |
+| metal-only change | no cell added, removed, resized or moved | 0, 0, 0 and 0; base layers, pins, outline, clock tree, M8, M9, V7 and V8 unchanged; M5 to M7 change on 28 nets | 034 (`frozen`) |
+| spare cells | 1 to 2% of the instances | 1,350 in 30 clusters (1.46%), 42 used by release 1.2 | 034 |
+| shift-mode hold cells on functional nets | none | none: 35 pads, 34 on scan enables and one on a scan input | 034 |
+| routing layers | M1 to M7, bands free | M2 to M7, no M7 shape in a band, bands open in the LEF | 034, CI |
+| static IR drop | <= 2.5% | 1.04% (7.30 mV) | 034 |
+| power on the workload | | 196.1 mW (126.8 mW in the macros, an estimate) | 034 |
+| throughput | >= 3.70 a cycle | 3.7037 | 034 |
+| instances | about 84,000 | 73,590 synthesized (patched RTL), 92,155 placed in the final DEF | 034 |
+| router and DRC violations | 0 | 0 and 0 | 034 |
+| LVS, equivalence, crossings | pass | pass (equivalence with the resynthesized RTL, and `make equiv-release` with the patched RTL) | 034, CI |
+| equivalence with the RTL, register by register (`rtl`) | pass | fail: 7 renamed registers unpaired | 034 |
+| coverage | 90% lines and branches | 99.4% and 99.1% | 034 |
+| mutants | 85% and 70% | 96.7% and 100% | 034 |
 
 Figures that rest on the SRAM macros' abstract timing and power models are
 estimates (see `doc/integration.rst`).
 
 ## Status
 
-Release 1.1.1 (commit `9896ba7`, run 032) is signed off and is the current
-layout (database `496c7111...`). The whole sign-off run with `--record` on
-it (run 031) and the release run from a clean checkout (run 032) both ended
-in SIGNOFF PASS with every own check passing. It is release 1.1 with one
-change in the shift-mode hold ECO, which now pads scan pins only: release
-1.1 had one pad on the data input of an ADC capture register
-(`u_lane2.capture_q[92]`, a functional path), and 1.1.1 has none on a
-functional net. That register holds +10.9 ps at FF in `shift` without it
-(sign-off, run 031). Run 030 had first tried to time the ADC lanes in
-`shift` with their `func` window, which the specification's limits do not
-allow (they give every port in `shift` the tester's budget), and failed
-the `sdc` check.
+Release 1.2 adds `STATUS.OFS_RANGE` (bit 7), a sticky flag of an offset
+estimate beyond +-0.12 of the symbol rate (interface, `STATUS` and the
+table of requests on one resource), as a change in metal only on the
+release 1.1.1 layout. `make base` rebuilds the 1.1.1 database from the
+committed sources and holds it to `eco/base.sha256`. The RTL and bench
+changes are patches in `eco/`, applied to a copy of the sources. The new RTL
+is synthesized as the base was, the cones that differ are found and cut by
+`scripts/eco_netlist.py`, mapped onto the spare kit and placed on 42 spares
+of nine clusters, and `flow/eco_metal.tcl` rewires them with no cell added,
+removed, moved or resized (`make release`). The hand-off folder is built
+from the patched layout and holds the ECO report (`foulard_hdm_eco.rst`),
+with the spares used, the changed nets, the masks that change and the new
+paths' timing. The whole sign-off with `--record` on it (run 034) passed 28
+checks and every own check, and failed `rtl` (see Open). Release 1.2 is not
+yet signed off: run 035, `make signoff --release` from a clean checkout of
+commit `c2c4fdc`, is its release run.
 
-Release 1.1 (commit `6182b17`, run 029) and release 1.0 (commit `308a466`,
-run 021) are signed off before it. Release 1.1 is a new base layout with a
-reserve of 1,350 spare cells, a clock branch of its own for each spare
-cluster, shift-mode hold pads on scan branches and the trunk's spacing rule
-drawn. Its hand-off folder adds the shift-mode timing views and the report
-of the spare cells, and a small top level reads the views in CI.
+Release 1.1.1 (commit `9896ba7`, run 032) is the last signed-off release,
+and its database (`496c7111...`) is the base of 1.2. Releases 1.1 (commit
+`6182b17`, run 029) and 1.0 (commit `308a466`, run 021) were signed off
+before it.
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists the two changes since, each with
 its reason: the lane reset handshake's long-reset hold (the four-state
 reset check of the netlist, run 014) and a simulation-only bank assertion.
+It lists release 1.2's `OFS_RANGE` as the first functional change after
+release, made in `eco/` so that `rtl/` still builds the 1.1.1 database.
 
 Closed:
 - Specification, interface (with the outcome wherever requests meet on one
   register or resource), reference model and test cases; the RTL of the
-  whole block; the self-checking testbench with 12 runs, all passing, with
-  the ring access and block latencies checked exactly.
+  whole block; the self-checking testbench with 12 runs (the 1.2 bench in
+  `eco/` folds the four `OFS_RANGE` scenarios into one run, `ofs_range`),
+  all passing on the RTL and in sign-off's gate simulation of the patched
+  netlist, with the ring access and block latencies checked exactly.
 - Constraints for `func` and `shift`; the flow from synthesis through the
   fixed floorplan, scan, placement with the spare-cell reserve, scripted
   clock trees balanced at both corners, routing with the trunk's spacing
-  rule, the hold ECO and the GDS, run in CI at full size with equivalence
-  of the routed netlist.
-- The hand-off views of both modes, built by `make handoff` into one folder
-  with a manifest (see Release below), a top level that reads them, and
-  the integrator's guide in `doc/integration.rst`.
+  rule, the hold ECO, the GDS and release 1.2's metal-only ECO, run in CI
+  at full size with equivalence of the routed and the patched netlists.
+- The hand-off views of both modes, built by `make handoff` from the
+  patched layout into one folder with a manifest and the ECO report (see
+  Release below), a top level that reads them, repaired for hold in each
+  mode at both corners (worst hold +6.1 ps in its timing sessions, against
+  -9.4 ps before), and the integrator's guide in `doc/integration.rst`,
+  which also gives the window that the chip's `scan_en` driver must meet.
 - The project's own checks, each seen to fail on a bad input: the
   floorplan, SLVT and routed-layout checks, the LEF check, the views'
-  pins and port timing, the top level against the views, the spare cells,
-  the shift-mode hold pads, the four-state reset simulation of the RTL and
-  of the routed netlist, the scan shift through all 32 chains, equivalence
-  of the routed netlist, the clock and capture-spread reports, and the bank
-  assertion.
+  pins and port timing, the top level against the views and its own
+  slack, the spare cells (used and still tied), the shift-mode hold pads,
+  the ECO's netlist work, report and layout checks, the four-state reset
+  simulation of the RTL and of the patched netlist, the scan shift through
+  all 32 chains of the placed and the patched netlists, equivalence of the
+  routed and the patched netlists, the clock and capture-spread reports,
+  and the bank assertion.
 
 Open (also in `doc/design_review.rst` and the verification plan):
-- Mutant 5 (a bank's read term) is not equivalent at tile level, no test
-  catches it, and the equivalence checker gave no answer at the top within
-  its budget (run 024). Mutant 24 of a further draw (seed 7), in the lane
-  reset handshake, survives because lane align absorbs it. Mutant 99 of
-  that draw is caught since run 024.
+- Sign-off's `rtl` check failed in run 034 on seven registers that the scan
+  swap renames (tile 3's `product_low_q[57]`, `[58]` and `product_high_q[58]`,
+  four `outcome_q` bits of tile 2), which it did not pair, so the 18
+  registers that they feed could not be proved. `product_low_q` was not
+  under `[[retimed]]` and now is (commit `c2c4fdc`); the release run 035
+  judges it again. `make equiv-release` proves the patched netlist equal to
+  the patched RTL.
+- The aim of changing M1 to M4 and their vias alone is missed: M5 to M7 and
+  their vias change on 28 nets. Offset bits 7, 11, 12 and 13 have no copy
+  on M1 to M4, so their register nets gain a branch, and the incremental
+  global route moves 24 neighbouring nets to make way (run 033). The
+  sign-off freezes M8, M9, V7 and V8, the layers that stay as they were.
+  The ECO report lists every net above M4 that changes.
+- Mutants 5 (a bank's read term) and 24 of a further draw (seed 7, the lane
+  reset handshake) survive. Neither changes a port, and sign-off's bench
+  rules forbid the bench from reaching inside the design, so no bench
+  assertion can catch them. Their rules now stand in the specification
+  (Lane capture and Memories), and RTL assertions of those rules caught
+  both on a copy of the RTL, but they are not adopted: `rtl/` must rebuild
+  the 1.1.1 database, and sign-off's mutants check reads the RTL without
+  assertions.
+- The 1.2 bench hits a write to `OFS` that meets an estimate beyond the
+  range with the bit already set, not the cycle in which an update first
+  takes the estimate out with the bit still clear.
+- The flag's spare flip-flop is off the scan chains, so the flag and the 28
+  cells of its set and clear logic are not observed by scan (one register
+  of 18,066).
 - The ADC capture registers have no pad by rule, so their `shift` hold
   rests on the delay cells of the ADC port buffers. The flow reads the
   tightest at +7.8 ps at FF, under the hold ECO's 8 ps margin, and
@@ -127,17 +162,17 @@ Open (also in `doc/design_review.rst` and the verification plan):
   OpenSTA's flat timing, because the layout tool's timer, which writes
   them, speeds up a gate whose inputs switch together. Two ports were
   traced to their gates, the other bits were not (run 020).
-- The top level is placed and timed but has no repair or sign-off of its
-  own. Its worst hold slack is -9.4 ps at FF in `shift` on `scan_en`
-  (run 028), a path of the top's own register, which the comparison with
-  the views does not judge.
+- The top level is placed, globally routed, repaired for hold and timed,
+  but not routed in detail or signed off.
 - The spare flip-flops are clocked up to 27 ps before the mean core_clk
-  arrival at SS (run 028), so a change that uses one must be timed with
-  its own arrival (integration guide, Spare cells).
+  arrival at SS (306.9 ps against 334.1 ps, run 034), so a change that uses
+  one must be timed with its own arrival, as the ECO report does (341.0 ps
+  at SS for the flag's).
 - `duplicates` over the tree lists the four lane instances of the top and
   other port maps of the RTL, which the RTL freeze keeps as they are,
-  same-shape preambles of the flow and report scripts, and the shift and
-  function view rules of the Makefile.
+  same-shape preambles of the flow and report scripts (the metal ECO's
+  routing steps repeat the hold ECO's), and the shift and function view
+  rules of the Makefile.
 
 ## Release
 
@@ -146,14 +181,18 @@ Open (also in `doc/design_review.rst` and the verification plan):
 | 1.0 | `308a466` | 021 (`runs/021-release-1.0.rst`) | the first signed-off layout and hand-off folder |
 | 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads mostly on scan branches (36, one of them on an ADC capture input, against 260 on shared nets in 1.0), spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
 | 1.1.1 | `9896ba7` | 032 (`runs/032-release-1.1.1.rst`) | the shift-mode hold ECO pads scan pins only: 35 pads and none on a functional net (the pad on `u_lane2.capture_q[92]` of 1.1 is gone), and the base for later metal-only changes |
+| 1.2 (not signed off) | `c2c4fdc` | 034 (`runs/034-signoff-record-1.2.rst`), release run 035 | `STATUS.OFS_RANGE` in metal only on the 1.1.1 base: 42 spares rewired, no cell added, removed, resized or moved; the ECO report in the hand-off folder; the top level repaired for hold |
 
 Each release is named by its commit. The sign-off excerpts are in
-`runs/reports/signoff_021.txt`, `runs/reports/signoff_029.txt` and
-`runs/reports/signoff_032.txt`.
+`runs/reports/signoff_021.txt`, `runs/reports/signoff_029.txt`,
+`runs/reports/signoff_032.txt` and `runs/reports/signoff_034.txt`. Release
+1.1.1's database still builds from any later commit: `make base` rebuilds
+it and checks that it gives `496c7111...` again.
 `make handoff` builds the hand-off folder `build/foulard_hdm/handoff/` from
-the final database, with a manifest that names the commit and the run and
-gives the size and sha256 of each file. `make signoff` builds it too, and
-runs every check below:
+the patched database of release 1.2, with a manifest that names the commit
+and the run and gives the size and sha256 of each file. `make signoff`
+builds it too, runs the sign-off command on
+`signoff/foulard_hdm_1v2.toml`, and runs every check below:
 
 | View | Files | Checked by |
 |---|---|---|
@@ -164,12 +203,15 @@ runs every check below:
 | parasitics | `foulard_hdm_ss.spef`, `foulard_hdm_ff.spef` (equal, one rule set in the kit) | used by `make check-view-timing` |
 | constraints | `foulard_hdm_func_ss.sdc` and `_ff`, `foulard_hdm_shift_ss.sdc` and `_ff`, every port delay resolved | `make check-view-timing` (within 0.01 ps of the project's SDC), read with no file sourced |
 | lanes | `foulard_hdm_capture_spread.txt` (both corners) | `make capture-spread` |
-| spare cells | `foulard_hdm_spares.txt` (clusters, place, contents, nearest unit) | `make check-spares` |
+| spare cells | `foulard_hdm_spares.txt` (clusters, place, contents, nearest unit) | `make check-spares` (used spares against the edit list, the rest still tied) |
+| metal ECO | `foulard_hdm_eco.rst` (spares used, changed nets and their lengths, masks that change, the frozen figures after a whole sign-off run, the new paths' setup and hold with the flag's clock arrival, spares left per cluster) | `make check-eco-report-bad`, sign-off `frozen` |
 
-In run 032 the manifest named commit `9896ba7`, a clean tree, run 032 and
-the database `496c7111...`, the same database as runs 030 and 031. The
-views were read by the project's own small top level, but by no chip's
-sign-off yet.
+In run 034 the manifest, written again at the run's end, named commit
+`16d902f` (which changed documents and a check after the build's commit
+`3cf05f6`), a tree with one changed file (the record), run 034 and the
+database `88183e30...`, which the CI run of `3cf05f6` built from a clean
+clone too. The views were read by the project's own small top
+level, but by no chip's sign-off yet.
 
 ## Running it
 
@@ -177,12 +219,17 @@ The test command is `make ci`, which CI runs from `.ci/run`. It needs the
 sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools, OpenROAD, KLayout and the ASAP7 kit as installed on this
 machine; `tools/README.rst` names the four design tools with their versions
-and the step each one runs. CI takes 17 to 24 minutes.
+and the step each one runs. CI took 38 minutes at commit `3cf05f6`,
+sharing the machine with a whole sign-off run.
 
 | Target | What it does |
 |---|---|
 | `make ci` | everything CI runs: model tests, the sign-off function checks and mutants, the reset X-check of the RTL and the routed netlist, the flow to GDS with its checks, equivalence, the scan shift, the clock reports, the LEF check, the views' pin check and the top level that reads the views |
-| `make signoff` | rebuilds the layout and its views, then runs the whole sign-off command beside the project's own checks (1 h 32 min in run 032, at `THREADS=8 SIGNOFF_THREADS=12`) |
+| `make signoff` | rebuilds the 1.1.1 layout, checks its sha256, makes release 1.2's metal ECO and its views, then runs the whole sign-off command on `signoff/foulard_hdm_1v2.toml` beside the project's own checks (75 min in run 034 on a built folder, at `THREADS=8 SIGNOFF_THREADS=8`) |
+| `make base` | the 1.1.1 database from the committed sources, checked against `eco/base.sha256` |
+| `make eco-sources`, `make eco-synth`, `make eco-edits`, `make metal`, `make release` | the patched copy of the sources, its synthesis, the edit list on the spares, the patched layout, and its GDS |
+| `make bench-eco` | `signoff run --only design,bench,coverage` on the patched copy |
+| `make equiv-release`, `make scan-shift-release` | equivalence of the patched netlist with the patched RTL, and the scan shift through it |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | `signoff run --only lock,design,bench,coverage` (the goals, which include the die area, are judged in the whole run) |
 | `make mutants` | `signoff run --only mutants` |
