@@ -46,3 +46,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 032,release-1.1.1,4,make signoff --release from a clean checkout of 9896ba7: SIGNOFF PASS (29 checks) and every own check,19.7 (SS),0.0,8.3 (FF),0,0,65.7%
 033,metal-eco-trials,4,metal-only ECO of release 1.2 on 496c7111: tap and placement trials; last trial every new path met (+81.2 ps); M5 to M7 change on 28 nets,13.8 (SS flow),0.0,9.2 (FF flow),0,0,65.7%
 034,signoff-record-1.2,4,patched layout 88183e30 (42 spares rewired); whole sign-off with the record: FAIL (rtl: 7 renamed registers unpaired); frozen and own checks pass,19.7 (SS),0.0,8.3 (FF),0,0,65.7%
+035,release-1.2,4,make signoff --release from a clean checkout of c2c4fdc: 496c7111 rebuilt and 88183e30 patched; SIGNOFF PASS (30 checks) with frozen judged and every own check,19.7 (SS),0.0,8.3 (FF),0,0,65.7%

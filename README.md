@@ -28,13 +28,14 @@ DEF by `scripts/placement_picture.py` (`make placement-picture`).
 
 ## Targets and results
 
-Measured by run 034: `make signoff` with `signoff run --record` on the
-patched layout of release 1.2 (database `88183e30...`), built in the main
-build folder at commit `3cf05f6` from the release 1.1.1 database
-(`496c7111...`). The sign-off command passed 28 checks, `frozen` among
-them, and failed `rtl` on seven registers that the scan swap renames (see
-Status); every own check passed. SS is 0.63 V and 100 C. The release run
-from a clean checkout is run 035 (see Status).
+Measured by run 035: `make signoff` with `signoff run --release` from a
+clean checkout of commit `c2c4fdc` (release 1.2) with an empty build
+folder. It rebuilt the release 1.1.1 database (`496c7111...`, checked), the
+patched database of release 1.2 (`88183e30...`) and the hand-off views,
+ran the whole sign-off command (SIGNOFF PASS, `frozen` judged and passing)
+and every own check (all pass). The figures below are those of run 034, the
+whole sign-off run with `--record` on the same database, which run 035's
+`record` check matched (18 of 18). SS is 0.63 V and 100 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,7 +59,7 @@ from a clean checkout is run 035 (see Status).
 | instances | about 84,000 | 73,590 synthesized (patched RTL), 92,155 placed in the final DEF | 034 |
 | router and DRC violations | 0 | 0 and 0 | 034 |
 | LVS, equivalence, crossings | pass | pass (equivalence with the resynthesized RTL, and `make equiv-release` with the patched RTL) | 034, CI |
-| equivalence with the RTL, register by register (`rtl`) | pass | fail: 7 renamed registers unpaired | 034 |
+| equivalence with the RTL, register by register (`rtl`) | pass | pass, 1,445 of 59,328 points on the random runs (run 034 failed it before `product_low_q` joined `[[retimed]]`) | 035 |
 | coverage | 90% lines and branches | 99.4% and 99.1% | 034 |
 | mutants | 85% and 70% | 96.7% and 100% | 034 |
 
@@ -79,13 +80,14 @@ of nine clusters, and `flow/eco_metal.tcl` rewires them with no cell added,
 removed, moved or resized (`make release`). The hand-off folder is built
 from the patched layout and holds the ECO report (`foulard_hdm_eco.rst`),
 with the spares used, the changed nets, the masks that change and the new
-paths' timing. The whole sign-off with `--record` on it (run 034) passed 28
-checks and every own check, and failed `rtl` (see Open). Release 1.2 is not
-yet signed off: run 035, `make signoff --release` from a clean checkout of
-commit `c2c4fdc`, is its release run.
+paths' timing. Release 1.2 (commit `c2c4fdc`, run 035) is signed off and
+is the current layout: `make signoff --release` from a clean checkout
+ended in SIGNOFF PASS with every own check passing. The whole sign-off with
+`--record` before it (run 034) had failed `rtl` on registers that the scan
+swap renames, which `[[retimed]]` now lists.
 
-Release 1.1.1 (commit `9896ba7`, run 032) is the last signed-off release,
-and its database (`496c7111...`) is the base of 1.2. Releases 1.1 (commit
+Release 1.1.1 (commit `9896ba7`, run 032) is signed off before it, and its
+database (`496c7111...`) is the base of 1.2. Releases 1.1 (commit
 `6182b17`, run 029) and 1.0 (commit `308a466`, run 021) were signed off
 before it.
 
@@ -125,13 +127,10 @@ Closed:
   and the bank assertion.
 
 Open (also in `doc/design_review.rst` and the verification plan):
-- Sign-off's `rtl` check failed in run 034 on seven registers that the scan
-  swap renames (tile 3's `product_low_q[57]`, `[58]` and `product_high_q[58]`,
-  four `outcome_q` bits of tile 2), which it did not pair, so the 18
-  registers that they feed could not be proved. `product_low_q` was not
-  under `[[retimed]]` and now is (commit `c2c4fdc`); the release run 035
-  judges it again. `make equiv-release` proves the patched netlist equal to
-  the patched RTL.
+- Sign-off's `rtl` check rests 1,445 of 59,328 points on random runs, since
+  the scan swap renames bits of `outcome_q`, `product_high_q` and
+  `product_low_q`, listed under `[[retimed]]` (run 035). `make
+  equiv-release` proves the patched netlist equal to the patched RTL.
 - The aim of changing M1 to M4 and their vias alone is missed: M5 to M7 and
   their vias change on 28 nets. Offset bits 7, 11, 12 and 13 have no copy
   on M1 to M4, so their register nets gain a branch, and the incremental
@@ -181,11 +180,12 @@ Open (also in `doc/design_review.rst` and the verification plan):
 | 1.0 | `308a466` | 021 (`runs/021-release-1.0.rst`) | the first signed-off layout and hand-off folder |
 | 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads mostly on scan branches (36, one of them on an ADC capture input, against 260 on shared nets in 1.0), spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
 | 1.1.1 | `9896ba7` | 032 (`runs/032-release-1.1.1.rst`) | the shift-mode hold ECO pads scan pins only: 35 pads and none on a functional net (the pad on `u_lane2.capture_q[92]` of 1.1 is gone), and the base for later metal-only changes |
-| 1.2 (not signed off) | `c2c4fdc` | 034 (`runs/034-signoff-record-1.2.rst`), release run 035 | `STATUS.OFS_RANGE` in metal only on the 1.1.1 base: 42 spares rewired, no cell added, removed, resized or moved; the ECO report in the hand-off folder; the top level repaired for hold |
+| 1.2 | `c2c4fdc` | 035 (`runs/035-release-1.2.rst`), record 034 | `STATUS.OFS_RANGE` in metal only on the 1.1.1 base: 42 spares rewired, no cell added, removed, resized or moved; the ECO report in the hand-off folder; the top level repaired for hold |
 
 Each release is named by its commit. The sign-off excerpts are in
 `runs/reports/signoff_021.txt`, `runs/reports/signoff_029.txt`,
-`runs/reports/signoff_032.txt` and `runs/reports/signoff_034.txt`. Release
+`runs/reports/signoff_032.txt`, `runs/reports/signoff_034.txt` and
+`runs/reports/signoff_035.txt`. Release
 1.1.1's database still builds from any later commit: `make base` rebuilds
 it and checks that it gives `496c7111...` again.
 `make handoff` builds the hand-off folder `build/foulard_hdm/handoff/` from
