@@ -97,7 +97,7 @@
       "+test=engine_off",
       "+test=overrun",
       "+test=engine_off_reset",
-      "+test=registers"
+      "+test=ofs_range"
     ]
   },
   "spec": "doc/specification.rst",

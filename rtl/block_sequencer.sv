@@ -215,9 +215,18 @@ module block_sequencer #(
     end
   end
 
+  // Reset the first-word flag, since a decision taken in the reset cycle
+  // would otherwise update the engine state in the cycle after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_decided <= 1'b0;
+    end else begin
+      first_decided <= first_word;
+    end
+  end
+
   always_ff @(posedge clk) begin
     word_decided <= symbol_data;
-    first_decided <= first_word;
     position_decided <= position;
     number_decided <= block_number;
   end

@@ -48,6 +48,7 @@ module foulard_hdm #(
   logic [3:0] lane_acknowledged;
   logic release_write;
   logic [3:0] lane_reset;
+  logic lanes_in_reset;
   logic [3:0] lane_waiting;
   logic [3:0] lane_pop;
   logic [3:0] head_valid;
@@ -155,69 +156,74 @@ module foulard_hdm #(
   // Release every lane's write side in the same cycle, so that the lanes
   // start within a word of each other and the alignment slips stay short.
   assign release_write = &lane_acknowledged;
+  assign lanes_in_reset = |lane_reset;
 
   // Flag only the lanes whose own write side has not answered, so that a
   // missing fclk shows on its lane alone while all four are held
   assign lane_waiting = lane_reset & ~lane_acknowledged;
 
   lane_fifo u_lane0 (
-    .fclk          (fclk0),
-    .adc_data      (adc0_data),
-    .clk           (core_clk),
-    .rst_in        (rst_front),
-    .release_write (release_write),
-    .acknowledged  (lane_acknowledged[0]),
-    .lane_reset    (lane_reset[0]),
-    .pop           (lane_pop[0]),
-    .head_valid    (head_valid[0]),
-    .head_data     (head_data[95:0]),
-    .head_marker   (head_marker[0]),
-    .head_filler   (head_filler[0])
+    .fclk           (fclk0),
+    .adc_data       (adc0_data),
+    .clk            (core_clk),
+    .rst_in         (rst_front),
+    .release_write  (release_write),
+    .acknowledged   (lane_acknowledged[0]),
+    .lane_reset     (lane_reset[0]),
+    .lanes_in_reset (lanes_in_reset),
+    .pop            (lane_pop[0]),
+    .head_valid     (head_valid[0]),
+    .head_data      (head_data[95:0]),
+    .head_marker    (head_marker[0]),
+    .head_filler    (head_filler[0])
   );
 
   lane_fifo u_lane1 (
-    .fclk          (fclk1),
-    .adc_data      (adc1_data),
-    .clk           (core_clk),
-    .rst_in        (rst_front),
-    .release_write (release_write),
-    .acknowledged  (lane_acknowledged[1]),
-    .lane_reset    (lane_reset[1]),
-    .pop           (lane_pop[1]),
-    .head_valid    (head_valid[1]),
-    .head_data     (head_data[191:96]),
-    .head_marker   (head_marker[1]),
-    .head_filler   (head_filler[1])
+    .fclk           (fclk1),
+    .adc_data       (adc1_data),
+    .clk            (core_clk),
+    .rst_in         (rst_front),
+    .release_write  (release_write),
+    .acknowledged   (lane_acknowledged[1]),
+    .lane_reset     (lane_reset[1]),
+    .lanes_in_reset (lanes_in_reset),
+    .pop            (lane_pop[1]),
+    .head_valid     (head_valid[1]),
+    .head_data      (head_data[191:96]),
+    .head_marker    (head_marker[1]),
+    .head_filler    (head_filler[1])
   );
 
   lane_fifo u_lane2 (
-    .fclk          (fclk2),
-    .adc_data      (adc2_data),
-    .clk           (core_clk),
-    .rst_in        (rst_front),
-    .release_write (release_write),
-    .acknowledged  (lane_acknowledged[2]),
-    .lane_reset    (lane_reset[2]),
-    .pop           (lane_pop[2]),
-    .head_valid    (head_valid[2]),
-    .head_data     (head_data[287:192]),
-    .head_marker   (head_marker[2]),
-    .head_filler   (head_filler[2])
+    .fclk           (fclk2),
+    .adc_data       (adc2_data),
+    .clk            (core_clk),
+    .rst_in         (rst_front),
+    .release_write  (release_write),
+    .acknowledged   (lane_acknowledged[2]),
+    .lane_reset     (lane_reset[2]),
+    .lanes_in_reset (lanes_in_reset),
+    .pop            (lane_pop[2]),
+    .head_valid     (head_valid[2]),
+    .head_data      (head_data[287:192]),
+    .head_marker    (head_marker[2]),
+    .head_filler    (head_filler[2])
   );
 
   lane_fifo u_lane3 (
-    .fclk          (fclk3),
-    .adc_data      (adc3_data),
-    .clk           (core_clk),
-    .rst_in        (rst_front),
-    .release_write (release_write),
-    .acknowledged  (lane_acknowledged[3]),
-    .lane_reset    (lane_reset[3]),
-    .pop           (lane_pop[3]),
-    .head_valid    (head_valid[3]),
-    .head_data     (head_data[383:288]),
-    .head_marker   (head_marker[3]),
-    .head_filler   (head_filler[3])
+    .fclk           (fclk3),
+    .adc_data       (adc3_data),
+    .clk            (core_clk),
+    .rst_in         (rst_front),
+    .release_write  (release_write),
+    .acknowledged   (lane_acknowledged[3]),
+    .lane_reset     (lane_reset[3]),
+    .lanes_in_reset (lanes_in_reset),
+    .pop            (lane_pop[3]),
+    .head_valid     (head_valid[3]),
+    .head_data      (head_data[383:288]),
+    .head_marker    (head_marker[3]),
+    .head_filler    (head_filler[3])
   );
 
   lane_align u_align (

@@ -8,6 +8,7 @@ module lane_fifo (
   input  logic        release_write,
   output logic        acknowledged,
   output logic        lane_reset,
+  input  logic        lanes_in_reset,
   input  logic        pop,
   output logic        head_valid,
   output logic [95:0] head_data,
@@ -44,7 +45,8 @@ module lane_fifo (
   logic [97:0] entry [8];
 
   logic [3:0] write_gray_sync;
-  logic read_reset;
+  logic [3:0] write_pointer_sync;
+  logic read_hold;
   logic [3:0] read_pointer;
   logic [3:0] read_gray;
   logic [3:0] read_pointer_next;
@@ -177,18 +179,28 @@ module lane_fifo (
     .q   (write_gray_sync)
   );
 
-  // hold the read side until the handshake completes
-  assign read_reset = rst || lane_reset;
+  // Hold the read side at the synchronized write pointer until every lane
+  // runs. A write side that runs while another lane is still in reset then
+  // never laps its reader, and the four lanes start reading together.
+  assign read_hold = rst || lanes_in_reset;
+
+  // decode the synchronized write pointer
+  always_comb begin
+    write_pointer_sync[3] = write_gray_sync[3];
+    for (int i = 2; i >= 0; i--) begin
+      write_pointer_sync[i] = write_pointer_sync[i + 1] ^ write_gray_sync[i];
+    end
+  end
 
   // refill the head when it empties or is popped
   assign available = (read_gray != write_gray_sync);
-  assign load = !read_reset && available && (!head_valid || pop);
+  assign load = !read_hold && available && (!head_valid || pop);
   assign read_pointer_next = read_pointer + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (read_reset) begin
-      read_pointer <= '0;
-      read_gray <= '0;
+    if (read_hold) begin
+      read_pointer <= write_pointer_sync;
+      read_gray <= write_gray_sync;
       head_valid <= 1'b0;
     end else if (load) begin
       read_pointer <= read_pointer_next;
