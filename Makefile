@@ -127,109 +127,6 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	    > $(BUILD)/7_gds.log 2>&1 || { tail -20 $(BUILD)/7_gds.log; exit 1; }
 
-# Release 1.2: STATUS.OFS_RANGE as a metal-only ECO on the 1.1.1 layout
-# The RTL and bench changes are patches in eco/, applied to a copy of the sources. The base database is rebuilt
-# from the committed sources and must match eco/base.sha256 before the patch touches it.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
-BASE_DB := $(BUILD)/7_final.odb
-RELEASE := $(BUILD)/release
-METAL_DB := $(RELEASE)/8_metal.odb
-check_base = sha256sum --check --strict eco/base.sha256
-
-# The five layout checks of the patched layout, each of which must read 0
-metal_checks = test $$(grep -cE "^(illegal_macros|open_supplies|unrouted_nets|router_markers|antenna_violations) 0$$" \
-    $(1)) -eq 5 || { echo "metal ECO: a layout check of $(1) is not 0"; exit 1; }
-
-.PHONY: base eco-sources eco-synth eco-edits metal release
-base: $(FINAL)/$(DESIGN).gds
-	$(check_base)
-eco-sources: $(ECO_SRC)/design.json
-eco-synth: $(ECO_NETLIST)
-eco-edits: $(ECO)/edits.tsv
-metal: $(METAL_DB)
-release: $(RELEASE)/$(DESIGN).gds
-
-$(STAMPS)/eco_sources: FORCE
-	$(call content_stamp,$(ECO_PATCHES) $(RTL) $(sort $(wildcard rtl/macros/*.sv tb/*.sv tb/cells/*.sv)) design.json \
-	    scripts/eco_sources.py)
-
-$(STAMPS)/eco_synth: $(ECO_SRC)/design.json FORCE
-	$(call content_stamp,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl,ENGINES=$(ENGINES))
-
-$(STAMPS)/eco_edits: $(ECO_NETLIST) $(FINAL)/$(DESIGN).def FORCE
-	$(call content_stamp,$(ECO_NETLIST) $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).def doc/specification.rst \
-	    scripts/eco_netlist.py tools/eco_map.tcl)
-
-$(STAMPS)/metal: $(ECO)/edits.tsv FORCE
-	$(call content_stamp,$(BASE_DB) $(ECO)/edits.tsv $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco_metal.tcl \
-	    flow/eco_metal_timing.tcl flow/report.tcl flow/corner_report.tcl tools/layout_hooks.tcl)
-
-# Patched copy of the sources
-$(ECO_SRC)/design.json: $(STAMPS)/eco_sources
-	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
-
-# New RTL synthesized as the base was
-$(ECO_NETLIST): $(STAMPS)/eco_synth
-	@mkdir -p $(@D)
-	$(synthesize) $(@D) $(ENGINES) $(FUNC_SDC) $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-
-# Cones that differ from the base netlist, mapped onto the spare kit and placed on spares of the nearest clusters
-# The edit list is written under another name and kept only once the patched netlist matches the new one.
-$(ECO)/edits.tsv: $(STAMPS)/eco_edits
-	$(check_base)
-	python3 scripts/eco_netlist.py kit-lib --out $(ECO)/kit.lib > $(ECO)/kit.log 2>&1 || { tail -20 $(ECO)/kit.log; exit 1; }
-	python3 scripts/eco_netlist.py diff --base $(FINAL)/$(DESIGN).v --new $(ECO_NETLIST) --def $(FINAL)/$(DESIGN).def \
-	    --out $(ECO) > $(ECO)/diff.log 2>&1 || { tail -20 $(ECO)/diff.log; exit 1; }
-	$(map_patch) $(ECO)/kit.lib $(ECO)/patch.v $(ECO) > $(ECO)/map.log 2>&1 || { tail -20 $(ECO)/map.log; exit 1; }
-	python3 scripts/eco_netlist.py assign --base $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def \
-	    --mapped $(ECO)/patch_mapped.v --boundary $(ECO)/patch.json --kit-lib $(ECO)/kit.lib --edits $(ECO)/edits.new.tsv \
-	    --summary $(ECO)/spares_used.tsv > $(ECO)/assign.log 2>&1 || { tail -20 $(ECO)/assign.log; exit 1; }
-	python3 scripts/eco_netlist.py apply --base $(FINAL)/$(DESIGN).v --edits $(ECO)/edits.new.tsv \
-	    --out $(ECO)/$(DESIGN)_patched.v --new $(ECO_NETLIST) > $(ECO)/apply.log 2>&1 || { tail -20 $(ECO)/apply.log; exit 1; }
-	@grep -E "spares|refinement|spans" $(ECO)/assign.log | tail -8
-	mv $(ECO)/edits.new.tsv $@
-
-# Patched layout: the spares rewired on M1 to M4, then the GDS merged from the cells' layouts
-$(METAL_DB) $(RELEASE)/$(DESIGN).def $(RELEASE)/$(DESIGN).v &: $(STAMPS)/metal
-	$(check_base)
-	@mkdir -p $(RELEASE)
-	OUT_DIR=$(BUILD) RELEASE_DIR=$(RELEASE) EDITS=$(ECO)/edits.tsv SDC=$(FUNC_SDC) \
-	    $(layout) flow/eco_metal.tcl > $(BUILD)/8_metal.log 2>&1 || { tail -20 $(BUILD)/8_metal.log; exit 1; }
-	@cat $(BUILD)/8_metal.checks.txt
-	@$(call metal_checks,$(BUILD)/8_metal.checks.txt)
-	OUT_DIR=$(BUILD) RELEASE_DIR=$(RELEASE) EDITS=$(ECO)/edits.tsv MODE=func SDC=$(FUNC_SDC) \
-	    $(layout) flow/eco_metal_timing.tcl > $(BUILD)/8_metal.func.log 2>&1 || { tail -20 $(BUILD)/8_metal.func.log; exit 1; }
-	OUT_DIR=$(BUILD) RELEASE_DIR=$(RELEASE) EDITS=$(ECO)/edits.tsv MODE=shift SDC=$(SHIFT_SDC) \
-	    $(layout) flow/eco_metal_timing.tcl > $(BUILD)/8_metal.shift.log 2>&1 || { tail -20 $(BUILD)/8_metal.shift.log; exit 1; }
-
-$(RELEASE)/$(DESIGN).gds: $(RELEASE)/$(DESIGN).def scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
-	    > $(BUILD)/8_gds.log 2>&1 || { tail -20 $(BUILD)/8_gds.log; exit 1; }
-
-# The metal stage's layout checks on a copy with one router marker, which must fail
-.PHONY: check-metal-bad
-check-metal-bad: $(METAL_DB)
-	@mkdir -p $(ECO)/bad
-	sed 's/^router_markers 0$$/router_markers 1/' $(BUILD)/8_metal.checks.txt > $(ECO)/bad/8_metal.checks.txt
-	@if ( $(call metal_checks,$(ECO)/bad/8_metal.checks.txt) ); then echo "check-metal-bad: the checks passed"; \
-	    exit 1; fi
-	@echo "check-metal-bad: PASS, the checks failed on the router marker"
-
-# The ECO's netlist work on spoiled inputs, and its report on a spoiled patched DEF, which must fail
-.PHONY: check-eco-netlist-bad check-eco-report-bad
-check-eco-netlist-bad: $(ECO)/edits.tsv
-	python3 tests/cases/eco_netlist_bad.py --base $(FINAL)/$(DESIGN).v --def $(FINAL)/$(DESIGN).def --new $(ECO_NETLIST) \
-	    --edits $(ECO)/edits.tsv --out $(ECO)/bad
-
-check-eco-report-bad: $(RELEASE)/$(DESIGN).def
-	python3 tests/cases/eco_report_bad.py --base $(FINAL)/$(DESIGN).def --def $(RELEASE)/$(DESIGN).def \
-	    --edits $(ECO)/edits.tsv --timing $(BUILD)/8_metal.func.paths.tsv $(BUILD)/8_metal.shift.paths.tsv \
-	    --work $(ECO)/report_bad
-
 # Pictures of saved stages
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	DEF=$(BUILD)/$*.def IMAGE=$@ RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
@@ -239,7 +136,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 .PHONY: placement-picture
 placement-picture: $(BUILD)/placement.png
 
-$(BUILD)/placement.png: $(RELEASE)/$(DESIGN).def scripts/placement_picture.py scripts/layout_check.py flow/settings.tcl
+$(BUILD)/placement.png: $(FINAL)/$(DESIGN).def scripts/placement_picture.py scripts/layout_check.py flow/settings.tcl
 	python3 scripts/placement_picture.py --def $< --settings flow/settings.tcl --out $@
 
 # Constraints and taps on the placed design
@@ -262,8 +159,8 @@ check-floorplan-routed: $(BUILD)/6_droute.odb
 
 # The same targets on the signed layout, whose fillers the utilization leaves out
 .PHONY: check-floorplan-final
-check-floorplan-final: $(RELEASE)/$(DESIGN).def
-	python3 scripts/check_floorplan.py --def $(RELEASE)/$(DESIGN).def --chains $(BUILD)/scan_chains.tsv \
+check-floorplan-final: $(FINAL)/$(DESIGN).def
+	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --chains $(BUILD)/scan_chains.tsv \
 	    --settings flow/settings.tcl
 
 # The floorplan check on a spoiled copy, which must fail
@@ -289,20 +186,20 @@ check-eco-pads-bad: $(BUILD)/7_eco.odb
 	python3 tests/cases/check_eco_pads_bad.py
 
 # Spare-cell reserve of the final layout against the specification
-check-spares: $(RELEASE)/$(DESIGN).def
-	python3 scripts/spares.py check --def $< --spec doc/specification.rst --edits $(ECO)/edits.tsv
+check-spares: $(FINAL)/$(DESIGN).def
+	python3 scripts/spares.py check --def $< --spec doc/specification.rst
 
 # The same check with a spare dropped and another one's output joined to a register, which must fail
-check-spares-bad: $(RELEASE)/$(DESIGN).def
+check-spares-bad: $(FINAL)/$(DESIGN).def
 	python3 tests/cases/check_spares_bad.py
 
-# Clock trees and lane capture spread of the patched layout, on extracted parasitics at both corners
+# Clock trees and lane capture spread of the final layout, on extracted parasitics at both corners
 REPORTS ?= $(BUILD)/reports
 CORE_INSERTION_LIMIT ?= 380
 CLOCK_SKEW_LIMIT ?= 60
 SPREAD_MIN ?= -110
 SPREAD_MAX ?= 80
-REPORT_DB ?= $(METAL_DB)
+REPORT_DB ?= $(BUILD)/7_eco.odb
 export CORE_INSERTION_LIMIT CLOCK_SKEW_LIMIT SPREAD_MIN SPREAD_MAX
 
 .PHONY: clock-report capture-spread
@@ -361,7 +258,7 @@ check-flow-bad: $(BUILD)/6_droute.odb
 # Hand-off views, each read from the final database, which is written together with the final DEF
 HANDOFF := $(BUILD)/handoff
 VIEWS := $(BUILD)/views
-FINAL_DB := $(METAL_DB)
+FINAL_DB := $(BUILD)/7_final.odb
 view_corner_ss := slow
 view_corner_ff := fast
 HANDOFF_RUN ?= unnamed
@@ -371,17 +268,17 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
     $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_shift_$(corner).lib \
         $(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_func_$(corner).sdc \
         $(HANDOFF)/$(DESIGN)_shift_$(corner).sdc) \
-    $(HANDOFF)/$(DESIGN)_capture_spread.txt $(HANDOFF)/$(DESIGN)_spares.txt $(HANDOFF)/$(DESIGN)_eco.rst
+    $(HANDOFF)/$(DESIGN)_capture_spread.txt $(HANDOFF)/$(DESIGN)_spares.txt
 
 .PHONY: handoff check-lef check-lef-bad check-views check-views-bad check-view-timing check-view-timing-bad
 handoff: $(HANDOFF)/manifest.rst
 	@ls -l $(HANDOFF)
 
-$(HANDOFF)/$(DESIGN).gds: $(RELEASE)/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(RELEASE)/$(DESIGN).def flow/settings.tcl flow/abstract.tcl
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/abstract.tcl
 	@mkdir -p $(HANDOFF) $(VIEWS)
 	FINAL_DB=$(FINAL_DB) LEF=$(HANDOFF)/$(DESIGN).lef RAW_LEF=$(VIEWS)/$(DESIGN).raw.lef NETLIST=$(HANDOFF)/$(DESIGN).v \
 	    $(layout) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
@@ -400,21 +297,21 @@ $(VIEWS)/shift_views.sdc: $(SHIFT_SDC)
 	sed '/^set_driving_cell /d' $< > $@
 	@! grep -n "set_driving_cell" $@
 
-$(FUNC_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(RELEASE)/$(DESIGN).def $(VIEWS)/func_views.sdc flow/settings.tcl \
+$(FUNC_VIEWS): $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/func_views.sdc flow/settings.tcl \
     flow/timing_view.tcl
 	@mkdir -p $(@D)
 	CORNER=$(view_corner_$*) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS)/func_views.sdc VIEW=$@ $(layout) flow/timing_view.tcl \
 	    > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep "^timing_view:" $(VIEWS)/timing_$*.log
 
-$(SHIFT_VIEWS): $(HANDOFF)/$(DESIGN)_shift_%.lib: $(RELEASE)/$(DESIGN).def $(VIEWS)/shift_views.sdc flow/settings.tcl \
+$(SHIFT_VIEWS): $(HANDOFF)/$(DESIGN)_shift_%.lib: $(FINAL)/$(DESIGN).def $(VIEWS)/shift_views.sdc flow/settings.tcl \
     flow/timing_view.tcl
 	@mkdir -p $(@D)
 	CORNER=$(view_corner_$*) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS)/shift_views.sdc VIEW=$@ $(layout) flow/timing_view.tcl \
 	    > $(VIEWS)/timing_shift_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_shift_$*.log; exit 1; }
 	@grep "^timing_view:" $(VIEWS)/timing_shift_$*.log
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(RELEASE)/$(DESIGN).def flow/settings.tcl flow/parasitics.tcl
+$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN).def flow/settings.tcl flow/parasitics.tcl
 	@mkdir -p $(@D) $(VIEWS)
 	FINAL_DB=$(FINAL_DB) SPEF=$@ $(layout) flow/parasitics.tcl > $(VIEWS)/parasitics_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/parasitics_$*.log; exit 1; }
@@ -438,7 +335,7 @@ $(HANDOFF)/$(DESIGN)_shift_%.sdc: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.
 	@grep "^handoff_sdc:" $(VIEWS)/sdc_shift_$*.log
 
 # Capture spread of the final layout at both corners
-$(HANDOFF)/$(DESIGN)_capture_spread.txt: $(RELEASE)/$(DESIGN).def $(FUNC_SDC) flow/settings.tcl flow/report.tcl \
+$(HANDOFF)/$(DESIGN)_capture_spread.txt: $(FINAL)/$(DESIGN).def $(FUNC_SDC) flow/settings.tcl flow/report.tcl \
     flow/capture_spread.tcl
 	@mkdir -p $(@D) $(VIEWS)/spread
 	REPORT_DIR=$(VIEWS)/spread REPORT_DB=$(FINAL_DB) SDC=$(FUNC_SDC) $(layout) flow/capture_spread.tcl \
@@ -446,19 +343,9 @@ $(HANDOFF)/$(DESIGN)_capture_spread.txt: $(RELEASE)/$(DESIGN).def $(FUNC_SDC) fl
 	cp $(VIEWS)/spread/capture_spread.txt $@
 
 # Spare-cell clusters of the final layout
-$(HANDOFF)/$(DESIGN)_spares.txt: $(RELEASE)/$(DESIGN).def scripts/spares.py flow/settings.tcl
+$(HANDOFF)/$(DESIGN)_spares.txt: $(FINAL)/$(DESIGN).def scripts/spares.py flow/settings.tcl
 	@mkdir -p $(@D)
 	python3 scripts/spares.py report --def $< --settings flow/settings.tcl --out $@
-
-# Report of the metal-only ECO: spares used, changed nets and masks, timing of the new paths, spares left
-# After a whole sign-off run, make signoff writes it again with the run's frozen figures.
-ECO_SIGNOFF_REPORT ?=
-$(HANDOFF)/$(DESIGN)_eco.rst: $(RELEASE)/$(DESIGN).def $(FINAL)/$(DESIGN).def $(ECO)/edits.tsv scripts/eco_report.py \
-    scripts/spares.py flow/settings.tcl
-	@mkdir -p $(@D)
-	python3 scripts/eco_report.py --base $(FINAL)/$(DESIGN).def --def $(RELEASE)/$(DESIGN).def --edits $(ECO)/edits.tsv \
-	    --timing $(BUILD)/8_metal.func.paths.tsv $(BUILD)/8_metal.shift.paths.tsv --settings flow/settings.tcl \
-	    $(if $(ECO_SIGNOFF_REPORT),--signoff $(ECO_SIGNOFF_REPORT)) --out $@
 
 # Manifest, rewritten when a view, the commit, the state of the tree or the run changes
 $(STAMPS)/handoff: $(HANDOFF_VIEWS) FORCE
@@ -472,7 +359,7 @@ $(HANDOFF)/manifest.rst: $(STAMPS)/handoff
 
 # The abstract against the final DEF: pins, size and the open M7 bands
 check-lef: $(HANDOFF)/$(DESIGN).lef
-	python3 scripts/check_lef.py --lef $< --def $(RELEASE)/$(DESIGN).def --settings flow/settings.tcl
+	python3 scripts/check_lef.py --lef $< --def $(FINAL)/$(DESIGN).def --settings flow/settings.tcl
 
 # The same check on a spoiled copy, which must fail
 check-lef-bad: $(HANDOFF)/$(DESIGN).lef
@@ -630,13 +517,6 @@ bench:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants -j $(SIGNOFF_THREADS) --out build/signoff/mutants
 
-# The same function checks on release 1.2's patched copy of the sources
-RELEASE_CONFIG := signoff/$(DESIGN)_1v2.toml
-
-.PHONY: bench-eco
-bench-eco: $(ECO_SRC)/design.json
-	signoff run $(RELEASE_CONFIG) --only design,bench,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function_eco
-
 # Surviving mutants: the bench on the one that a test catches, the proof of the one that no test can show, and
 # that proof's recipe on a caught mutant, which must find the difference. Each part runs even when one fails.
 .PHONY: mutant-checks
@@ -646,14 +526,14 @@ mutant-checks:
 # Everything that CI runs: the function checks beside the layout and its checks
 ci-function: model-test
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory mutants reset-xcheck reset-xcheck-bad bench-eco
+	$(MAKE) --no-print-directory mutants reset-xcheck reset-xcheck-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equiv-final reset-xcheck-final scan-shift scan-shift-bad equiv-release scan-shift-release
+	$(MAKE) --no-print-directory equiv-final reset-xcheck-final scan-shift scan-shift-bad
 	$(MAKE) --no-print-directory check-floorplan-final clock-report capture-spread clock-report-bad capture-spread-bad \
 	    check-lef check-lef-bad check-views check-views-bad check-spares check-spares-bad check-eco-pads check-eco-pads-bad \
-	    check-eco-netlist-bad check-eco-report-bad check-metal-bad top-level top-level-bad
+	    top-level top-level-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
@@ -661,24 +541,22 @@ ci:
 # Sign-off: the layout and its views rebuilt from the sources, then every check of the sign-off command beside the
 # project's own checks, whose log is printed once both have ended. Each part runs even when an earlier one fails,
 # and the target fails if any did.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1v2
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-final check-lef check-views check-view-timing \
-    reset-xcheck reset-xcheck-final scan-shift scan-shift-release equiv-final equiv-release clock-report capture-spread \
-    check-spares check-eco-pads top-level
+    reset-xcheck reset-xcheck-final scan-shift equiv-final clock-report capture-spread check-spares check-eco-pads \
+    top-level
 OWN_CHECK_JOBS ?= 3
 OWN_CHECK_LOG := $(BUILD)/own_checks.log
 
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory base release handoff || status=1; \
+	$(MAKE) --no-print-directory final handoff || status=1; \
 	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) --output-sync=target $(OWN_CHECKS) > $(OWN_CHECK_LOG) 2>&1 & \
 	checks=$$!; \
-	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
-	rm -f $(HANDOFF)/$(DESIGN)_eco.rst; \
-	$(MAKE) --no-print-directory handoff ECO_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	echo "Own checks, from $(OWN_CHECK_LOG):"; \
 	cat $(OWN_CHECK_LOG); \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \

@@ -54,7 +54,7 @@ reason = "the ring reset, synchronized into the core half of the bridge"
 scheme = "qualified"
 from = ["u_lane*.entry"]
 to = ["u_lane*.head_data", "u_lane*.head_filler", "u_lane*.head_marker"]
-reason = "FIFO words, read only behind the synchronized write pointer"
+reason = "FIFO words, read only behind the synchronized write pointer; every read side holds at that pointer until all four lanes run, so no entry is read while its writer may overwrite it"
 
 [[crossing]]
 scheme = "qualified"
