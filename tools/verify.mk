@@ -50,18 +50,6 @@ scan-shift: $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chains.h
 	python3 scripts/scan_shift.py run --log $(SCAN_SHIFT)/sim.log -- $(scan_shift_sim) $(SCAN_SHIFT)/3_place.v \
 	    tb/scan_shift_tb.sv +chains=$(SCAN_SHIFT)/chains.hex
 
-# The same on the patched netlist of release 1.2, whose chains the change leaves as they were
-$(SCAN_SHIFT)/release.v: $(BUILD)/release/$(DESIGN).def scripts/scan_shift.tcl
-	@mkdir -p $(@D)
-	DEF=$< NETLIST=$@ $(export_netlist) scripts/scan_shift.tcl > $(SCAN_SHIFT)/release.log 2>&1 \
-	    || { tail -20 $(SCAN_SHIFT)/release.log; exit 1; }
-	@sed -i "1i // Written by scripts/scan_shift.tcl from $<" $@
-
-.PHONY: scan-shift-release
-scan-shift-release: $(SCAN_SHIFT)/release.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chains.hex
-	python3 scripts/scan_shift.py run --log $(SCAN_SHIFT)/sim_release.log -- $(scan_shift_sim) $< \
-	    tb/scan_shift_tb.sv +chains=$(SCAN_SHIFT)/chains.hex
-
 # The same on a copy of the netlist with two scan inputs of chain 7 swapped, which must fail on that chain
 scan-shift-bad: $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chains.hex
 	python3 tests/cases/scan_shift_bad.py $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/scan_chains.tsv $(SCAN_SHIFT)/bad.v
@@ -69,12 +57,12 @@ scan-shift-bad: $(SCAN_SHIFT)/3_place.v $(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/chai
 	    $(SCAN_SHIFT)/bad.v tb/scan_shift_tb.sv +chains=$(SCAN_SHIFT)/chains.hex
 
 # The reset check on a routed netlist, with the kit's cell models and no timing
-RESET_NETLIST ?= $(BUILD)/release/$(DESIGN).v
+RESET_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 reset_xcheck_netlist = python3 scripts/reset_xcheck.py --sources $(SCAN_SHIFT)/cells.v $(MACRO_MODELS) \
     $(RESET_NETLIST) tb/reset_xcheck_tb.sv
 
-# The patched netlist of release 1.2 is written together with its GDS
-reset-xcheck-final: $(BUILD)/release/$(DESIGN).gds $(SCAN_SHIFT)/cells.v
+# The routed netlist is written together with the final GDS
+reset-xcheck-final: $(BUILD)/final/$(DESIGN).gds $(SCAN_SHIFT)/cells.v
 	$(reset_xcheck_netlist) --out $(VERIFY)/reset_xcheck_final -- $(reset_xcheck_sim) -nospecify -D GATE_NETLIST
 
 # Word-level reference of the RTL, and the equivalence check
@@ -93,19 +81,18 @@ EQUIV_LIBERTY := $(foreach flavour,LVT SLVT,\
 comma := ,
 quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
-# Prove a netlist equal to the RTL, or to the sources given, in a folder of its own
+# Prove a netlist equal to the RTL, in a folder of its own
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs in in/. Only exit 0 passes; exit 2 is no answer, which fails as well. A netlist with scan has scan_en
 # held at 0, and scan_out, which the RTL ties low, taken off both sides.
-# Arguments: folder, netlist, stages of its synthesis, exit wanted, "scan" for a netlist with scan, sources if not
-# the RTL
+# Arguments: folder, netlist, stages of its synthesis, exit wanted, "scan" for a netlist with scan
 define check_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(if $(5),python3 tools/eqcheck/remove_ports.py $(2) $(1)/in/netlist.v scan_out,cp $(2) $(1)/in/netlist.v)
 	cp -r $(3) $(1)/in/stages
 	$(reference) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(if $(5),--remove-port scan_out) \
-	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(if $(6),$(6),$(RTL)) > $(1)/reference.log 2>&1 \
+	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL) > $(1)/reference.log 2>&1 \
 	    || { cat $(1)/reference.log; exit 1; }
 	@{ echo "# Written by tools/verify.mk from tools/eqcheck/job.yaml.in"; \
 	    sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(call quoted,$(EQUIV_LIBERTY))|" \
@@ -134,16 +121,6 @@ equiv-place: $(SCAN_SHIFT)/3_place.v
 # The routed netlist, the last of the flow
 equiv-final: $(BUILD)/final/$(DESIGN).gds
 	$(call check_equivalence,$(VERIFY)/equiv_final,$(BUILD)/final/$(DESIGN).v,$(dir $(NETLIST))stages,0,scan)
-
-# The patched netlist of release 1.2 against the patched RTL
-# The checker pairs registers by name, so it reads a copy in which each spare flip-flop put to use is named after
-# the register that it holds.
-.PHONY: equiv-release
-equiv-release: $(BUILD)/release/$(DESIGN).gds
-	@mkdir -p $(VERIFY)
-	python3 scripts/eco_netlist.py name-spares --edits $(ECO)/edits.tsv --netlist $(BUILD)/release/$(DESIGN).v \
-	    --out $(VERIFY)/release_named.v
-	$(call check_equivalence,$(VERIFY)/equiv_release,$(VERIFY)/release_named.v,$(dir $(ECO_NETLIST))stages,0,scan,$(ECO_RTL))
 
 # The testbench on a copy of the RTL whose engines read a bank before it is complete, which must trip the
 # bank assertion. Verilator builds it from the design configuration's file list, unoptimised, which builds several
