@@ -19,7 +19,7 @@ measure by two more checks:
 - a floorplan check of the placed, routed and final DEF (utilization, SLVT
   share, macro columns, M7 bands, unit regions, pin sides, routing layers
   and scan chains),
-- reports of the clock trees and of the lane capture spread on the patched
+- reports of the clock trees and of the lane capture spread on the routed
   database, from extracted parasitics at both corners.
 
 Each has a make target, and each has a second target that runs it on a
@@ -27,12 +27,6 @@ deliberately broken input and passes only if the check fails there for the
 stated reason. The tool command lines and options of the first three are in
 ``tools/verify.mk``, and their outputs go to ``build/verify/``. The layout
 checks write into ``build/foulard_hdm/``.
-
-Release 1.2 is a change in metal only on the release 1.1.1 layout (see
-the specification, section "Spare cells"). Its patched netlist is proved
-equal to the patched RTL and shifted through every chain, the spare check
-reads the ECO's edit list, and the ECO's netlist work and its report each
-have a spoiled case of their own.
 
 Running the checks
 ------------------
@@ -54,7 +48,7 @@ Running the checks
        applied, which must fail
      - 1 s
    * - ``reset-xcheck-final``
-     - patched netlist of release 1.2 (``release/foulard_hdm.v``)
+     - final netlist (``final/foulard_hdm.v``)
      - the routed netlist, with the kit's cell models and no timing, from an
        unknown state through both resets
      - 15 s
@@ -85,18 +79,6 @@ Running the checks
      - a copy of the placed netlist with two scan inputs of chain 7
        swapped, which must fail on chain 7
      - 3 s
-   * - ``equiv-release``
-     - patched netlist of release 1.2
-     - the patched netlist against the patched RTL of ``make eco-sources``,
-       with ``scan_en`` at 0 and ``scan_out`` off both designs, on a copy in
-       which the spare flip-flop in use is named after the register that it
-       holds (``scripts/eco_netlist.py name-spares``)
-     - 49 s
-   * - ``scan-shift-release``
-     - patched DEF of release 1.2
-     - a shift through all 32 chains of the netlist written from the
-       patched DEF, with the chain lengths of the scan stage
-     - not timed
    * - ``check-floorplan``
      - placed DEF
      - the floorplan and scan targets
@@ -106,7 +88,7 @@ Running the checks
      - the same targets, and no wire in the M7 bands
      - 57 s
    * - ``check-floorplan-final``
-     - patched DEF of release 1.2, fillers included
+     - final DEF, fillers included
      - the same targets on the signed layout
      - 62 s
    * - ``check-floorplan-bad``
@@ -115,11 +97,11 @@ Running the checks
        the merger moved and 27% SLVT, which must fail
      - 13 s
    * - ``clock-report``
-     - patched database of release 1.2 (``release/8_metal.odb``)
+     - database of the hold ECO (``7_eco.odb``)
      - core_clk insertion and skew, and the skew of each fclk
      - 20 s
    * - ``capture-spread``
-     - patched database of release 1.2
+     - database of the hold ECO
      - the capture spread of each lane
      - 20 s
    * - ``clock-report-bad``
@@ -131,65 +113,38 @@ Running the checks
      - the spread report, which must fail on lane 0 alone
      - 21 s
    * - ``check-eco-pads``
-     - routed DEF and patched DEF (``7_eco.def``)
+     - routed DEF and the hold ECO's DEF (``7_eco.def``)
      - every cell that the shift-mode hold ECO added drives scan inputs,
        scan enables or ``scan_out`` alone, and none reaches a functional
-       pin; writes ``reports/eco_pads.tsv``. It failed on the patched DEF
+       pin; writes ``reports/eco_pads.tsv``. It failed on the hold ECO's DEF
        of release 1.1 (run 028), whose one pad on an ADC capture input it
        counts as reaching functional logic
      - 86 s
    * - ``check-eco-pads-bad``
-     - spoiled copy of the patched DEF
+     - spoiled copy of the hold ECO's DEF
      - a merger register's data input hung on a pad's output, which must
        fail on that pad
      - 87 s
    * - ``check-spares``
-     - patched DEF of release 1.2 and the ECO's edit list
-       (``eco/edits.tsv``)
+     - final DEF
      - the spare-cell reserve against the specification's kit: the
        contents of each cluster, inputs tied low in the cluster, outputs
        open, flip-flops clocked from ``core_clk``, every cell within 30 um
        of its cluster's centre, a cluster in every bin of the 4 x 6 grid and
-       beside the merger and the ring node, 1 to 2% of the instances. With
-       ``--edits``, a spare that a ``use`` line of the edit list names must
-       have an input off its tie net and a load on its output, and a used
-       flip-flop its clock from ``core_clk``. Every other spare must still
-       be tied, and a tie cell whose inputs all went to used spares may
-       keep no load. A used spare that the layout lacks fails at once
+       beside the merger and the ring node, 1 to 2% of the instances, and
+       every spare still tied. Given the edit list of a metal-only change
+       (``--edits``), a spare that a ``use`` line names must instead have an
+       input off its tie net and a load on its output, and a used flip-flop
+       its clock from ``core_clk``
      - 41 s
    * - ``check-spares-bad``
-     - spoiled copy of the 1.1.1 final DEF
+     - spoiled copy of the final DEF
      - one spare dropped, another one's output joined to a capture
        register and a third one's input moved from its tie net to that
        register's net, which must fail on all three; then the same copy with
        an edit list that names only the joined inverter as used, which must
        fail on the moved input as neither tied nor listed as used
      - 56 s
-   * - ``metal``
-     - patched layout of release 1.2
-     - the metal stage stops with ``metal ECO: a layout check is not 0``
-       unless all five counts of ``8_metal.checks.txt`` are 0: illegal
-       macros, open supplies, unrouted nets, router markers and antenna
-       violations
-     - part of the stage
-   * - ``check-eco-netlist-bad``
-     - 1.1.1 netlist and DEF, the new netlist and the edit list
-     - the ECO's netlist work on six spoiled inputs, each of which must fail
-       with its own message: the flag register added to a copy of the base
-       netlist, which then disagrees with the DEF; a copy of the LVT gate
-       Liberty whose ``NAND2x1`` function has an unknown operator; a gate of
-       the new netlist made ``NAND2x7``, which no library holds; the flag
-       clocked from ``ring_clk``; the flag fed from a bank's read data; and
-       one spare input of the edit list moved to another base net, which
-       ``apply`` must find unequal to the new netlist
-     - not timed
-   * - ``check-eco-report-bad``
-     - patched DEF, edit list and the metal stage's timing tables
-     - the ECO report on a copy of the patched DEF with a 2.16 um wire on M8
-       added to the first net that the edit list connects, which must show
-       one shape added on M8 and M8 among the masks that change, and on a
-       timing table with a line cut short, which must fail as unreadable
-     - not timed
    * - ``top-level``
      - hand-off views
      - the top level of the integration guide (section "Reading the views
@@ -229,9 +184,9 @@ To run the layout checks and their failing counterparts:
 .. code-block:: text
 
    make check-floorplan check-floorplan-routed check-floorplan-final clock-report capture-spread \
-       check-eco-pads check-spares equiv-release scan-shift-release top-level
+       check-eco-pads check-spares top-level
    make check-floorplan-bad clock-report-bad capture-spread-bad check-eco-pads-bad check-spares-bad \
-       check-eco-netlist-bad check-eco-report-bad top-level-bad
+       top-level-bad
 
 The layout reports take the flow's ``THREADS``, which is 8 unless it is
 set.
@@ -443,28 +398,6 @@ The reset run read these values after the core reset.
 ``STATUS`` read 0x0030 (``ALIGNED`` and ``STARTED``) after training. The
 read during the core reset was answered with status 01.
 
-The checks of release 1.2 were run on the patched layout of run 033's last
-trial, built from commit ``3cf05f6``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-     - Time
-   * - ``equiv-release``
-     - pass, proved equal with ``scan_en`` at 0, 20 macros compared at
-       their pins
-     - 49 s
-   * - ``scan-shift-release``
-     - pass, with 101 or 102 bits checked on each chain and none wrong or
-       early. Chains 0 to 3 hold 890 flops, chain 4 holds 74 and chains 5
-       to 31 hold 534 or 535, as in release 1.1.1
-     - not timed
-   * - ``metal``
-     - all five layout counts 0
-     - part of the stage
-
 The layout checks were run with 4 threads on the build of run 011. Times
 and peak memory are from ``/usr/bin/time -v`` on a machine that a sign-off
 run shared. The results of ``clock-report`` and ``capture-spread`` are
@@ -587,30 +520,7 @@ With the limits opened on purpose (``CLOCK_SKEW_LIMIT=1000`` and
 passed the spoiled copy, and both targets failed with ``the report
 passed``.
 
-``check-eco-netlist-bad`` (``tests/cases/eco_netlist_bad.py``) runs the
-``diff`` step on five spoiled inputs and the ``apply`` step on a spoiled
-edit list. Each run stopped at its own failure:
-
-.. code-block:: text
-
-   eco_netlist: FAIL the base netlist and the DEF disagree: 1 instances are not placed in build/foulard_hdm/final/foulard_hdm.def, such as u_regs.ofs_range$_DFFE_PP_
-   eco_netlist: FAIL build/foulard_hdm/eco/bad/broken_function.lib line 18928: function '(!A) % (!B)': operator '%' not understood
-   eco_netlist: FAIL build/foulard_hdm/eco/bad/unknown_cell_new.v: instance _085104_ is of the unknown cell NAND2x7_ASAP7_75t_L
-   eco_netlist: FAIL the new register u_regs.ofs_range$_DFFE_PP_ is clocked from ring_clk, not core_clk
-   eco_netlist: FAIL the cone of u_regs.ofs_range$_DFFE_PP_ reaches the macro g_tile[0].u_tile.u_bank0_lo.u_macro
-   eco_netlist: FAIL the patched netlist differs from the new netlist
-
-In the last case the moved tap left ``u_regs.reply_data[7]`` as the one
-endpoint that differs. ``check-eco-report-bad``
-(``tests/cases/eco_report_bad.py``) counted the M8 wire as one shape added
-and M8 as a changed mask, and stopped on the cut timing line:
-
-.. code-block:: text
-
-   eco_report: masks that change: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7, M8
-   eco_report: FAIL build/foulard_hdm/eco/report_bad/eco_report_bad.paths.tsv line 2760 cannot be read: path	func	slow	setup	net
-
-``check-spares-bad`` failed five times on the spoiled 1.1.1 DEF, on the
+``check-spares-bad`` failed five times on the spoiled 1.1.1 final DEF, on the
 dropped spare (the cluster's contents and two of its tie cells), on the
 joined output and on the moved input. With the edit list that names the
 joined inverter as used, the moved input failed as
@@ -655,15 +565,4 @@ mode.
 The last netlist that is proved equal to the RTL is the final one of the
 routed layout (``equiv-final``, in CI). ``equiv-place`` and ``equiv-final``
 have no failing counterparts of their own; ``equiv-synth-bad`` shows that
-the same check finds a difference. The same holds for ``equiv-release``,
-and ``scan-shift-bad`` stands for ``scan-shift-release``. The guard of the
-metal stage on its five layout counts has no spoiled case, so it has not
-been seen to fail.
-
-``equiv-release`` reads the patched RTL, not the RTL of ``rtl/``, and it
-reads a copy of the patched netlist in which ``name-spares`` gives the
-spare flip-flop in use the name of its register, so that the checker can
-pair the two. The
-ECO's own steps also compare the patched netlist with the new one by
-random simulation and prove the two changed registers over every value of
-the inputs that their cones read.
+the same check finds a difference.

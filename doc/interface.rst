@@ -38,7 +38,7 @@ Ports
      -
      - west
      - lane clocks from the ADC, ``ENGINES/8`` x 1.25 GHz (625 MHz as
-       built)
+       built) or slower, with up to 400 ps between lanes
    * - ``adc0_data`` .. ``adc3_data``
      - 96
      - in
@@ -170,7 +170,11 @@ A flit is 36 bits:
      - copied from the request into its response
    * - 15:0
      - ``data``
-     - write data in a request; read data in a read response, 0 otherwise
+     - write data in a request; read data in a read response with status
+       00, 0 otherwise
+
+The status field of a request, and the data field of a read request, are
+not read.
 
 The node registers each incoming flit. A flit that is not a request for
 ``RING_NODE`` passes to ``ring_out`` one ``ring_clk`` cycle later,
@@ -185,8 +189,7 @@ effect. A host should therefore keep one access to this node in flight.
 A response copies ``write``, ``address`` and ``tag`` from its request.
 A write with status 00 has taken effect before its response leaves. A read
 returns the value at the moment of the access in the core domain. Writes to
-the read-only registers are answered with status 00 and change nothing. The
-status field of a request is not read.
+the read-only registers are answered with status 00 and change nothing.
 
 Count ``ring_clk`` rises from the one that samples a request at ``ring_in``
 (rise r). The ring half hands the request to the core at rise r + 1. The
@@ -231,12 +234,13 @@ Unused bits read 0 and ignore writes.
      - ``ENV_MID``
      - rw
      - 360
-     - bits 11:0, subtracted from the envelope before the FFE
+     - bits 11:0, unsigned, subtracted from the envelope before the FFE
    * - 0x03
      - ``RING_TARGET``
      - rw
      - 216
-     - bits 11:0, the equalized envelope expected for the outer ring
+     - bits 11:0, unsigned, the equalized envelope expected for the outer
+       ring
    * - 0x04
      - ``EST_CTRL``
      - rw
@@ -274,12 +278,18 @@ reaches the sequencer after it. A write that reaches the core within two
 ``core_clk`` cycles of a block's first word may count from that block or
 from the next, since the ring crossing is not timed to the core cycle.
 
-``STATUS.LANE_RESET`` bit k is set while lane k waits for its own write
-side to acknowledge the reset. It stays set for a lane whose fclk is absent,
-and the four read sides stay held until every lane has answered, so that
-the lanes start within a word of each other. ``ALIGNED`` is set when the four lanes have met on a
-marker, and ``STARTED`` when data word 0 has passed. Both clear on a core
-reset.
+``STATUS.LANE_RESET`` bit k is set from a core reset until lane k's write
+side has acknowledged it, and clear while lane k then waits for the other
+lanes. Once all four have acknowledged and the reset has ended, the bit is
+set again until lane k's write side has been released and runs, and then
+reads 0 until the next core reset. A lane whose fclk is absent keeps its
+bit set. A lane whose fclk stops after it has acknowledged reads 0 until
+the reset ends, and then keeps its bit set until its fclk runs again and
+its write side has been released. Every read side stays held at its lane's
+synchronized write pointer until every lane runs, so that no entry is read
+before its write has crossed and the lanes start within a word of each
+other. ``ALIGNED`` is set when the four lanes have met on a marker, and
+``STARTED`` when data word 0 has passed. Both clear on a core reset.
 
 ``STATUS.OFS_RANGE`` records that ``OFS`` has held an estimate beyond
 +-0.12 of the symbol rate, the range in which the estimator acquires from
@@ -297,7 +307,10 @@ Requests on one resource
 
 The core carries out a ring access in one ``core_clk`` cycle. A read returns
 the register as it stands at the start of that cycle, before any update that
-the core makes in it, and a write takes effect at its end. The core itself
+the core makes in it, and a write takes effect at its end. A write of
+``OFS`` takes effect at the end of the next cycle, so for ``OFS`` and
+``STATUS.OFS_RANGE`` the table's same cycle is the cycle after the access.
+The core itself
 changes only the registers below, and a ring write that meets such a change
 in the same cycle ends as the table shows.
 
@@ -339,7 +352,9 @@ Clearing a bit of ``ENGINE_EN`` affects only blocks that start later. A
 block that is being written into the engine's bank, or is being processed,
 when its bit clears is finished and comes out in order. It also keeps its
 reference flag, so its sum still reaches the estimator. ``ENGINE_IDLE``
-shows the engine only once its last block has been read out.
+shows the engine only once its last block has been read out. The bit sets
+at most three cycles after the engine's last word is on ``fec_data``, or
+after the write that turns off an engine with nothing left to do.
 
 The lanes are aligned once after each core reset. From data word 0 on,
 every word is data and lane align does not search again, so a training
@@ -385,9 +400,10 @@ Resets
        reset value: lane read sides and lane align (back to search), the
        downconverter, sequencer, engines with their taps, estimator, merger
        and the registers. Each lane's write side is reset through a request
-       and acknowledge. A lane's read side stays in reset until its
-       acknowledge has come back asserted and then released, so a reset
-       pulse of any length resets both halves of each FIFO. Once the reset
+       and acknowledge. Every lane's read side stays held at its synchronized
+       write pointer until every lane's acknowledge has come back asserted
+       and then released, so a reset pulse of any length resets both halves
+       of each FIFO. Once the reset
        has lasted 32 cycles, each handshake is held at its request until the
        reset ends, so that it starts from a known state at power-up. ``fec_valid``
        and ``ter_valid`` stay low, and the lanes are ignored.
@@ -403,8 +419,9 @@ Resets
 The core half carries out a request one ``ring_clk`` cycle and up to four
 ``core_clk`` cycles after the node takes it. A request that reaches the core
 while the core is in reset is answered with status 01 and has no effect. For
-the ring crossing the reset lasts from the ``core_clk`` rise that samples
-``core_rst_n`` low to the second rise after the one that samples it high.
+the ring crossing the reset lasts from the first ``core_clk`` rise after the
+one that samples ``core_rst_n`` low to the second rise after the one that
+samples it high.
 A request that the node takes at either of the last two ``ring_clk`` rises
 before ``core_rst_n`` falls or rises can therefore find the core on either
 side of the reset. Status 00 then means that it has taken effect, before the
@@ -416,9 +433,10 @@ After the core reset, the lanes are unaligned:
 ``ALIGNED`` is 0, and the host must have the ADC send its training pattern
 again. Start the pattern only once ``STATUS.LANE_RESET`` reads 0. A pattern
 that runs on through the reset can let the search begin between two lanes'
-markers and slip a lane by most of a period. The lane read sides leave reset
-7 to 13 cycles after the other core registers, once the handshake is done,
-and one cycle later after a reset of 32 cycles or more. At power-up, hold
+markers and slip a lane by most of a period. The four lane read sides leave
+reset together, once every lane's handshake is done, 7 to 13 cycles after
+the other core registers with every fclk running, and one cycle later after
+a reset of 32 cycles or more. At power-up, hold
 ``core_rst_n`` low for at least 64 ``core_clk`` cycles with every fclk
 running, so that each lane's handshake and its synchronizers reach known
 values before the reset ends.

@@ -132,6 +132,13 @@ four lanes have acknowledged, and the four leave ``HOLD`` in the same
 ``core_clk`` cycle, so that their write sides start within a word of each
 other.
 
+Until every lane's write side runs, each read side is held with its read
+pointer at its lane's synchronized write pointer and its head empty. A lane
+whose fclk stops in ``HOLD`` cannot finish its release, and the other write
+sides run on meanwhile, so this hold keeps each reader behind its writer.
+Once every lane runs, the four read sides start together, and each reads
+an entry only after its write pointer has crossed.
+
 Each lane word holds 16 consecutive 6-bit samples, the earliest in bits 5:0.
 Lanes 0 and 1 carry polarization X and lanes 2 and 3 polarization Y. Lane 0
 (or 2) holds the earlier 16 of each 32 samples.
@@ -236,7 +243,7 @@ block, in one cycle:
    bit is set in ``ENGINE_EN``, in increasing order with wrap-around. After
    reset the previous choice counts as engine 7, so block 0 goes to the
    lowest enabled engine. The pointer moves on even when the block is
-   dropped. With no bit set, the block is dropped.
+   dropped. With no bit set, the block is dropped and the pointer stays.
 2. The engine accepts the block only if its next bank is free (the engine
    has read every word of the block last held there), its next result slot is
    free (the merger has read every word of it), and it is not still being
@@ -395,7 +402,9 @@ published offset does not depend on cycle timing. At 4 engines the lag is
 1,555 cycles. The estimator keeps up to
 four pending updates. An update that arrives while four are pending is
 discarded, and one that arrives after its block has fallen due is applied at
-the next block. Neither happens at or below line rate.
+the next block. Neither happens with the lanes at 80% to 100% of their
+rate. At four engines, below about 75%, more than four reference sums can
+fall within the lag, and the excess is discarded.
 
 The default ``EST_SHIFT`` of 6 gives a loop gain of about 0.117 for each
 update. At 4 engines half the blocks are reference blocks, so the 12-block
@@ -406,7 +415,7 @@ Result merger
 ~~~~~~~~~~~~~
 
 The merger takes the descriptors in block order. It skips a dropped block
-at once. For any other block it waits until the engine has written all 60
+in one cycle. For any other block it waits until the engine has written all 60
 words of the slot, then reads them in order, one a cycle, onto ``fec_data``
 with ``fec_valid``, and frees the slot. Result word i of a block holds soft
 symbols 8i to 8i + 7 of S31 to S510, the earliest in bits 7:0.
@@ -796,134 +805,6 @@ domains have no spare flip-flops of their own.
 The flow writes a report of the reserve from the final layout, cluster by
 cluster (place, contents and the nearest unit), into the hand-off folder.
 
-Change of release 1.2
-~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds ``STATUS.OFS_RANGE`` (see RTL freeze) with spare cells
-alone, on the release 1.1.1 layout. The base database is rebuilt from the
-committed sources and must match its recorded sha256 (``496c7111...``)
-before any step of the change runs. The patched copy of the RTL is
-synthesized as the base was.
-
-Both netlists are simulated with 2048 random patterns, and the next state
-of every register, every output port and every macro or clock-gate input
-is compared. One register differs (``u_regs.reply_data[7]``, bit 7 of the
-ring's read data) and one is new (``u_regs.ofs_range``). Each cone is walked back from the register's data
-input in the new netlist until it meets a net whose signature, or its
-inverse, a base net carries, and the cone is cut there. Clock, scan-enable,
-spare, tie and macro nets are never taken, and a net that is nearly
-constant in the draw is followed further. Of several matching base nets,
-the one beside the source register is taken, with 5 um added for an
-inverted net and 100 um for a net routed above M4, so that the new wires
-stay low. A second draw checks every cut. The patch holds 15 gates of the
-new netlist and reads 32 base nets. Twelve of the sixteen bits of the
-offset estimate (``u_est.offset_q``) are cut on nets that keep to M1 to M4.
-Bits 7, 11, 12 and 13 have no such net and are tapped on the register's
-own output net, which runs above M4.
-
-Synthesis maps the patch onto a library of the kit's 13 gate types alone,
-for the fewest gates under a bound of 150 ps from input to output. Mapped
-for area alone, the flag's cone was nine gates deep, and under the bound it
-is five deep for one gate more. The mapped patch holds 35 gates.
-
-The flag takes the spare flip-flop nearest the base nets that its cone
-reads, and each gate the nearest free spare of its cell, those with the
-most placed neighbours first. This order places a gate before some of its
-neighbours. In the trials of run 033 it spread the flag's cone over six
-clusters, and with every load of a long net behind its buffers the flag's
-path missed setup by 154.7 ps. A refinement pass therefore moves
-each spare in turn to the free spare of its cell that shortens its nets
-most, until none moves (three rounds, 11 moves). A new net longer than
-80 um then gets a chain of spare buffers, one for each further 80 um, at
-the clusters nearest its line, and only the loads beyond 80 um from the
-driver move behind the chain. The patched netlist equals the new one at
-every endpoint in two more draws, and both registers are proved over every
-value of the 19 and 17 inputs that their cones read.
-
-.. list-table:: Spares used in release 1.2 (run 033, last trial)
-   :header-rows: 1
-
-   * - Cluster
-     - Nearest unit
-     - Gates
-     - Buffers
-     - Flip-flops
-   * - ``c12``
-     - engine tile 1
-     - 4
-     - 0
-     - 0
-   * - ``c17``
-     - engine tile 0
-     - 1
-     - 0
-     - 0
-   * - ``c18``
-     - engine tile 3
-     - 14
-     - 0
-     - 1 (``spare_c18_dffhqnx1_2``, the flag)
-   * - ``c19``
-     - engine tile 1
-     - 0
-     - 1
-     - 0
-   * - ``c24``
-     - engine tile 3
-     - 7
-     - 0
-     - 0
-   * - ``c25``
-     - engine tile 3
-     - 0
-     - 2
-     - 0
-   * - ``c26``
-     - engine tile 3
-     - 0
-     - 3
-     - 0
-   * - ``c27``
-     - engine tile 3
-     - 4
-     - 0
-     - 0
-   * - ``c29``
-     - ring bridge
-     - 5
-     - 0
-     - 0
-
-The 42 spares leave 1,098 of the 1,140 usable cells and 89 of the 90 spare
-flip-flops free. ``c18`` keeps 23 cells, two of them flip-flops.
-
-The metal stage takes each used input off its tie net, removes a tie net
-that has lost every load, and takes the wire off every net that lost a pin.
-Of the 100 changed nets, 96 are routed on M2 to M4. A base net that only
-gains a pin keeps its wire and gets a branch, and the four offset-bit nets
-with wire above M4 are given no layer range, so that their shapes up there
-stay. No cell is added, moved or resized, an
-antenna may be mended by a jumper only, and the refill of the rows must add
-nothing. Every path through the changed nets meets setup and hold in both
-modes at both corners, with 81.2 ps of setup slack at worst (SS,
-``func``).
-
-The masks of V1 to M7 change. The router moved 24 neighbouring nets to make
-way for the new branches, some of them on M5 to M7, so 28 nets change
-above M4 in all. Two attempts to hold the neighbours in place (run 033)
-left the same list. M1, V0, and M8 and M9 with their vias V7 and V8, which
-carry the supply mesh, are unchanged, and the release's sign-off
-configuration holds them frozen together with the base layers, the pins,
-the outline and the clock tree.
-
-The spare flip-flop that holds the flag is on no scan chain. The scan
-stage's chain table holds 18,065 scan flip-flops, so the flag is the one
-unscanned register of 18,066, 0.0055% of them. Scan can neither load nor
-unload it. Its compare, set and clear (26 gates and 2 buffers) end at the
-flag alone, so a test with one capture cycle observes none of them, and
-the flag's input to read-data bit 7 is not set by the scan load. No fault
-coverage is measured, since the flow generates no test patterns.
-
 Power
 -----
 
@@ -969,10 +850,9 @@ the freeze on.
      - finding T4 of the implementation review (review row R2 had no
        assertion). The netlist is unchanged, since synthesis skips it.
 
-Release 1.2 makes the first functional change after release, as a change
-in metal only on the layout of release 1.1.1 (see Spare cells). Its RTL is
-the patch ``eco/01_ofs_range_rtl.patch``, which the build applies to a copy
-of ``rtl/``, so that ``rtl/`` still builds the 1.1.1 database.
+Release 1.2 made the first functional change after release, in metal only
+on the layout of release 1.1.1. Release 1.2.1 carries that change in
+``rtl/``, mends two reset faults, and lays the block out anew.
 
 .. list-table:: Functional changes after release
    :header-rows: 1
@@ -989,3 +869,18 @@ of ``rtl/``, so that ``rtl/`` still builds the 1.1.1 database.
        then started from a zero estimate, which acquires only within 1/8 of
        the symbol rate, and nothing in ``STATUS`` said why the link did not
        come up.
+   * - 1.2.1
+     - ``block_sequencer``: ``first_decided`` is reset
+     - A one-cycle core reset whose sequencer stage met a block's first word
+       let the engine state update in the cycle after the reset, from a
+       decision taken before it. Block 0 of the new epoch went to the wrong
+       engine, and the shared words of the next block completed a stale
+       bank, which its engine processed.
+   * - 1.2.1
+     - ``lane_fifo``: every read side is held at its synchronized write
+       pointer until every lane runs
+     - A lane whose fclk stopped in ``HOLD`` stayed in ``RELEASE`` while the
+       other write sides wrote into their eight entries with nothing read.
+       The core then read entries as they were overwritten, one cycle early
+       against the latency, and some restart cycles gave words out of
+       order.
