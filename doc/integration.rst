@@ -220,8 +220,8 @@ Clocks
 ------
 
 Each clock enters on its own pin with no gate or mux ahead of its tree. The
-functional periods are those of the block as built, with the lanes at
-625 MHz.
+fclk period is 800 ps, the rate of eight engines, which is stricter than
+the 1.6 ns of the lanes as built.
 
 .. list-table::
    :header-rows: 1
