@@ -16,13 +16,14 @@ default size of four engines. The bench states that count once
 (``ENGINES``), and the lane rate, the implemented bits of ``ENGINE_EN`` and
 ``ENGINE_IDLE`` and the loop gain of the offset estimate follow from it.
 
-Two benches are kept, each with twelve runs. The 1.1.1 bench is ``tb/`` as
-committed, in which ``registers`` is a run of its own. The 1.2 bench is the
-copy of ``tb/`` that ``make eco-sources`` patches with
-``eco/02_ofs_range_bench.patch`` (``build/foulard_hdm/eco/src/tb/``). It
-checks ``STATUS.OFS_RANGE`` in the offset runs, replaces ``registers`` with
-``ofs_range`` and runs the steps of ``registers`` at the start of
-``ring_reset``. Everything else below holds for both.
+The bench has twelve runs, the most that sign-off allows. It checks
+``STATUS.OFS_RANGE`` from release 1.2 on. The bench of release 1.1.1 had a
+run ``registers`` of its own. Here ``ofs_range`` takes its place, and the
+steps of ``registers`` run at the start of ``ring_reset``. The checks of the
+two reset faults that release 1.2.1 mends, a core reset that meets a block's
+first word and an fclk that stops during a core reset, are phases of
+``core_reset_short`` and ``core_reset_long`` for the same reason (see Core
+resets against the sequencer and the lanes).
 
 Stimulus
 --------
@@ -40,7 +41,8 @@ Stimulus
      - 1.6 ns, the line rate of four engines (625 MHz), and 0.8 ns in
        ``overrun``; a common phase and a skew per lane from the run's seed.
        One lane is at 0 ps and one at 400 ps, so every run uses the whole
-       lane-to-lane skew
+       lane-to-lane skew. ``ring_reset`` and ``core_reset_long`` hold single
+       fclks low for whole periods
    * - ``adc0_data`` to ``adc3_data``
      - the lane's 96 bits of the current word from 140 ps before to 140 ps
        after its fclk rise, random bits for the rest of the period
@@ -70,9 +72,11 @@ training and the data. After the last entry of the file the lanes carry
 fillers. In the reset runs the ADC keeps sending segment 0 through the
 reset, and the stream switches to segment 1, training first, once
 ``LANE_RESET`` reads 0 again. ``ofs_range`` switches to segment 1 in the
-same way at its core reset. In the runs with drops the fclks stop three
-words after the last data word of the case's last block, so that no later
-block can be counted.
+same way at its core reset. In ``core_reset_short`` and ``core_reset_long``
+each later core reset starts segment 1 again from its training, and the
+outputs are checked against it from its first word. In the runs with drops
+the fclks stop three words after the last data word of the case's last
+block, so that no later block can be counted.
 
 Checks
 ------
@@ -107,8 +111,15 @@ with random values.
        output register)
    * - lanes after a core reset
      - ``STATUS`` reads exactly 0 once ``LANE_RESET`` has cleared and before
-       training, then ``ALIGNED`` alone during training
-   * - ``STATUS.OFS_RANGE``, 1.2 bench
+       training, then ``ALIGNED`` alone during training; while fclks are
+       held after a core reset, exactly the bits of their lanes
+   * - lanes leaving ``HOLD``
+     - with one fclk held through a core reset, a read of ``STATUS`` taken
+       less than one fclk period after it runs again shows that lane's bit
+       alone, and among the reads taken up to 10 ns later each other lane
+       shows its bit at least once (see Core resets against the sequencer
+       and the lanes)
+   * - ``STATUS.OFS_RANGE``
      - in the offset runs and ``ofs_range``, ``STATUS`` read continuously
        while the case plays, bit 7 held to the published estimates (see
        Offset range flag), and at the end of each segment set exactly when
@@ -182,7 +193,12 @@ Runs
        72 pairs of one-cycle core resets, the second of each pair 1 to 24
        cycles after the first, in three rounds, so that one meets every lane
        in each state of its reset handshake, then ``STATUS`` 0 again;
-       then segment 1 with its training, checked from its first word
+       then segment 1 with its training, checked from its first word. Then
+       eight one-cycle core resets, each 0 to 7 core cycles after the first
+       word of a block due for engine 1 reached the core, one per epoch of
+       segment 1; each reset is followed by ``STATUS`` 0, the training and
+       segment 1 checked from its first word, at least up to block 3, and
+       the last epoch is checked whole
    * - ``core_reset_long``
      - ``core_reset``
      - after 210 words, ``core_rst_n`` low for an odd number of cycles from
@@ -190,8 +206,19 @@ Runs
        ``ENV_MID`` is taken at the first core rise that samples the pin low
        (answered 00, and wiped by the reset) and a read of ``OFS`` at the
        second rise after the first that samples it high (answered 01); no
-       core rise lies within 50 ps of either ring rise. Then as in
-       ``core_reset_short``
+       core rise lies within 50 ps of either ring rise. Then ``STATUS`` 0
+       and segment 1 as in ``core_reset_short``, without the reset pairs.
+       Then 17 core resets of 45 cycles in traffic, each with one fclk
+       stopped 26 cycles after the pin falls and started again 0 to 15 lane
+       words after the reset ends,
+       so that it meets each of the 16 pointer positions of the lanes that
+       kept running, on each lane in turn; the last one holds the fclk until
+       ``STATUS`` has read exactly that lane's bit twice. Each epoch after
+       them is checked from its first word with the exact latencies, at
+       least up to the first ``ter_word`` and the first word of block 0.
+       Last, 24 one-cycle core resets with fclk1, fclk2 or fclk3 held,
+       each followed by a read of ``STATUS`` taken 0.8 to 10 ns after that
+       fclk runs again (see Core resets against the sequencer and the lanes)
    * - ``ring_in_core_reset``
      - ``core_reset``
      - ``core_rst_n`` low for 1190 to 1210 cycles, placed so that a write of
@@ -213,17 +240,31 @@ Runs
        the core half holds a write (1 cycle long); then a one-cycle ring
        reset placed 1 to 6 cycles after a write; each followed by an access
        in the first ring cycle after, and no cancelled access may answer
-       after the reset; the whole output is checked. The 1.2 bench runs the
-       steps of ``registers`` before all of this, without the workload that
-       closes that run
+       after the reset; the whole output is checked. Before all of this,
+       after training, the steps of the release 1.1.1 run ``registers``:
+       the ADC back to random words and a core reset with the fclks of
+       lanes 1 and 2 held low (``STATUS`` reads 0x0006, then 0x0004 once
+       fclk1 runs, then 0 once fclk2 runs, and 0x0010 after training);
+       every reset value; every writable bit with 0xFFFF, 0xA5A5 and 0,
+       reading back only the implemented bits; ``ENGINE_IDLE`` against every
+       ``ENGINE_EN`` value; writes to the read-only registers ignored; reads
+       and writes of four unknown addresses (status 10) that alias no
+       register; a busy answer in the slot of the second request, and a
+       write refused as busy that changes nothing; passing flits (requests
+       for other nodes, and a response naming this node); a response that
+       waits for a free slot in a train of eleven passing flits, while a
+       request sent in the train is refused in its own slot; a ring reset
+       that keeps the registers, with a read in the first cycle after it;
+       two writes sent during a ring reset, which must get no response and
+       change nothing
    * - ``offset_pos``
      - ``offset_pos``
      - first engine 3 alone as the reference engine (see below), then a
        core reset and the case from its training; offset +0.12 of the symbol
        rate over 120 blocks; every soft symbol; ``OFS`` read every 20 blocks
        and judged at block 116. In the first phase ``OFS`` is also written
-       while an update is pending, which must still be added. In the 1.2
-       bench that write (0x2000) lies beyond the range and must set
+       while an update is pending, which must still be added. That write
+       (0x2000) lies beyond the range and must set
        ``STATUS.OFS_RANGE``, the core reset after the phase must clear it,
        and ``STATUS`` is polled between the reads of ``OFS``. The estimate
        leaves the range at block 65, peaks at +8511 and comes back inside
@@ -234,8 +275,8 @@ Runs
        peaks at -8486
    * - ``offset_drift``
      - ``offset_drift``
-     - the offset moving linearly from +0.12 to -0.12 over the data; in the
-       1.2 bench ``STATUS`` is polled as in ``offset_pos``, and the bit must
+     - the offset moving linearly from +0.12 to -0.12 over the data;
+       ``STATUS`` is polled as in ``offset_pos``, and the bit must
        stay clear, since the estimate stays between -5332 and +5065
    * - ``engine_off``
      - ``engine_off``
@@ -272,27 +313,9 @@ Runs
        register defaults and all four engines, checked symbol by symbol from
        its start, so the engine whose clock was stopped must have left reset
        like the others, its taps included
-   * - ``registers``
-     - ``workload``
-     - 1.1.1 bench only. After training: the ADC back to random words and a
-       core reset with the fclks of lanes 1 and 2 held low (``STATUS`` reads
-       0x0006, then 0x0004 once fclk1 runs, then 0 once fclk2 runs, and
-       0x0010 after training); every reset value; every writable bit with
-       0xFFFF, 0xA5A5 and 0, reading back only the implemented bits;
-       ``ENGINE_IDLE`` against every ``ENGINE_EN`` value; writes to the
-       read-only registers ignored; reads and writes of four unknown
-       addresses (status 10) that alias no register; a busy answer in the
-       slot of the second request, and a write refused as busy that changes
-       nothing; passing flits (requests for other nodes, and a response
-       naming this node); a response that waits for a free slot in a train
-       of eleven passing flits, while a request sent in the train is refused
-       in its own slot; a ring reset that keeps the registers, with a read
-       in the first cycle after it; two writes sent during a ring reset,
-       which must get no response and change nothing. Then the whole
-       workload, which shows that the register traffic left no trace
    * - ``ofs_range``
      - ``ofs_range``
-     - 1.2 bench only. Segment 0, the offset ramping from +0.10 to +0.145 of
+     - Segment 0, the offset ramping from +0.10 to +0.145 of
        the symbol rate over 64 blocks, with ``STATUS`` polled throughout;
        the estimate leaves the range at block 48. Then ``EST_HOLD`` set,
        ``OFS`` beyond the range and ``STATUS`` 0x00B0; a write of 0x1000,
@@ -350,7 +373,7 @@ about 0.008, and the read can fall a block either way.
 Offset range flag
 -----------------
 
-In the 1.2 bench the offset runs and ``ofs_range`` read ``STATUS`` back to
+The offset runs and ``ofs_range`` read ``STATUS`` back to
 back while the case plays, and hold bit 7 to ``segS_ofs.hex``. The bench
 finds the first block of each segment whose published estimate lies outside
 -7864 to 7864 and prints it. Each read is placed at the core rise that takes
@@ -421,7 +444,7 @@ must meet the drop, since the collision spans one core cycle and the phase
 of the last word varies by up to 60 ps. The run prints the outcome of every
 trial.
 
-In the 1.2 bench, ``ofs_range`` meets the same-cycle rule of
+``ofs_range`` meets the same-cycle rule of
 ``STATUS.OFS_RANGE`` where the bit is already set. With ``EST_HOLD`` set and
 the estimate beyond the range, every cycle samples an estimate outside it,
 so the cycle that takes the write of 0x1000 samples one as well, and the bit
@@ -468,6 +491,68 @@ is turned off. In ``overrun`` each engine gets a block every 259 cycles; its
 two banks take the first eight blocks, and from then on four blocks in
 every eight drop.
 
+Core resets against the sequencer and the lanes
+-----------------------------------------------
+
+A one-cycle core reset holds the sequencer in reset for one cycle, three
+cycles after the pin. A block's first word that reaches the sequencer in
+that cycle must leave nothing behind: after the reset, block 0 goes to the
+lowest enabled engine, and every engine starts from bank 0 and the reset
+taps. The bench cannot see the cycle in which the sequencer takes a word.
+It knows the core rise at which the word reached the core (rise 0 in the
+specification's Latency section). Lane align registers the word at rise 3
+and the bank writes it at rise 11, so the sequencer takes it in a cycle that
+ends at one of rises 4 to 10. ``core_reset_short`` therefore samples the
+reset at rises 0 to 7 after rise 0, one position in each epoch of segment 1,
+which puts the sequencer's reset cycle on the cycles that end at rises 3 to
+10. The resets are placed at block 9, which is due for engine 1 as block 1
+is, and whose first word reaches the core after blocks 0 to 3 have come
+out. Each epoch thus shows the first block of every engine before the next
+reset, and the run fails an epoch that has put out fewer than 240 words by
+then. The last epoch runs to the end of the segment.
+
+A lane whose fclk stops after it has answered a core reset stays in
+``RELEASE`` with its ``LANE_RESET`` bit set, while the other three write
+sides run. The read sides must stay at their writers until that lane runs,
+so that the four start together when it does. ``core_reset_long`` resets
+the core for 45 cycles in traffic and stops fclk k 26 cycles after the pin
+falls, when every lane has answered, since the read sides leave reset at
+most 13 cycles after the other core registers. Fclk k then starts again j
+lane words after the first rise at which it could have run, for j from 0 to
+15, 0 to 35 core cycles after the reset ends, so that its 4-bit write
+pointer meets each of the 16 positions of the other lanes' pointers. The
+lane moves on with j, and a 17th trial holds fclk0 until ``STATUS`` has read
+0x0001 twice. Each epoch after a trial is checked with the exact latencies,
+at least up to its first ``ter_word`` and the first word of block 0.
+
+The specification has the four lanes leave ``HOLD`` in the same core cycle.
+A lane in ``HOLD`` has answered and shows its ``LANE_RESET`` bit clear, and
+once released it shows the bit again until its own write side runs
+(interface description, Registers). With one fclk held through a one-cycle
+core reset, the other three lanes answer and wait in ``HOLD``, and
+``STATUS`` shows the held lane's bit alone. When the fclk runs and its lane
+answers, all four lanes enter ``RELEASE`` together, so for a few core
+cycles ``STATUS`` shows the bit of every lane (0x000F from about 4 to 8 ns
+after the fclk's first rise at the default seed). A lane that left ``HOLD``
+on its own acknowledge would have finished its release long before and
+would show no bit then. The last phase of ``core_reset_long`` holds fclk1,
+fclk2 and fclk3 in turn and moves a read of ``STATUS`` from 0.8 to 10 ns
+after the fclk's first rise, in steps of 0.4 ns, by choosing that rise
+against the core rise that takes the read. A read taken less than one fclk
+period after the rise must show the held lane's bit alone, since its write
+side needs two fclk rises to see the request. For each held lane, every
+other lane must show its bit in at least one read. Lane 0 is never held, so
+it waits in ``HOLD`` in every trial.
+
+The soft symbols cannot show this rule, because the read sides stay at
+their writers until every lane runs, and the times at which the write sides
+start leave no trace in the data. A copy of the RTL in which every lane
+leaves ``HOLD`` on its own acknowledge (mutant 24 of the sign-off draw at
+seed 7) passes every other check and fails there, at seeds 0 to 7, and so
+does a copy in which lane 0 alone does::
+
+   ERROR: fclk1 held through a core reset: no read of STATUS after it started again shows lane 0 in RELEASE
+
 Design review findings
 ----------------------
 
@@ -496,7 +581,8 @@ Design review findings
      - ``engine_off`` and ``overrun``
    * - R6, short core reset and the FIFO halves
      - ``core_reset_short``, ``core_reset_long`` (each seed gives other fclk
-       phases), and the held fclk in ``registers``
+       phases), the held fclks at the start of ``ring_reset``, and the fclk
+       stopped in a long core reset in ``core_reset_long``
    * - R7, ring access during core reset
      - ``ring_in_core_reset``, the first-cycle access of
        ``core_reset_short``, the accesses at both ends of the reset in
@@ -504,7 +590,8 @@ Design review findings
        every run
    * - R8, realignment after a core reset
      - ``core_reset_short`` and ``core_reset_long``: ``STATUS`` reads 0
-       while the ADC sends data, and segment 1 retrains
+       while the ADC sends data, and segment 1 retrains after every core
+       reset
    * - R9 to R13
      - no bench run applies: they are timing, floorplan and clock-tree
        findings. The bench models the lane eye at the pins, but a zero-delay
@@ -539,6 +626,12 @@ Some rules are checked more loosely than the documents state them:
 - ``STATUS.OFS_RANGE`` is not judged for a short window after the first
   block beyond the range reaches the core, nor past the last block of a
   segment that stays inside (see Offset range flag).
+- The one-cycle resets of ``core_reset_short`` cover the cycles in which the
+  sequencer can take a block's first word, and the bench does not know
+  which of them it is. The release of the lanes in ``core_reset_long`` is
+  judged over all the reads for one held lane together, and a read taken
+  after the held lane has answered and before the release, which reads 0
+  for about one core cycle, is not judged.
 
 Running one run by hand
 -----------------------
@@ -554,21 +647,11 @@ repository:
        -Mdir build/tb/obj tb/foulard_hdm_tb.sv rtl/*.sv rtl/macros/*.sv tb/cells/*.sv
    build/tb/obj/Vfoulard_hdm_tb +test=core_reset_short +period_ns=0.7407
 
-For the 1.2 bench, write the patched copy with ``make eco-sources`` and
-build from it in the same way, still from the top of the repository:
-
-.. code-block:: sh
-
-   make eco-sources
-   src=build/foulard_hdm/eco/src
-   verilator --binary --timing -Wno-fatal -j 3 --top-module foulard_hdm_tb \
-       -Mdir build/tb_1v2/obj $src/tb/foulard_hdm_tb.sv $src/rtl/*.sv $src/rtl/macros/*.sv $src/tb/cells/*.sv
-   build/tb_1v2/obj/Vfoulard_hdm_tb +test=ofs_range +period_ns=0.7407
-
 Add ``+seed=N`` to place the clocks differently. The sign-off command runs
-the twelve runs of a bench with ``+period_ns`` added. ``signoff run
-signoff/foulard_hdm.toml --only design,bench`` repeats those of the 1.1.1
-bench, and ``make bench-eco`` those of the 1.2 bench with
-``signoff/foulard_hdm_1v2.toml``. The build takes about five minutes. On the
-1.1.1 bench every run takes well under a second of wall time except
-``overrun``, which takes about 10 s, so the twelve take about 15 s.
+the twelve runs with ``+period_ns`` added (``signoff run
+signoff/foulard_hdm.toml --only design,bench``). The build takes about five
+minutes. In the sign-off run the twelve runs took 6.7 s of wall time
+together, 3.8 s of it in ``overrun``, 0.4 s in ``core_reset_short`` and
+0.3 s in ``core_reset_long``. A build without C++ optimization
+(``-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"``) builds in about 100 s with four
+jobs and runs about nine times slower.

@@ -42,6 +42,23 @@ module foulard_hdm_tb;
   localparam int HANDSHAKE_ROUNDS = 3;
   localparam longint HANDSHAKE_SETTLE = 48;
 
+  // One-cycle core resets moved over the first word of block 9, which is due
+  // for engine 1 and reaches the core once blocks 0 to 3 have come out
+  localparam int SWEEP_BLOCK = 9;
+  localparam int SWEEP_CHECKED_BLOCKS = 4;
+  localparam longint SWEEP_FIRST = 0;
+  localparam longint SWEEP_LAST = 7;
+
+  // An fclk stopped after its lane has answered a long core reset
+  localparam int STOP_RESET_CYCLES = 45;
+  localparam int STOP_AFTER_CYCLES = 26;
+  localparam int POINTER_PHASES = 16;
+
+  // An fclk held through a one-cycle core reset and started again before a read of STATUS
+  localparam int RELEASE_TRIALS = 24;
+  localparam longint RELEASE_FROM_PS = 800;
+  localparam longint RELEASE_STEP_PS = 400;
+
   // Ring
   localparam logic [3:0] RING_NODE = 4'd0;
   localparam longint RING_TIMEOUT = 60;
@@ -566,6 +583,7 @@ module foulard_hdm_tb;
     int last;
     longint latency;
     bit close;
+    string bound;
     last = block * BLOCK_STRIDE + BLOCK_SPAN - 1;
     if (data_sent[seg] <= last) begin
       error($sformatf("segment %0d block %0d: output before data word %0d reached the lanes", seg, block, last));
@@ -575,9 +593,10 @@ module foulard_hdm_tb;
     if (min_block_latency == 0 || latency < min_block_latency)
       min_block_latency = latency;
     note_latency(block_latency_low[seg], block_latency_high[seg], latency);
+    bound = latency_exact ? "" : "at least ";
     if (latency < BLOCK_LATENCY - longint'(close) || (latency_exact && latency > BLOCK_LATENCY))
       error($sformatf("segment %0d block %0d: first output word %0d core cycles after data word %0d reached the core, expected %s%0d",
-                      seg, block, latency, last, latency_exact ? "" : "at least ", BLOCK_LATENCY));
+                      seg, block, latency, last, bound, BLOCK_LATENCY));
   endfunction
 
   function automatic void check_fec_seq(input logic [63:0] got);
@@ -1910,6 +1929,209 @@ module foulard_hdm_tb;
     check_no_drop();
   endtask
 
+  // Start segment 1 again, training first, once the lanes have left reset
+  task automatic retrain_segment1();
+    wait_lanes_ready();
+    data_sent[1] = 0;
+    start_seg1 = 1'b1;
+    last_progress = cycle;
+    stall_watch = 1'b1;
+  endtask
+
+  // Check the outputs against segment 1 again from the next core reset on
+  task automatic switch_at_reset();
+    stall_watch = 1'b0;
+    switch_seg = 1;
+    switch_on_reset = 1'b1;
+  endtask
+
+  // A one-cycle core reset holds the sequencer for the one cycle that ends
+  // three rises after the pin is sampled. Lane align registers a word at rise 3
+  // after it reached the core and the bank writes it at rise 11, so the
+  // sequencer takes a block's first word in a cycle that ends at rise 4 to 10.
+  // Resets sampled 0 to 7 rises after the word cover those cycles, one
+  // position per epoch of segment 1. Each epoch after a reset must match the
+  // model from block 0 on, with block 0 on engine 0 and every engine starting
+  // from bank 0 and the reset taps.
+  task automatic first_word_resets();
+    int block;
+    longint reached;
+    bit close;
+    note($sformatf("phase: one-cycle core resets at %0d to %0d core cycles after the first word of a block due for engine 1 reached the core",
+                   SWEEP_FIRST, SWEEP_LAST));
+    block = data_sent[1] / BLOCK_STRIDE + 1;
+    while (block % ENGINES != 1)
+      block++;
+    for (longint offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      while (data_sent[1] <= block * BLOCK_STRIDE)
+        @(posedge core_clk);
+      reached = data_rise(1, block * BLOCK_STRIDE, close);
+      if (offset > SWEEP_FIRST && fec_pos < SWEEP_CHECKED_BLOCKS * BLOCK_WORDS)
+        error($sformatf("only %0d fec words of segment 1 out before the first word of block %0d, expected %0d",
+                        fec_pos, block, SWEEP_CHECKED_BLOCKS * BLOCK_WORDS));
+      note($sformatf("core reset sampled at core rise %0d, %0d after the first word of block %0d reached the core, %0d fec words checked",
+                     reached + offset, offset, block, fec_pos));
+      switch_at_reset();
+      pulse_core_reset(reached + offset, 1);
+      while (switch_on_reset)
+        @(posedge core_clk);
+      retrain_segment1();
+      block = SWEEP_BLOCK;
+    end
+    wait_all(1);
+    check_no_drop();
+  endtask
+
+  // Rise i of lane k's fclk
+  function automatic longint lane_rise_ps(input int lane_index, input longint i);
+    return fclk_t0_ps + i * fclk_ps + skew_ps[lane_index];
+  endfunction
+
+  // First rise of lane k's fclk at or after a time
+  function automatic longint lane_rise_after(input int lane_index, input longint time_ps);
+    longint i;
+    i = (time_ps - fclk_t0_ps - skew_ps[lane_index]) / fclk_ps;
+    while (lane_rise_ps(lane_index, i) < time_ps)
+      i++;
+    return i;
+  endfunction
+
+  // Let lane k's fclk run again from rise i on. The lane decides at the
+  // opening of its eye whether the rise happens, so the stop clears just before.
+  task automatic restart_lane(input int lane_index, input longint i);
+    wait_until_ps(lane_rise_ps(lane_index, i) - EYE_PS - 100);
+    lane_stopped[lane_index] = 1'b0;
+  endtask
+
+  // During a core reset of 45 cycles every lane has answered by cycle 26, when
+  // fclk k stops. Lane k then stays in RELEASE after the reset while the other
+  // write sides run. It starts again at each of the 16 positions of the
+  // pointer cycle against them, and the epoch after it is checked with its
+  // latencies. The last trial holds the fclk until STATUS has been read.
+  task automatic lane_clock_stops();
+    longint assert_edge;
+    longint end_ps;
+    longint first;
+    longint restart;
+    int lane_index;
+    int phase;
+    bit held;
+    logic [15:0] value;
+    note($sformatf("phase: fclk stopped %0d cycles into a %0d-cycle core reset, started again at each of %0d pointer phases",
+                   STOP_AFTER_CYCLES, STOP_RESET_CYCLES, POINTER_PHASES));
+    for (int trial = 0; trial <= POINTER_PHASES; trial++) begin
+      lane_index = trial % 4;
+      phase = trial % POINTER_PHASES;
+      held = trial == POINTER_PHASES;
+
+      // Let the epoch show a ter word and the first word of block 0
+      while (!(fec_seg == 1 && ter_seg == 1 && fec_pos >= 1 && ter_pos >= 1))
+        @(posedge core_clk);
+      assert_edge = cycle + 4;
+      switch_at_reset();
+      fork
+        pulse_core_reset(assert_edge, STOP_RESET_CYCLES);
+      join_none
+      wait_core_edge(assert_edge + STOP_AFTER_CYCLES);
+      lane_stopped[lane_index] = 1'b1;
+      wait_core_edge(assert_edge + STOP_RESET_CYCLES);
+      end_ps = core_rise_ps(assert_edge + STOP_RESET_CYCLES);
+      first = lane_rise_after(lane_index, end_ps);
+      restart = first + phase;
+
+      // Lane k alone still waits, while the others run
+      if (held) begin
+        reg_poll(REG_STATUS, 16'hFFFF, 16'(1 << lane_index), 20, value);
+        repeat (4)
+          @(negedge ring_clk);
+        reg_expect(REG_STATUS, 16'(1 << lane_index));
+        while (lane_rise_ps(lane_index, restart) - EYE_PS - 100 <= now_ps())
+          restart += POINTER_PHASES;
+      end
+      restart_lane(lane_index, restart);
+      note($sformatf("fclk%0d started again %.1f core cycles after the reset ended, %0d lane words after the first rise that could have run",
+                     lane_index, real'(lane_rise_ps(lane_index, restart) - end_ps) / core_period_ps, restart - first));
+      retrain_segment1();
+    end
+    wait_all(1);
+    check_no_drop();
+  endtask
+
+  // With fclk k held through a core reset, the other lanes answer and wait in
+  // HOLD with their LANE_RESET bits clear. Once fclk k runs and lane k
+  // answers, all four lanes leave HOLD in the same cycle, and each shows its
+  // bit again until its own write side has seen the release. A read of STATUS
+  // is moved across that window, and every other lane must show its bit in
+  // some read.
+  task automatic held_lane_release();
+    int lane_index;
+    longint target_ps;
+    longint best_error;
+    longint error_ps;
+    longint take;
+    longint take_ps;
+    longint ring_edge;
+    longint restart;
+    longint i;
+    longint offset_ps;
+    bit close;
+    logic [5:0] tag;
+    logic [1:0] status;
+    logic [15:0] value;
+    logic [3:0] seen [4];
+    note("phase: fclk held through a core reset, STATUS read as it starts again");
+    for (int k = 0; k < 4; k++)
+      seen[k] = 4'h0;
+    for (int trial = 0; trial < RELEASE_TRIALS; trial++) begin
+      lane_index = 1 + trial % 3;
+      target_ps = RELEASE_FROM_PS + longint'(trial) * RELEASE_STEP_PS;
+      lane_stopped[lane_index] = 1'b1;
+      repeat (4)
+        @(negedge core_clk);
+      pulse_core_reset(cycle + 1, 1);
+      repeat (30)
+        @(negedge core_clk);
+
+      // Pick the ring rise whose take lies nearest the wanted offset from a rise of fclk k
+      best_error = -1;
+      for (longint j = rcycle + 3; j < rcycle + 7; j++) begin
+        take = core_rise_after(ring_rise_ps(j + 1), close) + 2;
+        take_ps = core_rise_ps(take);
+        i = (take_ps - target_ps - fclk_t0_ps - skew_ps[lane_index] + fclk_ps / 2) / fclk_ps;
+        error_ps = take_ps - lane_rise_ps(lane_index, i) - target_ps;
+        if (error_ps < 0)
+          error_ps = -error_ps;
+        if (best_error < 0 || error_ps < best_error) begin
+          best_error = error_ps;
+          ring_edge = j;
+          restart = i;
+          offset_ps = take_ps - lane_rise_ps(lane_index, i);
+        end
+      end
+      fork
+        restart_lane(lane_index, restart);
+        begin
+          wait_ring_edge(ring_edge);
+          ring_request(1'b0, REG_STATUS, 16'h0, 1'b1, tag);
+          ring_wait(tag, 1'b0, status, value);
+        end
+      join
+      if (status != ST_DONE)
+        error($sformatf("read of STATUS as fclk%0d started again: status %02b, expected 00", lane_index, status));
+      note($sformatf("fclk%0d held: STATUS reads %04h, taken %0d ps after it started again", lane_index, value, offset_ps));
+      if (offset_ps < fclk_ps && value != 16'(1 << lane_index))
+        error($sformatf("STATUS reads %04h %0d ps after fclk%0d started again, expected %04h before its write side can answer",
+                        value, offset_ps, lane_index, 16'(1 << lane_index)));
+      seen[lane_index] |= value[3:0] & ~4'(1 << lane_index);
+      reg_poll(REG_STATUS, 16'hFFFF, 16'h0, 20, value);
+    end
+    for (int k = 1; k < 4; k++)
+      for (int j = 0; j < 4; j++)
+        if (j != k && !seen[k][j])
+          error($sformatf("fclk%0d held through a core reset: no read of STATUS after it started again shows lane %0d in RELEASE",
+                          k, j));
+  endtask
+
   task automatic run_drops(input bit overrun);
     logic [15:0] value;
     int skipped;
@@ -2382,6 +2604,12 @@ module foulard_hdm_tb;
     // Add the DROP_COUNT sweep of overrun, about 300 ns a trial
     if (test_name == "overrun")
       limit_ns += 60000.0;
+
+    // Add the epochs of segment 1 that the reset sweeps play
+    if (test_name == "core_reset_short")
+      limit_ns += 1.5 * real'(fclk_ps) / 1000.0 * real'((SWEEP_LAST - SWEEP_FIRST + 1) * (SWEEP_BLOCK * BLOCK_STRIDE + n_adc[1]));
+    if (test_name == "core_reset_long")
+      limit_ns += 1.5 * real'(fclk_ps) / 1000.0 * real'((POINTER_PHASES + 1) * n_adc[1]) + 500.0 * real'(RELEASE_TRIALS);
     #(limit_ns);
     fatal($sformatf("watchdog: %s did not finish in %.0f ns (fec word %0d, ter word %0d)",
                     test_name, limit_ns, fec_pos, ter_pos));
@@ -2455,8 +2683,15 @@ module foulard_hdm_tb;
 
     case (test_name)
       "workload": run_workload();
-      "core_reset_short": run_core_reset(1, 150, 1'b0, 1'b0, 1'b0, 1'b1);
-      "core_reset_long": run_core_reset(0, 210, 1'b0, 1'b0, 1'b1, 1'b0);
+      "core_reset_short": begin
+        run_core_reset(1, 150, 1'b0, 1'b0, 1'b0, 1'b1);
+        first_word_resets();
+      end
+      "core_reset_long": begin
+        run_core_reset(0, 210, 1'b0, 1'b0, 1'b1, 1'b0);
+        lane_clock_stops();
+        held_lane_release();
+      end
       "ring_in_core_reset": run_core_reset(1200, 270, 1'b1, 1'b0, 1'b0, 1'b0);
       "engine_off_reset": run_core_reset(1, 2 * ENGINES, 1'b0, 1'b1, 1'b0, 1'b0);
       "ring_reset": run_ring_reset();
