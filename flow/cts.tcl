@@ -246,7 +246,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $gated_nets -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
 set leaf_nets [lmap tap [dict keys $taps] { $output($tap) getName }]
 lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $leaf_nets -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
+clock_tree_synthesis -clk_nets $leaf_nets -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none \
+    -buf_list $tap_tree_buffers
 
 # Hang each macro clock pin on the nearest leaf of its own gated tree
 proc leaf_nets_below {net} {
@@ -429,8 +430,10 @@ dict for {cluster iterms} $clusters {
             set feed [upper_feed $best]
         }
     }
+    # Keep every branch at the depth of the registers: one stage within reach, else two from one level up.
+    # Three stages took a cluster 110 um out one buffer deeper, and its spares were clocked after every register.
     set farthest [expr {max($farthest, $best_distance)}]
-    set stages [expr {1 + int($best_distance / $spare_reach)}]
+    set stages [expr {$best_distance >= $spare_reach ? 2 : 1}]
     set slew_before [worst_sink_slew $feed]
     set input $feed
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -571,7 +574,8 @@ for {set round 0} {$round < 4} {incr round} {
 # This takes up the spread inside a tap, between registers behind a clock gate and those beside it. The lag is
 # counted in pads at each corner and must pass the step at both. A leaf that lags at one corner only differs from
 # the others in its mix of cells and wire, and a pad would move its error to the other corner. Padded so, 376
-# registers of tile 0 had ended 17 ps late at the slow corner.
+# registers of tile 0 had ended 17 ps late at the slow corner. The spare branches are evened out with the register
+# leaves, since a branch that starts one level up can reach its cluster well before the registers around it.
 set leaf_pads 0
 for {set round 0} {$round < 3} {incr round} {
     set leaves {}
@@ -601,7 +605,8 @@ for {set round 0} {$round < 3} {incr round} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match clock_* [$driver getName]]} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+            ([string match clock_* [$driver getName]] && ![string match clock_spare_* [$driver getName]])} {
             continue
         }
         buffer_ahead $driver A [$driver getMaster] clock_leaf_pad_$leaf_pads

@@ -27,9 +27,10 @@ foreach inst [$block getInsts] {
 # clock arrival with no minimum delay, reach registers clocked late too early. A pad goes ahead of the missing scan
 # pin alone, so that the other loads of its net, the functional logic among them, keep their timing. An ADC input
 # feeds a capture register, a functional path, whose hold the slow port buffer of placement provides. It gets no
-# pad, nor does any other functional pin: each is listed instead. The margin covers the sign-off extraction, which
-# reads a few ps below the flow's.
-set eco_hold_margin 8
+# pad, nor does any other functional pin: each is listed instead. The margin covers the sign-off timing, which
+# reads a few ps below the flow's and picks the reference register of the port delays anew. On the scan enable that
+# choice read one pad's path 8.5 ps below the flow.
+set eco_hold_margin 12
 set eco_pad_cell BUFx2_ASAP7_75t_L
 set eco_rounds 6
 set scan_pins {SI SE}

@@ -66,6 +66,8 @@ set trunk_layers M5-M6
 set front_taps 4
 set leaf_max_skew 25
 set leaf_max_slew 45
+# A tap's tree spans its region with few sinks, so weak buffers there set the latency that every tap is padded to
+set tap_tree_buffers {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set lane_root_buffer BUFx16f_ASAP7_75t_L
 set lane_leaf_buffer BUFx12f_ASAP7_75t_L
 set lane_leaf_sinks 56
@@ -109,7 +111,7 @@ set spare_bins {4 6}
 set spare_dense_factor 1.5
 set spare_units {u_merge {u_ring u_regs u_bridge}}
 set spare_row_width 8.64
-# Spare clock branches, with one buffer for each further spare_reach um out to a cluster
+# Spare clock branches, with a second buffer for a cluster beyond spare_reach um
 set spare_clock_buffer BUFx12f_ASAP7_75t_L
 set spare_reach 55.0
 
