@@ -591,7 +591,8 @@ Clock trees
        of column B. Every tap hangs on a hub. The taps are padded with
        buffers of the trunk's type toward the latest tap at both corners.
        The trees behind the clock gates are built first, then the tree
-       builder makes the leaf levels below the taps. Each macro clock pin
+       builder makes the leaf levels below the taps from ``BUFx10``,
+       ``BUFx12f`` and ``BUFx16f`` alone. Each macro clock pin
        gets a buffer of its own beside the pin, fed from the nearest leaf of
        its gated tree.
      - insertion at most 380 ps, skew at most 60 ps, at every corner
@@ -606,7 +607,11 @@ Clock trees
 
 The farthest ``core_clk`` sinks lie about 300 um from the root, and the
 gated trees of the tiles set the latest arrival, so the trunk is drawn by
-script rather than left to the tree builder.
+script rather than left to the tree builder. A tap's own tree spans its
+region with few sinks, mostly clock gates. Left to choose, the tree builder
+drove tile 3's tap from a ``BUFx4`` that took 66 ps at SS, and every tap
+was then padded up to tile 3's latency, so the tap trees take strong
+buffers only.
 
 A branch of the tree is a mix of cell delay and wire delay. Cell delay at
 the fast corner is about 60% of that at the slow corner, while the wire
@@ -625,7 +630,7 @@ between the minimum and five times it, and the router draws a rule with
 such a width at the default width and spacing (run 025).
 
 The clock report (``make clock-report``) gives the figures that are held to
-the targets. It reads the patched layout with extracted parasitics and
+the targets. It reads the routed layout with extracted parasitics and
 takes the slow and the fast corner separately. At each corner it takes the
 late arrival of the rising edge at every register clock pin and every macro
 clock pin, counted from the clock port, with the 5% late derate on cells
@@ -670,7 +675,8 @@ that load rarely: each tile's write-data register, the bank read registers,
 the LMS taps, and a gate per engine for an engine that is turned off.
 
 Hold in ``shift`` is mended on the routed layout by pads of
-``BUFx2_ASAP7_75t_L``, each put ahead of the one scan pin that misses hold,
+``BUFx2_ASAP7_75t_L``, each put ahead of the one scan pin that comes within
+12 ps of missing hold,
 so that the other loads of a shared net keep their timing. A pad may drive a
 scan input, a scan enable or ``scan_out``, and no functional input. The ADC
 inputs are timed in ``shift`` from the mean fclk arrival with no minimum
@@ -778,15 +784,18 @@ drives registers alone, placed beside that driver and fed from its input,
 so that the spares are clocked at the level of the registers around them
 and the net that feeds the driver gains one pin and no wire. The copy
 drives the wire out to the cluster's flip-flops alone. A cluster 55 um or
-more from such a driver gets one ``BUFx12f_ASAP7_75t_L`` for each further
-55 um, spaced along the way, and its branch starts one level higher, from
-the input of the buffer that drives the leaf driver, so that the added
-buffer takes the place of that level. Most registers of the engine tiles
-sit behind clock gates, so a cluster beside a tile can lie far from a free
-leaf's driver (106 um for the cluster beside tile 3). In run 028 the branches take 34 buffers (30 copies and four
-``BUFx12f_ASAP7_75t_L``). The earliest core_clk pin at SS is a spare
-flip-flop's, at 306.9 ps, and the latest is a register's, at 350.1 ps, so
-the skew with the spares counted is 43.2 ps at SS and 43.7 ps at FF.
+more from such a driver gets a second stage, one ``BUFx12f_ASAP7_75t_L``
+half-way, and its branch starts one level higher, from the input of the
+buffer that drives the leaf driver, so that the added buffer takes the
+place of that level and the spares stay at the depth of the registers.
+Most registers of the engine tiles sit behind clock gates, so a cluster
+beside a tile can lie far from a free leaf's driver (111 um for cluster
+``c22``). A branch that starts one level up can still reach its cluster
+well before the registers around it, so the spare branches are padded with
+the register leaves. In run 038 the branches take 36 buffers (30 copies
+and six ``BUFx12f_ASAP7_75t_L``), and the spares are clocked from 337.0 to
+354.6 ps at SS, inside the registers' 335.4 to 365.2 ps. The skew with the
+spares counted is 29.7 ps at SS and 42.2 ps at FF.
 
 Four other ways were built and dropped. Sorted into the taps like the
 other registers, the spare flip-flops stretched the tile taps' trees across
@@ -798,7 +807,8 @@ run 028, a copy of the leaf driver placed at the cluster stretched the net
 that feeds the driver to 153 ps of slew at SS (placement estimate). A chain
 of buffers from the leaf's register kept every slew under 31 ps, but it
 clocked the farthest spares 98 ps after the mean, for a core_clk skew of
-119 ps.
+119 ps. A third stage for a cluster beyond 110 um (run 036) clocked its
+spares 25 ps after the latest register.
 A flip-flop that a change uses is not on a scan chain. The ring and lane
 domains have no spare flip-flops of their own.
 

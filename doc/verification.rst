@@ -8,14 +8,6 @@ writes the stimulus and the expected outputs of every testbench run into
 that stimulus and compares every soft symbol and every timing-error word.
 It is written from the specification and this plan, not from the RTL.
 
-Release 1.2 adds ``STATUS.OFS_RANGE`` as a change in metal only on the
-layout of release 1.1.1, so the sources of 1.1.1 stay as they are.
-``tb/`` as committed is the 1.1.1 bench. The 1.2 bench is the copy that
-``make eco-sources`` writes to ``build/foulard_hdm/eco/src/``, where
-``eco/02_ofs_range_bench.patch`` is applied to copies of ``tb/`` and
-``design.json`` beside the patched RTL. ``make bench-eco`` runs the sign-off
-function checks on that copy.
-
 Signal that the model generates
 -------------------------------
 
@@ -113,11 +105,11 @@ compares only as far as each file goes.
 Testbench runs
 --------------
 
-Each bench has twelve runs, the most that sign-off allows, each selected by
-``+test=NAME`` and ending in ``BENCH PASS``. The 1.1.1 bench keeps
-``registers`` as a run of its own. In the 1.2 bench ``ofs_range`` takes its
-place, and the steps of ``registers`` run at the start of ``ring_reset``.
-They are not placed in ``workload``, because sign-off takes the activity for
+The bench has twelve runs, the most that sign-off allows, each selected by
+``+test=NAME`` and ending in ``BENCH PASS``. The register steps run at the
+start of ``ring_reset``, and the checks of the two reset faults that release
+1.2.1 mends are phases of ``core_reset_short`` and ``core_reset_long``. The
+register steps are not placed in ``workload``, because sign-off takes the activity for
 power from the whole ``workload`` run. The core clock comes from
 ``+period_ns``. The block is built with four engines, so the fclks run at
 their line rate of 625 MHz, each with its own phase, and the lanes carry
@@ -138,19 +130,28 @@ count fclk cycles, so the lane rate changes no expected output.
    * - ``core_reset_short``
      - ``core_reset``
      - ``core_rst_n`` low for one cycle mid-traffic; a ring access in the
-       first cycle after; retraining; segment 1 checked from its start
+       first cycle after; retraining; segment 1 checked from its start;
+       pairs of one-cycle resets; then eight one-cycle resets swept across
+       the first word of a block due for engine 1, each epoch after them
+       checked from block 0
    * - ``core_reset_long``
      - ``core_reset``
      - ``core_rst_n`` low for an odd number of cycles near 200, with a ring
        access taken at each end of the reset's reach, so that the status of
-       both is fixed to the core cycle
+       both is fixed to the core cycle; then 17 resets of 45 cycles with one
+       fclk stopped after its lane has answered and started again at each
+       of the 16 pointer phases, each epoch checked with the exact
+       latencies; then one fclk held through a one-cycle reset and
+       ``STATUS`` read as it runs again, where every lane must show its bit
+       as the four leave ``HOLD`` together
    * - ``ring_reset``
      - ``workload``
      - ``ring_rst_n`` in mid-access, a ring access in the first cycle after,
        datapath output unchanged; before that, every engine on one repeated
        block and on an unmodulated carrier, whose second block on each
-       engine must start from inner-ring decisions. The 1.2 bench runs the
-       steps of ``registers`` first
+       engine must start from inner-ring decisions. The register steps run
+       first: every register read and written, an unknown address, a busy
+       answer that changes nothing, requests during a ring reset
    * - ``ring_in_core_reset``
      - ``core_reset``
      - ring accesses during the core reset are answered with status 01 and
@@ -158,7 +159,7 @@ count fclk cycles, so the lane rate changes no expected output.
    * - ``offset_pos``
      - ``offset_pos``
      - offset +0.12 of the symbol rate, acquisition and every soft symbol.
-       The 1.2 bench also holds ``STATUS.OFS_RANGE`` to the published
+       ``STATUS.OFS_RANGE`` is held to the published
        estimates: the estimate leaves the range at block 65, peaks at +8511
        and comes back inside, and the bit must stay set
    * - ``offset_neg``
@@ -192,21 +193,16 @@ count fclk cycles, so the lane rate changes no expected output.
        engines on, checked symbol by symbol from its start, so the engine
        whose clock was stopped on adapted taps must leave reset like the
        others (design review row S3)
-   * - ``registers``
-     - ``workload``
-     - 1.1.1 bench only: every register read and written, an unknown
-       address, a busy answer that changes nothing, requests during a ring
-       reset
    * - ``ofs_range``
      - ``ofs_range``
-     - 1.2 bench only: ``STATUS.OFS_RANGE`` set once the estimate leaves the
+     - ``STATUS.OFS_RANGE`` set once the estimate leaves the
        range at block 48 of the ramp; writes of ``OFS`` that clear it and
        set it again at both limits; a write inside the range while the
        estimate is beyond it; a core reset with the bit set; segment 1 just
        inside the range with the bit clear
 
-The new checks were seen to fail on four faulty copies of ``config_regs``
-in the 1.2 bench:
+The ``OFS_RANGE`` checks were seen to fail on four faulty copies of
+``config_regs``:
 
 .. list-table::
    :header-rows: 1
