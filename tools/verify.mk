@@ -152,6 +152,7 @@ endef
 
 mutant-tests:
 	$(call bench_mutant,mutant_seed7_99,core_reset_short,STATUS reads 0004 after core reset with no training)
+	$(call bench_mutant,mutant_seed7_24,core_reset_long,no read of STATUS after it started again shows lane 0 in RELEASE)
 
 # Mutated RTL against the RTL at the ports, both with the macro models, from a power-up reset of 64 core cycles
 # with scan held off. The checker reads the reference as word cells and the candidate as gates only, so the
