@@ -129,8 +129,8 @@ Running the checks
      - final DEF
      - the spare-cell reserve against the specification's kit: the
        contents of each cluster, inputs tied low in the cluster, outputs
-       open, flip-flops clocked from ``core_clk``, every cell within 30 um
-       of its cluster's centre, a cluster in every bin of the 4 x 6 grid and
+       open, flip-flops clocked from ``core_clk``, every cell within 10 um
+       of its cluster's centre (40 um in the east strip), a cluster in every bin of the 4 x 6 grid and
        beside the merger and the ring node, 1 to 2% of the instances, and
        every spare still tied. Given the edit list of a metal-only change
        (``--edits``), a spare that a ``use`` line names must instead have an

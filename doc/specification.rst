@@ -763,13 +763,13 @@ of 4 x 6 bins of about 51 x 51 um. Every bin gets one cluster, and a bin
 that holds more than 1.5 times the mean cell count gets a second one. The
 cluster is anchored on the placed cell nearest the centre of the bin's
 cells, or of the southern or northern half of them. The merger and the
-ring node in the narrow east strip get one cluster each beside their
-registers. With the four-engine placement this gives 30 clusters: 10 in the
+ring node in the narrow east strip get one cluster each, just south of
+their cells, since the strip beside them is full of their own cells and a
+cluster anchored there is split by legalization. With the four-engine placement this gives 30 clusters: 10 in the
 front-end strip, 12 in and beside channel W over the tiles 0 to 2, the
 reorder buffers and the estimator, 6 around column C for tile 3, and the
 two in the east strip. Every cell of a cluster lies within 10 um of the
-cluster's centre, or within 40 um in the east strip, which is 7 um wide
-and full beside the merger, so that its clusters stretch along it. The
+cluster's centre, or within 40 um in the east strip, which is 7 um wide. The
 1,350 spare cells are about 1.5% of the placed
 instances. In the layout of run 026 half the cells lie within 15 um of a
 cluster's centre and 99% within 42 um (Manhattan distance), and the

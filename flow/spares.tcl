@@ -63,7 +63,9 @@ foreach bin [lsort [dict keys $bin_cells]] {
     }
 }
 
-# Give the small units at the east edge a cluster of their own, at the centre of their cells
+# Give the small units at the east edge a cluster of their own, just south of their cells
+# The strip beside such a unit is full of its own cells. A cluster anchored at their centre was split by
+# legalization to both ends of the merger, 44 um apart, so the cluster's rows end one row below the unit.
 foreach unit $spare_units {
     set points {}
     foreach inst [$block getInsts] {
@@ -78,7 +80,7 @@ foreach unit $spare_units {
         error "spares: no cells of [join $unit {, }] to place a cluster beside"
     }
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set y [expr {[tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]] - round(3 * $row_height * $dbu)}]
     lappend anchors [list $x $y [join $unit +]]
 }
 
