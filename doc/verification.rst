@@ -243,12 +243,14 @@ runs.
 Mutants
 -------
 
-The sign-off mutants check catches 29 of 30 mutants drawn over all modules
-and 20 of 20 in control logic at its default draw, and 29 of 30 and 19 of 20
-at ``--seed 7``, all on the 1.1.1 bench. The ``ring_reset`` run's carrier
-phase catches the DFE mutant that lets a block's first symbol see the
-decisions left from the engine's previous block. Several mutants needed a
-test of their own:
+The sign-off mutants check draws 30 mutants over all modules and 20 in
+control logic. On the RTL of release 1.2.1 its default draw catches 28 of
+the 30 and 20 of the 20 (run 039), and sets one aside (a clock gate's
+enable stuck at 1). The draw at ``--seed 7`` caught 29 of 30 and 19 of 20
+on the RTL and bench of release 1.1.1 and was not run again. The
+``ring_reset`` run's carrier phase catches the DFE mutant that lets a
+block's first symbol see the decisions left from the engine's previous
+block. Several mutants needed a test of their own:
 
 - ``waiting`` of the ring bridge inverted. When no access is in progress,
   the inverted register toggles every core cycle, so a request is taken one
@@ -269,15 +271,12 @@ test of their own:
   word is registered. ``overrun`` turns every engine off while each still
   reads out its last blocks.
 
-Run 024 repeated both draws on the RTL and the testbench as they were
-before its test was added. Mutant 5 survived the default draw, and mutants
-24 and 99 survived ``--seed 7``, as before. The sign-off check has not yet
-been run with the new test, so the figures above are those of the earlier
-testbench. Each is kept as a patch of the RTL in ``tests/cases``, written by
-``python3 scripts/mutant_patches.py``, which also holds each patch to the
-place and change that a sign-off run lists for it. A change that the check
-makes in one instance of a shared module gets a parameter that only that
-instance sets.
+Mutants 99 and 24 of the seed-7 draw on the 1.1.1 RTL, and mutants 5 and
+97 of the default draw, are kept as patches of the RTL in ``tests/cases``,
+written by ``python3 scripts/mutant_patches.py``, which also holds each
+patch to the place and change that a sign-off run lists for it. A change
+that the check makes in one instance of a shared module gets a parameter
+that only that instance sets.
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +288,20 @@ instance sets.
      - the acknowledge of lane 2 inverted as the condition that ends
        ``DRAIN`` (``mutant_seed7_99.patch``)
      - caught by ``core_reset_short`` (``make mutant-tests``)
+   * - 24, seed 7
+     - ``release_write`` stuck at 1, so that every lane leaves ``HOLD``
+       without waiting for the other lanes (``mutant_seed7_24.patch``)
+     - caught by ``core_reset_long`` (``make mutant-tests``)
    * - 5, default draw
      - ``bank_high`` of bank 1 of tile 2 set on every read of the bank, not
        only on reads of its high half (``mutant_default_5.patch``)
-     - survivor: no output changes, the equivalence checker gave no
-       answer within its budget (``make mutant-proofs``), and the RTL
-       assertion that catches it is not adopted
-   * - 24, seed 7
-     - ``release_write`` stuck at 1, so that every lane leaves ``HOLD``
-       without waiting for the others (``mutant_seed7_24.patch``)
-     - survivor: survives every run, ``core_reset_short`` with its reset
-       pairs included, and the RTL assertion that catches it is not adopted
+     - survivor: no output changes, and the equivalence checker gave no
+       answer within its budget (``make mutant-proofs``)
+   * - 10, default draw
+     - in lane 3, bit 2 of the synchronized write pointer stuck at 0 where
+       it decodes bit 1, so that the read pointer that the hold sets is
+       off its writer by 1 or 3 entries
+     - survivor: the alignment search puts the lane back behind its writer
 
 Mutant 99 takes a lane that a core reset meets in ``RELEASE``, while its
 stale acknowledge is still high, into ``DRAIN``. When the acknowledge
@@ -315,6 +317,18 @@ run checks that ``STATUS.LANE_RESET`` reads 0 afterwards and that segment 1
 comes out whole. The mutated copy fails there at seeds 0 to 7 (``STATUS
 reads 0004 after core reset with no training``), and the unmutated RTL
 passes all twelve runs.
+
+Mutant 24 lets a lane's write side start as soon as its own acknowledge
+is back. The read sides stay at their writers until every lane runs, so
+the data cannot show when the write sides started. ``STATUS.LANE_RESET``
+does: a lane shows its bit again from the cycle in which all four lanes
+leave ``HOLD`` until its own write side runs. The last phase of
+``core_reset_long`` holds one fclk through a one-cycle core reset and
+moves a read of ``STATUS`` across the cycles in which it runs again. Every
+other lane must show its bit in some read, and on the mutated copy none
+does::
+
+   ERROR: fclk1 held through a core reset: no read of STATUS after it started again shows lane 0 in RELEASE
 
 Mutant 5 makes the high macro of the bank also read at low-half cycles,
 and its output is not captured then. The bank's done flag rises at the
@@ -340,32 +354,28 @@ after the reset. The recipe is therefore not yet seen to decide anything
 at this size, and mutant 5 stays open. A longer budget can be set with
 ``MUTANT_BUDGET_S``.
 
-Mutant 24 lets a lane's write side start as soon as its own acknowledge
-is back. Lane align still waits until every lane has left reset, and
-until then each read side holds one word. Once the last lane is out, every
-read side drains its FIFO to its writer within 16 core cycles, which is
-before the host can read ``STATUS.LANE_RESET`` as 0 and start the training
-pattern. The lanes therefore align as they do on the unmutated RTL. Only a
-pattern that runs on through the reset, which the interface description
-rules out, or a read and a write meeting on one FIFO entry, which a
-simulation without delays does not show, would differ. No test within
-the interface rules can catch it, and it is no proof candidate, since
-inputs outside those rules do tell it apart.
+Mutant 10 leaves the read pointer of lane 3 off its writer by 1 or 3
+entries whenever bit 2 of the write pointer is set at the end of the hold,
+while the Gray-coded read pointer that says whether an entry is waiting is
+right. In ``core_reset_long`` at seed 1 this happened in 6 of the 17
+fclk-stop trials. The lane then reads entries of the previous lap, and its head is
+ahead of its writer. Until training, the words are not used. During the
+search the lane is read alone while the others wait on their markers, so
+it runs through the stale entries up to its writer, and the lanes meet on
+a marker of the pattern as on the unmutated RTL. Every soft symbol and
+every latency then matches. In silicon such a lane can read an entry as it
+is written, which a simulation without delays does not show. A test would
+need words that look like markers before the training pattern, and the
+interface description has the host start the pattern only once
+``STATUS.LANE_RESET`` reads 0, because a pattern that runs on through a
+reset can slip a lane. Mutant 10 therefore stays a survivor.
 
-The specification states the two rules that these mutants break. Under
-Lane capture, a lane whose acknowledge has come back waits in ``HOLD``
-until all four lanes have acknowledged, and the four leave ``HOLD``
-together. Under Memories, each read of a bank enables only the macro of its
-half, and the bank is done at the read of the high half of word 63. An
-assertion of each rule in the RTL catches its mutant. On a copy of the RTL
-with both assertions, mutant 5 failed ``workload`` with ``engine tile bank
-1: a read enables both macros`` and mutant 24 failed ``registers`` with
-``lane reset handshake: lanes 1001 run while lanes 0010 wait in HOLD``.
-
-The assertions are not adopted. ``rtl/`` must rebuild the 1.1.1 database
-unchanged, and the sign-off mutants check reads the RTL without its
-assertions, so they would catch neither mutant there. The bench cannot
-check the rules either, because the sign-off rules for a bench forbid it to
-reach inside the design, and under the interface rules neither mutant
-changes what is seen at a port. Mutants 5 and 24 therefore stay listed as
-survivors for this reason.
+The specification states the rule that mutant 5 breaks, under Memories:
+each read of a bank enables only the macro of its half, and the bank is
+done at the read of the high half of word 63. An assertion of the rule in
+the RTL caught mutant 5 on a copy of the RTL (``workload`` failed with
+``engine tile bank 1: a read enables both macros``). It is not adopted,
+because the sign-off mutants check reads the RTL without its assertions,
+so it would not catch the mutant there, and the bench cannot check the rule,
+because the sign-off rules for a bench forbid it to reach inside the
+design.
