@@ -268,5 +268,7 @@ documents gave these findings.
      - 10, 91 and 105 are caught. 99 (lane 2 leaving ``DRAIN`` on its
        acknowledge high) is caught since run 024 by the reset pairs of
        ``core_reset_short`` (``make mutant-tests``). 24 (``release_write``
-       stuck at 1, which lane align absorbs) is not
-     - open for 24
+       stuck at 1) is caught by the ``STATUS`` reads of ``core_reset_long``
+       as an fclk held through a core reset runs again (``make
+       mutant-tests``)
+     - closed
