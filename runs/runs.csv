@@ -49,4 +49,6 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 035,release-1.2,4,make signoff --release from a clean checkout of c2c4fdc: 496c7111 rebuilt and 88183e30 patched; SIGNOFF PASS (30 checks) with frozen judged and every own check,19.7 (SS),0.0,8.3 (FF),0,0,65.7%
 036,release-1.2.1-first-layout,4,new layout of the 1.2.1 RTL (dfe5503d); sign-off slack and electrical only: pass; hold-margin trial not adopted,18.5 (SS),0.0,0.2 (FF),0,0,65.7%
 037,signoff-record-stopped,4,whole sign-off with the record on dfe5503d stopped after 18 min: clock report failed (core_clk insertion 390.2 ps and skew 89.6 ps at SS),18.5 (SS),0.0,0.2 (FF),0,0,65.7%
-038,clock-tree-and-shift-hold,4,tap trees of strong buffers and spare branches at register depth (clock report skew 29.7 ps); shift hold margin 12 ps (9cdf6c56); sign-off slack and electrical: pass,38.6 (SS),0.0,4.2 (FF),0,0,
+038,clock-tree-and-shift-hold,4,tap trees of strong buffers and spare branches at register depth (clock report skew 29.7 ps); shift hold margin 12 ps (9cdf6c56); sign-off slack and electrical: pass,38.6 (SS),0.0,4.2 (FF),0,0,65.7%
+039,signoff-record-spares,4,whole sign-off with the record on 9cdf6c56: SIGNOFF PASS (28 checks); make signoff failed on check-spares (cluster c28 split by legalization),38.6 (SS),0.0,4.2 (FF),0,0,65.7%
+040,east-strip-spares,4,east-strip spare clusters south of their units (68ca814e); spare and clock checks pass; sign-off slack and electrical: pass,14.9 (SS),0.0,4.9 (FF),0,0,65.7%
