@@ -789,13 +789,13 @@ half-way, and its branch starts one level higher, from the input of the
 buffer that drives the leaf driver, so that the added buffer takes the
 place of that level and the spares stay at the depth of the registers.
 Most registers of the engine tiles sit behind clock gates, so a cluster
-beside a tile can lie far from a free leaf's driver (111 um for cluster
+beside a tile can lie far from a free leaf's driver (122 um for cluster
 ``c22``). A branch that starts one level up can still reach its cluster
 well before the registers around it, so the spare branches are padded with
-the register leaves. In run 038 the branches take 36 buffers (30 copies
-and six ``BUFx12f_ASAP7_75t_L``), and the spares are clocked from 337.0 to
-354.6 ps at SS, inside the registers' 335.4 to 365.2 ps. The skew with the
-spares counted is 29.7 ps at SS and 42.2 ps at FF.
+the register leaves. In run 041 the branches take 36 buffers (30 copies
+and six ``BUFx12f_ASAP7_75t_L``), and the spares are clocked from 334.1 to
+366.3 ps at SS, against the registers' 337.6 to 371.0 ps. The skew with
+the spares counted is 36.9 ps at SS and 26.4 ps at FF.
 
 Four other ways were built and dropped. Sorted into the taps like the
 other registers, the spare flip-flops stretched the tile taps' trees across
@@ -808,7 +808,7 @@ that feeds the driver to 153 ps of slew at SS (placement estimate). A chain
 of buffers from the leaf's register kept every slew under 31 ps, but it
 clocked the farthest spares 98 ps after the mean, for a core_clk skew of
 119 ps. A third stage for a cluster beyond 110 um (run 036) clocked its
-spares 25 ps after the latest register.
+spares 38 ps after the mean arrival and 8.5 ps after the latest register.
 A flip-flop that a change uses is not on a scan chain. The ring and lane
 domains have no spare flip-flops of their own.
 
