@@ -2,19 +2,19 @@ name,figure,value
 foulard_hdm,bench_soft_symbols_per_cycle,3.7037
 foulard_hdm,bench_window_end_ns,4147.52
 foulard_hdm,bench_window_start_ns,2227.62
-foulard_hdm,cell_area_um2,14177.5
+foulard_hdm,cell_area_um2,13939.8
 foulard_hdm,core_area_um2,61629.7
 foulard_hdm,die_area_um2,63837.5
-foulard_hdm,excepted_endpoints,229447
+foulard_hdm,excepted_endpoints,229462
 foulard_hdm,exceptions,21
-foulard_hdm,hold_slack_ns,0.008314
+foulard_hdm,hold_slack_ns,0.004873
 foulard_hdm,max_delays_ns,10.7407
 foulard_hdm,period_ns,0.7407
-foulard_hdm,power_mw,196.054
-foulard_hdm,setup_slack_ns,0.019739
-foulard_hdm,synth_cells,73596
-foulard_hdm,timed_endpoints,97609
-foulard_hdm,wire_length_um,933756
+foulard_hdm,power_mw,195.731
+foulard_hdm,setup_slack_ns,0.014909
+foulard_hdm,synth_cells,73748
+foulard_hdm,timed_endpoints,97614
+foulard_hdm,wire_length_um,912083
 foulard_hdm_1v2,bench_soft_symbols_per_cycle,3.7037
 foulard_hdm_1v2,bench_window_end_ns,4147.52
 foulard_hdm_1v2,bench_window_start_ns,2227.62
