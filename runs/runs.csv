@@ -51,5 +51,5 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 037,signoff-record-stopped,4,whole sign-off with the record on dfe5503d stopped after 18 min: clock report failed (core_clk insertion 390.2 ps and skew 89.6 ps at SS),18.5 (SS),0.0,0.2 (FF),0,0,65.7%
 038,clock-tree-and-shift-hold,4,tap trees of strong buffers and spare branches at register depth (clock report skew 29.7 ps); shift hold margin 12 ps (9cdf6c56); sign-off slack and electrical: pass,38.6 (SS),0.0,4.2 (FF),0,0,65.7%
 039,signoff-record-spares,4,whole sign-off with the record on 9cdf6c56: SIGNOFF PASS (28 checks); make signoff failed on check-spares (cluster c28 split by legalization),38.6 (SS),0.0,4.2 (FF),0,0,65.7%
-040,east-strip-spares,4,east-strip spare clusters south of their units (68ca814e); spare and clock checks pass; sign-off slack and electrical: pass,14.9 (SS),0.0,4.9 (FF),0,0,65.7%
+040,east-strip-spares,4,east-strip spare clusters south of their units (68ca814e); spare and clock checks pass; sign-off slack and electrical: pass,14.9 (SS),0.0,4.9 (FF),0,0,65.3%
 041,signoff-record-1.2.1,4,make signoff --record from a clean checkout of aaa006b (68ca814e): SIGNOFF PASS (28 checks) and every own check,14.9 (SS),0.0,4.9 (FF),0,0,65.3%
