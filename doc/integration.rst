@@ -1,61 +1,47 @@
 Foulard-HDM integration guide
 =============================
 
-``foulard_hdm`` is one flat ASAP7 block with 20 SRAM macros and about
-90,000 placed instances. You place it as a hard macro. Its ADC lanes enter
-on the west edge, the soft-symbol bus leaves on the east edge, the register
-ring sits on the north edge and scan on the south edge. Signals are routed on
-M1 to M7 and the supplies are pins on M9. The ports and their behaviour are
-given in the interface description.
+``foulard_hdm`` is one flat ASAP7 block with 20 SRAM macros and 90,274
+placed cells besides its taps and fillers. You place it as a hard macro. Its
+ADC lanes enter on the west edge, the soft-symbol bus leaves on the east
+edge, the register ring sits on the north edge and scan on the south edge.
+Signals are routed on M1 to M7 and the supplies are pins on M9. The ports
+and their behaviour are given in the interface description.
 
-Release 1.0 of the block is commit ``308a466``, which passed ``make
-signoff`` with the release bars from a clean checkout in run 021, with
-SIGNOFF PASS and every project check passing. Release 1.1 (commit
-``6182b17``, run 029) is a new base layout, with a reserve of spare cells,
-a clock branch of its own for each spare cluster, shift-mode hold pads on
-scan branches and a spacing rule on the clock trunk. Its hand-off folder
-adds the shift-mode timing views and a report of the spare cells.
+Release 1.2.1 is the current layout, commit ``dab1fc2``. It is a new
+layout of the RTL that carries ``STATUS.OFS_RANGE`` (bit 7, see the
+interface description, section "Registers") and two reset mends: the block
+sequencer's first-word decision now takes the core reset, and every lane
+read side is held after a core reset until all four lanes run (see
+Resets). The ports, pins, floorplan, constraints and budgets are those of
+release 1.1.1. The shift-mode hold pads now take a margin of 12 ps (see
+Shift timing). Every spare cell is unused.
 
-Release 1.1.1 differs from release 1.1 in the shift-mode hold ECO alone,
-which now pads scan pins only: release 1.1 had one pad on the data input
-of ``u_lane2.capture_q[92]``, a functional path, and release 1.1.1 has
-none there (35 pads, against 36). The RTL, the
-ports, the constraints and every other cell are as in release 1.1, and the
-views differ on that pad's input, ``adc2_data[92]``. This database is the
-base for later metal-only changes. Release 1.1.1 is commit ``9896ba7``,
-which passed ``make signoff`` with the release bars from a clean checkout
-in run 032, with SIGNOFF PASS and every project check passing, after the
-whole sign-off run with the record on the same database (run 031) had
-passed.
+The earlier releases were each signed off in the run named here. Release
+1.0 is commit ``308a466`` (run 021). Release 1.1 (commit ``6182b17``, run
+029) was a new layout with a reserve of spare cells and the shift-mode
+timing views. Release 1.1.1 (commit ``9896ba7``, run 032) kept that layout
+and took the shift-mode hold pad off its one functional input. Release 1.2
+(commit ``c2c4fdc``, run 035) added ``STATUS.OFS_RANGE`` to the 1.1.1
+layout by a change in metal and vias alone.
 
-Release 1.2 is the current layout. It adds ``STATUS.OFS_RANGE`` by a
-change in metal and vias alone on the release 1.1.1 database, and keeps its
-cells, pins, outline and clock tree (see Release 1.2).
-
-The figures of the section Release 1.2 are those of the patched layout
-that the ECO stage built from commit ``3cf05f6`` (run 033, last trial).
-The other figures in this guide were not read again from it. They are
-those of the release 1.1.1 layout (final database sha256 ``496c7111``),
-from run 031, which wrote its hand-off folder and ran the project's own
-checks and the whole sign-off on it. Run
-030 built that database, and the ECO of run 031 gave it again. Run 028
-built release 1.1's layout (database ``e76bb2fe``), runs 026 and 027 each
-built an earlier 1.1 layout (database ``4047c920``), and runs 017, 019 and
-021 each rebuilt the 1.0 layout (database ``3a577386``). A figure that run
-031's outputs do not hold is kept from the run that made it, and the guide
-names that run with it, together with the layout where the figure is of an
-earlier one. Each figure of release 1.1.1 comes from
-``build/foulard_hdm/7_final.odb``, ``build/foulard_hdm/handoff/`` or the
-report named with it, and each of release 1.2 from the ECO report in the
-hand-off folder or the metal stage's reports beside it. When the block
-is laid out again, the figures of the views change with it and are read
-again from the same places.
+The figures in this guide are those of the release 1.2.1 layout, from run
+041: ``make signoff`` with the sign-off command's record, in a clean clone
+of commit ``aaa006b``. Its final database has sha256
+``68ca814eec78bd94...``. Each figure comes from
+``build/foulard_hdm/7_final.odb``, the hand-off folder
+``build/foulard_hdm/handoff/``, the sign-off command's report
+(``build/signoff/foulard_hdm/report.json``) or the report named with it. A
+figure that run 041 did not give names the run and the layout that it comes
+from. The sign-off command gave SIGNOFF PASS in run 041, and every one of
+the project's own checks passed.
 
 Hand-off views
 --------------
 
-You build the views from the patched database of release 1.2
-(``build/foulard_hdm/release/8_metal.odb``) with::
+You build the views from the final database
+(``build/foulard_hdm/7_final.odb``, written together with the final DEF
+``build/foulard_hdm/final/foulard_hdm.def``) with::
 
    make handoff HANDOFF_RUN=NNN THREADS=4
 
@@ -84,7 +70,7 @@ the kit's libraries alone, without this repository or the sign-off command.
      - timing views at SS and FF, ``shift`` mode, times in ps and loads in
        fF
    * - ``foulard_hdm_ss.spef``, ``foulard_hdm_ff.spef``
-     - 100,751 signal nets with their coupling capacitances
+     - 98,759 signal nets with their coupling capacitances
    * - ``foulard_hdm_func_ss.sdc``, ``foulard_hdm_func_ff.sdc``
      - ``func`` mode, port delays resolved at SS and at FF
    * - ``foulard_hdm_shift_ss.sdc``, ``foulard_hdm_shift_ff.sdc``
@@ -94,12 +80,12 @@ the kit's libraries alone, without this repository or the sign-off command.
    * - ``foulard_hdm_spares.txt``
      - the spare-cell clusters, with place, contents and nearest unit (see
        Spare cells)
-   * - ``foulard_hdm_eco.rst``
-     - the metal-only change of release 1.2: spares used, changed nets and
-       masks, timing of the new paths, spares left (see Release 1.2)
    * - ``manifest.rst``
      - commit and state of the tree, run, database, and the size and
        sha256 of every file
+
+The manifest of run 041 names commit ``aaa006b`` with a clean tree, run
+041 and the database ``68ca814eec78bd94...``, and lists the other 15 files.
 
 The kit gives one set of extraction rules, so the two SPEF files hold the
 same values. Both are kept, so that you read each corner's own file with
@@ -206,15 +192,17 @@ of 10.8 um, running from y 2.151 to y 306.189. The first ``VDD`` strap lies
 at x 6.56 to 8.16 and the first ``VSS`` strap at x 3.36 to 4.96. Connect
 your grid to every strap.
 
-The block's own static drop was 1.04% (7.28 mV) on the 1.0 layout in run
-018, with 194.3 mW on the testbench's sustained workload at 1.35 GHz and
-ideal supplies at the block's M9 pins. That power counts 2.0 mW for each of
-the 16 ``fakeram7_64x256`` and 1.2 mW for each of the 4
-``fakeregfile_128x64``, 36.8 mW in all, as the specification assumes.
-The whole sign-off run of run 027 passed its drop and power checks on the
-earlier 1.1 layout (database ``4047c920``), and its figures are not quoted
-here. The drop of your grid adds to the block's, so the two levels share
-the specification's 2.5% per rail.
+The block's own power and static drop are those of the sign-off command in
+run 041, at the typical corner on the testbench's sustained workload, with
+``core_clk`` at 1.35 GHz and the lanes at 1.6 ns. The block draws 195.7 mW,
+of which 126.8 mW is in the 20 macros: 90.0 mW from the power tables of the
+kit's macro views, and the 36.8 mW that the specification assumes (2.0 mW
+for each of the 16 ``fakeram7_64x256`` and 1.2 mW for each of the 4
+``fakeregfile_128x64``), which the sign-off configuration adds to them.
+With ideal supplies at the block's M9 straps, the worst static drop is
+1.05% (7.32 mV) on ``VDD`` and 1.02% (7.14 mV) on ``VSS``, both at the
+reorder buffer of tile 3. The drop of your grid adds to the block's, so the
+two levels share the specification's 2.5% per rail.
 
 Clocks
 ------
@@ -255,7 +243,7 @@ clock.
 The latencies below are those of the register that the project's
 constraints take as each clock's reference, the one nearest the mean
 latency of its registers. They are read from the comments of the hand-off
-SDC files of run 031, which OpenSTA writes from the hand-off netlist and
+SDC files of run 041, which OpenSTA writes from the hand-off netlist and
 SPEF with the 5% derates and the project's input drivers. The port budgets
 count from them.
 
@@ -267,39 +255,40 @@ count from them.
      - SS early / late (ps)
      - FF early / late (ps)
    * - ``core_clk``
-     - ``g_tile[2].u_tile.u_engine.u_lms.sign_history[5][1]`` (SS),
-       ``g_tile[3].u_tile.u_engine.u_ffe.envelope_q[1]`` (FF)
-     - 286.85 / 334.88
-     - 193.27 / 222.38
+     - ``g_tile[1].u_tile.write_data_q[354]`` (SS),
+       ``g_tile[2].u_tile.lms_step_q[1]`` (FF)
+     - 305.02 / 353.78
+     - 201.82 / 235.13
    * - ``fclk0``
-     - ``u_lane0.entry[3][79]`` (SS), ``u_lane0.entry[6][37]`` (FF)
-     - 77.40 / 95.63
-     - 48.12 / 57.98
+     - ``u_lane0.entry[3][49]`` (SS), ``u_lane0.entry[1][54]`` (FF)
+     - 76.98 / 95.36
+     - 48.13 / 57.95
    * - ``fclk1`` .. ``fclk3``
      - one register of each lane
-     - 76.41 to 78.18 / 94.47 to 96.31
-     - 47.55 to 48.24 / 57.29 to 58.04
+     - 77.52 to 77.88 / 95.74 to 96.05
+     - 48.08 to 48.27 / 57.96 to 58.28
    * - ``ring_clk``
-     - ``u_ring.tag[3]`` (SS), ``u_ring.ring_out_flit[18]`` (FF)
-     - 44.80 / 53.01
-     - 28.87 / 33.65
+     - ``u_ring.ring_out_flit[29]`` (SS), ``u_ring.ring_out_flit[32]`` (FF)
+     - 44.07 / 52.16
+     - 28.43 / 33.12
 
-The clock report of run 031 (``build/foulard_hdm/reports/clock_report.txt``)
+The clock report of run 041 (``build/foulard_hdm/reports/clock_report.txt``)
 gives the spread of each tree over all its sinks at SS and FF, as late
 arrivals on extracted parasitics with the derates and a
 ``BUFx4_ASAP7_75t_L`` driver on each clock pin. ``core_clk`` reaches its
-14,541 sinks, the 14,451 register and macro clock pins and the 90 spare
-flip-flops, between 306.9 and 350.1 ps at SS (43.2 ps of skew) and between
-195.0 and 238.7 ps at FF (43.7 ps). The spare flip-flops are clocked from
-branches of their own (see Spare cells). The earliest pin at both corners
-is that of a spare flip-flop of cluster ``c26``
-(``spare_c26_dffhqnx1_2``), and the latest is a register's at SS and a
-macro's at FF. Each fclk reaches its 890 sinks with at most 8.3 ps of skew
-at SS and 8.7 ps at FF, and ``ring_clk`` its 74 sinks with 1.1 ps at both
-corners. The specification allows a ``core_clk`` insertion of at most
-380 ps and a skew of at most 60 ps. The clock tree arcs of the Liberty
-views give the same trees from the block's pin, without a driver (see
-Timing views).
+14,542 sinks, the 14,452 register and macro clock pins and the 90 spare
+flip-flops, between 334.1 and 371.0 ps at SS (36.9 ps of skew) and between
+223.1 and 249.6 ps at FF (26.4 ps). The specification allows an insertion
+of at most 380 ps and a skew of at most 60 ps. The spare flip-flops are
+clocked from branches of their own (see Spare cells), and the earliest pin
+at both corners is a spare flip-flop's, of cluster ``c29`` at SS
+(``spare_c29_dffhqnx1_2``) and of cluster ``c04`` at FF. The latest at both
+corners is the clock pin of a macro of tile 1
+(``g_tile[1].u_tile.u_bank0_lo.u_macro``). Each fclk reaches its 890 sinks
+with at most 9.1 ps of skew at SS and 9.5 ps at FF, and ``ring_clk`` its 74
+sinks with 1.2 ps at SS and 1.3 ps at FF. The clock tree arcs of the
+Liberty views give the same trees from the block's pin, without a driver
+(see Timing views).
 
 Resets
 ------
@@ -319,11 +308,14 @@ cycle of its own clock, with that clock running.
        its reset value: lane read sides and lane align, downconverter,
        sequencer, engines and their taps, estimator, merger and the
        registers. Each lane's write side is reset through a request and
-       acknowledge, and the lane read sides leave reset 7 to 13 cycles after
-       the other core registers. ``fec_valid`` and ``ter_valid`` stay low.
-       The ring node keeps running, and answers an access with status 01
-       while the core is in reset or leaving it. The lanes are unaligned
-       afterwards, so the ADC must send its training pattern again once
+       acknowledge. Every read side is then held at its lane's synchronized
+       write pointer until all four write sides run, so a lane whose fclk
+       is absent holds all four lanes. With every fclk running, the read
+       sides leave reset together 7 to 13 cycles after the other core
+       registers. ``fec_valid`` and ``ter_valid`` stay low. The ring node
+       keeps running, and answers an access with status 01 while the core
+       is in reset or leaving it. The lanes are unaligned afterwards, so
+       the ADC must send its training pattern again once
        ``STATUS.LANE_RESET`` reads 0.
    * - ``ring_rst_n``
      - ``ring_clk``
@@ -332,8 +324,9 @@ cycle of its own clock, with that clock running.
        discarded. Through a synchronizer it also resets the core half of the
        ring crossing. The registers and the whole datapath run on.
 
-The interface description gives the full behaviour, and what a write in
-flight at a ring reset has done.
+The hold of every read side until all four lanes run is new in release
+1.2.1. The interface description gives the full behaviour, and what a write
+in flight at a ring reset has done.
 
 Port timing budgets
 -------------------
@@ -409,8 +402,7 @@ and loads set the figures.
 
 Every arc of a view holds the block's 5% derates (and the 10% of the
 macros), early and late. The model writer derates its setup and hold arcs
-but not its clock-to-output and clock tree tables, which came out about
-22 ps short on the ``core_clk`` outputs at SS. The view script therefore
+but not its clock-to-output and clock tree tables, so the view script
 scales those tables by the same derates after writing them. Take the
 block's cell out of your own derates, for example::
 
@@ -420,19 +412,22 @@ block's cell out of your own derates, for example::
 ``make check-view-timing`` compares each view with the flat netlist and its
 SPEF, both read from the hand-off folder in OpenSTA with the resolved SDC of
 the same mode and corner and this derate setting. It also times the flat
-netlist with the project's own constraints. In run 031 the two gave the same
-port slacks within 0.01 ps at both corners in both modes. In an earlier
-attempt of run 017 the layout tool's timer resolved the port delays, and at
-SS it read ``core_clk``'s arrivals 0.6 ps later than OpenSTA on the same
-netlist and SPEF, so the check failed on 275 setup slacks. The constraints
-are now resolved in OpenSTA, the timer that reads the hand-off files.
+netlist with the project's own constraints. The port delays are resolved in
+OpenSTA, the timer that reads the hand-off files, because the layout tool's
+timer can read the clock arrivals differently. On the 1.0 layout (run 017)
+it read ``core_clk``'s arrivals 0.6 ps later at SS than OpenSTA on the same
+netlist and SPEF, and the check failed on 275 setup slacks. The check
+searches each input pin alone, because a search of a whole bus at once
+missed some bits' worst setup paths on the 1.0 layout (run 020).
+
+In run 041 the resolved SDC and the project's own constraints give the same
+port slacks within 0.01 ps at both corners in both modes. The figures below
+are from ``build/foulard_hdm/views/timing/compare.txt`` of that run.
 
 The table gives the difference of the worst slack of each port, view minus
-netlist, over each group of the ``func`` views. A positive difference means
-that the view is optimistic. The ``shift`` views are compared under Scan.
-
-The figures are from ``build/foulard_hdm/views/timing/compare.txt`` of
-run 031, with each input pin searched alone, in ps.
+netlist, over each group of the ``func`` views, in ps. A positive
+difference means that the view is optimistic. The ``shift`` views are
+compared under Scan.
 
 .. list-table::
    :header-rows: 1
@@ -445,75 +440,75 @@ run 031, with each input pin searched alone, in ps.
      - Hold FF
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
-     - -0.1 to +0.2
-     - -0.3 to +0.1
-     - -0.1 to +0.2
-     - -0.4 to -0.1
+     - -0.11 to +0.15
+     - -0.39 to -0.08
+     - -0.07 to +0.21
+     - -0.35 to -0.07
    * - ``core_rst_n``
      - ``core_clk``
-     - -1.8
-     - +1.0
-     - -1.9
-     - +1.0
+     - -0.21
+     - -0.10
+     - -0.20
+     - -0.24
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
-     - -1.3 to -0.9
-     - +0.2 to +0.5
-     - -1.1 to -0.8
-     - +0.2 to +0.5
+     - -1.22 to -0.89
+     - +0.20 to +0.49
+     - -1.07 to -0.85
+     - +0.27 to +0.51
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
-     - -1.3 to -0.8
-     - 0.0 to +0.6
-     - -1.0 to -0.6
-     - 0.0 to +0.5
+     - -1.22 to -0.78
+     - +0.03 to +0.53
+     - -1.04 to -0.60
+     - -0.01 to +0.47
    * - ``ring_rst_n``
      - ``ring_clk``
-     - +0.1
-     - -2.7
-     - +0.1
-     - -1.4
+     - +0.04
+     - -0.11
+     - +0.03
+     - -0.06
    * - ``ring_in_valid``
      - ``ring_clk``
-     - -0.3
-     - -5.0
-     - -0.1
-     - -0.1
+     - -0.20
+     - -6.60
+     - -0.05
+     - -2.57
    * - ``ring_in_flit``
      - ``ring_clk``
-     - -3.9 to +0.1
-     - -11.2 to -0.1
-     - -2.0 to +0.1
-     - -6.2 to -0.1
+     - -3.94 to +0.03
+     - -11.24 to -0.12
+     - -2.04 to +0.04
+     - -6.20 to -0.05
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
-     - -0.3
-     - +0.1 to +0.2
-     - -0.3 to -0.2
-     - 0.0 to +0.1
+     - -0.40 to -0.24
+     - +0.08 to +0.16
+     - -0.23 to -0.15
+     - +0.03 to +0.10
    * - ``scan_in``
      - the chain's clock
-     - -2.8 to +0.5
-     - -0.7 to +2.1
-     - -2.7 to +0.5
-     - -0.8 to +2.1
+     - -2.21 to +0.52
+     - -0.76 to +1.68
+     - -2.36 to +0.52
+     - -0.72 to +1.84
    * - ``scan_out``
      - the chain's clock
-     - -1.3 to -0.1
-     - -0.2 to +0.6
-     - -1.2 to -0.2
-     - -0.1 to +0.6
+     - -1.29 to -0.04
+     - -0.32 to +0.62
+     - -1.13 to +0.07
+     - -0.05 to +0.57
 
 The differences within a few picoseconds are those of the tables: each arc
 is the worst over rise and fall and over every register behind the pin,
 looked up between table points, and the clock pin's slew enters the tables
 while the netlist sees it at every sink.
 
-The ring inputs' hold arcs are pessimistic by up to 11.2 ps at SS and
-6.2 ps at FF. The layout tool's timer, which writes the views, lowers a
-gate's earliest delay where several of its inputs switch together, and the
-flat check's timer does not. Two ports were traced at SS on the 1.0 layout
-(run 020):
+The ring inputs' hold arcs are pessimistic by up to 11.24 ps at SS (on
+``ring_in_flit[1]``) and 6.20 ps at FF. The layout tool's timer, which
+writes the views, lowers a gate's earliest delay where several of its
+inputs switch together, and the flat check's timer does not. Two ports
+were traced at SS on the 1.0 layout (run 020):
 
 - ``ring_in_flit[13]``'s path to its write-data register passes an
   ``AO32x1_ASAP7_75t_L`` whose A2 and A3 pins share the bit's net. The
@@ -525,19 +520,14 @@ flat check's timer does not. Two ports were traced at SS on the 1.0 layout
   delay (4.83 ps off its rising one), against the port's difference of
   6.6 ps.
 
-In run 031 the same two ports read 11.2 ps and 5.0 ps at SS. Their paths
-were not traced again, and the other bits were not traced one by one. The
-views are on the safe side there and are not changed.
-
-Run 017's check searched each input bus at once, with 50 paths to each
-register, and read the ``ring_in_flit`` setup differences of the 1.0 layout
-as -15.7 ps at SS and -5.4 ps at FF. Searched pin by pin in run 020, the
-same layout read -4.0 and -2.1 ps, so the bus search had missed some bits'
-worst setup paths. The check now searches each input pin alone.
+In run 041 the same two ports read 10.47 ps and 6.60 ps at SS, on the same
+registers. Their paths were not traced again, and the other bits were not
+traced one by one. The views are on the safe side there and are not
+changed.
 
 The clock tree arcs, read at the slew that the clock pin sees, against the
 earliest and latest arrival at the registers on the netlist from the same
-pin, in run 031:
+pin:
 
 .. list-table::
    :header-rows: 1
@@ -548,23 +538,23 @@ pin, in run 031:
      - FF netlist (ps)
      - FF view (ps)
    * - ``core_clk``
-     - 257.3 to 339.9
-     - 259.4 to 342.1
-     - 163.9 to 232.5
-     - 165.9 to 234.8
+     - 280.30 to 360.72
+     - 282.30 to 363.03
+     - 188.63 to 243.38
+     - 190.52 to 245.62
    * - ``fclk0`` .. ``fclk3``
-     - 67.8 to 92.4
-     - 68.9 to 93.2
-     - 40.3 to 57.1
-     - 41.2 to 58.2
+     - 67.85 to 92.23
+     - 69.06 to 93.27
+     - 40.47 to 57.79
+     - 41.43 to 58.76
    * - ``ring_clk``
-     - 40.4 to 48.6
-     - 41.1 to 49.2
-     - 26.1 to 31.3
-     - 26.6 to 31.9
+     - 40.02 to 48.34
+     - 40.63 to 48.89
+     - 25.88 to 31.26
+     - 26.35 to 31.76
 
-The minimum ``core_clk`` period in the ``func`` views of run 031 is
-726.9 ps at SS, against the 740.7 ps of the specification.
+The minimum ``core_clk`` period in the ``func`` views is 732.2 ps at SS,
+against the 740.7 ps of the specification.
 
 Pins without arcs in ``func``:
 
@@ -590,7 +580,7 @@ For each ADC lane, the capture spread is the data delay from the pin minus
 the clock delay from the fclk pin, over the lane's 96 capture registers, on
 extracted parasitics with the derates. The specification allows -110 to
 +80 ps. ``foulard_hdm_capture_spread.txt`` lists every register. The
-summary from the final database of run 031:
+summary from the final database of run 041:
 
 .. list-table::
    :header-rows: 1
@@ -601,25 +591,25 @@ summary from the final database of run 031:
      - FF min (ps)
      - FF max (ps)
    * - 0
-     - -17.8
-     - -12.3
-     - -18.9
-     - -13.5
+     - -17.7
+     - -10.2
+     - -19.5
+     - -12.4
    * - 1
-     - -17.2
-     - -9.9
-     - -24.6
-     - -12.3
+     - -18.2
+     - -11.1
+     - -19.4
+     - -12.7
    * - 2
-     - -18.0
-     - -11.4
-     - -24.8
-     - -14.6
+     - -18.2
+     - -10.9
+     - -19.6
+     - -12.5
    * - 3
-     - -18.9
-     - -13.0
-     - -25.0
-     - -14.5
+     - -17.2
+     - -11.0
+     - -18.7
+     - -12.4
 
 Scan
 ----
@@ -630,7 +620,7 @@ no lockup latch or test clock mux. The spare flip-flops are on no chain.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and its clock is
 the clock of that domain. The chain lengths below are those of the chain
 table that the scan stage writes (``build/foulard_hdm/scan_chains.tsv``),
-in run 031.
+in run 041.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +639,7 @@ in run 031.
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5 to 31
      - ``core_clk``
-     - 534 (odd chains) or 535 (even chains)
+     - 535 (odd chains) or 534 (even chains)
      - ``scan_in[5]`` .. ``scan_in[31]``, ``scan_out[5]`` .. ``scan_out[31]``
 
 Each flip-flop passes its ``QN`` to the next one's ``SI``, and ``scan_out``
@@ -690,14 +680,22 @@ of the ``func`` views, with the same derate setting (see Timing views).
 setup and a hold arc against each of the six clocks. ``scan_mode`` has
 none.
 
-The scan arcs below are read from the views of run 031 at 20 ps of
+The hold of the scan paths in ``shift`` is mended after routing by hold
+pads, one ``BUFx2_ASAP7_75t_L`` each, on scan pins only, and the views
+include them. The flow pads every scan pin whose hold slack in ``shift`` is
+under 12 ps. In run 041 the layout holds 226 pads, 190 in front of scan
+inputs (``SI``) and 36 in front of scan enable pins (``SE``). No functional
+pin is padded, so nine of them stay under the margin in ``shift``, the
+lowest at 8.3 ps at FF (``u_wbus_north.bus_data[366]``).
+
+The scan arcs below are read from the views of run 041 at 20 ps of
 transition on the clock and data pins and 10 fF on the outputs, over the
-chains of each clock, in ps, as ``make check-view-timing`` lists them in
-``build/foulard_hdm/views/timing/compare.txt``. They count from the edge at
-the block's clock pin, so they include the clock tree. A negative setup
-allows the data to arrive after that edge, and a negative hold allows it to
-change before it.
-The clock-to-output is the late arc (maximum) and the early arc (minimum).
+chains of each clock, in ps, as the comparison of ``make check-view-timing``
+lists them (see Timing views). They count from the edge at the block's
+clock pin, so they include the clock tree. A negative setup allows the data
+to arrive after that edge, and a negative hold allows it to change before
+it. The clock-to-output is the late arc (maximum) and the early arc
+(minimum).
 
 .. list-table::
    :header-rows: 1
@@ -712,95 +710,94 @@ The clock-to-output is the late arc (maximum) and the early arc (minimum).
    * - ``fclk0``
      - 0
      - SS
-     - 26.8
-     - 22.3
-     - 233.9
-     - 195.6
+     - 41.36
+     - 9.55
+     - 231.50
+     - 194.62
    * - ``fclk0``
      - 0
      - FF
-     - 8.2
-     - 22.3
-     - 131.4
-     - 112.0
+     - 16.06
+     - 14.36
+     - 129.65
+     - 110.49
    * - ``fclk1``
      - 1
      - SS
-     - 23.1
-     - 30.7
-     - 289.8
-     - 242.9
+     - 15.01
+     - 38.24
+     - 287.76
+     - 239.53
    * - ``fclk1``
      - 1
      - FF
-     - 6.2
-     - 24.2
-     - 161.4
-     - 137.7
+     - 2.09
+     - 27.08
+     - 158.99
+     - 135.51
    * - ``fclk2``
      - 2
      - SS
-     - 22.3
-     - 30.6
-     - 249.2
-     - 206.9
+     - 28.20
+     - 27.75
+     - 247.96
+     - 207.98
    * - ``fclk2``
      - 2
      - FF
-     - 9.7
-     - 21.2
-     - 150.5
-     - 127.9
+     - 10.35
+     - 19.98
+     - 145.91
+     - 125.53
    * - ``fclk3``
      - 3
      - SS
-     - 21.7
-     - 33.0
-     - 238.8
-     - 200.1
+     - 34.37
+     - 26.33
+     - 295.27
+     - 249.81
    * - ``fclk3``
      - 3
      - FF
-     - 17.9
-     - 15.3
-     - 154.5
-     - 127.4
+     - 18.34
+     - 14.70
+     - 197.28
+     - 166.71
    * - ``ring_clk``
      - 4
      - SS
-     - 197.0
-     - -138.6
-     - 407.3
-     - 354.3
+     - 212.86
+     - -149.49
+     - 361.04
+     - 316.57
    * - ``ring_clk``
      - 4
      - FF
-     - 123.0
-     - -85.5
-     - 244.7
-     - 213.7
+     - 130.27
+     - -92.71
+     - 217.32
+     - 190.21
    * - ``core_clk``
      - 5 to 31
      - SS
-     - -139.9 to -94.8
-     - 184.0 to 222.3
-     - 434.8 to 581.3
-     - 370.5 to 494.4
+     - -167.58 to -30.51
+     - 139.96 to 249.48
+     - 463.34 to 572.07
+     - 393.71 to 492.48
    * - ``core_clk``
      - 5 to 31
      - FF
-     - -114.5 to -93.4
-     - 149.9 to 166.9
-     - 281.4 to 360.3
-     - 240.9 to 311.5
+     - -121.52 to -69.30
+     - 133.18 to 174.20
+     - 295.45 to 348.92
+     - 254.11 to 301.69
 
 ``make check-view-timing`` compares the ``shift`` views with the flat
 netlist and its SPEF under the resolved ``shift`` SDC, as it does the
 ``func`` views, with ``scan_in``, ``scan_out`` and ``scan_en`` grouped by
-the clock of the registers at the other end. The figures are from
-``build/foulard_hdm/views/timing/compare.txt`` of run 031. The differences
-are view minus netlist over each group, in ps, and a positive difference is
-optimistic.
+the clock of the registers at the other end. The differences are view
+minus netlist over each group, in ps, from the comparison of run 041, and
+a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -813,112 +810,112 @@ optimistic.
      - Hold FF
    * - ``scan_in``
      - ``core_clk``
-     - -2.8 to +0.5
-     - -0.7 to +2.1
-     - -2.7 to +0.5
-     - -0.8 to +2.1
+     - -2.21 to +0.52
+     - -0.76 to +1.68
+     - -2.36 to +0.52
+     - -0.72 to +1.84
    * - ``scan_in``
      - ``fclk0``
-     - +0.2
-     - -0.4
-     - +0.2
-     - -0.3
+     - +0.16
+     - -0.23
+     - +0.13
+     - -0.20
    * - ``scan_in``
      - ``fclk1``
-     - -0.9
-     - +0.7
-     - -0.6
-     - +0.6
+     - -0.95
+     - +0.82
+     - -0.64
+     - +0.69
    * - ``scan_in``
      - ``fclk2``
-     - -0.5
-     - +0.7
-     - -1.0
-     - +0.9
+     - -0.75
+     - +0.80
+     - -0.86
+     - +0.94
    * - ``scan_in``
      - ``fclk3``
-     - -2.0
-     - +2.1
-     - -2.4
-     - +2.0
+     - -1.44
+     - +1.61
+     - -2.13
+     - +1.73
    * - ``scan_in``
      - ``ring_clk``
-     - -0.3
-     - +0.4
-     - -0.6
-     - +0.5
+     - -0.11
+     - -0.06
+     - -0.10
+     - +0.03
    * - ``scan_out``
      - ``core_clk``
-     - -1.3 to -0.7
-     - +0.1 to +0.6
-     - -1.2 to -0.8
-     - +0.1 to +0.6
+     - -1.29 to -0.72
+     - +0.09 to +0.62
+     - -1.13 to -0.70
+     - +0.05 to +0.57
    * - ``scan_out``
      - ``fclk0``
-     - -0.6
-     - +0.2
-     - -0.5
-     - +0.3
+     - -0.41
+     - +0.30
+     - -0.35
+     - +0.23
    * - ``scan_out``
      - ``fclk1``
-     - -0.3
-     - +0.2
-     - -0.5
-     - +0.3
+     - -0.59
+     - +0.23
+     - -0.47
+     - +0.25
    * - ``scan_out``
      - ``fclk2``
-     - -0.5
-     - +0.2
-     - -0.4
-     - +0.2
+     - -0.46
+     - +0.17
+     - -0.57
+     - +0.39
    * - ``scan_out``
      - ``fclk3``
-     - -0.2
-     - -0.2
-     - -0.2
-     - -0.1
+     - -0.52
+     - +0.31
+     - -0.44
+     - +0.24
    * - ``scan_out``
      - ``ring_clk``
-     - -0.1
-     - +0.1
-     - -0.2
-     - 0.0
+     - -0.03
+     - -0.32
+     - +0.07
+     - -0.05
    * - ``scan_en``
      - ``core_clk``
-     - +0.5
-     - -0.7
-     - +0.2
-     - -0.7
+     - -0.38
+     - -0.81
+     - +0.66
+     - -0.69
    * - ``scan_en``
      - ``fclk0``
-     - -0.1
-     - -0.3
-     - +0.6
-     - -0.4
+     - +0.23
+     - -0.39
+     - +0.24
+     - -0.29
    * - ``scan_en``
      - ``fclk1``
-     - -0.5
-     - -0.4
-     - +0.5
-     - -0.3
+     - +0.01
+     - -0.36
+     - +0.41
+     - -0.30
    * - ``scan_en``
      - ``fclk2``
-     - 0.0
-     - -0.4
-     - -0.3
-     - -0.3
+     - -0.65
+     - -0.40
+     - +0.24
+     - -0.30
    * - ``scan_en``
      - ``fclk3``
-     - -0.3
-     - -0.2
-     - +0.6
-     - -0.3
+     - -0.24
+     - -0.35
+     - +0.56
+     - -0.32
    * - ``scan_en``
      - ``ring_clk``
-     - 0.0
-     - -0.1
-     - -0.4
-     - +0.2
+     - -0.15
+     - -0.15
+     - -0.10
+     - +0.14
    * - ``scan_mode``
      - 
      - untimed
@@ -927,15 +924,15 @@ optimistic.
      - untimed
    * - other ports
      - their domain's
-     - -3.9 to +0.2
-     - -11.2 to +1.0
-     - -2.0 to +0.2
-     - -6.2 to +1.0
+     - -3.94 to +0.15
+     - -11.24 to +0.53
+     - -2.04 to +0.21
+     - -6.20 to +0.51
 
-The other ports keep their ``func`` differences in ``shift``, within 0.02 ps
-(``ring_in_flit``'s hold up to 11.2 ps pessimistic at SS, see Timing views).
-The clock tree arcs of the ``shift`` views equal those of the ``func``
-views.
+The other ports keep their ``func`` differences in ``shift``, within 0.01 ps
+(``ring_in_flit``'s hold up to 11.24 ps pessimistic at SS, see Timing
+views). The clock tree arcs of the ``shift`` views equal those of the
+``func`` views.
 
 The ``shift`` SDC gives ``scan_en`` an input delay against each of the six
 clocks. The lane and ring crossings are bounded by ``set_max_delay
@@ -944,21 +941,12 @@ clocks. The lane and ring crossings are bounded by ``set_max_delay
 paths of ``scan_en`` between ``core_clk`` and each lane and ring domain,
 both ways, are therefore bounded by a ``set_max_delay`` of one period (10
 ns) that names the port. It takes priority over the crossing bound, so these
-paths keep their clock latency. The other pairings of ``scan_en`` are timed
-as ordinary paths. The bounds are set once the netlist holds scan
-flip-flops.
-
-The views and hand-off SDC of run 031 were written with these bounds. With
-them ``make check-view-timing`` passed, and every ``scan_en`` difference in
-the table above is within 0.71 ps at both corners. Run 027's views had been
-written with the constraints of commit ``4b8a8ea``, which made the setup of
-every pairing of one clock's delay with another domain's registers a false
-path instead. Before that commit the check had found the view 13.5 to
-15.2 ps optimistic on ``scan_en``'s setup against ``fclk0`` to ``fclk3`` at
-SS, on the 1.0 layout in run 022. The whole sign-off run of run 027 found
-the paths of ``scan_en`` between domains unbounded, since a false path
-overrides the crossing bound, and the false paths were replaced by the
-bounds above.
+paths keep their clock latency. A false path in its place would leave them
+unbounded, since a false path overrides the crossing bound. The other
+pairings of ``scan_en`` are timed as ordinary paths. The bounds are set
+once the netlist holds scan flip-flops. The views and hand-off SDC of run
+041 were written with these bounds, and every ``scan_en`` difference in the
+table above is within 0.81 ps at both corners.
 
 Scan enable window
 ~~~~~~~~~~~~~~~~~~
@@ -966,11 +954,12 @@ Scan enable window
 In ``shift`` your ``scan_en`` driver must keep the block's ``scan_en`` pin
 stable from the setup time before to the hold time after every rising edge
 of each clock, as that edge arrives at the block's pin of that clock. The
-window below is read from the ``scan_en`` arcs of the ``shift`` views at
-20 ps of transition on the clock and data pins, as the larger figure of a
-rising and a falling ``scan_en``, in ps. A negative hold allows ``scan_en``
-to change that long before the edge. Between 10 and 40 ps of transition the
-figures move by up to 4.4 ps.
+window below is read from the ``scan_en`` arcs of the ``shift`` views of run
+041 at 20 ps of transition on the clock and data pins, as the larger figure
+of a rising and a falling ``scan_en``, in ps. A negative hold allows
+``scan_en`` to change that long before the edge. With the same transition
+of 10 to 40 ps on both pins the figures move by up to 3.12 ps, and with each
+pin anywhere in that range by up to 9.44 ps.
 
 .. list-table::
    :header-rows: 1
@@ -981,43 +970,44 @@ figures move by up to 4.4 ps.
      - Setup FF
      - Hold FF
    * - ``core_clk``
-     - 871.7
-     - 241.0
-     - 510.0
-     - 169.1
+     - 862.15
+     - 232.31
+     - 530.56
+     - 164.90
    * - ``fclk0``
-     - 456.4
-     - -16.4
-     - 267.0
-     - -13.6
+     - 573.90
+     - -8.48
+     - 344.37
+     - -3.91
    * - ``fclk1``
-     - 637.9
-     - -132.4
-     - 377.0
-     - -78.8
+     - 471.76
+     - -67.84
+     - 297.54
+     - -43.99
    * - ``fclk2``
-     - 801.7
-     - -226.2
-     - 470.0
-     - -150.2
+     - 1025.10
+     - -410.85
+     - 643.86
+     - -273.08
    * - ``fclk3``
-     - 978.7
-     - -224.2
-     - 583.8
-     - -150.4
+     - 824.07
+     - -158.73
+     - 517.96
+     - -119.51
    * - ``ring_clk``
-     - 928.3
-     - -620.7
-     - 587.2
-     - -399.3
+     - 1062.79
+     - -726.57
+     - 666.58
+     - -461.79
 
-With the six edges together at the pins, the window runs from 978.7 ps
-before the edge (``fclk3`` at SS) to 241.0 ps after it (``core_clk`` at SS),
-and ``scan_en`` may change in the rest of the 10 ns shift period. The hold
-against ``core_clk`` is the one that a driver clocked by ``core_clk`` can
-miss, because the block's ``scan_en`` tree reaches registers clocked later
-than its ``core_clk`` pin. The top level under Reading the views from a top
-level meets it with 12.7 ps to spare at FF after its hold repair.
+With the six edges together at the pins, the window runs from 1062.79 ps
+before the edge (``ring_clk`` at SS) to 232.31 ps after it (``core_clk`` at
+SS), and ``scan_en`` may change in the rest of the 10 ns shift period. The
+hold against ``core_clk`` is the one that a driver clocked by ``core_clk``
+can miss, because the block's ``scan_en`` tree reaches registers clocked
+later than its ``core_clk`` pin. The top level under Reading the views from
+a top level meets the window with 10.4 ps to spare at FF, without a hold
+pad on ``scan_en``.
 
 Spare cells
 -----------
@@ -1025,17 +1015,19 @@ Spare cells
 The block holds a reserve of 1,350 spare cells in 30 clusters of 45, so
 that a late logic fix inside the block can be made by changing metal and
 vias alone. Their inputs are tied low within the cluster and their outputs
-are open, so they do nothing until a change wires them in. The kit of a
-cluster and the rules by which the clusters are spread are given in the
-specification, section "Spare cells".
+are open, so they do nothing until a change wires them in. In release 1.2.1
+every spare cell is unused. The kit of a cluster and the rules by which the
+clusters are spread are given in the specification, section "Spare cells".
 
 ``foulard_hdm_spares.txt`` lists the clusters of the final layout, one a
 line, with their centre and the box that their cells span, in um from the
 block's south-west corner, their cell count and area, and the unit of the
 design nearest to the centre with its distance. A line below the table
-gives the kit. In run 031 the report lists 30 clusters of 45 cells and
+gives the kit. In run 041 the report lists 30 clusters of 45 cells and
 4.97 um2 each. Ten lie along the front end on the west side, 18 among the
-engine tiles, one beside the result merger and one beside the ring bridge.
+engine tiles, one beside the result merger and one beside the ring
+registers. The last two lie just south of their unit in the narrow east
+strip.
 
 The three spare flip-flops of each cluster are already clocked from
 ``core_clk`` and are on no scan chain, so you need no clock wiring for a
@@ -1045,16 +1037,19 @@ each cluster then gets a clock branch of its own. The branch starts with a
 copy of the nearest leaf driver that drives registers alone, placed beside
 that driver and fed from its input. The copy drives the wire out to the
 cluster's flip-flops alone, so no leaf net of the registers is stretched
-out to a cluster. A cluster 55 um or more from such a driver gets one
-``BUFx12f_ASAP7_75t_L`` for each further 55 um, spaced along the way, and
-its branch starts one level higher, from the input of the buffer that
-drives the leaf driver. The last buffer of each branch is named after its
-cluster (``clock_spare_c26`` for cluster ``c26``). In run 031 the branches
-take 34 buffers, 30 copies and four ``BUFx12f_ASAP7_75t_L``. A spare
+out to a cluster. A cluster 55 um or more from such a driver gets a second
+stage, one ``BUFx12f_ASAP7_75t_L`` half-way, and its branch starts one level
+higher, from the input of the buffer that drives the leaf driver. No branch
+has more than these two stages, and the branches are then padded together
+with the register leaves. The last buffer of each branch is named after its
+cluster (``clock_spare_c22`` for cluster ``c22``). In run 041 the branches
+take 36 buffers, 30 copies and six ``BUFx12f_ASAP7_75t_L``. Cluster
+``c22``, beside tile 3, lies farthest from such a driver, 121.9 um. A spare
 flip-flop therefore has a clock arrival of its own, which can differ from
 that of the registers beside it, and the earliest ``core_clk`` pin of the
-block is a spare's (see Clocks). When you time a change that uses a spare
-flip-flop, take its clock arrival from the hand-off netlist and SPEF.
+block is a spare flip-flop's at both corners (see Clocks). When you time a
+change that uses a spare flip-flop, take its clock arrival from the
+hand-off netlist and SPEF.
 
 A metal-only change takes its cells from a cluster beside the logic that
 it changes, and the report's last column names the unit beside each
@@ -1064,147 +1059,6 @@ a change you receive a new hand-off folder, whose manifest names the new
 database. Its GDS keeps the base layers, and its netlist, SPEF and timing
 views change with the fix, so you time the block again with them.
 
-Release 1.2
------------
-
-Release 1.2 adds ``STATUS`` bit 7, ``OFS_RANGE``, which records that the
-offset estimate in ``OFS`` has left +-0.12 of the symbol rate. Its rule,
-and the outcome of a ring write that meets a setting in the same cycle, are
-given in the interface description, sections "Registers" and "Requests on
-one resource". Release 1.1.1 reads 0 in bit 7. No port, constraint or
-budget changes.
-
-The change is made in metal and vias alone on the release 1.1.1 database.
-Every one of its 682,374 components keeps the master, place and
-orientation that it has in release 1.1.1, so the base layers, the pins,
-the outline and the clock tree are those of release 1.1.1, and your
-floorplan, pin and clock plans stay as they are. The change rewires 42
-spare cells of nine clusters (see the specification, section "Spare
-cells"). The ECO report ``foulard_hdm_eco.rst`` in the hand-off folder
-lists them, with every changed net and its length.
-
-The masks below change, with these shapes added and removed on each layer,
-signal and supply nets counted. V0, M1, V7, M8, V8, M9 and V9 are
-unchanged, and so is the supply mesh on M8 and M9.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Added
-     - Removed
-   * - V1
-     - 216
-     - 177
-   * - M2
-     - 753
-     - 411
-   * - V2
-     - 943
-     - 291
-   * - M3
-     - 916
-     - 298
-   * - V3
-     - 618
-     - 102
-   * - M4
-     - 380
-     - 95
-   * - V4
-     - 48
-     - 26
-   * - M5
-     - 59
-     - 32
-   * - V5
-     - 17
-     - 6
-   * - M6
-     - 31
-     - 10
-   * - V6
-     - 32
-     - 8
-   * - M7
-     - 20
-     - 8
-
-The new and rewired nets are routed on M2 to M4. Above M4, 28 nets change.
-Four of them carry bits 7, 11, 12 and 13 of the offset estimate
-(``_002227_``, ``_002231_``, ``_002232_`` and ``_002233_``, driven by
-``u_est.offset_q[7]``, ``[11]``, ``[12]`` and ``[13]``). No net on M1 to M4
-carries these bits, so the change taps the register's own output net,
-which keeps its wire up to M5, M6 or M7 and gains a branch. To make way for
-the new wires, the router moved the other 24, whose pins are unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Highest layer changed
-     - Moved nets
-   * - M5
-     - ``_005850_``, ``_022183_``, ``_022195_``, ``_022333_``, ``_023011_``,
-       ``_028756_``, ``_030771_``, ``_032228_``, ``_032260_``,
-       ``_032398_``, ``_032434_``, ``_052202_``, ``net11865``, ``net6539``
-   * - M6
-     - ``_023275_``, ``_029404_``, ``net6340``
-   * - M7
-     - ``_023266_``, ``_032220_``, ``_032414_``, ``_032532_``,
-       ``_033813_``, ``clknet_0__022429_``, ``net13834``
-
-``clknet_0__022429_`` is the first net of the clock tree behind tile 3's
-bank-read clock gate (``g_tile[3].u_tile.u_gate_read``). Its wire was routed again from V1 to
-M7, while its buffers and loads are those of release 1.1.1. The clock
-figures under Clocks were not read again on the patched layout.
-
-Every path through the changed nets was timed on extracted parasitics in
-both modes at both corners. The table gives the worst slack of those paths
-and the clock arrival at the spare flip-flop that holds the flag
-(``spare_c18_dffhqnx1_2``), in ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Worst setup
-     - Worst hold
-     - Flag clock arrival
-   * - ``func``
-     - SS
-     - 81.2
-     - 37.1
-     - 341.0
-   * - ``func``
-     - FF
-     - 376.1
-     - 15.5
-     - 217.1
-   * - ``shift``
-     - SS
-     - 9062.8
-     - 37.1
-     - 341.0
-   * - ``shift``
-     - FF
-     - 9357.6
-     - 15.5
-     - 217.1
-
-The worst setup runs from ``u_est.offset_q[9]`` through its tapped net to
-``u_regs.reply_data[9]``, a path of release 1.1.1 whose net gained a load.
-The worst hold runs from ``u_est.offset_q[0]`` to the scan input of
-``u_est.offset_q[1]``. In ``func`` the flag's own paths have at least
-142.4 ps of setup slack into the flag and 91.1 ps out of it to
-``u_regs.reply_data[7]`` at SS, and 80.3 ps of hold slack at FF. The flag
-flip-flop is clocked from its cluster's branch of the ``core_clk`` tree,
-and its arrival lies within the spread of release 1.1.1's ``core_clk``
-pins given under Clocks. It is on no scan
-chain. The figures come from the section "Timing of the new paths" of the
-ECO report, written from ``build/foulard_hdm/8_metal.func.paths.tsv`` and
-``8_metal.shift.paths.tsv``.
-
 Estimates
 ---------
 
@@ -1213,9 +1067,9 @@ view at the typical corner only, and their GDS are empty. The block times
 them with a 10% derate at both corners. These figures rest on them and are
 therefore estimates: the ``core_clk`` insertion and skew, which include the
 macro clock pins; the minimum periods of the views; every path into or out
-of a macro; the power and the IR drop, whose macro share is the assumed
-36.8 mW. The GDS holds the macros as black boxes, so DRC and LVS do not see
-inside them.
+of a macro; the power and the IR drop, whose macro share of 126.8 mW rests
+on the kit views' power tables and the specification's assumed 36.8 mW. The
+GDS holds the macros as black boxes, so DRC and LVS do not see inside them.
 
 Reading the views from a top level
 ----------------------------------
@@ -1300,12 +1154,12 @@ both corners, keeps the block's list of cells from use, and pads only the
 ends under a margin of 5 ps. It repairs twice, on the estimates with their
 wire resistance and on the same estimates without it, because the timing
 sessions below read the top without wire delay. On the long clock wires of
-the top the two readings differ by tens of ps, and before the repair each
-found hold misses that the other passed. The new buffers are legalized
-around the other cells and their nets are routed again. The block is a
-fixed macro, so only the top's own nets get buffers. The parasitics are
-estimated from the global routes of the repaired layout, in one SPEF file a
-corner.
+the top the two readings differ by tens of ps, and on the views of release
+1.1.1 (database ``496c7111``) each found hold misses before the repair that
+the other passed. The new buffers are legalized around the other cells and
+their nets are routed again. The block is a fixed macro, so only the top's
+own nets get buffers. The parasitics are estimated from the global routes
+of the repaired layout, in one SPEF file a corner.
 
 OpenSTA then times the repaired top in each mode at each corner, one
 session each, with the kit's LVT libraries of that corner, the block's view
@@ -1351,13 +1205,13 @@ inserted into a report, the ring outputs cut out of the reports and the
 worst hold slack of ``func`` at SS set to -3 ps, and passes only if the
 check names all five faults.
 
-On the views of release 1.1.1 the repaired top had 608 registers, 131 clock
-buffers and 54 hold buffers, and the global route closed without overflow.
-The check compared 2,424 figures in ``func`` and 2,448 in ``shift`` at each
-corner, and every one was within 0.002 ps of the view. Each of the four
-views that it read has the sha256 that the manifest lists. Both modes give
-the same arcs on every port except ``scan_en``. The arcs as the top read
-them, in ps:
+In run 041 the repaired top had 608 registers, 118 clock buffers and 98
+hold buffers, and the global route closed without overflow. The check
+compared 2,424 figures in ``func`` and 2,448 in ``shift`` at each corner,
+and every one was within 0.002 ps of the view. Each of the four views that
+it read has the sha256 that the manifest lists. Both modes give the same
+arcs on every port except ``scan_en``. The arcs as the top read them, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -1370,52 +1224,52 @@ them, in ps:
      - Hold FF
    * - ``adc0_data`` .. ``adc3_data``
      - ``fclkK``
-     - 15.5 to 36.4
-     - 11.6 to 21.6
-     - 3.4 to 11.4
-     - 10.5 to 23.4
+     - 20.8 to 37.3
+     - 9.9 to 21.0
+     - 3.5 to 11.9
+     - 9.2 to 23.4
    * - ``core_rst_n``
      - ``core_clk``
-     - -124.7 to -119.7
-     - 189.7 to 203.6
-     - -103.3 to -96.7
-     - 140.8 to 153.7
+     - -108.6 to -105.4
+     - 188.3 to 193.8
+     - -100.0 to -96.0
+     - 143.7 to 155.4
    * - ``ring_in_valid``, ``ring_in_flit``
      - ``ring_clk``
-     - 65.7 to 424.1
-     - -44.1 to -13.6
-     - 29.7 to 215.1
-     - -17.0 to 3.0
+     - 66.1 to 373.2
+     - -42.4 to -14.7
+     - 30.1 to 190.5
+     - -16.1 to 2.1
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 87.6 to 90.0
-     - -11.9 to -10.5
-     - 38.2 to 39.9
-     - 1.8 to 3.6
+     - 112.0 to 118.9
+     - -25.4 to -23.0
+     - 54.8 to 55.5
+     - -4.0 to -3.7
    * - ``scan_in[0]`` .. ``scan_in[3]``
      - ``fclkK``
-     - 29.5 to 35.6
-     - 6.9 to 19.2
-     - 9.7 to 24.7
-     - 5.2 to 20.6
+     - 22.8 to 48.8
+     - -2.0 to 25.5
+     - 6.4 to 24.9
+     - 3.3 to 21.8
    * - ``scan_in[4]``
      - ``ring_clk``
-     - 210.5 to 211.4
-     - -161.7 to -152.9
-     - 119.8 to 128.8
-     - -91.2 to -91.1
+     - 222.7 to 223.7
+     - -173.5 to -160.6
+     - 126.1 to 133.9
+     - -97.3 to -96.3
    * - ``scan_in[5]`` .. ``scan_in[31]``
      - ``core_clk``
-     - -143.4 to -85.6
-     - 173.1 to 220.5
-     - -115.9 to -92.1
-     - 142.4 to 167.7
+     - -162.3 to -23.9
+     - 125.3 to 241.3
+     - -120.2 to -67.5
+     - 127.3 to 170.9
    * - ``scan_en`` (``shift``)
      - every clock
-     - 447.6 to 979.0
-     - -654.3 to 242.0
-     - 245.0 to 585.8
-     - -404.9 to 170.8
+     - 475.6 to 1069.2
+     - -769.1 to 229.5
+     - 273.8 to 668.2
+     - -475.7 to 164.8
 
 .. list-table::
    :header-rows: 1
@@ -1426,101 +1280,92 @@ them, in ps:
      - Clock-to-output FF
    * - ``ter_word``, ``ter_valid``
      - ``core_clk``
-     - 382.1 to 460.0
-     - 238.6 to 281.7
+     - 407.5 to 485.1
+     - 250.7 to 296.6
    * - ``fec_data``, ``fec_valid``
      - ``core_clk``
-     - 394.6 to 572.6
-     - 244.6 to 339.6
+     - 413.9 to 531.3
+     - 260.9 to 334.2
    * - ``ring_out_valid``, ``ring_out_flit``
      - ``ring_clk``
-     - 135.7 to 172.0
-     - 76.5 to 95.4
+     - 134.1 to 172.6
+     - 75.5 to 95.6
    * - ``scan_out[0]`` .. ``scan_out[3]``
      - ``fclkK``
-     - 183.7 to 286.6
-     - 105.3 to 166.6
+     - 179.2 to 292.5
+     - 101.3 to 194.1
    * - ``scan_out[4]``
      - ``ring_clk``
-     - 363.9 to 419.4
-     - 222.2 to 254.1
+     - 324.9 to 369.7
+     - 197.2 to 225.0
    * - ``scan_out[5]`` .. ``scan_out[31]``
      - ``core_clk``
-     - 359.0 to 572.7
-     - 233.3 to 353.3
+     - 385.7 to 553.1
+     - 247.8 to 340.4
 
 Each clock-to-output range runs from the earliest early arc to the latest
 late arc. Every clock of the top ran above the view's minimum period, the
-nearest being ``core_clk`` in ``func`` at SS (740.7 ps against 726.9 ps).
-The figures come from ``build/foulard_hdm/top/compare.txt``.
-
-The arcs that the top reads move with the slews at the block's pins, so
-the ranges of the padded pins differ from those of the unrepaired top by up
-to 7.4 ps. Every figure stays within 0.002 ps of the view's table at the
-slews of the repaired top.
+nearest being ``core_clk`` in ``func`` at SS (740.7 ps against 732.2 ps).
+The figures come from ``build/foulard_hdm/top/compare.txt``. The arcs that
+the top reads move with the slews and loads at the block's pins, and the
+check reads each view's table at those of the repaired top.
 
 Besides the top's reading of the views, the check holds the top's own
-worst slack in each session to zero. The repair added two buffers in
-front of ``scan_en``, one in front of each of ``scan_in[5]`` and
-``scan_in[26]``, and two in front of each of the top's registers on
-``ter_word``, ``ter_valid``, ``scan_out[6]``, ``scan_out[16]`` to
-``scan_out[20]``, ``scan_out[28]`` and ``scan_out[30]``: 46
-``BUFx2_ASAP7_75t_L`` and 8 ``BUFx4_ASAP7_75t_L`` in all. The worst
-slacks of the top on the paths into and out of the block, in ps:
+worst slack in each session to zero. The ``func`` session found 44 hold
+misses with wire delay, all on the top's registers behind the block's
+outputs. Its repair put two buffers in front of each register on
+``ter_word``, ``ter_valid``, 16 bits of ``fec_data`` and 13 bits of
+``scan_out``, and a third on four bits of ``ter_word`` and two of
+``scan_out``: 58 ``BUFx2_ASAP7_75t_L`` and 40 ``BUFx4_ASAP7_75t_L`` in
+all. Its pass without wire delay and the ``shift`` session, which starts
+from that result, found no miss and added nothing. The worst slacks of
+the top on the paths into and out of the block after the repair, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup before
-     - Setup after
-     - Hold before
-     - Hold after
+     - Setup
+     - Hold
+     - Hold with wire delay, before
      - Hold with wire delay, after
    * - ``func``
      - SS
-     - 385.4
-     - 385.4
-     - 21.9
-     - 21.9
-     - 7.6
+     - 316.5
+     - 50.7
+     - -23.5
+     - 6.1
    * - ``func``
      - FF
-     - 501.1
-     - 501.1
-     - 1.5
-     - 6.1
-     - 9.5
+     - 530.1
+     - 15.5
+     - -11.6
+     - 7.3
    * - ``shift``
      - SS
-     - 8321.6
-     - 8280.0
-     - 21.9
-     - 21.9
-     - 7.6
+     - 8203.8
+     - 50.7
+     - 6.1
+     - 6.1
    * - ``shift``
      - FF
-     - 8896.7
-     - 8871.8
-     - -9.4
-     - 6.1
-     - 9.5
+     - 8803.5
+     - 10.4
+     - 7.3
+     - 7.3
 
-Before the repair the worst hold was -9.4 ps at FF in ``shift``, on
-``scan_en``, and with wire delay, as the ``func`` session read the routed
-layout, it was -15.4 ps at SS and -4.4 ps at FF, on the registers of
-``scan_out[20]`` and ``ter_word[13]``. After it the worst hold in the
-sessions is on ``scan_in[27]`` at FF, which needed no pad. The worst-slack
-reports over all paths of the top give the same setup and hold figures
-after the repair as the table. The setup, hold
-and clock-to-output figures come from ``build/foulard_hdm/top/compare.txt``,
-and those with wire delay from the layout tool's estimates in
-``hold_func.log`` and ``hold_shift.log`` beside it. The layout, the two hold
-sessions and the four timing sessions take about 10 s on 4 threads, and the
-check 11 s. The clock tree arcs and the minimum pulse widths of the views
-are not compared, and the top was not run through sign-off, detailed
-routing, DRC or LVS.
+The setup and hold columns are those of the timing sessions, without wire
+delay. Before the ``func`` repair the worst hold with wire delay was on the
+register of ``scan_out[29]`` at SS. After it the worst hold in the sessions
+is on ``scan_en`` at FF in ``shift``, which needed no pad. The worst-slack
+reports over all paths of the top give the same setup and hold figures as
+the table. The setup, hold and clock-to-output figures come from
+``build/foulard_hdm/top/compare.txt``, and those with wire delay from the
+layout tool's estimates in ``hold_func.log`` and ``hold_shift.log`` beside
+it. The clock tree arcs and the minimum pulse widths of the views are not
+compared, and the top was not run through sign-off, detailed routing, DRC
+or LVS.
 
 Checks on the views
 -------------------
