@@ -53,3 +53,4 @@ run,name,engines,stage,core_clk_wns_ps,core_clk_tns_ps,hold_ps,overflow,drc,area
 039,signoff-record-spares,4,whole sign-off with the record on 9cdf6c56: SIGNOFF PASS (28 checks); make signoff failed on check-spares (cluster c28 split by legalization),38.6 (SS),0.0,4.2 (FF),0,0,65.7%
 040,east-strip-spares,4,east-strip spare clusters south of their units (68ca814e); spare and clock checks pass; sign-off slack and electrical: pass,14.9 (SS),0.0,4.9 (FF),0,0,65.3%
 041,signoff-record-1.2.1,4,make signoff --record from a clean checkout of aaa006b (68ca814e): SIGNOFF PASS (28 checks) and every own check,14.9 (SS),0.0,4.9 (FF),0,0,65.3%
+042,release-1.2.1,4,make signoff --release from a clean checkout of dab1fc2: 68ca814e rebuilt; SIGNOFF PASS (29 checks) and every own check,14.9 (SS),0.0,4.9 (FF),0,0,65.3%

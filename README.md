@@ -16,7 +16,7 @@ frequency offset. The block is one flat ASAP7 level, `foulard_hdm`, with a
 The routed layout of release 1.2.1 (ADC lanes on the west edge, FEC bus on
 the east edge, macro columns A, B and C under the three M7 bands), drawn by
 `flow/picture.tcl` from the final DEF of run 040 (database `68ca814e...`),
-which run 041 built again from a clean checkout.
+which runs 041 and 042 built again from clean checkouts.
 
 The placement picture shows the cells of the same layout without wires,
 coloured by unit, with the SRAM macros named by engine and bank, the three
@@ -75,8 +75,11 @@ the flow: the tap trees take strong buffers and the spare clock branches
 stay at the registers' depth (run 038), and the east-strip spare clusters
 sit south of their units (run 040). The shift hold ECO's margin is 12 ps.
 
-Run 041, the whole sign-off with `--record` from a clean checkout of
-commit `aaa006b`, ended in SIGNOFF PASS with every own check passing.
+Release 1.2.1 (commit `dab1fc2`, run 042) is signed off and is the current
+layout: `make signoff --release` from a clean checkout ended in SIGNOFF
+PASS (29 checks, `record` matching run 041's figures) with every own check
+passing. Run 041, the whole sign-off with `--record` from a clean checkout
+of commit `aaa006b`, had passed on the same database before it.
 
 Release 1.2 (commit `c2c4fdc`, run 035) was signed off before it, as a
 change in metal only on the database of release 1.1.1 (`496c7111...`).
@@ -160,9 +163,11 @@ Open (also in `doc/design_review.rst` and the verification plan):
 | 1.1 | `6182b17` | 029 (`runs/029-release-1.1.rst`) | spare-cell reserve with its report and check, shift-mode hold pads mostly on scan branches, spare clock branches, the trunk's spacing rule drawn, shift-mode timing views, a top level that reads the views, `scan_en` bounded between domains |
 | 1.1.1 | `9896ba7` | 032 (`runs/032-release-1.1.1.rst`) | the shift-mode hold ECO pads scan pins only |
 | 1.2 | `c2c4fdc` | 035 (`runs/035-release-1.2.rst`), record 034 | `STATUS.OFS_RANGE` in metal only on the 1.1.1 base: 42 spares rewired, no cell added, removed, resized or moved |
+| 1.2.1 | `dab1fc2` | 042 (`runs/042-release-1.2.1.rst`), record 041 | a new layout: `OFS_RANGE` in the RTL, the sequencer's first-word flag reset, every lane read side held at its write pointer until every lane runs; tap trees of strong buffers, spare branches at the registers' depth, east-strip spare clusters south of their units, a 12 ps shift hold margin |
 
 Each release is named by its commit. The sign-off excerpts are in
-`runs/reports/signoff_NNN.txt` for runs 021, 029, 032, 034, 035 and 041. `make handoff` builds the hand-off folder `build/foulard_hdm/handoff/`
+`runs/reports/signoff_NNN.txt` for runs 021, 029, 032, 034, 035, 041 and
+042. `make handoff` builds the hand-off folder `build/foulard_hdm/handoff/`
 from the final database, with a manifest that names the commit and the run
 and gives the size and sha256 of each file. `make signoff` builds it too,
 runs the sign-off command on `signoff/foulard_hdm.toml`, and runs every
@@ -189,7 +194,8 @@ sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools, OpenROAD, KLayout and the ASAP7 kit as installed on this
 machine; `tools/README.rst` names the four design tools with their versions
 and the step each one runs. A local run of `.ci/run` with an empty HOME
-on a clean clone of commit `aaa006b` passed in 16 minutes.
+on a clean clone of commit `dab1fc2` passed in 14 minutes, beside the
+release run.
 
 | Target | What it does |
 |---|---|
