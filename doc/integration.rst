@@ -8,14 +8,13 @@ edge, the register ring sits on the north edge and scan on the south edge.
 Signals are routed on M1 to M7 and the supplies are pins on M9. The ports
 and their behaviour are given in the interface description.
 
-Release 1.2.1 is the current layout, commit ``dab1fc2``. It is a new
-layout of the RTL that carries ``STATUS.OFS_RANGE`` (bit 7, see the
-interface description, section "Registers") and two reset mends: the block
-sequencer's first-word decision now takes the core reset, and every lane
-read side is held after a core reset until all four lanes run (see
-Resets). The ports, pins, floorplan, constraints and budgets are those of
-release 1.1.1. The shift-mode hold pads now take a margin of 12 ps (see
-Shift timing). Every spare cell is unused.
+Release 1.2.1 is the current layout, commit ``dab1fc2``. Against release
+1.1.1 it adds ``STATUS.OFS_RANGE`` (bit 7, see the interface description,
+section "Registers"), the block sequencer's first-word decision takes the
+core reset, and every lane read side is held after a core reset until all
+four lanes run (see Resets). The ports, pins, floorplan, constraints and
+budgets are those of release 1.1.1, and the shift-mode hold pads take a
+margin of 12 ps (see Shift timing). Every spare cell is unused.
 
 The earlier releases were each signed off in the run named here. Release
 1.0 is commit ``308a466`` (run 021). Release 1.1 (commit ``6182b17``, run
@@ -324,9 +323,8 @@ cycle of its own clock, with that clock running.
        discarded. Through a synchronizer it also resets the core half of the
        ring crossing. The registers and the whole datapath run on.
 
-The hold of every read side until all four lanes run is new in release
-1.2.1. The interface description gives the full behaviour, and what a write
-in flight at a ring reset has done.
+The interface description gives the full behaviour of both resets, and
+what a write in flight at a ring reset has done.
 
 Port timing budgets
 -------------------

@@ -68,13 +68,18 @@ When a mismatch must be traced, pass a list as ``trace`` to
 ``Engine.run_block``. It receives one entry per symbol with z, y, the ring
 decision, the differential product, theta, phi and the taps in effect.
 
-Three rules of the specification depend on cycle timing or are open, and the
+Four rules of the specification depend on cycle timing or are open, and the
 model settles them as follows:
 
 - A block is dropped when its engine is still being filled with block n - 1.
   A drop because the next bank or result slot is still busy depends on cycle
   timing, so the caller lists those blocks in ``unavailable``. The test cases
   leave it empty.
+- The estimator keeps every update until it falls due. The RTL keeps four
+  and discards one that arrives while four are pending, which can happen
+  with engines turned off or at a low lane rate (specification, Offset
+  estimator). Whether an update is discarded depends on cycle timing, so
+  the model leaves the discard out.
 - Samples before S0 of a block enter the FFE as v = 0, not as the envelope
   of a zero sample (-``ENV_MID``). No soft symbol of the test cases depends on
   this choice.

@@ -399,12 +399,12 @@ A write to the ``OFS`` register sets the estimate at once.
 The lag of 12 blocks (778 cycles at line rate) is longer than a block's
 processing (about 600 cycles from its first word to its sum), so the
 published offset does not depend on cycle timing. At 4 engines the lag is
-1,555 cycles. The estimator keeps up to
-four pending updates. An update that arrives while four are pending is
-discarded, and one that arrives after its block has fallen due is applied at
-the next block. Neither happens with the lanes at 80% to 100% of their
-rate. At four engines, below about 75%, more than four reference sums can
-fall within the lag, and the excess is discarded.
+1,555 cycles. The estimator keeps up to four pending updates. An update that
+arrives while four are pending is discarded, and one that arrives after its
+block has fallen due is applied at the next block. Neither happens with
+every engine on and the lanes at 80% to 100% of their rate. With engines
+turned off, or at four engines below about 75% of the rate, more than four
+reference sums can fall within the lag, and the excess is discarded.
 
 The default ``EST_SHIFT`` of 6 gives a loop gain of about 0.117 for each
 update. At 4 engines half the blocks are reference blocks, so the 12-block
@@ -853,7 +853,7 @@ the freeze on.
        netlist showed ``fec_valid`` and ``ter_valid`` unknown after the core
        reset (finding T1 of the implementation review), because the
        handshake state and its two synchronizers have no reset value and
-       only the RTL's ``default`` branch hid it. The check now runs on the
+       only the RTL's ``default`` branch hid it. The check runs on the
        routed netlist in CI (``reset-xcheck-final``).
    * - ``engine_tile``: an assertion, seen only in simulation, that a bank
        is never asked for a read and a write in one cycle

@@ -16,13 +16,11 @@ default size of four engines. The bench states that count once
 (``ENGINES``), and the lane rate, the implemented bits of ``ENGINE_EN`` and
 ``ENGINE_IDLE`` and the loop gain of the offset estimate follow from it.
 
-The bench has twelve runs, the most that sign-off allows. It checks
-``STATUS.OFS_RANGE`` from release 1.2 on. The bench of release 1.1.1 had a
-run ``registers`` of its own. Here ``ofs_range`` takes its place, and the
-steps of ``registers`` run at the start of ``ring_reset``. The checks of the
-two reset faults that release 1.2.1 mends, a core reset that meets a block's
-first word and an fclk that stops during a core reset, are phases of
-``core_reset_short`` and ``core_reset_long`` for the same reason (see Core
+The bench has twelve runs, the most that sign-off allows, so some checks
+are phases of a run with another name. The register steps run at the start
+of ``ring_reset``, and ``ofs_range`` checks ``STATUS.OFS_RANGE``. A core
+reset that meets a block's first word and an fclk that stops during a core
+reset are phases of ``core_reset_short`` and ``core_reset_long`` (see Core
 resets against the sequencer and the lanes).
 
 Stimulus
@@ -241,10 +239,10 @@ Runs
        reset placed 1 to 6 cycles after a write; each followed by an access
        in the first ring cycle after, and no cancelled access may answer
        after the reset; the whole output is checked. Before all of this,
-       after training, the steps of the release 1.1.1 run ``registers``:
-       the ADC back to random words and a core reset with the fclks of
-       lanes 1 and 2 held low (``STATUS`` reads 0x0006, then 0x0004 once
-       fclk1 runs, then 0 once fclk2 runs, and 0x0010 after training);
+       after training, the register steps: the ADC back to random words
+       and a core reset with the fclks of lanes 1 and 2 held low
+       (``STATUS`` reads 0x0006, then 0x0004 once fclk1 runs, then 0 once
+       fclk2 runs, and 0x0010 after training);
        every reset value; every writable bit with 0xFFFF, 0xA5A5 and 0,
        reading back only the implemented bits; ``ENGINE_IDLE`` against every
        ``ENGINE_EN`` value; writes to the read-only registers ignored; reads

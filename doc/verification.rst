@@ -309,7 +309,7 @@ falls in the next cycle, the mutated lane waits in ``DRAIN`` for an
 acknowledge that never comes, since ``DRAIN`` requests nothing, and every
 lane stays held until a reset of 32 cycles or more. The interface
 description states that a reset pulse of any length resets both halves of
-each FIFO, so ``core_reset_short`` now follows its first reset with 72
+each FIFO, so ``core_reset_short`` follows its first reset with 72
 pairs of one-cycle core resets, the second of each pair 1 to 24 cycles
 after the first, in three rounds. The second reset of some pair then meets
 every lane in every state of its handshake at several fclk phases, and the

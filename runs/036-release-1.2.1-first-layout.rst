@@ -44,7 +44,7 @@ in Verilator, at seeds 0 to 7.
    ERROR: segment 1 ter word 0: 11 core cycles after data word 63 reached the core, expected 12
    ERROR: fclk1 held through a core reset: no read of STATUS after it started again shows lane 0 in RELEASE
 
-The issue's own account had 15 of 16 fclk restarts fail; at seed 0 five
+The fault's first report had 15 of 16 fclk restarts fail; at seed 0 five
 of 17 trials fail here. The trials that stop lane 3, the last lane at that
 seed, pass, as do those that restart within 21 core cycles of the end of
 the reset. Which restarts fail depends on the pointer phase and the lane,

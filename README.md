@@ -63,35 +63,22 @@ estimates (see `doc/integration.rst`).
 
 ## Status
 
-Release 1.2.1 mends two reset faults of release 1.2 and lays the block out
-anew. A one-cycle core reset that met a block's first word left a decision
-from before the reset in the block sequencer (`first_decided` is now
-reset), and an fclk that stopped after its lane had answered a core reset
-let the other lanes' FIFOs overrun (every read side is now held at its
-synchronized write pointer until every lane runs). `STATUS.OFS_RANGE`,
-which release 1.2 added in metal, is in `rtl/`, and `make` builds the
-layout of the committed RTL again. The new layout needed two changes to
-the flow: the tap trees take strong buffers and the spare clock branches
-stay at the registers' depth (run 038), and the east-strip spare clusters
-sit south of their units (run 040). The shift hold ECO's margin is 12 ps.
-
 Release 1.2.1 (commit `dab1fc2`, run 042) is signed off and is the current
 layout: `make signoff --release` from a clean checkout ended in SIGNOFF
 PASS (29 checks, `record` matching run 041's figures) with every own check
 passing. Run 041, the whole sign-off with `--record` from a clean checkout
-of commit `aaa006b`, had passed on the same database before it.
+of commit `aaa006b`, had passed on the same database before it. The
+release table below gives what each release changed, and the runs that
+signed off the earlier ones.
 
-Release 1.2 (commit `c2c4fdc`, run 035) was signed off before it, as a
-change in metal only on the database of release 1.1.1 (`496c7111...`).
-Its scripts, patches and sign-off configuration stay in the tree but are
-no longer part of the build or of CI: `eco/` (the RTL and bench patches and
+The scripts, patches and sign-off configuration of release 1.2, a change in
+metal only on the database of release 1.1.1 (`496c7111...`), are in the
+tree but not in the build or in CI: `eco/` (the RTL and bench patches and
 the base's sha256), `scripts/eco_sources.py`, `scripts/eco_netlist.py`,
 `scripts/eco_report.py`, `flow/eco_metal.tcl`, `flow/eco_metal_timing.tcl`,
 `tools/eco_map.tcl`, `signoff/foulard_hdm_1v2.toml` and
 `tests/cases/eco_netlist_bad.py` and `eco_report_bad.py`. They run at
-commit `c2c4fdc` (`make release`, `make signoff`). Releases 1.1.1 (commit
-`9896ba7`, run 032), 1.1 (`6182b17`, run 029) and 1.0 (`308a466`, run 021)
-were signed off before that.
+commit `c2c4fdc` (`make release`, `make signoff`).
 
 RTL freeze is declared at commit bc2de24 (the four-engine RTL). The
 specification's RTL freeze section lists each change since, with its
@@ -102,8 +89,9 @@ Closed:
   register or resource), reference model and test cases; the RTL of the
   whole block; the self-checking testbench with 12 runs, all passing on the
   RTL and in sign-off's gate simulation of the routed netlist, with the
-  ring access and block latencies checked exactly, and phases for the two
-  reset faults that fail on the RTL of release 1.2.
+  ring access and block latencies checked exactly, and phases for a core
+  reset that meets a block's first word and for an fclk that stops after
+  its lane has answered a core reset.
 - Constraints for `func` and `shift`; the flow from synthesis through the
   fixed floorplan, scan, placement with the spare-cell reserve, scripted
   clock trees balanced at both corners, routing with the trunk's spacing
@@ -129,10 +117,8 @@ Open (also in `doc/design_review.rst` and the verification plan):
   the alignment search puts the lane back behind its writer before any
   word is used. The draw at seed 7 was not run again on the 1.2.1 RTL;
   its mutants 24 and 99 are caught by `make mutant-tests`.
-- The issue's account of the fclk stop had 15 of 16 restarts fail on the
-  RTL of release 1.2; the bench's phase fails at every seed, but at seed 0
-  in 5 of its 17 trials. The difference was not traced.
-- The two new reset checks are phases of `core_reset_short` and
+- The checks of a core reset at a block's first word and of an fclk stop
+  after a core reset are phases of `core_reset_short` and
   `core_reset_long`, not runs of their own, since the bench already has
   the twelve runs that sign-off allows.
 - The exact same-cycle case of `STATUS.OFS_RANGE` with the bit still clear
