@@ -453,10 +453,15 @@ because nothing at the ports shows their cycle: a write of ``OFS`` in the
 cycle of a block's first word, a write of ``ENGINE_EN`` or ``EST_CTRL``
 within two cycles of one, a write of ``OFS`` in the cycle in which an update
 first takes the estimate beyond the range while ``OFS_RANGE`` is still
-clear, a bank or slot freed in the cycle before a first word, two reference
-sums in one cycle, and a sum that meets a full estimator queue. The soft
-symbols of every run check the published offsets, and ``offset_pos`` checks
-that a write of ``OFS`` keeps the pending updates.
+clear, a bank or slot freed in the cycle before a first word, and two
+reference sums in one cycle. The soft symbols of every run check the
+published offsets, and ``offset_pos`` checks that a write of ``OFS`` keeps
+the pending updates.
+
+A reference sum that meets a full estimator queue is not provoked either,
+although its discard would show in the published offset. The reference
+model keeps every update, so the bench has no expected output for a
+discard.
 
 Drops
 -----

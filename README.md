@@ -123,6 +123,10 @@ Open (also in `doc/design_review.rst` and the verification plan):
   the twelve runs that sign-off allows.
 - The exact same-cycle case of `STATUS.OFS_RANGE` with the bit still clear
   is not hit by the bench.
+- No run of the bench is built to fill the estimator's four pending
+  updates, so the discard of a reference sum that arrives then is not
+  checked, and the reference model leaves the discard out
+  (`doc/testbench.rst`, `doc/model.rst`).
 - The worst hold paths at FF are the tiles' write data into the bank
   macros and scan inputs, a few ps above 0, on typical-only macro views.
   The flow reads the macro paths at least 6 ps better than sign-off, and a
