@@ -284,15 +284,16 @@ lanes. Once all four have acknowledged and the reset has ended, the bit is
 set again until lane k's write side has been released and runs, and then
 reads 0 until the next core reset. A lane whose fclk is absent keeps its
 bit set. A lane whose fclk stops after it has acknowledged reads 0 until
-the reset ends, and then keeps its bit set until its fclk runs again and
-its write side has been released. In the one cycle in which the last lane
-has acknowledged and all four wait together, every bit reads 0, and the
-lanes run a few nanoseconds later, before the response of a read taken in
-that cycle leaves the node. Every read side stays held at its lane's
-synchronized write pointer until every lane runs, so that no entry is read
-before its write has crossed and the lanes start within a word of each
-other. ``ALIGNED`` is set when the four lanes have met on a marker, and
-``STARTED`` when data word 0 has passed. Both clear on a core reset.
+the reset has ended and all four have acknowledged, and then keeps its bit
+set until its fclk runs again and its write side has been released. In the
+one cycle in which the last lane has acknowledged and all four wait
+together, every bit reads 0, and the lanes run a few nanoseconds later,
+before the response of a read taken in that cycle leaves the node. Every
+read side stays held at its lane's synchronized write pointer until every
+lane runs, so that no entry is read before its write has crossed and the
+lanes start within a word of each other. ``ALIGNED`` is set when the four
+lanes have met on a marker, and ``STARTED`` when data word 0 has passed.
+Both clear on a core reset.
 
 ``STATUS.OFS_RANGE`` records that ``OFS`` has held an estimate beyond
 +-0.12 of the symbol rate, the range in which the estimator acquires from
